@@ -1,0 +1,284 @@
+.. ============================================================================
+.. design_review.rst : review findings, their fixes and coverage
+.. ============================================================================
+
+===========================
+Isopoda-FQR Design Review
+===========================
+
+1 Scope
+=======
+
+The architecture of Isopoda-FQR was reviewed before design work by reviewers
+who had no part in it and who had only the requirements and the plan. They
+worked concrete cases through the plan step by step, recomputed its budgets,
+and reported only faults that they could show with a failing case. The plan
+was then fixed. A second review of the fixed plan found five more cases,
+numbered R2-1 to R2-5. Later work that changes the architecture gets the same
+review.
+
+The fixes are part of the Design Specification, and the sections cited in the
+table of section 3 are sections of that document.
+
+2 Severity
+==========
+
+Each finding carries one of the severities below.
+
+.. table:: Severity
+
+   ========== ====================================================================
+   Severity   Meaning
+   ========== ====================================================================
+   high       wrong results, lost data or a dead port in normal operation
+   medium     wrong results or a stalled function at a limit, or a floorplan or
+              power plan that cannot close
+   low        a gap in test or in a budget, with no wrong result
+   ========== ====================================================================
+
+3 Findings
+==========
+
+The findings, their fixes and the tests or runs that cover them are listed
+below. A test is named by its testbench run and the case label that the
+testbench gives it, which is the number of the finding. The protocol models
+are run by ``make model``.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - An insert writes its way at the edge that ends cycle 9, which is the
+       edge at which a lookup granted four cycles later drives the way
+       address. The single-port way macro then loses the write or returns the
+       wrong set.
+     - high
+     - A grant that writes a way reserves the bank's slot four cycles later
+       (section 4.6, rule 1).
+     - ``protocol/pipeline.m``, and ``+test=maintenance`` case DR-1
+     - planned
+   * - DR-2
+     - A context migrates twice, and one of its paths is inserted with the
+       newest epoch in between. The older scrub job reaches that set and
+       removes the new entry, because its epoch differs from the job's.
+     - high
+     - Accepting a migration rewrites the epoch of each queued or running
+       job of the context, and the queue holds one job per migration, four at
+       most (section 5.3).
+     - ``protocol/messages.m``, and ``+test=migration`` case DR-2
+     - planned
+   * - DR-3
+     - Two headers on one path are two cycles apart, with a lookup of another
+       path between them. The second reads the record on the edge of the
+       first one's write, a single forwarding register no longer holds it, and
+       the header is judged ahead instead of expected.
+     - high
+     - The path read is registered in cycle 8, the update loop stays in
+       cycle 9, and a two-entry bypass on {way, set[7:1]} merges the written
+       half (section 4.4).
+     - ``protocol/pipeline.m``, and ``+test=psn`` case DR-3
+     - planned
+   * - DR-4
+     - The 272 ingress pins and wires must pass the 10 um channel, where M4
+       alone has 208 tracks, and the FIFOs sat in the channel as well. The
+       western half of the channel overflows.
+     - high
+     - Pins go on M4 and M6 in a fixed pattern, only the header registers
+       stay in the channel, the FIFOs and hash move to the spine, and a two-beat
+       fallback is defined (sections 8.5 and 9.2).
+     - global route of the top without overflow in the channel, and the
+       floorplan check script (pin layers, channel width)
+     - planned
+   * - DR-5
+     - BIST started while all ports stream switches the macros while
+       accepted headers are still queued or in flight. They get results from
+       test data or none, and path writes in flight can fail a good macro.
+     - high
+     - Ready drops, commands are refused, and the FIFOs, pipeline, pending
+       register and scrub queue drain before the switch (section 5.5).
+     - ``+test=bist`` case DR-5
+     - planned
+   * - DR-6
+     - With the divider in the core reset domain, a core reset stops
+       ``ctl_clk``, and a command in progress never gets its SLVERR. The
+       divider may also restart in the other phase, and without a reset it
+       stays unknown in a four-state simulation.
+     - high
+     - The divider is reset by ``ctl_rst_n`` only, both synchronizers run on
+       ``clk``, the first ``ctl_clk`` edge after release is specified, and
+       both resets are applied after shift (section 2.3).
+     - ``+test=core_reset`` and ``+test=ctl_reset`` case DR-6, and the
+       four-state simulation after reset
+     - planned
+   * - DR-7
+     - Two ports streaming one path each often hash to the same bank, which is
+       then granted every cycle. The scrub, at the lowest priority, never runs,
+       and after four migrations each further migration is refused.
+     - medium
+     - Maintenance gets at least one grant in 16 cycles of each bank while it
+       waits, and the rate is guaranteed for uniformly hashed keys (sections
+       4.6 and 9.4).
+     - ``+test=scrub`` case DR-7
+     - planned
+   * - DR-8
+     - The pending-migration register was released at the last copy write,
+       while a result that had read the old word was still on its way to the
+       compare. That result used the old epoch, so a retired path read stale
+       and then fresh.
+     - medium
+     - The register is released two cycles after the last copy write
+       (section 5.2).
+     - ``protocol/messages.m``, and ``+test=migration`` case DR-8
+     - planned
+   * - DR-9
+     - A port that presents a header every cycle reads its epoch copy every
+       cycle, so the copy gets no idle cycles for its update. The register
+       is not released and the scrub does not start.
+     - medium
+     - While an update is pending on a copy, that port gets no grant in up to
+       two cycles (section 4.6, rule 4).
+     - ``protocol/messages.m``, and ``+test=migration`` case DR-9
+     - planned
+   * - DR-10
+     - Pass-through stages in the core reset hold ``txp_out_valid`` low during
+       the reset. The bus has no ready, so beats are lost and the two-cycle
+       rule breaks.
+     - medium
+     - The two stages have no reset (section 5.6).
+     - ``+test=core_reset`` case DR-10
+     - planned
+   * - DR-11
+     - An epoch macro with its halos is 37.25 um wide against half of a
+       58 um spine, and four stacked on one side take 203 of 262 um. They
+       stand in front of the port windows of the east partitions and block
+       them with their M1 to M4 obstructions.
+     - medium
+     - Two epoch macros are stacked at each end of the spine, the port
+       windows lie in the 24 um nearest the channel, and the spine width
+       follows from its contents (sections 8.4 and 9.3).
+     - floorplan check script (macro placement), global route of the top, and
+       the floorplan picture of the top
+     - planned
+   * - DR-12
+     - In the checkerboard each rail has one bump per 5,000 um2. Scaled from a
+       drop recorded on this kit, the top alone drops about 2.6% at
+       1.9 W/mm2, so the plan's split of 1.6% top and 0.8% partition could
+       not hold.
+     - medium
+     - The split is 0.4% partition and 2.0% top, M8 and M9 are as wide as the
+       rules allow, and the first IR run at each level checks the split
+       (sections 8.7 and 9.8).
+     - IR check of the sign-off command at each level, with the bumps as
+       sources
+     - planned
+   * - DR-13
+     - The macro pins lie on the left edge, so a macro faces only west or east,
+       and a row along a north edge cannot face the logic. Eight macros in one
+       row would also need 302 um against a 126 um edge.
+     - medium
+     - Vertical columns stand along the edge opposite the port edge, in MY in
+       the R0 view, each with a pin-access channel (section 8.3).
+     - floorplan check script (macro orientation), and global route of the
+       partition without overflow at the macro pins
+     - planned
+   * - DR-14
+     - A way with a double-bit error can be removed by neither delete nor
+       scrub, and if its valid bit reads 1 an insert treats it as used until
+       reset. A forced miss on the whole lookup would also hide all other
+       keys of its set.
+     - medium
+     - Insert and scrub treat such a way as free, and it forces a miss only
+       when no other way hits (sections 4.2 and 4.5).
+     - ``+test=ecc`` case DR-14
+     - planned
+   * - DR-15
+     - A register on ``scan_en`` at the partition edge either shifts chain
+       data onto ``scan_en`` or, kept out of the chains, breaks full scan.
+     - low
+     - ``clk``, ``scan_en`` and the scan ports are not registered at the edge
+       (section 4.7).
+     - scan shift simulation through all chains on the final netlists
+     - planned
+   * - DR-16
+     - The 36 pass/fail bits at ``WAYS`` = 4, and 52 at ``WAYS`` = 6, do not
+       fit one 32-bit status register.
+     - low
+     - ``BIST_STATUS0`` and ``BIST_STATUS1`` hold them (section 7.3).
+     - ``+test=bist`` case DR-16
+     - planned
+   * - DR-17
+     - The plan had no budget for the 32% SLVT limit, and it argued the rate
+       from a bank capacity of one request per cycle, where head-of-line
+       blocking saturates at about 0.655 per port.
+     - low
+     - Flops and the clock tree are RVT, LVT and SLVT come only from repair
+       and are counted per level, and the rate is argued from 0.655 against
+       0.5 (sections 7.4 and 9.4).
+     - SLVT count at each level, and ``+test=workload`` with its figure
+       ``lookup_rate_mlps``
+     - planned
+   * - R2-1
+     - The control reset stopped ``ctl_clk``, while the control flops reset
+       synchronously and needed its edges. They never reset.
+     - high
+     - The divider is released first, the control flops stay in reset for two
+       more ``ctl_clk`` edges, and the AXI ready and valid outputs and
+       ``ctl_phase`` are gated low until then (section 2.3).
+     - ``+test=ctl_reset`` case R2-1, and the four-state simulation after
+       reset
+     - planned
+   * - R2-2
+     - A migrated path inserted again met its stale entry in the duplicate
+       check and kept the old epoch. The scrub then removed the path.
+     - high
+     - An insert whose key matches overwrites that way with the new context
+       and initializes its path record with the new epoch and PSN
+       (section 4.5).
+     - ``protocol/messages.m``, and ``+test=maintenance`` case R2-2
+     - planned
+   * - R2-3
+     - An asynchronous reset assertion reached flops with a synchronous reset
+       beside running logic. It could cut a ``ctl_clk`` pulse short and
+       corrupt control registers while the core read them.
+     - high
+     - Each synchronizer is followed by two plain ``clk`` flops, and all
+       synchronous resets and the divider are driven from the second
+       (section 2.3).
+     - ``+test=core_reset`` and ``+test=ctl_reset`` case R2-3, and the
+       crossing check of the sign-off command on both reset inputs
+     - planned
+   * - R2-4
+     - A second migration could overwrite the pending-migration register
+       before all epoch copies had taken the first, and some copies kept the
+       old epoch.
+     - high
+     - A migration that arrives while the register is busy waits, with its
+       write response withheld, and is accepted after the release
+       (section 5.2).
+     - ``protocol/messages.m``, and ``+test=migration`` case R2-4
+     - planned
+   * - R2-5
+     - Under the ``cfg_`` budget of 818 ps on the 1,818 ps clock, the phase
+       output could legally arrive after the ``clk`` edge that must sample it.
+     - medium
+     - The port is named ``ctl_phase``, stands outside the ``cfg_`` group and
+       is timed against ``clk`` with the 455 ps output budget (sections 2.1
+       and 2.5).
+     - ``+test=ctl_reset`` case R2-5 (phase rule), and the port timing of the
+       sign-off command in func
+     - planned
+
+4 Status
+========
+
+A row stays planned until its test or run has passed on the current design.
+It then reads passed, and a row whose test fails reads failed until the fix
+has passed. The figures of the layout runs stand in the run table of the
+project.

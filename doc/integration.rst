@@ -1,0 +1,243 @@
+.. ============================================================================
+.. integration.rst : notes for chip integration of the resolver
+.. ============================================================================
+
+==============================
+Isopoda-FQR Integration Notes
+==============================
+
+1 Block
+=======
+
+``fqr_top`` is delivered as a hard block with four hardened ``fqr_bank``
+partitions and 36 SRAM macros inside. It takes one clock, two asynchronous
+resets and one supply pair, and it makes its control clock itself. Its outline
+and pin placement are given in the Design Specification, sections 8.1 and 8.2,
+and its ports and registers in the Interface Specification. These notes list
+what the chip must provide around the block, the views that it receives, and
+the limits that it must respect.
+
+2 Clock
+=======
+
+``clk`` enters at the south edge on the centre line of the spine. Its period
+in each mode is given in the Design Specification, section 2.1, and the clock
+uncertainty that the block allows for jitter in section 2.2. The chip provides
+no second clock, because ``ctl_clk`` is divided from ``clk`` inside.
+
+The port budgets of the Design Specification, section 2.5, are counted from
+the mean clock arrival at the registers of the block, not from the ``clk``
+pin. The chip times its paths to and from the block with the timing views of
+section 9, which include the insertion delay from the pin to the registers.
+
+3 Resets
+========
+
+``rst_n`` and ``ctl_rst_n`` are active low and may be asserted and released at
+any time, without regard to ``clk``. Each reaches only a synchronizer inside
+the block, so the chip adds no synchronizer. The wire from the reset source
+of the chip to each pin must meet the maximum delay of the Design
+Specification, section 2.5.
+
+Both resets act at ``clk`` edges, and the logic behind them resets
+synchronously. ``clk`` must therefore run while a reset is asserted and after
+it is released. Either reset may be applied alone. A core reset leaves the
+control port, ``ctl_clk`` and ``ctl_phase`` running, and commands complete with
+SLVERR until the core is ready again. A control reset leaves the lookups
+running. The edges at which each reset acts are given in the Interface
+Specification, section 2.2.
+
+After a core reset the chip waits for ``hdrN_ready`` or for
+``STATUS.core_ready`` before it relies on the lookups. The release of an
+asynchronous input is resolved by the synchronizer within one ``clk`` cycle,
+so the chip does not count edges from the release that it drives. It follows
+``hdrN_ready``, ``STATUS.core_ready`` and ``ctl_phase`` instead.
+
+4 Control Port and ctl_phase
+============================
+
+The AXI4-Lite slave runs on ``ctl_clk``, which does not leave the block. The
+master in the chip must therefore run in step with it. A chip register that
+samples ``ctl_phase`` at each ``clk`` edge finds the ``ctl_clk`` edges by the
+rule of the Interface Specification, section 2.1. The master can then use
+them in one of two ways:
+
+* A divider in the chip halves ``clk`` and is set to rise at the same edges as
+  ``ctl_clk``. The master runs on the divided clock.
+* The master runs on ``clk`` with a clock enable taken from the register. It
+  changes its outputs only after ``ctl_clk`` edges and samples the outputs of
+  the block only at them. The constraints of the chip then time the ``cfg_``
+  paths as two-cycle paths of ``clk``.
+
+In either case the constraints of the chip describe the ``cfg_`` ports
+against a clock at half the rate of ``clk`` and in phase with ``ctl_clk``,
+with the budgets of the Design Specification, section 2.5. ``ctl_phase`` is
+held low while the control domain is in reset, so alignment starts only once
+it toggles. The first transfer after a control reset is accepted at the edge
+that the Interface Specification, section 2.2, gives. The divider restarts
+from the release, so the chip aligns again after every control reset.
+
+The write responses of ``CMD_OP`` and ``MIGRATE`` are withheld until the
+action completes, and a migration may first wait for an earlier one to be
+released (Interface Specification, section 6.2). The interconnect must not
+time out on a withheld response. The other responses come within the time
+that the Interface Specification, section 4.1, gives.
+
+5 Pass-Through Bus
+==================
+
+The payload bus of the transmit engine enters at ``txp_in_`` on the south edge
+and leaves at ``txp_out_`` on the north edge, both within the spine. The
+source should sit south of the block and the sink north of it, so that the
+577 wires of each side stay straight. A beat appears at the output two cycles
+after it enters, with no backpressure, and the bus passes beats through both
+resets (Interface Specification, section 8).
+
+The stages of the bus have no reset. The chip drives ``txp_in_valid`` to a
+known level from power-up. Until then, and for two ``clk`` cycles after,
+``txp_out_valid`` is unknown, and ``txp_out_data`` stays unknown until the
+first valid beat has passed. A four-state simulation of the chip shows the
+same.
+
+6 Scan and Test
+===============
+
+Scan test follows the sequence below.
+
+1. Hold ``rst_n`` and ``ctl_rst_n`` high from before the test starts, so that
+   the synchronizer flops, which stay out of the chains, hold their released
+   value through the patterns.
+2. Set ``test_mode`` = 1 and ``scan_en`` = 1, and run ``clk`` at no more than
+   100 MHz. ``ctl_clk`` is then ``clk`` itself.
+3. Shift the 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Each
+   chain is a top segment followed by one partition chain (Design
+   Specification, section 7.1).
+4. Capture with ``scan_en`` = 0 while ``test_mode`` stays 1.
+5. To leave test, set ``test_mode`` = 0 and ``scan_en`` = 0, apply and release
+   both resets, and wait for ``STATUS.core_ready``.
+
+The retiming flops that follow each synchronizer are scan flops, so in capture
+the synchronous resets of each domain follow the scan data.
+
+Memory BIST runs in func mode at speed and is started through the control port
+by a write to ``BIST_CTRL``. The block drains its traffic first, and the
+results stand in ``BIST_STATUS0`` and ``BIST_STATUS1`` (Interface
+Specification, section 7).
+
+7 Power and Bumps
+=================
+
+The block has one supply pair, VDD and VSS, and no power domains. Its grid is
+fed from bumps on a 50 um pitch over the whole outline, as the Design
+Specification, section 8.7, lays out. The package must provide all bump
+sites. The IR drop budget of the block, in the Design Specification, section
+9.8, counts from the bumps, so the drop of the package and of the chip comes on
+top of it.
+
+The block uses M1 to M9 inside its outline, with M8 and M9 for its grid.
+The chip routes no signal over the block. The peak power estimate is given in
+the Design Specification, section 9.7.
+
+8 Constraints by Mode
+=====================
+
+The constraints stand in ``constraints/``, one set for each level, arranged by
+clock and interface. Each exception in them carries its written reason. The
+two modes are defined in the Design Specification, section 2.4, and are
+constrained as below.
+
+.. table:: Constraints by mode
+
+   ======== ============================ ======================================= ======================================
+   Mode     Case analysis                Clocks                                  Port budgets
+   ======== ============================ ======================================= ======================================
+   func     ``scan_en`` = 0,             ``clk``, and ``ctl_clk`` generated at   func rows of the Design
+            ``test_mode`` = 0            the output of ``clock_mux``             Specification, section 2.5
+   shift    ``scan_en`` = 1,             ``clk``, which ``clock_mux`` passes     shift row of the Design
+            ``test_mode`` = 1            as ``ctl_clk``                          Specification, section 2.5
+   ======== ============================ ======================================= ======================================
+
+Both modes use the uncertainty and derates of the Design Specification,
+section 2.2. ``clk`` and ``ctl_clk`` are timed together, since they are
+synchronous, and no path between them is false. The reset inputs carry a
+maximum delay and no hold check, because they are asynchronous. The partition
+has a separate constraint set, whose port budgets are the shares of the
+Design Specification, section 9.9.
+
+9 Hand-off Views
+================
+
+The views that chip integration receives are listed below. All views of this
+table are planned and are built from the checkout by the Makefile.
+
+.. table:: Hand-off views
+
+   ============ ============================= ================================================== ==========
+   View         Levels                        Content                                            Status
+   ============ ============================= ================================================== ==========
+   GDS          ``fqr_bank``, ``fqr_top``     routed layout, the top with the partitions merged  planned
+   LEF          ``fqr_bank``, ``fqr_top``     abstract with pins, obstructions and supply pins   planned
+   Liberty      ``fqr_bank``, ``fqr_top``     timing views at the SS, TT and FF corners          planned
+   Netlist      ``fqr_bank``, ``fqr_top``     routed Verilog netlist with scan                   planned
+   SPEF         ``fqr_bank``, ``fqr_top``     extracted parasitics at each corner                planned
+   SDC          ``fqr_bank``, ``fqr_top``     constraints by mode, from ``constraints/``         planned
+   ============ ============================= ================================================== ==========
+
+The Makefile writes all views under ``build/fqr_bank/`` and
+``build/fqr_top/``, and none of them is committed. ``make abstract-bank``
+writes the LEF view of the placed partition and its Liberty views into
+``build/fqr_bank/abstract/``, and the top is planned with them. The routed
+views come from the routing stages, and ``make signoff`` rebuilds both levels
+from a clean checkout to GDS.
+
+The Liberty view of each corner is written in a separate session, from a
+constraint set without driving cells. With several corners loaded, or with a
+driving cell on the clock port, the clock-to-output times of a view come out
+wrong and can hide hold violations at the chip. The macros have typical
+timing views only, so each arc through them in the views of the block is an
+estimate.
+
+10 Known Limitations
+====================
+
+The block has the limitations below.
+
+* ``cfg_wstrb`` is ignored, and each write writes the whole register
+  (Interface Specification, section 4.1). The master must write whole
+  registers. ``cfg_awprot`` and ``cfg_arprot`` are not provided.
+* The specified rate holds for uniformly hashed keys. Keys that concentrate on
+  one bank are served at the capacity of that bank less its maintenance
+  share. The rate with a scrub job running rests on the workload run
+  (Design Specification, section 9.4).
+* A control reset while a ``CMD_OP`` or ``MIGRATE`` response is withheld drops
+  the response, and the command still completes in the core. ``CMD_RESULT``
+  returns to its reset value, so software learns the outcome from ``STATUS`` or repeats an
+  insert, which overwrites the entry.
+* No capture mode is constrained. Capture runs with ``test_mode`` = 1 at the
+  shift clock, where ``ctl_clk`` is ``clk``, and hold between the two domains
+  in that state is not signed off.
+* ``WAYS`` is 4 in this build and reads back in ``ID[7:0]``.
+
+Where requests meet on one address or resource, the Interface Specification
+leaves the order free in the cases below. The chip and its software must
+accept either outcome.
+
+.. table:: Cases with a free order
+
+   ====================================================================== ============================================ ==========
+   Case                                                                   Allowed outcomes                             Interface
+                                                                                                                       section
+   ====================================================================== ============================================ ==========
+   Headers of one key on different ports within one latency window        path record updated in bank order            5.1
+   Header accepted before a command's response, whose key it changes      table before or after the command            6.1
+   Result that leaves before a ``MIGRATE`` response                       old or new epoch of the context              6.2
+   Header whose entry a running scrub job removes                         hit or miss until ``STATUS.scrub_busy`` = 0  6.3
+   ====================================================================== ============================================ ==========
+
+11 Status
+=========
+
+The block is not signed off. The sizes, budgets and power figures that these
+notes refer to are planned values of the Design Specification and are replaced
+by measured figures as the runs land. The run table of the project holds the
+figures that have been measured.

@@ -1,0 +1,451 @@
+.. ============================================================================
+.. interface.rst : ports, registers and behaviour seen at them
+.. ============================================================================
+
+=====================================
+Isopoda-FQR Interface Specification
+=====================================
+
+1 Overview
+==========
+
+``fqr_top`` resolves parsed RDMA receive headers to the queue-pair context
+that owns each network path. Four ingress ports take one header descriptor
+each over valid/ready. The 42-bit key of a header is hashed to one of four
+``fqr_bank`` partitions, where a four-way set-associative table gives the
+12-bit context index and a path record gives the expected PSN of that path.
+The path epoch of the hit entry is then checked against the per-context
+epoch table, and the result leaves on the result port of the same number.
+Software manages the tables through an AXI4-Lite control port, and a
+576-bit payload bus of the transmit engine passes through the block with
+a fixed latency of two cycles.
+
+All times below are in cycles of ``clk`` unless stated. An edge means a
+rising edge of ``clk``. A transfer on a valid/ready pair happens at an edge
+at which both are sampled high.
+
+2 Clocks and Resets
+===================
+
+2.1 Clocks
+----------
+
+The block has one clock input. The control clock is made inside.
+
+.. table:: Clocks
+
+   =========== =================================== ============ =====================================
+   Clock       Source                              Period       Domain
+   =========== =================================== ============ =====================================
+   ``clk``     port ``clk``                        909 ps       everything but the control port
+   ``ctl_clk`` ``clk`` divided by two inside       1,818 ps     AXI4-Lite port and its registers
+   =========== =================================== ============ =====================================
+
+Every rising edge of ``ctl_clk`` coincides with a rising edge of ``clk``.
+The chip finds which ones from ``ctl_phase``, a ``ctl_clk`` register that is
+low while the control domain is in reset and toggles at every rising edge of
+``ctl_clk`` after that. A monitor that samples ``ctl_phase`` at every ``clk``
+edge sees it change at edge *n* + 1 exactly when edge *n* was a ``ctl_clk``
+edge. ``ctl_phase`` is timed against ``clk`` like any other output.
+
+In scan shift mode (``test_mode`` = 1) ``ctl_clk`` is ``clk`` itself.
+
+2.2 Resets
+----------
+
+``rst_n`` and ``ctl_rst_n`` are active-low and may be asserted at any time.
+Each is synchronized to ``clk`` inside, so both its assertion and its
+release act on the block on a ``clk`` edge. Let edge *k* be the first edge
+at which the reset input is sampled high after a low period.
+
+.. table:: What each reset does
+
+   ============== =========================================================== ===================================================
+   Reset          Resets                                                      Leaves running
+   ============== =========================================================== ===================================================
+   ``rst_n``      lookup pipeline, FIFOs, tables, epoch copies, migration,    control domain, ``ctl_clk``, ``ctl_phase``,
+                  scrub, BIST, error counters                                 pass-through bus
+   ``ctl_rst_n``  ``ctl_clk`` divider, control registers, AXI4-Lite state     lookups, commands already passed to the core,
+                                                                              migration, scrub, BIST, pass-through bus
+   ============== =========================================================== ===================================================
+
+Core reset (``rst_n``):
+
+* From the third edge after the first edge at which ``rst_n`` is sampled
+  low, until initialization ends, every ``hdrN_ready`` is low and no result
+  is produced. Headers
+  accepted before the reset reached the pipeline may be lost, and no result
+  is owed for them.
+* After release every table entry is invalid, every path record and epoch
+  is zero, and the error counters are zero. Initialization clears the banks
+  (256 cycles) and the epoch copies. ``hdrN_ready`` rises no later than
+  edge *k* + 300.
+* While the core is in reset or initializing, a command (``CMD_OP``,
+  ``MIGRATE``, ``BIST_CTRL``) completes with SLVERR and no effect. A command
+  that was in flight in the core when the reset came completes with SLVERR.
+  Reads of the control registers complete normally. ``STATUS.core_ready``
+  is 0.
+* The pass-through bus keeps its two-cycle latency through the reset.
+
+Control reset (``ctl_rst_n``):
+
+* From the third edge after the first edge at which ``ctl_rst_n`` is
+  sampled low, until the control domain has left reset, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
+  ``cfg_rvalid`` are low and ``ctl_phase`` is low.
+* ``ctl_clk`` stops while ``ctl_rst_n`` is synchronized low. Its first
+  rising edge after release is at edge *k* + 4. The control registers are
+  held in reset for that ``ctl_clk`` edge and the next one, so the first
+  ``ctl_clk`` edge at which they can change is edge *k* + 8, and ``ctl_phase``
+  first rises just after edge *k* + 8. The first AXI4-Lite transfer can be
+  accepted at the ``ctl_clk`` edge that follows, edge *k* + 10.
+* Every control register returns to its reset value. A write or read in
+  progress on the port is abandoned with no response. A command already
+  passed to the core completes there, and its response is dropped.
+* Lookups, migrations, scrub jobs and BIST continue undisturbed.
+
+3 Ports
+=======
+
+3.1 Top-Level Ports
+-------------------
+
+Every input is sampled and every output is driven at ``clk`` edges, except
+the ``cfg_`` port, which belongs to ``ctl_clk``. ``N`` is 0 to 3.
+
+.. table:: Ports of fqr_top
+
+   ============================ ====== ======= =====================================================
+   Port                         Dir    Width   Function
+   ============================ ====== ======= =====================================================
+   ``clk``                      in     1       core clock, 1.1 GHz
+   ``rst_n``                    in     1       core reset, active low, asynchronous
+   ``ctl_rst_n``                in     1       control reset, active low, asynchronous
+   ``hdrN_valid``               in     1       header descriptor valid
+   ``hdrN_ready``               out    1       header accepted at this edge if valid (registered)
+   ``hdrN_flow``                in     20      flow label
+   ``hdrN_entropy``             in     14      path entropy
+   ``hdrN_path``                in     8       source path ID
+   ``hdrN_psn``                 in     24      packet sequence number
+   ``resN_valid``               out    1       result valid for one cycle; no backpressure
+   ``resN_hit``                 out    1       key found
+   ``resN_stale``               out    1       found, but the path epoch is not the context's
+   ``resN_psn_state``           out    2       0 expected, 1 ahead, 2 behind, 3 none (miss)
+   ``resN_ecc_error``           out    1       miss forced by an uncorrectable way entry
+   ``resN_ctx``                 out    12      context index on a hit, else 0
+   ``cfg_awvalid``, ``cfg_awready``  in/out 1  AXI4-Lite write address handshake
+   ``cfg_awaddr``               in     8       write byte address
+   ``cfg_wvalid``, ``cfg_wready``    in/out 1  write data handshake
+   ``cfg_wdata``                in     32      write data
+   ``cfg_wstrb``                in     4       write strobes (ignored, see 4.1)
+   ``cfg_bvalid``, ``cfg_bready``    out/in 1  write response handshake
+   ``cfg_bresp``                out    2       0 OKAY, 2 SLVERR
+   ``cfg_arvalid``, ``cfg_arready``  in/out 1  read address handshake
+   ``cfg_araddr``               in     8       read byte address
+   ``cfg_rvalid``, ``cfg_rready``    out/in 1  read data handshake
+   ``cfg_rdata``                out    32      read data
+   ``cfg_rresp``                out    2       0 OKAY, 2 SLVERR
+   ``ctl_phase``                out    1       phase of ``ctl_clk``, see 2.1
+   ``txp_in_valid``             in     1       pass-through beat valid
+   ``txp_in_data``              in     576     pass-through beat
+   ``txp_out_valid``            out    1       ``txp_in_valid`` two cycles later
+   ``txp_out_data``             out    576     ``txp_in_data`` two cycles later
+   ``scan_en``                  in     1       scan shift enable
+   ``test_mode``                in     1       scan mode: ``ctl_clk`` is ``clk``
+   ``scan_in``                  in     16      scan chain inputs
+   ``scan_out``                 out    16      scan chain outputs
+   ============================ ====== ======= =====================================================
+
+``cfg_awprot`` and ``cfg_arprot`` are not provided. In functional operation
+``scan_en`` and ``test_mode`` are 0. While ``resN_valid`` is 0 the other
+result outputs of port N are 0.
+
+3.2 Partition Ports
+-------------------
+
+``fqr_bank`` is placed four times by the top. Its functional inputs and
+outputs are registered inside the partition at its edge. ``WAYS`` is the
+number of ways, 4 in this design. The partition has no ready on ``req_``: it
+accepts one operation at every edge.
+
+.. table:: Ports of fqr_bank
+
+   ====================== ====== ========== ========================================================
+   Port                   Dir    Width      Function
+   ====================== ====== ========== ========================================================
+   ``clk``                in     1          core clock
+   ``rst_n``              in     1          core reset, active low, synchronous, registered by the top
+   ``ready``              out    1          tables cleared and no BIST running
+   ``req_valid``          in     1          operation valid
+   ``req_op``             in     2          0 lookup, 1 insert, 2 delete, 3 scrub
+   ``req_tag``            in     2          source port of a lookup, returned unchanged
+   ``req_set``            in     8          set (hash bits 7:0)
+   ``req_key``            in     42         key of a lookup, insert or delete
+   ``req_psn``            in     24         PSN of a lookup; initial expected PSN of an insert
+   ``req_ctx``            in     12         context of an insert or of a scrub job
+   ``req_epoch``          in     4          epoch of an insert or of a scrub job
+   ``req_inject``         in     2          insert only: 0 none, 1 flip one stored bit, 2 flip two
+   ``rsp_valid``          out    1          response valid, a fixed 6 edges after the request is registered
+   ``rsp_op``             out    2          ``req_op`` returned
+   ``rsp_tag``            out    2          ``req_tag`` returned
+   ``rsp_hit``            out    1          see 5.2
+   ``rsp_way``            out    3          way that hit or was written
+   ``rsp_ctx``            out    12         context of the hit entry
+   ``rsp_epoch``          out    4          path epoch of the hit entry
+   ``rsp_psn_state``      out    2          as ``resN_psn_state``
+   ``rsp_ecc``            out    2          bit 0 a single-bit error was corrected; bit 1 a way read uncorrectable
+   ``rsp_count``          out    3          see 5.2
+   ``bist_start``         in     1          one-cycle pulse: run March C- on every macro
+   ``bist_inject``        in     2*WAYS     invert the compare of these macros (fault injection)
+   ``bist_done``          out    1          high from the end of BIST until the next start
+   ``bist_fail``          out    2*WAYS     bit w: way macro w failed; bit WAYS+w: path macro w failed
+   ``scan_en``            in     1          scan shift enable
+   ``scan_in``            in     4          scan chain inputs
+   ``scan_out``           out    4          scan chain outputs
+   ====================== ====== ========== ========================================================
+
+4 Control Port
+==============
+
+4.1 Transfers
+-------------
+
+The control port is an AXI4-Lite slave of 32 bits on ``ctl_clk``. It takes
+one write and one read at a time. A write is accepted when both
+``cfg_awvalid`` and ``cfg_wvalid`` are high: ``cfg_awready`` and
+``cfg_wready`` then rise together for one ``ctl_clk`` cycle. Address bits
+1:0 are ignored. ``cfg_wstrb`` is ignored and every write writes the whole
+register. A write to an address not in the map, or to a read-only register,
+completes with SLVERR and has no effect. A read of an address not in the map
+returns 0 with SLVERR. The write response of ``CMD_OP`` and ``MIGRATE`` is
+withheld until the action completes, as section 6 states. Every other
+response comes within four ``ctl_clk`` cycles of the address handshake.
+
+4.2 Register Map
+----------------
+
+Fields not listed read 0. Reset values are those after ``ctl_rst_n``;
+the status fields follow the core.
+
+.. table:: Control registers
+
+   ======== ================ ===== ==================================================================
+   Address  Name             Type  Fields
+   ======== ================ ===== ==================================================================
+   0x00     ``ID``           RO    [31:8] 0x465152, [7:0] ``WAYS``
+   0x04     ``STATUS``       RO    [0] core_ready, [1] bist_busy, [2] migration_pending,
+                                   [3] scrub_busy, [6:4] scrub_jobs (0 to 4)
+   0x08     ``ECC_COUNT``    RO    [15:0] responses with a corrected error, [31:16] responses with an
+                                   uncorrectable way; both saturate, cleared by core reset
+   0x10     ``CMD_KEY_LO``   RW    [31:0] key[31:0]
+   0x14     ``CMD_KEY_HI``   RW    [9:0] key[41:32]
+   0x18     ``CMD_CTX``      RW    [11:0] ctx, [19:16] epoch
+   0x1C     ``CMD_PSN``      RW    [23:0] initial expected PSN of an insert
+   0x20     ``CMD_OP``       RW    [1:0] op (1 insert, 2 delete), [5:4] ECC inject of an insert;
+                                   a write starts the command
+   0x24     ``CMD_RESULT``   RO    [0] done, [1] found, [2] full, [6:4] way, [9:8] ecc
+   0x30     ``MIGRATE``      RW    [11:0] ctx, [19:16] new epoch; a write starts a migration
+   0x40     ``BIST_CTRL``    RW    write: [0] start, [1] inject, [13:8] inject target;
+                                   read: [1] inject, [13:8] target, [16] busy, [17] done
+   0x44     ``BIST_STATUS0`` RO    fail bits 31:0
+   0x48     ``BIST_STATUS1`` RO    [19:0] fail bits 51:32
+   ======== ================ ===== ==================================================================
+
+All RW fields reset to 0. A key is {flow[19:0], entropy[13:0], path[7:0]}:
+key[41:22] is the flow label, key[21:8] the entropy and key[7:0] the path ID.
+
+5 Lookups
+=========
+
+5.1 Header Path
+---------------
+
+A header is accepted at an edge at which ``hdrN_valid`` and ``hdrN_ready``
+are both high. ``hdrN_ready`` is a registered output. It is high while the
+core is ready, no BIST is draining or running, and port N's 4-entry FIFO
+has room. Without contention the FIFO drains at one header a cycle, so a
+port can be accepted at every edge.
+
+The key is hashed with CRC-10 (polynomial x^10 + x^9 + x^5 + x^4 + x + 1,
+0x233), initial value 0, no reflection and no final inversion, over the 42
+key bits from key[41] down to key[0]. Bits 9:8 of the CRC select the bank
+and bits 7:0 the set.
+
+Every accepted header gets exactly one result on the result port of the
+same number, and each port's results come in the order in which its
+headers were accepted. A header accepted at edge *a* with no other traffic
+in the block gives ``resN_valid`` sampled high at edge *a* + 14. Under
+contention results come later, never earlier.
+
+Headers of one key that arrive on different ports update its path record
+in the order in which the banks take them, which is free for headers
+accepted within the same latency window. A header accepted after the
+result of another header of the same key has left sees that header's
+update.
+
+5.2 Table Semantics
+-------------------
+
+Each bank holds ``WAYS`` ways of 256 sets. A way entry holds a valid bit,
+the 42-bit key, the 12-bit context and SEC-DED check bits. A path record
+belongs to each way entry and holds the expected PSN (24 bits), the path
+epoch (4 bits) and a state field (4 bits, [1:0] the last ``psn_state``).
+
+A lookup of key K in bank b and set s hits when a valid way of that set
+holds K. Keys are unique within a set, so at most one way hits. On a hit
+the path record of that way is updated, with E its expected PSN and P the
+header's PSN, and d = (P - E) mod 2^24:
+
+.. table:: PSN window
+
+   ===================== ================ ==================== ==================
+   Condition             ``psn_state``    New expected PSN     Name
+   ===================== ================ ==================== ==================
+   d = 0                 0                E + 1 mod 2^24       expected
+   1 <= d < 2^23         1                P + 1 mod 2^24       ahead
+   d >= 2^23             2                E (unchanged)        behind
+   ===================== ================ ==================== ==================
+
+A lookup always sees every earlier update of the same record, including
+one made by the header just before it at the previous edge. On a miss no
+record changes, ``resN_psn_state`` is 3 and ``resN_ctx`` is 0.
+
+The result is then checked against the context's epoch. The epoch of a
+context is the value in the epoch table, or the new epoch of a migration
+of that context that is pending (section 6.2). ``resN_stale`` is 1 when
+the key hits and the path epoch of its record differs from its context's
+epoch. A stale hit still updates the path record as above.
+
+ECC: an entry read with a single-bit error is corrected and used as if it
+had none. An entry read with an uncorrectable error never hits. When no
+other way of the set hits, the lookup result has ``resN_ecc_error`` = 1 and
+``resN_hit`` = 0. ``ECC_COUNT`` counts bank responses (of any operation)
+that saw a corrected error, and those that saw an uncorrectable way.
+
+Partition responses, per operation:
+
+.. table:: Response fields of fqr_bank
+
+   ========= ================================ ============================ =============================
+   Op        ``rsp_hit``                      ``rsp_way``                  ``rsp_count``
+   ========= ================================ ============================ =============================
+   lookup    key found                        way that hit                 0
+   insert    key was present and replaced     way written                  1 if written, 0 if set full
+   delete    key found and invalidated        way invalidated              0
+   scrub     0                                0                            ways invalidated
+   ========= ================================ ============================ =============================
+
+6 Commands
+==========
+
+6.1 Insert and Delete
+---------------------
+
+Software writes ``CMD_KEY_LO``, ``CMD_KEY_HI``, ``CMD_CTX`` and ``CMD_PSN``,
+then ``CMD_OP``. The write to ``CMD_OP`` clears ``CMD_RESULT.done`` and
+starts the command, and its write response is withheld until the bank has
+done the operation. ``CMD_RESULT`` then holds the outcome with done = 1.
+
+* Insert: if a valid way of the key's set holds the key, that way is
+  overwritten with the new context and ``found`` is 1. Otherwise the
+  lowest-numbered way that is invalid, or reads uncorrectable, is written.
+  If there is none, nothing changes and ``full`` is 1. A written way's path
+  record is set to expected PSN = ``CMD_PSN``, epoch = ``CMD_CTX.epoch``,
+  state 0. ``CMD_OP[5:4]`` = 1 stores the entry with one bit flipped, and 2
+  with two bits flipped, for tests of the ECC.
+* Delete: a valid way that holds the key is invalidated and ``found`` is 1.
+  Otherwise nothing changes.
+* ``CMD_OP`` with op 0 or 3 completes with SLVERR and no effect.
+
+``CMD_RESULT.ecc`` gives ``rsp_ecc`` of the operation. A header accepted
+after the write response of a command sees its effect. A header accepted
+before the response, whose key the command changes, sees the table either
+before or after the command: the order is free.
+
+6.2 Migration
+-------------
+
+A write to ``MIGRATE`` retires every path of context C = ``MIGRATE.ctx``
+by giving C the new epoch. The migration is accepted when the single
+pending-migration register is free. A write that arrives while it is busy
+waits, with its response withheld, until it is released. On acceptance:
+
+* if four scrub jobs are queued or running, the core is not ready, or BIST
+  is draining or running, the write completes with SLVERR and nothing
+  changes;
+* otherwise the pending register takes (C, epoch), and from the next edge
+  every port compares results of C against the new epoch. Each of the four
+  epoch copies is then written. The register is released no later than 40
+  cycles after acceptance, whatever the header traffic.
+* every queued or running scrub job of context C takes the new epoch, and
+  a new job (C, epoch) is queued. The write then completes with OKAY.
+
+Results that leave after the write response use the new epoch. Results
+that leave before it may use either epoch. A migration that is waiting when
+a control reset comes is still carried out, and its response is dropped.
+Software finds its outcome in ``STATUS`` and in the results.
+
+6.3 Scrub
+---------
+
+The scrub engine runs one job at a time, in the order the jobs were
+queued, starting each once its migration's pending register is released.
+A job (C, e) visits every set of every bank once and invalidates each way
+that holds context C with a path epoch other than e, and each way that
+reads uncorrectable. A job completes within 5,000 cycles of its start,
+whatever the header traffic. Scrub and commands wait behind headers but get
+at least one bank slot in 16 while they wait.
+
+While a job runs, a header whose entry the job removes may hit or miss.
+Once ``STATUS.scrub_busy`` is 0 every entry that the jobs removed misses.
+An entry inserted again with the new epoch is kept, whether or not the job
+has passed its set.
+
+7 Memory BIST
+=============
+
+A write to ``BIST_CTRL`` with bit 0 set starts the memory BIST. The write
+completes with OKAY at once, or with SLVERR while the core is not ready or
+BIST is already running. Then:
+
+1. Every ``hdrN_ready`` falls, and commands complete with SLVERR.
+2. The block waits until the FIFOs, the pipeline, the pending-migration
+   register and the scrub queue are empty. Every header accepted before
+   step 1 gets its normal result, and queued scrub jobs finish.
+3. March C- runs on every macro at once. ``STATUS.bist_busy`` and
+   ``BIST_CTRL.busy`` are 1 from the write until the end.
+4. Every table entry, path record and epoch is cleared, ``BIST_CTRL.done``
+   rises, the fail bits are valid and ``hdrN_ready`` rises again. Steps 3
+   and 4 take less than 4,000 cycles.
+
+A fail bit is 1 for a macro that failed. With ``BIST_CTRL.inject`` = 1 the
+compare of the macro whose fail bit is ``BIST_CTRL.target`` is inverted, so
+that this macro, and only it, fails.
+
+.. table:: BIST fail bits (laid out for up to six ways)
+
+   ================= ==================================
+   Bit               Macro
+   ================= ==================================
+   12*b + w          way macro w of bank b
+   12*b + 6 + w      path macro w of bank b
+   48 + p            epoch copy of port p
+   ================= ==================================
+
+Bits of macros that do not exist (w >= ``WAYS``) read 0.
+
+8 Pass-Through Bus
+==================
+
+A beat presented on ``txp_in_valid`` and ``txp_in_data`` at edge *t*
+appears on ``txp_out_valid`` and ``txp_out_data`` sampled at edge *t* + 2.
+The bus has no backpressure and no reset, and passes beats through both
+resets. After power-up ``txp_out_valid`` is unknown until ``txp_in_valid``
+has been driven for two cycles. ``txp_out_data`` keeps its last valid value while
+``txp_out_valid`` is 0.
+
+9 Scan
+======
+
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1, ``clk`` at 100 MHz)
+``scan_in[i]`` shifts into chain *i*, and ``scan_out[i]`` gives its last
+bit. Both resets are applied when the tester leaves shift mode.

@@ -1,0 +1,960 @@
+.. ============================================================================
+.. specification.rst : design specification of the resolver
+.. ============================================================================
+
+==================================
+Isopoda-FQR Design Specification
+==================================
+
+1 Design
+========
+
+Isopoda-FQR resolves each received RDMA header of a multipath NIC to the
+physical queue-pair context that owns its network path. The NIC sprays the
+packets of one connection over many paths, and the receive side maps each
+header back to one context through this block.
+
+Four ingress ports each present one parsed header descriptor over
+valid/ready. The top hashes the 42-bit key {flow label, path entropy, source
+path ID} and sends the request through a 4x4 request crossbar to one of four
+hash banks. A bank finds the key in a set-associative table, returns a 12-bit
+context index, and read-modify-writes the path record that tracks the
+expected PSN of that path. A response crossbar carries the result back to its
+port, where the path epoch is checked against the per-context epoch table.
+Results leave on four result ports in the order in which their headers were
+accepted.
+
+Software manages the tables through a 32-bit AXI4-Lite port on a control clock
+of half the core rate. A live migration retires all paths of a context with
+one epoch write, and a scrub engine then deletes the stale entries. The
+576-bit payload bus of the transmit engine passes through the block with two
+cycles of latency. The block is designed for 1.1 GHz and is taken to a routed
+GDS in ASAP7.
+
+What is seen at the ports and registers is defined in the Interface
+Specification. This document specifies the implementation behind it.
+
+1.1 Levels and Instances
+------------------------
+
+The design has two levels, and the names below are used by the constraints,
+the sign-off limits and the layout scripts.
+
+.. table:: Levels
+
+   =========== ============ ================================================ ====================
+   Level       Module       Instances                                        Placed cells
+   =========== ============ ================================================ ====================
+   Top         ``fqr_top``  1                                                18,000 of its own
+   Partition   ``fqr_bank`` ``u_bank0`` (NW), ``u_bank1`` (NE),              22,000 each
+                            ``u_bank2`` (SW), ``u_bank3`` (SE)
+   =========== ============ ================================================ ====================
+
+The design holds about 106,000 placed cells and 36 SRAM macros. The cell
+counts are planned and are recomputed from the first synthesis with scan
+flops. ``fqr_bank`` is hardened once and placed four times, mirrored so that
+its port edge faces the central spine.
+
+1.2 Sizing Parameter
+--------------------
+
+``WAYS`` sets the number of ways per bank. It may take the values 3 to 6 and
+is planned at 4. Each way adds one way macro and one path macro to each bank,
+so the design holds 8 x ``WAYS`` + 4 macros. Capacity follows ``WAYS``, and
+the lookup rate does not. The table below gives the size at each value.
+
+.. table:: Size by WAYS
+
+   ======== ======== ================== ===============
+   WAYS     Macros   Entries per bank   Entries in all
+   ======== ======== ================== ===============
+   3        28       768                3,072
+   4        36       1,024              4,096
+   5        44       1,280              5,120
+   6        52       1,536              6,144
+   ======== ======== ================== ===============
+
+The cells are counted at the first full synthesis, and ``WAYS`` is then set
+to the value whose placed count comes nearest 106,000. If no value in the
+range comes within 15%, the planned size in this document is corrected
+instead, and no logic is added or removed to reach it. ``WAYS`` is the default
+parameter of both ``fqr_top`` and ``fqr_bank`` and is changed in both at once,
+because the hardened partition is placed without a parameter override.
+
+
+2 Clocks, Resets and Modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has one clock input, and the control clock is made inside the top.
+Both clocks are listed below.
+
+.. table:: Clocks
+
+   =========== ============================================ ========== ========== ==================================
+   Clock       Source                                       func       shift      Domain
+   =========== ============================================ ========== ========== ==================================
+   ``clk``     port ``clk``                                 909 ps     10 ns      everything but the control port
+   ``ctl_clk`` ``clk`` divided by two in ``clock_divider``, 1,818 ps   10 ns      AXI4-Lite slave and the control
+               through ``clock_mux``                                              registers, in the top only
+   =========== ============================================ ========== ========== ==================================
+
+``ctl_clk`` is a generated clock of ``clk``, defined at the output of
+``clock_mux``. Transfers between the two domains are therefore synchronous and
+timed, and no synchronizer stands between them. The divider is a register
+that toggles at each ``clk`` edge, and each rising edge of ``ctl_clk``
+follows a rising edge of ``clk``. In shift mode ``test_mode`` selects ``clk``
+in ``clock_mux``.
+
+``ctl_phase`` gives the phase of the divided clock at the boundary, so that
+the chip can align its control clock. It is a ``ctl_clk`` register with
+the behaviour given in the Interface Specification, section 2.1. It is not
+part of the ``cfg_`` port. It is timed against ``clk`` with the 455 ps output
+budget of section 2.5, because under the ``cfg_`` budget (818 ps on the
+1,818 ps clock) it could arrive after the ``clk`` edge that must sample it.
+
+2.2 Timing Targets
+------------------
+
+Timing is closed at the conditions below.
+
+.. table:: Timing conditions
+
+   ======================== ==================================================
+   Item                     Value
+   ======================== ==================================================
+   Setup corner             SS, 0.63 V, 100 C
+   Hold corners             SS and FF
+   On-chip variation        5% derate, early and late, on cells and nets
+   Macro arcs               10% derate, since the macro views are typical only
+   Clock uncertainty        27 ps for setup, 8 ps for hold
+   ======================== ==================================================
+
+2.3 Resets
+----------
+
+Two resets enter as active-low asynchronous inputs, ``rst_n`` for the core
+domain and ``ctl_rst_n`` for the control domain. Each passes through a
+``reset_sync`` wrapper, and both wrappers are clocked by ``clk``. A wrapper
+holds two flops with asynchronous clear, which form the synchronizer and are
+the only cells that the raw input reaches. Two plain ``clk`` flops follow
+them. The second drives all synchronous resets of its domain, and in the
+control domain it also drives the divider. Assertion therefore acts on a
+``clk`` edge just as release does, and no flop beside running logic sees an
+asynchronous reset. If the input is first sampled high at edge *k*, the
+retimed reset falls just after edge *k* + 3. The edges at which each reset
+acts at the ports are given in the Interface Specification, section 2.2.
+
+A reset of one domain alone leaves the other domain running. The table below
+lists what each reset holds.
+
+.. table:: Reset domains
+
+   ============== ============================================= =============================================
+   Reset          Holds in reset                                Keeps running
+   ============== ============================================= =============================================
+   ``rst_n``      ingress, crossbars, banks, epoch copies,      ``clock_divider``, ``ctl_clk``, ``control``,
+                  migration, scrub, BIST, error counters        ``passthrough``
+   ``ctl_rst_n``  ``clock_divider``, ``control``                lookups, commands already in the core,
+                                                                migration, scrub, BIST, ``passthrough``
+   ============== ============================================= =============================================
+
+The partitions receive the core reset from a top register as a synchronous
+``rst_n``. After the core reset releases, each bank clears its tables in 256
+cycles and the top clears the four epoch copies, and only then do the
+``hdrN_ready`` outputs rise. While the core is in reset or initializing, a
+control command that needs the core completes with SLVERR and no effect. The
+divider is outside the core domain, so ``ctl_clk`` keeps running through a
+core reset. The two ``passthrough`` stages have no reset and pass beats
+through either reset.
+
+The control flops use a synchronous reset, which needs ``ctl_clk`` edges, but
+the divider holds ``ctl_clk`` still during a control reset. The divider is
+therefore released first, and the control flops stay in reset for two more
+``ctl_clk`` edges. ``clock_divider`` provides this as ``domain_reset``, a
+``clk`` register that stays high until just after edge *k* + 7, so that the
+control flops see it at the ``ctl_clk`` edges *k* + 4 and *k* + 6. The same
+register gates the AXI ready and valid outputs and ``ctl_phase`` low until
+the control flops have left reset.
+
+Both resets are applied when the tester leaves shift mode for functional
+operation.
+
+2.4 Modes
+---------
+
+The block has two modes, and the constraint sets carry the same names. The
+clock periods of each mode are given in section 2.1.
+
+.. table:: Modes
+
+   ======== =========== ============= =======================================
+   Mode     ``scan_en`` ``test_mode`` Use
+   ======== =========== ============= =======================================
+   func     0           0             operation and memory BIST
+   shift    1           1             scan shift through the 16 chains
+   ======== =========== ============= =======================================
+
+2.5 Port Budgets
+----------------
+
+Each port group carries one budget. An input budget is the latest arrival of
+the input after the clock edge, and an output budget is the time that the
+chip needs after the output. Both are counted from the mean clock arrival at
+the block's registers, and the earliest arrival is 0. Each port is driven by
+a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. The budgets are listed below.
+
+.. table:: Port budgets
+
+   ================================ =========== ======== ======== ======== ==============================
+   Ports                            Clock       Mode     In       Out      Note
+   ================================ =========== ======== ======== ======== ==============================
+   ``hdrN_`` inputs                 ``clk``     func     364 ps            registered at the west pins
+   ``hdrN_ready``                   ``clk``     func              455 ps   registered output
+   ``resN_``                        ``clk``     func              455 ps   result register at the pins
+   ``cfg_``                         ``ctl_clk`` func     818 ps   818 ps   AXI4-Lite slave
+   ``ctl_phase``                    ``clk``     func              455 ps   ``ctl_clk`` register
+   ``txp_in_``, ``txp_out_``        ``clk``     func     500 ps   500 ps   pass-through stages
+   other ports                      ``clk``     func     364 ps   455 ps
+   other ports                      ``clk``     shift    3 ns     3 ns
+   ``rst_n``, ``ctl_rst_n``         none        both     909 ps            maximum delay, no hold check
+   ================================ =========== ======== ======== ======== ==============================
+
+``scan_en`` and ``test_mode`` are held constant in each mode by case analysis.
+The reset inputs are asynchronous and reach only their synchronizers. Their
+maximum delay of 909 ps keeps the path from the pin to the synchronizer within
+one cycle, so that the edges given in the Interface Specification, section
+2.2, count from the pin. A hold check has no meaning on an asynchronous
+input.
+
+
+3 Lookup Pipeline
+=================
+
+3.1 Cycle Table
+---------------
+
+A header accepted at edge *a* gives ``resN_valid`` at edge *a* + 14 when no
+other request contends, against the limit of 16 cycles. Cycle *n* is the
+interval between edge *a* + *n* - 1 and edge *a* + *n*, and the register of
+each cycle is loaded at the edge that ends it. The cycles are listed below.
+
+.. table:: Lookup pipeline
+
+   ======= ================== ==========================================================================
+   Cycle   Unit               Work
+   ======= ================== ==========================================================================
+   1       ``ingress``        header register at the west pins, written into the 4-entry FIFO of the port
+                              in the spine, which is bypassed when empty
+   2       ``ingress``        CRC-10 hash of the FIFO head, registered as bank = hash[9:8] and
+                              set = hash[7:0]
+   3       ``request_xbar``   round-robin per bank among the four ports and maintenance, with the
+                              rules of section 4.6, driven straight to the partition pins
+   4       ``fqr_bank``       request register at the partition pins (edge *r* = *a* + 3)
+   5       ``bank_lookup``    way macro address and enable for all ways, sampled at *r* + 2
+   6       ``bank_lookup``    218 ps way access and SEC-DED syndrome
+   7       ``bank_lookup``    correction, 42-bit key compare per way, hit way
+   8       ``bank_path``      path macro read of all ways at set[7:1], address sampled at *r* + 4,
+                              data registered at *r* + 5
+   9       ``bank_path``      forwarding mux, window compare and PSN increment, record and mask into
+                              the macro at *r* + 6, way write of a maintenance operation at *r* + 6,
+                              response register
+   10      ``fqr_bank``       response register at the partition pins
+   11      ``response_xbar``  register loaded from the partition pins, route by tag, epoch address
+   12      ``epoch_check``    epoch macro read from the copy of the port
+   13      ``epoch_check``    4-bit select by ctx[5:0], compare with the path epoch and the
+                              pending-migration register
+   14      ``epoch_check``    result register at the east pins
+   ======= ================== ==========================================================================
+
+A partition delivers its response a fixed 6 edges after its request register
+is loaded, for all operations.
+
+3.2 Order of Results
+--------------------
+
+A port issues at most one request per cycle, its FIFO drains in order, and the
+latency after the grant is the same through all banks. The results of one
+port therefore arrive in grant order and never collide in the response
+crossbar, which needs no arbitration. Each port drains its FIFO at up to one
+request per cycle. The rate argument is given in section 9.4.
+
+
+4 Bank Partition
+================
+
+4.1 Organization
+----------------
+
+Each bank holds ``WAYS`` way macros of 256 entries of 64 bits and ``WAYS``
+path macros of 128 words of 64 bits. A path macro word holds two 32-bit
+records, which are written with the bit mask. The record of way *w* and set
+*s* sits in path macro *w* at address *s*\[7:1], in the low half when
+*s*\[0] is 0 and in the high half when it is 1. Each way entry therefore owns
+one path record.
+
+4.2 Way Entries and ECC
+-----------------------
+
+A way entry holds 57 data bits and 7 check bits of a Hsiao SEC-DED code. The
+code uses 57 distinct odd-weight columns, namely all 35 of weight 3, all 21 of
+weight 5 and the one of weight 7. The layout of a way word is given below.
+
+.. table:: Way word
+
+   ========= ========== ============================================
+   Bits      Field      Content
+   ========= ========== ============================================
+   63:57     check      Hsiao check bits
+   56        valid      entry in use
+   55:14     key        {flow[19:0], entropy[13:0], path[7:0]}
+   13:2      ctx        context index
+   1:0       reserved   0
+   ========= ========== ============================================
+
+The all-zero word is a valid codeword of an invalid entry, so clearing writes
+zeros. A single-bit error is corrected in the lookup and counted. A way that
+reads with a double-bit error never hits. It forces a miss with
+``ecc_error`` only when no other way of the set hits, so that one bad way
+does not hide the other keys of its set. For tests of the ECC, an insert with
+``req_inject`` = 1 flips stored bit 20 after encoding, and ``req_inject`` = 2
+flips bits 20 and 21.
+
+4.3 Path Records
+----------------
+
+The layout of a path record is given below. The window rules that update it
+are defined in the Interface Specification, section 5.2, and are checked by
+the protocol models of section 10.2.
+
+.. table:: Path record
+
+   ========= ============ ==============================================
+   Bits      Field        Content
+   ========= ============ ==============================================
+   31:8      expected     expected PSN of the path
+   7:4       epoch        path epoch written by the insert
+   3:0       state        [1:0] the last ``psn_state``, [3:2] zero
+   ========= ============ ==============================================
+
+4.4 Path Update and Bypass
+--------------------------
+
+The path record of a lookup is read in cycle 8, registered, and written back
+at the edge that ends cycle 9. The update is a loop of one cycle from the
+forwarding registers through the forwarding mux, window compare and increment,
+and the macro access sits outside it. Back-to-back headers on one path thus
+see the new PSN without a stall. A read in cycle 9 instead would put the
+macro access inside the loop and leave it no margin in 909 ps.
+
+An operation one cycle behind reads the macro before the write, and one two
+cycles behind reads it on the edge of the write, where the macro gives no
+valid data. A two-entry bypass therefore holds the last two written words.
+It is compared on {way, set[7:1]}, and the written half is merged into the
+word so that two sets sharing a word are both served. An insert initializes
+its record through the same write path and updates the bypass as well. The
+simulation model of the path macro returns unknown data for a read on the edge
+of a write to the same word, so a missing bypass shows in simulation.
+
+4.5 Insert, Delete and Scrub
+----------------------------
+
+Insert, delete and scrub use the lookup pipeline and write their way at the
+edge that ends cycle 9.
+
+* An insert whose key matches a valid way of its set overwrites that way with
+  the new context and initializes its path record with the new epoch and PSN.
+  A migrated path that is inserted again is thus kept, and a later scrub does
+  not remove it. Otherwise the insert writes the lowest-numbered way that is
+  invalid or reads with a double-bit error. A full set is reported and left
+  unchanged.
+* A delete invalidates the way that holds its key.
+* A scrub operation reads a whole set with its path records. It invalidates
+  each way whose context equals the job's and whose path epoch differs from
+  the job's epoch, and each way that reads with a double-bit error.
+
+A way write uses the slot that its grant reserved (section 4.6). The set
+interlock keeps other requests away from the set until the write is done, so
+no way forwarding is needed. A bank operation therefore sees all earlier
+operations in grant order.
+
+4.6 Arbitration
+---------------
+
+``request_xbar`` gives each bank at most one grant per cycle. It arbitrates
+round-robin among the four ports and maintenance, which covers scrub
+operations and the inserts and deletes of the control port. The rules below
+apply in this order.
+
+1. A grant of an operation that writes a way (insert, delete, scrub) at edge
+   *r* reserves the bank's request slot at *r* + 4, and nothing else is
+   granted to that bank in that slot. The way write at *r* + 6 then falls
+   where no way address is driven, since the way macro has a single port.
+2. A request whose bank and set match a maintenance operation still in flight
+   in that bank is held, from the maintenance grant until its way write (set
+   interlock).
+3. Maintenance has the lowest priority, but while it waits it gets at least
+   one grant in 16 cycles of each bank. Scrub issues at most one operation per
+   bank every four cycles.
+4. While a migration's epoch update is pending on a port's copy, that port
+   gets no grant in up to two cycles, so that the copy has the two idle
+   cycles that its read-modify-write needs.
+
+The arbiter is the only place where requests wait. A bank accepts one
+operation every cycle and never stalls, so ``req_`` has no ready.
+
+4.7 Partition Boundary
+----------------------
+
+The functional inputs and outputs of ``fqr_bank`` are registered inside the
+partition at its edge, so each port path is flop to pin or pin to flop.
+``clk``, ``scan_en`` and the scan ports are not registered, because a register
+on ``scan_en`` would break full scan. ``rst_n`` comes from a top register and
+drives the synchronous resets of the partition directly. The ports are listed
+in the Interface Specification, section 3.2. At ``WAYS`` = 4 they come to 159
+signal pins (97 on ``req_``, 32 on ``rsp_``, 18 on ``bist_``, 9 for scan, and
+``clk``, ``rst_n`` and ``ready``).
+
+
+5 Top Units
+===========
+
+5.1 Units
+---------
+
+The top holds the units below, one module per file.
+
+.. table:: Units of fqr_top
+
+   ================== ======= =====================================================================
+   Unit               Count   Function
+   ================== ======= =====================================================================
+   ``ingress``        4       header register at the west pins, 4-entry FIFO, registered ready
+   ``hash``           5       CRC-10 of the key, inside each ``ingress`` and inside ``command``
+   ``request_xbar``   1       per-bank arbitration of section 4.6, request registers to the banks
+   ``response_xbar``  1       response registers from the banks, route by tag
+   ``epoch_check``    4       epoch compare per port, with its ``sram_epoch`` copy, result register
+   ``migration``      1       pending-migration register and the update of the four copies
+   ``scrub``          1       job queue and the walk over all sets of all banks
+   ``command``        1       inserts and deletes of the control port, with their hash
+   ``ecc_counter``    2       saturating counts of corrected and uncorrectable responses
+   ``control``        1       AXI4-Lite slave and register file on ``ctl_clk``
+   ``bist_top``       1       drain, March C- on the epoch macros, status of all macros
+   ``passthrough``    1       two stages of the payload bus
+   ``clock_divider``  1       divide-by-2 register and ``domain_reset``
+   ``clock_mux``      1       one kit cell selecting ``ctl_clk``
+   ``reset_sync``     2       core and control reset synchronizers
+   ================== ======= =====================================================================
+
+SRAMs, clock gates and synchronizers are used only behind their wrappers
+(``sram_way``, ``sram_path``, ``sram_epoch``, ``clock_gate``,
+``reset_sync``).
+
+5.2 Epoch Table and Migration
+-----------------------------
+
+The epoch table holds 4,096 epochs of 4 bits, 64 to a 256-bit macro word.
+Context *c* sits in word *c*\[11:6] at bits 4 *c*\[5:0] + 3 down to
+4 *c*\[5:0]. The table is replicated in four ``sram_epoch`` copies, one per
+port, and a copy is read only by the results of its port.
+
+A migration command names a context and its new epoch. It is accepted only
+while the single pending-migration register is free. A migration that arrives
+while the register is busy waits, with its AXI write response withheld, and
+is accepted after the release. Without this wait a second migration could
+overwrite the register before all copies had taken the first. On acceptance
+the register takes the context and epoch, and all four ``epoch_check`` units
+compare against it from the next edge, so all ports see the change at once.
+
+Each copy then takes a read-modify-write in two idle cycles, which arbitration
+rule 4 provides. A grant held back in cycle 3 leaves the copy of that port
+idle nine cycles later, in cycle 12. The four copies are therefore updated
+independently and in parallel, each as its port yields the two cycles. The
+register is released two cycles after the last copy is written, when no read
+of an old word can still reach the compare. A migration is refused with SLVERR
+while four scrub jobs are queued or running, while the core is not ready, and
+while BIST runs or drains.
+
+5.3 Scrub Engine
+----------------
+
+The scrub engine queues one job per accepted migration, four at most, so an
+epoch never wraps over unscrubbed entries. Accepting a migration of a context
+rewrites the epoch of each queued or running job of that context to the new
+value, so that an older job never deletes entries of the newer epoch. A job
+starts once the register of its migration is released. It visits all 256
+sets of each bank, with at most one operation per bank every four cycles, and
+the banks are walked in parallel.
+
+5.4 Control Port
+----------------
+
+``control`` holds the AXI4-Lite slave and the register file on ``ctl_clk``.
+It passes commands to the core as start pulses of one ``ctl_clk`` cycle and
+holds their fields until the core answers. The core answers with a done pulse
+of two ``clk`` cycles, so that ``ctl_clk`` samples it once. The status fields
+are read from core registers directly, since the clocks are synchronous.
+
+5.5 Entry to Memory BIST
+------------------------
+
+A write to ``BIST_CTRL`` first drops all ``hdrN_ready`` outputs and refuses
+commands. ``bist_top`` then waits until the FIFOs, the pipeline, the
+pending-migration register and the scrub queue are empty, and only then
+switches the macro wrappers to BIST. Each header accepted before the write
+gets its normal result, and no path write in flight lands in a macro under
+test.
+
+5.6 Pass-Through Bus
+--------------------
+
+``passthrough`` registers ``txp_in_`` twice and drives ``txp_out_``. The
+stages have no reset, so the bus keeps its latency of two cycles through a
+core reset. The data flops of each stage are clock-gated by the input valid
+of that stage, and the valid flops are not gated. Stage one sits in the
+southern half of the spine and stage two in the northern half, each within
+about 100 um of its pins.
+
+
+6 Memories
+==========
+
+The design uses three macros of the ASAP7 platform, each behind a wrapper
+that adds the BIST multiplexers. The behavioural models that the platform
+ships for them are missing or have the wrong ports, so the project writes
+them. The macros are listed below.
+
+.. table:: Macros
+
+   ================ ============================ ================ ========== ====== ======= ======= ==========
+   Wrapper          Macro                        Size (um)        Per bank   Top    Total   Power   Total
+                                                                                            each    power
+   ================ ============================ ================ ========== ====== ======= ======= ==========
+   ``sram_way``     ``fakeram_256x64`` (1RW)     16.72 x 42.00    4          0      16      2.0 mW  32.0 mW
+   ``sram_path``    ``fakeregfile_128x64``       8.36 x 33.60     4          0      16      1.6 mW  25.6 mW
+                    (1R1W, bit mask)
+   ``sram_epoch``   ``fakeram7_64x256`` (1RW)    33.25 x 46.80    0          4      4       3.5 mW  14.0 mW
+   ================ ============================ ================ ========== ====== ======= ======= ==========
+
+The power figures are estimates at full access rate. The macros have a typical
+timing view only, so their arcs carry a 10% derate, and each figure that
+rests on them, the 218 ps way access included, is an estimate. All macro pins
+are on the left edge on M4, and only M1 to M4 are obstructed. A macro is
+placed in R0 or MY, with its pin edge facing the logic that it serves. The
+macro inputs need about 50 ps of hold at each corner, which the pin-access
+channels of section 8.3 leave room for.
+
+
+7 Test
+======
+
+7.1 Scan
+--------
+
+Full scan uses mux-D scan flops with synchronous reset. The scan flop of the
+kit has no asynchronous reset, so only the two flops with asynchronous clear
+in each ``reset_sync`` stay out of the chains. Each partition has four chains
+on ``scan_in[3:0]`` and ``scan_out[3:0]``. Each of the 16 top chains is a top
+segment followed by one partition chain, and the chains are balanced within
+10%. The chains are stitched by location after the first global placement,
+and their lengths follow from that placement.
+
+7.2 Clock Gating
+----------------
+
+Clock gates are ``clock_gate`` wrappers around the ICG cell of the kit, with
+the test enable tied to ``scan_en`` so that gated flops shift. They are used
+on wide registers that are loaded only with a valid item, such as the FIFO
+entries and the pass-through data.
+
+7.3 Memory BIST
+---------------
+
+Memory BIST runs a March C- on all macros at speed in func mode. A write to
+``BIST_CTRL`` starts it in ``bist_top`` and in the ``bank_bist`` of each
+bank, after the drain of section 5.5. Lookups are refused while it runs, and
+the tables are cleared when it ends. ``BIST_STATUS0`` and ``BIST_STATUS1`` give
+one pass/fail bit for each macro and are laid out for ``WAYS`` = 6. The bit
+positions are given in the Interface Specification, section 7.
+
+7.4 Threshold Voltage
+---------------------
+
+Flops and the clock tree use RVT cells. LVT and SLVT cells are used only where
+timing repair needs them. The SLVT share is held at or below 32% of the cells
+at each level, as counted by a script of the project on each final netlist.
+The share is measured from the first placement on and recorded in the run
+table.
+
+
+8 Floorplan and Power
+=====================
+
+8.1 Arrangement
+---------------
+
+The die is a 2 x 2 array of partitions with a north-south spine between the
+columns and a horizontal channel between the rows. The figures below are
+planned and are recomputed from the first synthesis, as section 9.1 derives.
+
+.. table:: Arrangement
+
+   ========================== ================================================================
+   Item                       Plan
+   ========================== ================================================================
+   Partition outline          97 x 126 um (1:1.3) at 54% starting utilization
+   Partition orientations     ``u_bank0`` R0 at NW, ``u_bank1`` MY at NE, ``u_bank2`` MX at SW,
+                              ``u_bank3`` R180 at SE, flush with the die edges
+   Spine                      about 58 um wide, from its contents (section 9.3)
+   Central channel            10 um high
+   Die                        about 252 x 262 um
+   ========================== ================================================================
+
+The spine is a placement region of the top that holds logic and macros. The
+limit of 10 um on top channels applies to the central channel.
+
+8.2 Pin Placement
+-----------------
+
+The pins of the top are placed by interface as listed below.
+
+.. table:: Top pin placement
+
+   ======================================================= ================================================
+   Ports                                                   Place
+   ======================================================= ================================================
+   ``hdr0_`` to ``hdr3_`` (272 pins)                       west edge, in the central channel, on M4 and M6
+                                                           in a fixed pattern
+   ``res0_`` to ``res3_`` (72 pins)                        east edge, in the central channel
+   ``cfg_``, ``ctl_phase``                                 south edge, beside the spine
+   ``txp_in_`` (577 pins)                                  south edge, within the spine
+   ``txp_out_`` (577 pins)                                 north edge, within the spine
+   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   south edge, beside the spine
+   ``clk``, ``rst_n``, ``ctl_rst_n``                       south edge, at the centre line of the spine
+   ======================================================= ================================================
+
+8.3 Partition Floorplan
+-----------------------
+
+In the R0 view the port edge of a partition is east, and its ports lie in the
+24 um of that edge nearest the central channel, which is the south end, on M4
+and M6. The macros stand in vertical columns along the west edge, in MY, so
+that all pin edges face east toward the logic. Each column is followed by a
+pin-access channel that holds its read logic and the hold buffers of its
+inputs. The candidate columns, from west to east, are [way way path],
+[way way path] and [path path], with the path columns nearest the PSN logic.
+A row of macros along the north or south edge is not used, because the pins
+of these macros face only west or east.
+
+8.4 Spine
+---------
+
+The crossbars, the FIFOs, the hash units and the epoch checks sit at the
+centre of the spine, beside the port windows of the partitions. Two epoch
+macros are stacked at each end of the spine, with their pins facing the free
+strip of the spine. ``control``, ``bist_top`` and ``scrub`` sit near the
+south pins. The pass-through wires cross the epoch macros on M5 and M7.
+
+8.5 Central Channel
+-------------------
+
+The central channel holds only the ingress registers at its west end and the
+result registers at its east end. The 272 ingress wires run from west to east
+in its western half on M4 and M6, and the FIFOs and hash units sit in the
+spine. Global routing must show no overflow in the channel before detailed
+routing. If it does overflow, each header is carried over the channel in two
+beats on links of half width. The rate of one header every two cycles allows
+that, and it costs one cycle of latency.
+
+8.6 Routing Layers
+------------------
+
+The partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9
+carry power only.
+
+8.7 Power Grid and Bumps
+------------------------
+
+The partition grid uses M1 and M2 rails, M5 and M6 straps and M7 supply pins.
+The top grid is a mesh on M8 and M9, as wide as the rules allow for each rail,
+since those layers carry no signals. It joins the M7 supply pins of each
+partition and drops through M7 to M5 in the spine. The grid has the same
+density everywhere, so the width of the spine includes the M7 tracks that its
+via stacks take.
+
+The grid is fed by bumps on a 50 um pitch over the whole outline in a VDD/VSS
+checkerboard, which gives one bump of each rail per 5,000 um2. Each bump feeds
+the M9 straps of its rail under a 25 um pad. The planned die of
+252 x 262 um holds a 5 x 5 array of bump sites, 13 of one rail and 12 of the
+other.
+
+
+9 Derived Sizes and Margins
+===========================
+
+9.1 Partition Outline and Die
+-----------------------------
+
+The partition outline is (cell area + macro area) / 0.54 at an aspect ratio of
+1:1.3. The cell area below is planned at about 0.12 um2 per placed cell, scan
+flops included, and is replaced by the area of the first synthesis.
+
+.. table:: Partition outline
+
+   ============================================ ===================
+   Item                                         Value
+   ============================================ ===================
+   Way macros, 4 x 16.72 x 42.00 um             2,809 um2
+   Path macros, 4 x 8.36 x 33.60 um             1,124 um2
+   Standard cells, 22,000 (planned)             2,670 um2
+   Sum / 0.54                                   12,230 um2
+   Width, (12,230 / 1.3)^0.5                    97 um
+   Height, 1.3 x width                          126 um
+   ============================================ ===================
+
+The tallest macro column, [way way path], needs 42.00 + 42.00 + 33.60 =
+117.6 um of the 126 um height, which leaves 8.4 um for halos. The three
+columns are 16.72 + 16.72 + 8.36 = 41.8 um wide, and the rest of the 97 um
+width holds the pin-access channels and the logic. The die is then
+2 x 97 + 58 = 252 um wide and 2 x 126 + 10 = 262 um high.
+
+9.2 Channel Track Budget
+------------------------
+
+The central channel is the tightest budget of the floorplan. The horizontal
+tracks in its 10 um height are listed below.
+
+.. table:: Horizontal tracks in the central channel
+
+   ======= ======== =============== ==========================================
+   Layer   Pitch    Tracks          Use
+   ======= ======== =============== ==========================================
+   M2      36 nm    about 240       local wiring of the channel registers,
+                    usable beside   spare for the ingress wires
+                    the rails
+   M4      48 nm    208             ingress pins and wires
+   M6      64 nm    156             ingress pins and wires
+   ======= ======== =============== ==========================================
+
+Each port has 68 ingress signals (67 inputs and ``hdrN_ready``), so 272
+wires run about 97 um east from the header registers to the spine. M4 and M6
+hold 364 tracks, which the wires fill to 75%. If global routing keeps a
+quarter of each layer in reserve, as the default setting of the platform does,
+273 tracks remain for 272 wires. The channel has therefore almost no margin
+on M4 and M6, and the first global route of the top decides between the
+M2 tracks and the two-beat fallback of section 8.5. The eastern half carries
+the 72 result wires and has ample room. At the west edge the 272 pins are
+planned as 136 on M4 and 136 on M6.
+
+9.3 Spine Fit
+-------------
+
+An epoch macro with a 2 um halo on each side is 37.25 um wide. The spine of
+about 58 um thus leaves a free strip of about 21 um beside the macros, which
+holds their pin access, the control units and the via stacks of the grid.
+Two stacked epoch macros take 2 x 46.8 = 93.6 um at each end, which leaves
+262 - 187.2 = 74.8 um at the centre. The port windows of the partitions and
+the channel between them span 24 + 10 + 24 = 58 um, so they face the centre
+of the spine and are not blocked by a macro.
+
+The 577 wires of the pass-through bus cross the epoch macros, which obstruct
+only M1 to M4. Over the 33.25 um width of a macro M5 holds 692 tracks and M7
+holds 519, of which the bus takes 48% before the via stacks of the grid.
+
+9.4 Throughput
+--------------
+
+The specified rate is one header per port every two cycles, which at 1.1 GHz
+gives 4 x 0.5 x 1,100 = 2,200 million lookups per second. Each port drains its
+FIFO at up to one request per cycle. With head-of-line blocking, four ports
+with uniformly hashed keys saturate at about 0.655 requests per port per
+cycle, 31% above the 0.5 needed, and the 4-entry FIFO absorbs the bank
+conflicts. The rate is guaranteed for uniformly hashed keys. Keys that
+concentrate on one bank are served at the capacity of that bank less its
+maintenance share.
+
+A running scrub job takes part of that margin. Apart from its guaranteed
+grant in 16 cycles, its operations are granted in slots that no port
+requested, but the way write that each one reserves can take a slot from the
+ports, up to one in four cycles of a bank. Scaling the
+saturation by the remaining three quarters of the bank would give about 0.49.
+That scaling overstates the loss, since the reads use idle slots and a
+reserved slot falls where a port requests the bank only part of the time.
+The argument alone does not settle the rate with a scrub running, so the
+workload run, which keeps a scrub job running, measures the figure that
+counts (``lookup_rate_mlps``, at least 2,200).
+
+9.5 Latency
+-----------
+
+The top spends cycles 1 to 3 before the partition and cycles 11 to 14 after
+it, and the partition spends cycles 4 to 10. The latency is 3 + 7 + 4 = 14
+cycles without contention, against the specified 16. The two spare cycles are
+kept for transport stages if placement needs them.
+
+9.6 Maintenance Bounds
+----------------------
+
+The bounds that the Interface Specification states for maintenance follow
+from the rules of sections 4.6 and 5, as the table below derives.
+
+.. table:: Maintenance bounds
+
+   =============================== ============================================ ========== ===========
+   Bound                           Derivation                                   Derived    Specified
+   =============================== ============================================ ========== ===========
+   ``hdrN_ready`` after core reset 4 synchronizer edges, 1 top register,        about 263  300 cycles
+                                   256 clearing cycles, ready register
+   Pending register release        grant hold, 9 cycles to the copy read,       about 15   40 cycles
+                                   read and write, release 2 cycles later
+   Scrub job                       256 sets per bank at one grant in 16,        4,096      5,000
+                                   banks in parallel                                       cycles
+   BIST run and clearing           March C- 10 x 256 way words, then 256        2,816      4,000
+                                   clearing cycles                                         cycles
+   =============================== ============================================ ========== ===========
+
+A scrub job on an idle block takes 256 x 4 = 1,024 cycles, at one operation
+per bank every four cycles.
+
+9.7 Power
+---------
+
+Peak power is the workload with all ports streaming hits at the specified
+rate, the scrub engine running and random data on ``txp_in_``. The estimate
+below is planned and is replaced by the figure from the workload activity on
+the final netlist.
+
+.. table:: Peak power estimate
+
+   ================================== ======================
+   Part                               Power
+   ================================== ======================
+   Way macros, 16 x 2.0 mW            32.0 mW (estimate)
+   Path macros, 16 x 1.6 mW           25.6 mW (estimate)
+   Epoch macros, 4 x 3.5 mW           14.0 mW (estimate)
+   Logic, clock tree, pass-through    48 to 58 mW (planned)
+   Peak                               120 to 130 mW
+   Density over 0.0660 mm2            1.8 to 2.0 W/mm2
+   ================================== ======================
+
+9.8 IR Drop Budget
+------------------
+
+The specified limit is a static drop of 3% per rail at 1.25 times peak power.
+Static drop is linear in current, so the limit is 2.4% at peak power. The
+drops of the two levels add, and the limit is shared between them as below.
+
+.. table:: IR drop shares
+
+   ========== ============================================== =========== ==================
+   Level      Drop measured                                  At peak     At 1.25 x peak
+   ========== ============================================== =========== ==================
+   Partition  from its M7 supply pins to its cells            0.4%        0.5%
+   Top        from the bumps to the partition pins and the    2.0%        2.5%
+              top's cells
+   Sum                                                        2.4%        3.0%
+   ========== ============================================== =========== ==================
+
+The top takes the larger share because its current comes from bumps that
+stand about 71 um apart on each rail and spreads through the M9 straps, while
+a partition is fed over the whole grid of its M7 supply pins. The split is
+checked by the first IR run at each level with the bumps as sources, and only
+the share may move, never the sum.
+
+9.9 Timing Across the Partition Boundary
+----------------------------------------
+
+Each functional path across the partition boundary starts and ends at a
+register, and the cycle is shared between the two levels as below. The shares
+are planned and are recomputed from the first placement of both levels. Each
+row adds up to the 909 ps period less the 27 ps setup uncertainty, and the 5%
+derate applies within each share.
+
+.. table:: Boundary budgets in ps
+
+   ============================================ ============================================= ========= ====== ==========
+   Ports                                        Path                                          Arrival   Top    Partition
+                                                                                              at pin    share  share
+   ============================================ ============================================= ========= ====== ==========
+   ``req_``                                     top grant register through the round robin,   600       600    282
+                                                set interlock, request select and spine wire
+                                                to the partition input registers
+   ``rsp_``                                     partition output registers through spine      382       500    382
+                                                wire and a four-way select to the top
+                                                response register
+   ``rst_n``, ``bist_start``, ``bist_inject``   top registers to the partition registers      455       455    427
+                                                and its reset fan-out
+   ``ready``, ``bist_done``, ``bist_fail``      partition registers to the top registers      427       455    427
+   ============================================ ============================================= ========= ====== ==========
+
+The top's share of ``req_`` holds the arbitration of cycle 3 and is the
+largest. The partition's share of ``rst_n`` holds the buffer tree that carries
+the synchronous reset to all flops. The partition's constraints carry these
+budgets, and flat timing across the hierarchy checks the sums on the final
+layouts.
+
+
+10 Verification
+===============
+
+10.1 Testbench Runs
+-------------------
+
+The self-checking testbench of ``fqr_top`` is written from the Interface
+Specification and runs under the simulator and Verilator. It compares all
+outputs in each cycle against a reference model. The partition is tested
+where it stands, in ``u_bank0`` of the same testbench. The runs are listed
+below, and the cases that each finding of the Design Review needs are labelled
+in the testbench with the number of the finding.
+
+.. table:: Testbench runs
+
+   ======================= ====================================================================
+   Run                     Content
+   ======================= ====================================================================
+   ``+test=workload``      sustained workload at the specified rate with a scrub job running,
+                           prints ``FIGURE lookup_rate_mlps``
+   ``+test=latency``       isolated headers, prints ``FIGURE lookup_latency_cycles``
+   ``+test=commands``      insert, delete, upsert, full set, registers and SLVERR cases
+   ``+test=psn``           PSN window, bypass distances 1 and 2, two halves of one word
+   ``+test=maintenance``   way writes against later lookups, re-insert after a migration
+   ``+test=migration``     migrations under traffic, waiting and refused migrations
+   ``+test=scrub``         scrub results and its bound under concentrated traffic
+   ``+test=ecc``           single and double errors
+   ``+test=bist``          BIST in mid-traffic and with injected faults
+   ``+test=core_reset``    ``rst_n`` alone in mid-traffic, access after release
+   ``+test=ctl_reset``     ``ctl_rst_n`` alone in mid-traffic, access after release
+   ======================= ====================================================================
+
+10.2 Protocol Models
+--------------------
+
+The PSN and epoch rules are the protocol of the block, and two Murphi models
+check them. They are run by ``make model`` outside CI. The message model has
+two ports, one bank, one set of two ways, two contexts and 2-bit epochs, with
+lookups, insert, delete, migration and scrub. A message that a state does not
+expect is an error. The pipeline model follows the bank pipeline of sections 3
+and 4 cycle by cycle, with the two-entry path bypass, the reserved way-write
+slot and the set interlock as its only bypasses and stalls. Both check
+ownership, data, order and freedom from deadlock. Each counterexample becomes
+a testbench case. The results of the models are recorded below.
+
+.. table:: Protocol model results
+
+   ========================= ============================================ ==========
+   Model                     Result                                       Status
+   ========================= ============================================ ==========
+   message model             state count, findings, decisions             planned
+   pipeline model            state count, findings, decisions             planned
+   ========================= ============================================ ==========
+
+10.3 Implementation Checks
+--------------------------
+
+Besides the sign-off command, short scripts of the project cover a scan shift
+simulation through all chains, a four-state simulation in which no control
+output is unknown after reset, flat timing across the hierarchy, the SLVT
+count at each level, and a check of the placed design against the floorplan
+and scan targets of sections 7 and 8. Their results stand in the run table.
