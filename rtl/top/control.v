@@ -1,0 +1,433 @@
+// ----------------------------------------------------------------------------
+// control.v : AXI4-Lite slave and register file on ctl_clk
+// ----------------------------------------------------------------------------
+
+module control #(
+  parameter WAYS = 4
+) (
+  input         ctl_clk,
+  input         ctl_reset,
+
+  input         cfg_awvalid,
+  output        cfg_awready,
+
+  // Every write writes the whole register, so the strobes and the byte offset
+  // within a word are not used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  [7:0]  cfg_awaddr,
+  input         cfg_wvalid,
+  output        cfg_wready,
+  input  [31:0] cfg_wdata,
+  input  [3:0]  cfg_wstrb,
+  output        cfg_bvalid,
+  input         cfg_bready,
+  output [1:0]  cfg_bresp,
+  input         cfg_arvalid,
+  output        cfg_arready,
+  input  [7:0]  cfg_araddr,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output        cfg_rvalid,
+  input         cfg_rready,
+  output [31:0] cfg_rdata,
+  output [1:0]  cfg_rresp,
+  output        ctl_phase,
+
+  // commands to the core
+  output        cmd_start,
+  output [1:0]  cmd_op,
+  output [1:0]  cmd_inject,
+  output [41:0] cmd_key,
+  output [11:0] cmd_ctx,
+  output [3:0]  cmd_epoch,
+  output [23:0] cmd_psn,
+  output        mig_start,
+  output [11:0] mig_ctx,
+  output [3:0]  mig_epoch,
+  output        bist_start,
+  output        bist_inject,
+  output [5:0]  bist_target,
+
+  // answers and status from the core
+  input         cmd_done,
+  input         cmd_error,
+  input         cmd_found,
+  input         cmd_full,
+  input  [2:0]  cmd_way,
+  input  [1:0]  cmd_ecc,
+  input         mig_done,
+  input         mig_error,
+  input         core_ready,
+  input         bist_busy,
+  input         bist_done,
+  input  [51:0] bist_fail,
+  input         migration_pending,
+  input         scrub_busy,
+  input  [2:0]  scrub_jobs,
+  input  [15:0] ecc_corrected,
+  input  [15:0] ecc_uncorrectable
+);
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+
+  localparam [7:0]  ADDRESS_ID           = 8'h00;
+  localparam [7:0]  ADDRESS_STATUS       = 8'h04;
+  localparam [7:0]  ADDRESS_ECC_COUNT    = 8'h08;
+  localparam [7:0]  ADDRESS_CMD_KEY_LO   = 8'h10;
+  localparam [7:0]  ADDRESS_CMD_KEY_HI   = 8'h14;
+  localparam [7:0]  ADDRESS_CMD_CTX      = 8'h18;
+  localparam [7:0]  ADDRESS_CMD_PSN      = 8'h1C;
+  localparam [7:0]  ADDRESS_CMD_OP       = 8'h20;
+  localparam [7:0]  ADDRESS_CMD_RESULT   = 8'h24;
+  localparam [7:0]  ADDRESS_MIGRATE      = 8'h30;
+  localparam [7:0]  ADDRESS_BIST_CTRL    = 8'h40;
+  localparam [7:0]  ADDRESS_BIST_STATUS0 = 8'h44;
+  localparam [7:0]  ADDRESS_BIST_STATUS1 = 8'h48;
+
+  localparam [23:0] IDENTITY             = 24'h465152;
+  localparam [7:0]  WAY_COUNT            = WAYS[7:0];
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  reg        phase;
+
+  reg        write_ready;
+  reg        write_response_valid;
+  reg        write_response_error;
+  reg        command_pending;
+  reg        migrate_pending;
+
+  reg        read_ready;
+  reg        read_response_valid;
+  reg        read_response_error;
+  reg [31:0] read_data;
+
+  reg [31:0] key_low;
+  reg [9:0]  key_high;
+  reg [11:0] command_context;
+  reg [3:0]  command_epoch;
+  reg [23:0] command_psn;
+  reg [1:0]  command_operation;
+  reg [1:0]  command_inject;
+  reg        command_start;
+
+  reg        result_done;
+  reg        result_found;
+  reg        result_full;
+  reg [2:0]  result_way;
+  reg [1:0]  result_ecc;
+
+  reg [11:0] migrate_context;
+  reg [3:0]  migrate_epoch;
+  reg        migrate_start;
+
+  reg        bist_inject_field;
+  reg [5:0]  bist_target_field;
+  reg        bist_start_request;
+
+  // --------------------------------------------------------------------------
+  // Write decode
+  // --------------------------------------------------------------------------
+
+  wire [7:0] write_address;
+  wire       write_idle;
+  wire       write_accept;
+  wire       write_key_low;
+  wire       write_key_high;
+  wire       write_context;
+  wire       write_psn;
+  wire       write_operation_valid;
+  wire       write_command;
+  wire       write_migrate;
+  wire       write_bist;
+  wire       write_immediate;
+  wire       write_refused;
+
+  assign write_address         = {cfg_awaddr[7:2], 2'b00};
+  assign write_idle            = ~write_ready & ~write_response_valid & ~command_pending & ~migrate_pending;
+  assign write_accept          = write_ready & cfg_awvalid & cfg_wvalid;
+
+  assign write_key_low         = write_accept & (write_address == ADDRESS_CMD_KEY_LO);
+  assign write_key_high        = write_accept & (write_address == ADDRESS_CMD_KEY_HI);
+  assign write_context         = write_accept & (write_address == ADDRESS_CMD_CTX);
+  assign write_psn             = write_accept & (write_address == ADDRESS_CMD_PSN);
+
+  // commands need a ready core
+  assign write_operation_valid = cfg_wdata[0] ^ cfg_wdata[1];
+  assign write_command         = write_accept & (write_address == ADDRESS_CMD_OP) & write_operation_valid & core_ready;
+  assign write_migrate         = write_accept & (write_address == ADDRESS_MIGRATE) & core_ready;
+  assign write_bist            = write_accept & (write_address == ADDRESS_BIST_CTRL) & core_ready & ~bist_busy;
+
+  assign write_immediate       = write_key_low | write_key_high | write_context | write_psn | write_bist;
+  assign write_refused         = write_accept & ~write_immediate & ~write_command & ~write_migrate;
+
+  // --------------------------------------------------------------------------
+  // Withheld responses
+  // --------------------------------------------------------------------------
+
+  // A core reset ends the wait at once with SLVERR. A done that comes after it
+  // finds nothing pending and is dropped.
+  wire command_finish;
+  wire command_failed;
+  wire command_answered;
+  wire migrate_finish;
+  wire migrate_failed;
+  wire write_response_set;
+  wire write_response_fault;
+
+  assign command_finish       = command_pending & (cmd_done | ~core_ready);
+  assign command_failed       = cmd_error | ~core_ready;
+  assign command_answered     = command_pending & cmd_done & core_ready;
+  assign migrate_finish       = migrate_pending & (mig_done | ~core_ready);
+  assign migrate_failed       = mig_error | ~core_ready;
+
+  assign write_response_set   = write_immediate | write_refused | command_finish | migrate_finish;
+  assign write_response_fault = write_refused | (command_finish & command_failed) | (migrate_finish & migrate_failed);
+
+  // --------------------------------------------------------------------------
+  // Write channel
+  // --------------------------------------------------------------------------
+
+  // address and data handshake
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      write_ready <= 1'b0;
+    end else begin
+      write_ready <= write_idle & cfg_awvalid & cfg_wvalid;
+    end
+  end
+
+  // pending commands
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      command_pending <= 1'b0;
+      migrate_pending <= 1'b0;
+    end else begin
+      if (write_command) begin
+        command_pending <= 1'b1;
+      end else if (command_finish) begin
+        command_pending <= 1'b0;
+      end
+
+      if (write_migrate) begin
+        migrate_pending <= 1'b1;
+      end else if (migrate_finish) begin
+        migrate_pending <= 1'b0;
+      end
+    end
+  end
+
+  // write response
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      write_response_valid <= 1'b0;
+      write_response_error <= 1'b0;
+    end else if (write_response_set) begin
+      write_response_valid <= 1'b1;
+      write_response_error <= write_response_fault;
+    end else if (cfg_bready) begin
+      write_response_valid <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Command registers
+  // --------------------------------------------------------------------------
+
+  // command fields
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      key_low           <= 32'd0;
+      key_high          <= 10'd0;
+      command_context   <= 12'd0;
+      command_epoch     <= 4'd0;
+      command_psn       <= 24'd0;
+      command_operation <= 2'd0;
+      command_inject    <= 2'd0;
+    end else begin
+      if (write_key_low) begin
+        key_low <= cfg_wdata;
+      end
+
+      if (write_key_high) begin
+        key_high <= cfg_wdata[9:0];
+      end
+
+      if (write_context) begin
+        command_context <= cfg_wdata[11:0];
+        command_epoch   <= cfg_wdata[19:16];
+      end
+
+      if (write_psn) begin
+        command_psn <= cfg_wdata[23:0];
+      end
+
+      if (write_command) begin
+        command_operation <= cfg_wdata[1:0];
+        command_inject    <= cfg_wdata[5:4];
+      end
+    end
+  end
+
+  // command result
+  always @(posedge ctl_clk) begin
+    if (ctl_reset || write_command) begin
+      result_done  <= 1'b0;
+      result_found <= 1'b0;
+      result_full  <= 1'b0;
+      result_way   <= 3'd0;
+      result_ecc   <= 2'd0;
+    end else if (command_answered) begin
+      result_done  <= 1'b1;
+      result_found <= cmd_found;
+      result_full  <= cmd_full;
+      result_way   <= cmd_way;
+      result_ecc   <= cmd_ecc;
+    end
+  end
+
+  // migration fields
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      migrate_context <= 12'd0;
+      migrate_epoch   <= 4'd0;
+    end else if (write_migrate) begin
+      migrate_context <= cfg_wdata[11:0];
+      migrate_epoch   <= cfg_wdata[19:16];
+    end
+  end
+
+  // BIST fields
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      bist_inject_field <= 1'b0;
+      bist_target_field <= 6'd0;
+    end else if (write_bist) begin
+      bist_inject_field <= cfg_wdata[1];
+      bist_target_field <= cfg_wdata[13:8];
+    end
+  end
+
+  // start pulses
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      command_start      <= 1'b0;
+      migrate_start      <= 1'b0;
+      bist_start_request <= 1'b0;
+    end else begin
+      command_start      <= write_command;
+      migrate_start      <= write_migrate;
+      bist_start_request <= write_bist & cfg_wdata[0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read channel
+  // --------------------------------------------------------------------------
+
+  wire [7:0] read_address;
+  wire       read_idle;
+  wire       read_accept;
+  reg [31:0] read_value;
+  reg        read_mapped;
+
+  assign read_address = {cfg_araddr[7:2], 2'b00};
+  assign read_idle    = ~read_ready & ~read_response_valid;
+  assign read_accept  = read_ready & cfg_arvalid;
+
+  // read select
+  always @(*) begin
+    read_value  = 32'd0;
+    read_mapped = 1'b1;
+    case (read_address)
+      ADDRESS_ID:           read_value = {IDENTITY, WAY_COUNT};
+      ADDRESS_STATUS:       read_value = {25'd0, scrub_jobs, scrub_busy, migration_pending, bist_busy, core_ready};
+      ADDRESS_ECC_COUNT:    read_value = {ecc_uncorrectable, ecc_corrected};
+      ADDRESS_CMD_KEY_LO:   read_value = key_low;
+      ADDRESS_CMD_KEY_HI:   read_value = {22'd0, key_high};
+      ADDRESS_CMD_CTX:      read_value = {12'd0, command_epoch, 4'd0, command_context};
+      ADDRESS_CMD_PSN:      read_value = {8'd0, command_psn};
+      ADDRESS_CMD_OP:       read_value = {26'd0, command_inject, 2'd0, command_operation};
+      ADDRESS_CMD_RESULT:   read_value = {22'd0, result_ecc, 1'b0, result_way, 1'b0, result_full, result_found, result_done};
+      ADDRESS_MIGRATE:      read_value = {12'd0, migrate_epoch, 4'd0, migrate_context};
+      ADDRESS_BIST_CTRL:    read_value = {14'd0, bist_done, bist_busy, 2'd0, bist_target_field, 6'd0, bist_inject_field, 1'b0};
+      ADDRESS_BIST_STATUS0: read_value = bist_fail[31:0];
+      ADDRESS_BIST_STATUS1: read_value = {12'd0, bist_fail[51:32]};
+      default:              read_mapped = 1'b0;
+    endcase
+  end
+
+  // address handshake
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      read_ready <= 1'b0;
+    end else begin
+      read_ready <= read_idle & cfg_arvalid;
+    end
+  end
+
+  // read response
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      read_response_valid <= 1'b0;
+      read_response_error <= 1'b0;
+      read_data           <= 32'd0;
+    end else if (read_accept) begin
+      read_response_valid <= 1'b1;
+      read_response_error <= ~read_mapped;
+      read_data           <= read_value;
+    end else if (cfg_rready) begin
+      read_response_valid <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Phase
+  // --------------------------------------------------------------------------
+
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= ~phase;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+
+  // The control clock stops while the reset is synchronized low, and the flops
+  // keep whatever they held. Gate the handshakes, the phase and the starts with
+  // the reset, which is a clk register, so that none of them stays high into the
+  // reset or shows a power-up value to a core released earlier.
+  assign cfg_awready = write_ready & ~ctl_reset;
+  assign cfg_wready  = write_ready & ~ctl_reset;
+  assign cfg_bvalid  = write_response_valid & ~ctl_reset;
+  assign cfg_bresp   = {write_response_error, 1'b0};
+  assign cfg_arready = read_ready & ~ctl_reset;
+  assign cfg_rvalid  = read_response_valid & ~ctl_reset;
+  assign cfg_rdata   = read_data;
+  assign cfg_rresp   = {read_response_error, 1'b0};
+  assign ctl_phase   = phase & ~ctl_reset;
+
+  assign cmd_start   = command_start & ~ctl_reset;
+  assign cmd_op      = command_operation;
+  assign cmd_inject  = command_inject;
+  assign cmd_key     = {key_high, key_low};
+  assign cmd_ctx     = command_context;
+  assign cmd_epoch   = command_epoch;
+  assign cmd_psn     = command_psn;
+
+  assign mig_start   = migrate_start & ~ctl_reset;
+  assign mig_ctx     = migrate_context;
+  assign mig_epoch   = migrate_epoch;
+
+  assign bist_start  = bist_start_request & ~ctl_reset;
+  assign bist_inject = bist_inject_field;
+  assign bist_target = bist_target_field;
+
+endmodule
