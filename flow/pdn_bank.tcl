@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# pdn_bank.tcl : partition power grid with M7 supply pins
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+read_db $results/floorplan.odb
+
+# ------------------------------------------------------------------ supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------ core grid
+# M7 straps as supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $strap_width(M5) -spacing 0.072 -pitch $strap_pitch -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -spacing 0.096 -pitch $strap_pitch -offset 1.000
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch(M6_M7)
+
+# ------------------------------------------------------------------ macro grids
+# macro rails to M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters($design) \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+save_stage grid
