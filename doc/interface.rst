@@ -89,15 +89,21 @@ Core reset (``rst_n``):
 
 Control reset (``ctl_rst_n``):
 
-* From the third edge after the first edge at which ``ctl_rst_n`` is
-  sampled low, until the control domain has left reset, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid`` and
-  ``cfg_rvalid`` are low and ``ctl_phase`` is low.
-* ``ctl_clk`` stops while ``ctl_rst_n`` is synchronized low. Its first
-  rising edge after release is at edge *k* + 4. The control registers are
-  held in reset for that ``ctl_clk`` edge and the next one, so the first
-  ``ctl_clk`` edge at which they can change is edge *k* + 8, and ``ctl_phase``
-  first rises just after edge *k* + 8. The first AXI4-Lite transfer can be
-  accepted at the ``ctl_clk`` edge that follows, edge *k* + 10.
+* ``ctl_rst_n`` must be held low for at least eight ``clk`` cycles.
+* ``ctl_clk`` runs on for four more ``clk`` edges after the reset has been
+  synchronized, so that the control registers are cleared by a ``ctl_clk``
+  edge, and then stops. From the fifth edge after the first edge *a* at
+  which ``ctl_rst_n`` is sampled low, until the control domain has left
+  reset, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
+  ``cfg_rvalid`` and ``ctl_phase`` are low. A transfer at a ``ctl_clk`` edge
+  up to edge *a* + 4 may still take place and is then abandoned.
+* The first rising edge of ``ctl_clk`` after release is at edge *k* + 4.
+  The control registers are held in reset for that ``ctl_clk`` edge and the
+  next one, so the first ``ctl_clk`` edge at which they can change is edge
+  *k* + 8, and ``ctl_phase`` first rises just after edge *k* + 8. The first
+  AXI4-Lite transfer can be accepted at the ``ctl_clk`` edge that follows,
+  edge *k* + 10.
+* After power-up the control outputs are defined from edge *k* + 8 on.
 * Every control register returns to its reset value. A write or read in
   progress on the port is abandoned with no response. A command already
   passed to the core completes there, and its response is dropped.
@@ -356,7 +362,13 @@ done the operation. ``CMD_RESULT`` then holds the outcome with done = 1.
   Otherwise nothing changes.
 * ``CMD_OP`` with op 0 or 3 completes with SLVERR and no effect.
 
-``CMD_RESULT.ecc`` gives ``rsp_ecc`` of the operation. A header accepted
+A write that the control port refuses before the core sees it (op 0 or 3,
+core not ready, BIST draining or running) changes no register.
+
+``CMD_RESULT.ecc`` gives ``rsp_ecc`` of the operation, which reports the
+way entries as the operation read them, before its own write. An error
+injected by an insert is therefore first seen, and counted, by the next
+operation that reads the set. A header accepted
 after the write response of a command sees its effect. A header accepted
 before the response, whose key the command changes, sees the table either
 before or after the command: the order is free.
@@ -370,8 +382,8 @@ pending-migration register is free. A write that arrives while it is busy
 waits, with its response withheld, until it is released. On acceptance:
 
 * if four scrub jobs are queued or running, the core is not ready, or BIST
-  is draining or running, the write completes with SLVERR and nothing
-  changes;
+  is draining or running, the write completes with SLVERR and the
+  migration has no effect (``MIGRATE`` reads back the value written);
 * otherwise the pending register takes (C, epoch), and from the next edge
   every port compares results of C against the new epoch. Each of the four
   epoch copies is then written. The register is released no later than 40
@@ -407,7 +419,9 @@ A write to ``BIST_CTRL`` with bit 0 set starts the memory BIST. The write
 completes with OKAY at once, or with SLVERR while the core is not ready or
 BIST is already running. Then:
 
-1. Every ``hdrN_ready`` falls, and commands complete with SLVERR.
+1. Every ``hdrN_ready`` falls within four cycles of the address handshake
+   of the write, possibly before its response, and commands complete with
+   SLVERR.
 2. The block waits until the FIFOs, the pipeline, the pending-migration
    register and the scrub queue are empty. Every header accepted before
    step 1 gets its normal result, and queued scrub jobs finish.

@@ -9,11 +9,22 @@ module clock_divider (
   output reg domain_reset
 );
 
-  reg stretch;
+  reg       stretch;
+  reg [3:0] reset_age;
+  wire      hold;
+
+  // The divider keeps running for four clk edges into a reset, so the control
+  // flops, which have only synchronous reset, are cleared by at least one
+  // divided edge before the clock stops. The release is not delayed.
+  always @(posedge clk) begin
+    reset_age <= {reset_age[2:0], reset};
+  end
+
+  assign hold = reset & reset_age[3];
 
   // divide by two
   always @(posedge clk) begin
-    if (reset) begin
+    if (hold) begin
       divided_clock <= 1'b0;
     end else begin
       divided_clock <= ~divided_clock;

@@ -400,19 +400,19 @@ module control #(
   // Outputs
   // --------------------------------------------------------------------------
 
-  // The control clock stops while the reset is synchronized low, and the flops
-  // keep whatever they held. Gate the handshakes, the phase and the starts with
-  // the reset, which is a clk register, so that none of them stays high into the
-  // reset or shows a power-up value to a core released earlier.
-  assign cfg_awready = write_ready & ~ctl_reset;
-  assign cfg_wready  = write_ready & ~ctl_reset;
-  assign cfg_bvalid  = write_response_valid & ~ctl_reset;
+  // The handshakes and the phase come straight from ctl_clk registers, which the
+  // reset clears before the control clock stops. The starts are also gated with
+  // the reset, a clk register, so that a power-up value never reaches a core
+  // released earlier.
+  assign cfg_awready = write_ready;
+  assign cfg_wready  = write_ready;
+  assign cfg_bvalid  = write_response_valid;
   assign cfg_bresp   = {write_response_error, 1'b0};
-  assign cfg_arready = read_ready & ~ctl_reset;
-  assign cfg_rvalid  = read_response_valid & ~ctl_reset;
+  assign cfg_arready = read_ready;
+  assign cfg_rvalid  = read_response_valid;
   assign cfg_rdata   = read_data;
   assign cfg_rresp   = {read_response_error, 1'b0};
-  assign ctl_phase   = phase & ~ctl_reset;
+  assign ctl_phase   = phase;
 
   assign cmd_start   = command_start & ~ctl_reset;
   assign cmd_op      = command_operation;
