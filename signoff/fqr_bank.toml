@@ -1,0 +1,64 @@
+# ------------------------------------------------------------------------------
+# fqr_bank.toml : sign-off configuration of the hash bank partition
+# ------------------------------------------------------------------------------
+
+include = "signoff/fqr_bank.limits.toml"
+design  = "designs/fqr_bank.json"
+
+[files]
+synth = "build/fqr_bank/synth.v"
+def   = "build/fqr_bank/placed.def"
+
+# ------------------------------------------------------------------ port budgets
+# The top's arbitration reaches the request pins late in the cycle, and the
+# top's response register needs about 240 ps after the response pins.
+[[timing.port]]
+name     = "req*"
+modes    = ["func"]
+input_ns = [0.0, 0.74]
+
+[[timing.port]]
+name      = "rsp*"
+modes     = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ------------------------------------------------------------------ macros
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------ scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the layout flow after the first placement"
+
+# ------------------------------------------------------------------ modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/fqr_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fqr_bank_shift.sdc"]

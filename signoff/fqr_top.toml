@@ -1,0 +1,44 @@
+# ------------------------------------------------------------------------------
+# fqr_top.toml : sign-off configuration of the resolver top level
+# ------------------------------------------------------------------------------
+
+include = ["signoff/fqr_top.limits.toml", "flow/fqr_top_bumps.toml"]
+design  = "design.json"
+
+[files]
+synth = "build/fqr_top/synth.v"
+def   = "build/fqr_top/placed.def"
+
+# ------------------------------------------------------------------ macros
+[[macro]]
+name = "fqr_bank"
+lef  = "build/fqr_bank/abstract/fqr_bank.lef"
+lib  = { slow = "build/fqr_bank/abstract/fqr_bank_SS.lib", typical = "build/fqr_bank/abstract/fqr_bank_TT.lib", fast = "build/fqr_bank/abstract/fqr_bank_FF.lib" }
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# ------------------------------------------------------------------ scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the layout flow after the first placement"
+
+# ------------------------------------------------------------------ modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/fqr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fqr_top_shift.sdc"]
