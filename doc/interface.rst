@@ -377,7 +377,11 @@ before or after the command: the order is free.
 -------------
 
 A write to ``MIGRATE`` retires every path of context C = ``MIGRATE.ctx``
-by giving C the new epoch. The migration is accepted when the single
+by giving C the new epoch. Software must give each migration the context's
+current epoch plus one, mod 16. The block does not check this. An epoch
+that returns to an old value before the scrub has removed the paths of that
+value would make those paths current again, and with at most four jobs
+outstanding the rule keeps 16 epochs clear of that. The migration is accepted when the single
 pending-migration register is free. A write that arrives while it is busy
 waits, with its response withheld, until it is released. On acceptance:
 
