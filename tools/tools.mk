@@ -7,6 +7,7 @@ SYNTHESIZE  = gatesyn tools/synthesize.tcl
 
 # ------------------------------------------------------------------ layout
 LAYOUT      = laypnr -exit
+export LAYOUT_HOOKS := tools/layout.tcl
 
 # ------------------------------------------------------------------ equivalence
 # The libraries of the slow corner, which the netlist was mapped to, macros last.
@@ -39,3 +40,14 @@ equivalence-bank: $(BANK)/stitch_functional.v
 	cd $$run && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	grep "Verdict" eqcheck.log; exit $$status
 
+# ------------------------------------------------------------------ simulation
+# Zero-delay runs from unknowns, with the timing of the cell models left out.
+# TWO_STATE starts from random values in place of unknowns.
+SIMULATE    = poppy sim -nospecify --timescale 1ns/1ps --seed $(SEED)
+TWO_STATE   = --two-state=random:$(SEED)
+
+# run of a test bench: top module, file list, further arguments, log
+simulate    = $(SIMULATE) --top $(1) -f $(2) $(3) > $(4) 2>&1
+
+# ------------------------------------------------------------------ timing
+TIMING      = laypnr -exit

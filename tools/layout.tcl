@@ -1,0 +1,21 @@
+# ------------------------------------------------------------------------------
+# layout.tcl : laypnr's own options for the layout scripts
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------ clock tree
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it. Sign-off
+# holds the registers at the ports to 30 ps of the mean arrival.
+set tree_options {-max_skew 20}
+
+# ------------------------------------------------------------------ repair
+# laypnr's repairs also buffer nets into and over hardened blocks against switching
+# neighbours, which no limit of sign-off asks for. At the top that took 3,000
+# buffers in the spine's crowded ends, so those cures are off.
+proc router_setup {} {
+    set_signoff_parts -noise_cures 0
+}
+
+# ------------------------------------------------------------------ extraction
+# The top's route keeps shorts at its crowded pin edges. laypnr's extraction then
+# keeps its result, with each fault warned, so that the timing can still be read.
+set extraction_options {-allow_connection_faults}
