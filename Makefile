@@ -12,10 +12,11 @@ export FLOW_HOME
 export THREADS
 $(if $(FLOW_HOME),,$(error FLOW_HOME must name the folder of the OpenROAD flow scripts))
 
-.PHONY: all synth-bank place-bank abstract-bank synth-top place-top pictures bumps \
-        check-floorplan early ci-flow check-stitch clean FORCE
+.PHONY: all synth-bank place-bank abstract-bank route-bank views-bank gds-bank power-bank \
+        synth-top place-top route-top gds-top power-top pictures bumps \
+        check-floorplan early signoff ci-flow check-stitch clean FORCE
 
-all: place-bank place-top
+all: gds-bank gds-top
 
 # ------------------------------------------------------------------ sources
 BANK_RTL    := rtl/common/clock_gate.v $(sort $(wildcard rtl/bank/*.v))
@@ -24,14 +25,23 @@ BANK_SDC    := constraints/fqr_bank_func.sdc
 TOP_SDC     := constraints/fqr_top_func.sdc
 SETTINGS    := flow/settings.tcl
 
-# partition views for the top, one Liberty file a corner
-VIEWS       := $(BANK)/abstract
+# The top is built on the routed partition's views, a Liberty file a corner.
+VIEWS       := $(BANK)/final
 VIEW_LIBS   := $(VIEWS)/fqr_bank_SS.lib $(VIEWS)/fqr_bank_TT.lib $(VIEWS)/fqr_bank_FF.lib
 PARTITION   := lef $(VIEWS)/fqr_bank.lef SS $(VIEWS)/fqr_bank_SS.lib \
-               TT $(VIEWS)/fqr_bank_TT.lib FF $(VIEWS)/fqr_bank_FF.lib
+               TT $(VIEWS)/fqr_bank_TT.lib FF $(VIEWS)/fqr_bank_FF.lib power $(VIEWS)/fqr_bank_power.txt
+
+# cell views of the GDS merge
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+TECH_LEF    := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS   := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS    := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_MAP   := $(PLATFORM)/KLayout/asap7.lyt
 
 include tools/tools.mk
 -include protocol/model.mk
+
+SETTINGS    += $(LAYOUT_HOOKS)
 
 # ------------------------------------------------------------------ content stamps
 # A stage is redone when the content of its inputs changes, whatever their dates.
@@ -58,6 +68,22 @@ define synthesis
 	    BLACKBOXES="$(5)" BLOCK_LIBS="$(6)" \
 	    $(SYNTHESIZE) > $(BUILD)/$(1)/synth.log 2>&1 \
 	    || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
+endef
+
+# GDS merge: design, cell name, extra LEF files, block GDS files
+define stream
+	@echo "stream $(2)"
+	@klayout -zz -r flow/stream.py -rd tech=$(LAYER_MAP) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(3)" \
+	    -rd design=$(1) -rd top=$(2) -rd cells="$(CELL_GDS)" -rd blocks="$(4)" -rd empty='fake.*' \
+	    -rd output=$@ > $(@D)/stream.log 2>&1 || { tail -20 $(@D)/stream.log; exit 1; }
+endef
+
+# picture: design, stage, view, image
+define picture
+	@echo "picture $(1): $(4)"
+	@DESIGN=$(1) RESULTS=$(BUILD)/$(1) STAGE=$(2) VIEW=$(3) IMAGE=$(4) PARTITION_VIEWS="$(PARTITION)" \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/$(1)/picture_$(3).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/picture_$(3).log; exit 1; }
 endef
 
 FORCE:
@@ -101,16 +127,64 @@ $(BANK)/placed.stamp: $(BANK)/stitch.odb flow/place.tcl $(SETTINGS) $(BANK_SDC) 
 $(BANK)/placed.odb: $(BANK)/placed.stamp
 	$(call layout,fqr_bank,flow/place.tcl,placed,STEP=final)
 
-# ------------------------------------------------------------------ fqr_bank views
-# views, one corner a session
-abstract-bank: $(VIEWS)/fqr_bank.lef $(VIEW_LIBS)
+# ------------------------------------------------------------------ fqr_bank routing
+route-bank: $(BANK)/final.odb
 
-$(VIEWS)/abstract.stamp: $(BANK)/placed.odb flow/abstract.tcl $(SETTINGS) $(BANK_SDC) FORCE
+$(BANK)/cts.stamp: $(BANK)/placed.odb flow/cts.tcl $(SETTINGS) $(BANK_SDC) FORCE
 	$(stamp)
-$(VIEWS)/fqr_bank.lef $(VIEW_LIBS) &: $(VIEWS)/abstract.stamp
-	$(call layout,fqr_bank,flow/abstract.tcl,abstract_SS,CORNER=SS)
-	$(call layout,fqr_bank,flow/abstract.tcl,abstract_TT,CORNER=TT)
-	$(call layout,fqr_bank,flow/abstract.tcl,abstract_FF,CORNER=FF)
+$(BANK)/cts.odb: $(BANK)/cts.stamp
+	$(call layout,fqr_bank,flow/cts.tcl,cts)
+
+$(BANK)/groute.stamp: $(BANK)/cts.odb flow/global_route.tcl $(SETTINGS) $(BANK_SDC) FORCE
+	$(stamp)
+$(BANK)/groute.odb: $(BANK)/groute.stamp
+	$(call layout,fqr_bank,flow/global_route.tcl,groute)
+
+$(BANK)/routed.stamp: $(BANK)/groute.odb flow/detail_route.tcl $(SETTINGS) $(BANK_SDC) FORCE
+	$(stamp)
+$(BANK)/routed.odb: $(BANK)/routed.stamp
+	$(call layout,fqr_bank,flow/detail_route.tcl,route)
+
+$(BANK)/final.stamp: $(BANK)/routed.odb flow/finish.tcl $(SETTINGS) $(BANK_SDC) FORCE
+	$(stamp)
+$(BANK)/final.odb $(VIEWS)/fqr_bank.spef &: $(BANK)/final.stamp
+	$(call layout,fqr_bank,flow/finish.tcl,finish)
+
+# ------------------------------------------------------------------ fqr_bank views
+# Views of the placed partition serve early work on the top. Those of the routed
+# partition are written one corner a session.
+abstract-bank: $(BANK)/abstract/fqr_bank.lef
+
+$(BANK)/abstract/abstract.stamp: $(BANK)/placed.odb flow/abstract.tcl $(SETTINGS) $(BANK_SDC) FORCE
+	$(stamp)
+$(BANK)/abstract/fqr_bank.lef: $(BANK)/abstract/abstract.stamp
+	$(call layout,fqr_bank,flow/abstract.tcl,abstract_SS,CORNER=SS STAGE=placed VIEWS=$(BANK)/abstract)
+	$(call layout,fqr_bank,flow/abstract.tcl,abstract_TT,CORNER=TT STAGE=placed VIEWS=$(BANK)/abstract)
+	$(call layout,fqr_bank,flow/abstract.tcl,abstract_FF,CORNER=FF STAGE=placed VIEWS=$(BANK)/abstract)
+
+views-bank: $(VIEWS)/fqr_bank.lef $(VIEW_LIBS)
+
+$(VIEWS)/views.stamp: $(BANK)/final.odb $(VIEWS)/fqr_bank.spef flow/abstract.tcl $(SETTINGS) $(BANK_SDC) FORCE
+	$(stamp)
+$(VIEWS)/fqr_bank.lef $(VIEW_LIBS) &: $(VIEWS)/views.stamp
+	$(call layout,fqr_bank,flow/abstract.tcl,views_SS,CORNER=SS STAGE=final VIEWS=$(VIEWS))
+	$(call layout,fqr_bank,flow/abstract.tcl,views_TT,CORNER=TT STAGE=final VIEWS=$(VIEWS))
+	$(call layout,fqr_bank,flow/abstract.tcl,views_FF,CORNER=FF STAGE=final VIEWS=$(VIEWS))
+
+gds-bank: $(VIEWS)/fqr_bank.gds
+
+$(VIEWS)/gds.stamp: $(BANK)/final.odb flow/stream.py FORCE
+	$(stamp)
+$(VIEWS)/fqr_bank.gds: $(VIEWS)/gds.stamp
+	$(call stream,$(BANK)/final.def,fqr_bank,$(foreach master,fakeram_256x64 fakeregfile_128x64,$(PLATFORM)/lef/$(master).lef))
+
+# ------------------------------------------------------------------ fqr_bank power
+power-bank: $(BANK)/power.txt
+
+$(BANK)/power.stamp: $(BANK)/final.odb $(VIEWS)/fqr_bank.spef flow/power.tcl $(SETTINGS) $(BANK_SDC) FORCE
+	$(stamp)
+$(BANK)/power.txt $(VIEWS)/fqr_bank_power.txt &: $(BANK)/power.stamp
+	$(call layout,fqr_bank,flow/power.tcl,power)
 
 # ------------------------------------------------------------------ fqr_top
 synth-top: $(TOP)/synth.v
@@ -152,19 +226,66 @@ $(TOP)/placed.stamp: $(TOP)/stitch.odb flow/place.tcl $(SETTINGS) $(TOP_SDC) FOR
 $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(call layout,fqr_top,flow/place.tcl,placed,STEP=final)
 
+# ------------------------------------------------------------------ fqr_top routing
+route-top: $(TOP)/final.odb
+
+$(TOP)/cts.stamp: $(TOP)/placed.odb flow/cts.tcl $(SETTINGS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/cts.odb: $(TOP)/cts.stamp
+	$(call layout,fqr_top,flow/cts.tcl,cts)
+
+$(TOP)/groute.stamp: $(TOP)/cts.odb flow/global_route.tcl $(SETTINGS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/groute.odb: $(TOP)/groute.stamp
+	$(call layout,fqr_top,flow/global_route.tcl,groute)
+
+$(TOP)/routed.stamp: $(TOP)/groute.odb flow/detail_route.tcl $(SETTINGS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/routed.odb: $(TOP)/routed.stamp
+	$(call layout,fqr_top,flow/detail_route.tcl,route)
+
+$(TOP)/final.stamp: $(TOP)/routed.odb flow/finish.tcl $(SETTINGS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/final.odb $(TOP)/final/fqr_top.spef &: $(TOP)/final.stamp
+	$(call layout,fqr_top,flow/finish.tcl,finish)
+
+# The partition's own GDS goes into the top's.
+gds-top: $(TOP)/final/fqr_top.gds
+
+$(TOP)/final/gds.stamp: $(TOP)/final.odb $(VIEWS)/fqr_bank.gds flow/stream.py FORCE
+	$(stamp)
+$(TOP)/final/fqr_top.gds: $(TOP)/final/gds.stamp
+	$(call stream,$(TOP)/final.def,fqr_top,$(PLATFORM)/lef/fakeram7_64x256.lef $(VIEWS)/fqr_bank.lef,$(VIEWS)/fqr_bank.gds)
+
+power-top: $(TOP)/power.txt
+
+$(TOP)/power.stamp: $(TOP)/final.odb $(TOP)/final/fqr_top.spef $(VIEWS)/fqr_bank_power.txt flow/power.tcl \
+                    $(SETTINGS) $(TOP_SDC) flow/fqr_top_bumps.toml FORCE
+	$(stamp)
+$(TOP)/power.txt: $(TOP)/power.stamp
+	$(call layout,fqr_top,flow/power.tcl,power)
+
 # Bump feed points for the sign-off drop analysis, kept beside their generator.
 bumps: $(TOP)/grid.odb
 	$(call layout,fqr_top,flow/bumps.tcl,bumps)
 	cp $(TOP)/bumps.toml flow/fqr_top_bumps.toml
 
 # ------------------------------------------------------------------ pictures
-pictures: $(BANK)/placed.png $(TOP)/placed.png
+# The placed and routed layouts, the congestion of the global routes, and the drop
+# at the cells' rails.
+pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion drop,$(level)/$(image).png))
 
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl $(SETTINGS)
-	@echo "picture $*"
-	@DESIGN=$* RESULTS=$(BUILD)/$* STAGE=placed PARTITION_VIEWS="$(PARTITION)" QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
-	    || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+	$(call picture,$*,placed,placement,placed.png)
+
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl $(SETTINGS)
+	$(call picture,$*,final,routing,final.png)
+
+$(BUILD)/%/congestion.png: $(BUILD)/%/groute.odb flow/picture.tcl $(SETTINGS)
+	$(call picture,$*,groute,congestion,congestion.png)
+
+$(BUILD)/%/drop.png: $(BUILD)/%/final.odb $(BUILD)/%/power.txt flow/picture.tcl $(SETTINGS)
+	$(call picture,$*,final,drop,drop.png)
 
 # ------------------------------------------------------------------ checks
 # floorplan and scan targets
@@ -180,6 +301,15 @@ early: $(BANK)/placed.odb $(TOP)/placed.odb
 	signoff run signoff/fqr_bank.toml --early $(BANK)/placed.def
 	signoff run signoff/fqr_top.toml --early $(TOP)/placed.def
 
+# Both levels from the RTL to GDS, and then sign-off of each, the partition first.
+# The top's run is made even when the partition's fails, and make fails after it.
+signoff: all power-bank power-top
+	@status=0; \
+	signoff run signoff/fqr_bank.toml || status=1; \
+	signoff run signoff/fqr_top.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 # Partition through the first placement and scan stitch, with the flow's own checks
 # and an equivalence check of its netlist against the RTL.
 ci-flow: check-stitch equivalence-bank
@@ -193,3 +323,6 @@ $(BANK)/stitch_functional.v: $(BANK)/stitch.odb flow/netlist.tcl
 # ------------------------------------------------------------------ clean
 clean:
 	rm -rf $(BANK) $(TOP)
+
+include scripts/check.mk
+include scripts/own_checks.mk

@@ -1,23 +1,74 @@
 {
   "top": "fqr_top",
-  "files": ["rtl/common/*.v", "rtl/bank/*.v", "rtl/top/*.v"],
+  "files": [
+    "rtl/common/*.v",
+    "rtl/bank/*.v",
+    "rtl/top/*.v"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctl_rst_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fqr_tb",
-    "files": ["tb/fqr_model.sv", "tb/fqr_tb.sv"],
+    "files": [
+      "tb/fqr_model.sv",
+      "tb/fqr_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=commands",
+      "+test=psn",
+      "+test=maintenance",
+      "+test=migration",
+      "+test=scrub",
+      "+test=ecc",
+      "+test=bist",
+      "+test=core_reset",
+      "+test=ctl_reset"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/fqr_model.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64",
+    "fakeram7_64x256",
+    "fqr_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/fqr_top_func.sdc"]},
-  "goal": {"figure": "bench_lookup_rate_mlps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/fqr_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookup_rate_mlps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# abstract.tcl : LEF and timing view of the placed partition
+# abstract.tcl : LEF and timing view of the partition
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -7,19 +7,27 @@ source flow/settings.tcl
 # One corner a session, since a session with several gives every view the slow
 # corner's clock-to-output.
 set corner $::env(CORNER)
-set views  $results/abstract
+set stage  $::env(STAGE)
+set views  $::env(VIEWS)
 file mkdir $views
 
 read_timing
-read_db $results/placed.odb
+read_db $results/$stage.odb
 
 # The top's cells drive these pins, so the view is written without port drivers.
 set ::abstract_views 1
-read_constraints
-estimate_parasitics -placement
+if {$stage eq "placed"} {
+    read_constraints
+    estimate_parasitics -placement
+} else {
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
+    read_spef $views/$design.spef
+}
 
-write_timing_model -library_name fqr_bank_$corner $views/fqr_bank_$corner.lib
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
 if {$corner eq "SS"} {
-    write_abstract_lef $views/fqr_bank.lef
+    write_abstract_lef $views/$design.lef
 }

@@ -1,17 +1,61 @@
 # ------------------------------------------------------------------------------
-# picture.tcl : layout picture of one stage from its DEF
+# picture.tcl : layout, congestion and drop pictures from a stage's DEF
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
 
 set stage $::env(STAGE)
+set view  $::env(VIEW)
+set image [file normalize $results/$::env(IMAGE)]
 
 read_physical
 read_def $results/$stage.def
 
-# cells and macros, without the grid and rows
-save_image -resolution 0.1 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Rows/* false} \
-    [file normalize $results/$stage.png]
+set die  [[ord::get_db_block] getDieArea]
+set area [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Rows/*" visible false
+
+switch $view {
+    placement {
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+    }
+    routing {
+        gui::set_display_controls "Instances/Physical/*" visible false
+    }
+    congestion {
+        # A global route in OpenROAD takes many times the router's time on the top, so
+        # the map is the placement's wire estimate, with the router's overflow marked.
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+        gui::set_heatmap RUDY ShowLegend 1
+        gui::set_heatmap RUDY rebuild
+        if {[file exists $results/congestion.rpt] && [file size $results/congestion.rpt]} {
+            set overflow [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Overflow $results/congestion.rpt]
+            gui::select_marker_category $overflow
+        }
+    }
+    drop {
+        # OpenROAD solves the grid again, with the power and sources of the drop stage.
+        set corner $power_corner
+        set ::clock_tree_built 1
+        read_timing
+        read_constraints
+        set_propagated_clock [all_clocks]
+        read_spef $results/final/$design.spef
+        set_power_activity -input -activity $input_activity
+        set_block_powers
+        analyze_power_grid -net VDD -vsrc $results/sources_VDD.txt
+        gui::set_display_controls "Nets/*" visible false
+        gui::set_display_controls "Shape Types/Routing/*" visible false
+        gui::set_display_controls "Heat Maps/IR Drop" visible true
+        gui::set_heatmap IRDrop Net VDD
+        gui::set_heatmap IRDrop Layer M1
+        gui::set_heatmap IRDrop ShowLegend 1
+        gui::set_heatmap IRDrop rebuild
+    }
+}
+
+save_image -area $area -resolution 0.1 $image

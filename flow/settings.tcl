@@ -23,8 +23,9 @@ set macro_masters(fqr_top)  [list $epoch_master]
 # partition views, a Liberty file a corner
 set partition_views $::env(PARTITION_VIEWS)
 
-# timing corner
-set corner SS
+# timing corner, and the corners of the stages from the clock tree on
+set corner          SS
+set timing_corners  {SS FF}
 
 # cells that neither repair nor the clock tree may use
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*}
@@ -71,7 +72,11 @@ set channel_height     10.0
 # Rows come closer above and below the partitions than beside them, to leave the
 # central channel most of its height.
 set channel_halo       0.54
-set ingress_density    0.60
+
+# The channel's fences leave room for the clock tree under their registers and for
+# the hold buffers of inputs that have no minimum delay, or those cells land in
+# the spine and reach back over the channel.
+set ingress_density    0.40
 set bus_route_share    0.70
 set spine_strip        8.64
 set bump_pitch         50.0
@@ -109,6 +114,24 @@ set scan_band          5.4
 set place_density      0.60
 set port_buffer        BUFx3_ASAP7_75t_R
 
+# ------------------------------------------------------------------ clock tree
+# The platform prices clock wires at 51 ohm/um. The tree's trunks run on M5, which
+# has 19, so the tree is built and timed with M5's values.
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx12f_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+
+# Registers at inputs that miss hold are clocked ahead of the mean by up to this
+# advance, where their setup keeps the reserve.
+set port_register_advance 25
+set port_setup_reserve    20
+
+# ------------------------------------------------------------------ timing repair
+# The fast corner's hold is repaired with a margin, since the macros' clock pins
+# and a flat reading of both levels both come out a few picoseconds worse.
+set setup_margin       0
+set hold_margin        4
+
 # ------------------------------------------------------------------ routing
 set signal_layers(fqr_bank) M2-M6
 set signal_layers(fqr_top)  M2-M7
@@ -116,6 +139,56 @@ set clock_layers(fqr_bank)  M4-M6
 set clock_layers(fqr_top)   M4-M7
 set supply_layers(fqr_bank) M7
 set supply_layers(fqr_top)  {M8 M9}
+
+# Share of each layer's tracks that global routing leaves to the detailed router.
+# M5 and M7 carry the pass-through bus into and out of the spine as straight wires,
+# which the detailed router packs closer, and M6 is the one layer on which wires
+# cross the epoch macros sideways.
+set route_adjustment(M2)    0.25
+set route_adjustment(M3)    0.25
+set route_adjustment(M4)    0.25
+set route_adjustment(M5)    0.05
+set route_adjustment(M6)    0.10
+set route_adjustment(M7)    0.05
+
+# The top's global routes overflow at two pin edges, the bus pins under the south
+# and north epoch macros and the header pins at the west end of the channel, where
+# the floorplan puts more pins than the edge has free tracks. The top's route goes
+# on with that overflow, so that the later stages can be judged.
+set route_overflow(fqr_bank) 0
+set route_overflow(fqr_top)  1
+
+# ------------------------------------------------------------------ finishing
+# Gaps are filled in the flavour of their neighbours, so each flavour has its fill.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach kind {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${kind}_ASAP7_75t_$vt
+    }
+}
+set extraction_rules   $platform/rcx_patterns.rules
+
+# ------------------------------------------------------------------ power
+# The macros' power at full access rate is the specification's estimate. Random
+# data on the ports toggles half the cycles.
+set power_corner       TT
+set power_volts        0.70
+set input_activity     0.5
+set macro_power(fakeram_256x64)     2.0e-3
+set macro_power(fakeregfile_128x64) 1.6e-3
+set macro_power(fakeram7_64x256)    3.5e-3
+set bump_file          flow/fqr_top_bumps.toml
+set source_step        5.4
+
+# ------------------------------------------------------------------ router options
+# Options and settings that only the installed router takes come from its hook
+# file, given by the make include of the tools, and stay empty for plain OpenROAD.
+set tree_options       {}
+set extraction_options {}
+proc router_setup {} {}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
 
 # ------------------------------------------------------------------ procedures
 proc read_physical {} {
@@ -132,27 +205,46 @@ proc read_physical {} {
     }
 }
 
-proc read_timing {} {
-    global platform corner design macro_masters partition_views
-
-    # Cells first, since the first library sets the units of the constraints.
+# libraries of one corner, cells first since the first library sets the units
+proc corner_libraries {corner} {
+    global platform design macro_masters partition_views
     set nldm $platform/lib/NLDM
+    set files {}
     foreach vt {RVT LVT SLVT} {
         foreach group {AO INVBUF OA SIMPLE} {
-            read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
+            lappend files [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]] 0]
         }
     }
-    read_liberty $nldm/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+    lappend files $nldm/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
     foreach master $macro_masters($design) {
-        read_liberty $nldm/$master.lib
+        lappend files $nldm/$master.lib
     }
     if {$design eq "fqr_top"} {
-        read_liberty [dict get $partition_views $corner]
+        lappend files [dict get $partition_views $corner]
+    }
+    return $files
+}
+
+proc read_timing {} {
+    global corner
+    foreach file [corner_libraries $corner] {
+        read_liberty $file
+    }
+}
+
+# slow and fast corners in one session
+proc read_corners {} {
+    global timing_corners
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        foreach file [corner_libraries $corner] {
+            read_liberty -corner $corner $file
+        }
     }
 }
 
 proc read_constraints {} {
-    global design platform dont_use
+    global design platform dont_use clock_wire_layer
     read_sdc constraints/${design}_func.sdc
     source $platform/setRC.tcl
 
@@ -160,13 +252,29 @@ proc read_constraints {} {
     # top's mesh. These are the extraction rules' values.
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -clock -layer $clock_wire_layer
     set_dont_use $dont_use
 }
 
-proc load_stage {stage} {
+# Both modes hold scan_en constant, so repair would leave its tree as it stands. The
+# enable still switches between shift and capture, so the repair lifts the constant.
+# The constraints are read again after it, and the wire values they reset are
+# estimated again from placement or global routes.
+proc repair_with_scan_enable {wires} {
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    read_constraints
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
+    estimate_parasitics $wires
+}
+
+proc load_stage {stage {libraries read_timing}} {
     global results
-    read_timing
+    $libraries
     read_db $results/$stage.odb
+    router_setup
     read_constraints
 }
 
@@ -273,4 +381,101 @@ proc snap_up {value step} {
 
 proc microns {dbu} {
     expr {$dbu / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+# setup and hold of each corner, and the tree's latency at the registers
+proc timing_summary {file title} {
+    global timing_corners
+    set report [open $file w]
+    puts $report "$title, mode func"
+    puts $report ""
+    puts $report "corner  setup wns  setup tns  hold wns   hold tns   ends"
+    foreach corner $timing_corners {
+        set row [list $corner]
+        foreach side {max min} {
+            set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+                           -endpoint_path_count 1 -slack_max 0]
+            set total 0.0
+            foreach path $paths {
+                set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+            }
+            set worst [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
+            lappend row [sta::time_sta_ui [$worst slack]] $total
+            set failing($side) [llength $paths]
+        }
+        puts $report [format "%-6s %9.1f %10.1f %9.1f %10.1f  %d/%d" {*}$row $failing(max) $failing(min)]
+    }
+
+    puts $report ""
+    puts $report "corner  clock   registers  latency min   mean    max   spread"
+    foreach corner $timing_corners {
+        foreach clock [all_clocks] {
+            set times {}
+            foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+                if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+                with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+                if {[regexp "\\([get_name $clock] \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+                    lappend times [expr {($early + $late) / 2}]
+                }
+            }
+            if {![llength $times]} continue
+            set low  [tcl::mathfunc::min {*}$times]
+            set high [tcl::mathfunc::max {*}$times]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            puts $report [format "%-6s  %-7s %9d %12.1f %7.1f %6.1f %8.1f" $corner [get_name $clock] \
+                              [llength $times] $low $mean $high [expr {$high - $low}]]
+        }
+    }
+    close $report
+}
+
+# Supply sources of the drop analysis, a line each of x, y, size and volts. The top
+# is fed at the bumps' points on M9, and the partition along its M7 supply pins.
+proc write_sources {file net volts} {
+    global design bump_file source_step
+    set lines {}
+    if {$design eq "fqr_top"} {
+        set text [read [set input [open $bump_file]]]
+        close $input
+        regexp "sources\\.$net = \\\[(.*?)\\\]\n" $text -> points
+        foreach {-> x y} [regexp -all -inline {"M9", ([0-9.]+), ([0-9.]+)} $points] {
+            lappend lines [format "%.3f, %.3f, 2.0, %.3f" $x $y $volts]
+        }
+    } else {
+        foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
+            foreach box [$pin getBoxes] {
+                set x [microns [$box xCenter]]
+                for {set y [expr {[microns [$box yMin]] + $source_step / 2}]} {$y < [microns [$box yMax]]} \
+                    {set y [expr {$y + $source_step}]} {
+                    lappend lines [format "%.3f, %.3f, %.3f, %.3f" $x $y [microns [$box getDX]] $volts]
+                }
+            }
+        }
+    }
+    set output [open $file w]
+    puts $output [join $lines \n]
+    close $output
+    llength $lines
+}
+
+# the partition's power in watts, as its own drop stage found it
+proc partition_power {} {
+    global partition_views
+    set input [open [dict get $partition_views power]]
+    set power [string trim [read $input]]
+    close $input
+    return $power
+}
+
+# macro and partition powers in place of the computed ones
+proc set_block_powers {} {
+    global macro_power
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[info exists macro_power($master)]} {
+            set_pdnsim_inst_power -inst [$inst getName] -power $macro_power($master)
+        } elseif {$master eq "fqr_bank"} {
+            set_pdnsim_inst_power -inst [$inst getName] -power [partition_power]
+        }
+    }
 }

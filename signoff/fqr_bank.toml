@@ -7,7 +7,8 @@ design  = "designs/fqr_bank.json"
 
 [files]
 synth = "build/fqr_bank/synth.v"
-def   = "build/fqr_bank/placed.def"
+def   = "build/fqr_bank/final.def"
+gds   = "build/fqr_bank/final/fqr_bank.gds"
 
 # ------------------------------------------------------------------ port budgets
 # The top's arbitration reaches the request pins late in the cycle, and the
@@ -46,6 +47,11 @@ model = ["models/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# The epoch macro of the top, which the bench simulates around the partition.
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
 
 # ------------------------------------------------------------------ scan
 [[inserted]]

@@ -5,15 +5,21 @@
 include = ["signoff/fqr_top.limits.toml", "flow/fqr_top_bumps.toml"]
 design  = "design.json"
 
+# The partition's views: the routed ones, or those of its placement for early runs.
+[vars]
+bank_views = "build/fqr_bank/final"
+
 [files]
 synth = "build/fqr_top/synth.v"
-def   = "build/fqr_top/placed.def"
+def   = "build/fqr_top/final.def"
+gds   = "build/fqr_top/final/fqr_top.gds"
 
 # ------------------------------------------------------------------ macros
 [[macro]]
 name = "fqr_bank"
-lef  = "build/fqr_bank/abstract/fqr_bank.lef"
-lib  = { slow = "build/fqr_bank/abstract/fqr_bank_SS.lib", typical = "build/fqr_bank/abstract/fqr_bank_TT.lib", fast = "build/fqr_bank/abstract/fqr_bank_FF.lib" }
+lef  = "$bank_views/fqr_bank.lef"
+gds  = "$bank_views/fqr_bank.gds"
+lib  = { slow = "$bank_views/fqr_bank_SS.lib", typical = "$bank_views/fqr_bank_TT.lib", fast = "$bank_views/fqr_bank_FF.lib" }
 
 [[macro]]
 name  = "fakeram7_64x256"

@@ -1,0 +1,55 @@
+# ------------------------------------------------------------------------------
+# power.tcl : supply connectivity and static drop of the final layout
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+# Sign-off takes the drop at the typical corner.
+set corner $power_corner
+set ::clock_tree_built 1
+load_stage final
+set_propagated_clock [all_clocks]
+read_spef $results/final/$design.spef
+
+set summary [open $results/power.txt w]
+puts $summary "corner $corner, input activity $input_activity, macros at their full access rate"
+
+# ------------------------------------------------------------------ power
+set_power_activity -input -activity $input_activity
+report_power > $results/power_cells.txt
+with_output_to_variable text {report_power -format json}
+regexp {"Total": \{[^\}]*"total": ([0-9.eE+-]+)} $text -> all
+regexp {"Macro": \{[^\}]*"total": ([0-9.eE+-]+)} $text -> macros
+set total [expr {$all - $macros}]
+puts $summary [format "cells     %8.2f mW" [expr {$total * 1e3}]]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[info exists macro_power($master)]} {
+        set total [expr {$total + $macro_power($master)}]
+    } elseif {$master eq "fqr_bank"} {
+        set total [expr {$total + [partition_power]}]
+    }
+}
+puts $summary [format "total     %8.2f mW" [expr {$total * 1e3}]]
+
+# The top takes each partition's power from this file.
+set output [open $results/final/${design}_power.txt w]
+puts $output $total
+close $output
+
+# ------------------------------------------------------------------ static drop
+set_block_powers
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $results/grid_$net.rpt} message]} {
+        puts $summary "$net grid is not connected: $message"
+        continue
+    }
+    set sources [write_sources $results/sources_$net.txt $net [expr {$net eq "VDD" ? $power_volts : 0.0}]]
+    with_output_to_variable text {
+        analyze_power_grid -net $net -vsrc $results/sources_$net.txt -voltage_file $results/drop_$net.csv
+    }
+    regexp {Worstcase IR drop: ([0-9.eE+-]+)} $text -> drop
+    puts $summary [format "%-4s drop %6.2f mV  %5.2f %%  from %d sources" $net [expr {$drop * 1e3}] \
+                       [expr {100 * $drop / $power_volts}] $sources]
+}
+close $summary
