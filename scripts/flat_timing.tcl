@@ -1,0 +1,208 @@
+# ------------------------------------------------------------------------------
+# flat_timing.tcl : top and partitions timed flat in one mode
+# ------------------------------------------------------------------------------
+
+set mode       $::env(MODE)
+set reports    $::env(REPORTS)
+set corners    {SS FF}
+set partitions {u_bank0 u_bank1 u_bank2 u_bank3}
+set nldm       $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set macros     {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
+file mkdir $reports
+
+proc fail {message} {
+    global mode
+    puts "FLAT TIMING FAIL: mode $mode, $message"
+    exit 1
+}
+
+# ------------------------------------------------------------------ inputs
+# Every file must be there. A missing netlist or SPEF stops the run, since
+# timing without one would read as met.
+set inputs {BANK_NETLIST TOP_NETLIST BANK_SPEF_SS BANK_SPEF_FF TOP_SPEF_SS TOP_SPEF_FF}
+foreach name $inputs {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        fail "$name is not given"
+    }
+    if {![file readable $::env($name)]} {
+        fail "$name $::env($name) does not exist"
+    }
+}
+set sdc constraints/fqr_top_$mode.sdc
+if {![file readable $sdc]} {
+    fail "no constraints $sdc"
+}
+
+# ------------------------------------------------------------------ libraries
+# cells first, since the first library sets the units
+define_corners {*}$corners
+foreach corner $corners {
+    foreach vt {RVT LVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE} {
+            set found [lsort [glob -nocomplain $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib*]]
+            if {![llength $found]} {
+                fail "no $group $vt library for corner $corner"
+            }
+            read_liberty -corner $corner [lindex $found 0]
+        }
+    }
+    read_liberty -corner $corner $nldm/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib
+    foreach macro $macros {
+        read_liberty -corner $corner $nldm/$macro.lib
+    }
+}
+
+# ------------------------------------------------------------------ netlists
+read_verilog $::env(BANK_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design fqr_top
+
+foreach partition $partitions {
+    set cell [get_cells -quiet $partition]
+    if {![llength $cell] || [get_property $cell ref_name] ne "fqr_bank"} {
+        fail "$partition is not a partition of the top"
+    }
+}
+
+# ------------------------------------------------------------------ parasitics
+# The kit has one set of extraction rules, so the slow and the fast corner may
+# read the same files.
+foreach corner $corners {
+    read_spef -corner $corner $::env(TOP_SPEF_$corner)
+    foreach partition $partitions {
+        read_spef -corner $corner -path $partition $::env(BANK_SPEF_$corner)
+    }
+}
+
+# A tie cell, or a buffer behind one, drives a constant net, which carries no
+# timing and which the estimator leaves out.
+proc constant_driver {pin} {
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match TIE* $master]} {
+        return 1
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+        return 0
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    expr {[llength $drivers] == 1 && [constant_driver $drivers]}
+}
+
+# A driver whose net has no load, such as an unused carry output, has no
+# parasitics in any file and is passed by.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially} $annotation -> count listed partial]} {
+    fail "the parasitic annotation report can't be read"
+}
+set unannotated {}
+foreach name [split [string trim $listed] \n] {
+    set name [string trim $name]
+    set pin  [get_pins -quiet $name]
+    set net  [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet -of_objects [get_ports $name]]}]
+    if {![llength $net] || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+        continue
+    }
+    if {![llength $pin] || ![constant_driver $pin]} {
+        lappend unannotated $name
+    }
+}
+if {[llength $unannotated] || $partial > 0} {
+    puts [join [lrange $unannotated 0 19] \n]
+    fail "[llength $unannotated] loaded drivers without parasitics, $partial in part"
+}
+puts "parasitics: $count drivers of constant nets or of no load are not annotated"
+
+# ------------------------------------------------------------------ constraints
+read_sdc $sdc
+if {$::env(CLOCKS) eq "propagated"} {
+    set_propagated_clock [all_clocks]
+} elseif {$::env(CLOCKS) ne "ideal"} {
+    fail "clocks must be propagated or ideal, not $::env(CLOCKS)"
+}
+
+with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
+if {[regexp {(\d+) unconstrained endpoint} $unconstrained -> count] && $count > 0} {
+    puts $unconstrained
+    fail "$count unconstrained endpoints"
+}
+
+# ------------------------------------------------------------------ slack
+proc endpoint_failures {side corner} {
+    set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
+                   -endpoint_path_count 1 -slack_max 0]
+    set count 0
+    foreach path $paths {
+        if {[get_property $path slack] < 0} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# worst endpoints over all path groups
+proc worst_paths {side corner count} {
+    set found {}
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count $count \
+                      -endpoint_path_count 1] {
+        lappend found [list [get_property $path slack] \
+                           [get_full_name [get_property $path startpoint]] \
+                           [get_full_name [get_property $path endpoint]]]
+    }
+    lmap entry [lrange [lsort -real -index 0 $found] 0 [expr {$count - 1}]] {
+        format "  %-5s %-3s %9.1f  %s -> %s" $side $corner {*}$entry
+    }
+}
+
+set summary [open $reports/flat_timing_$mode.txt w]
+set title "flat timing of fqr_top with four fqr_bank, mode $mode, $::env(CLOCKS) clocks"
+puts $summary $title
+puts $summary ""
+set header [format "%-6s %10s %11s %6s %10s %11s %6s" corner "setup wns" "setup tns" ends \
+                "hold wns" "hold tns" ends]
+puts $summary $header
+puts $header
+
+set missed {}
+foreach corner $corners {
+    set row [list $corner]
+    foreach side {max min} name {setup hold} {
+        set wns [worst_slack -$side -corner $corner]
+        set tns [total_negative_slack -$side -corner $corner]
+        set failing [endpoint_failures $side $corner]
+        lappend row $wns $tns $failing
+        if {$wns < 0} {
+            lappend missed [format "%s %s %.1f ps" $name $corner $wns]
+        }
+    }
+    set line [format "%-6s %10.1f %11.1f %6d %10.1f %11.1f %6d" {*}$row]
+    puts $summary $line
+    puts $line
+}
+
+puts $summary ""
+puts "worst paths"
+puts $summary "worst paths"
+foreach corner $corners {
+    foreach side {max min} {
+        foreach line [worst_paths $side $corner 5] {
+            puts $summary $line
+            puts $line
+        }
+    }
+}
+close $summary
+
+foreach corner $corners {
+    report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {fanout capacitance slew} \
+        -digits 1 > $reports/flat_paths_${mode}_${corner}_setup.txt
+    report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {fanout capacitance slew} \
+        -digits 1 > $reports/flat_paths_${mode}_${corner}_hold.txt
+}
+
+# ------------------------------------------------------------------ verdict
+if {[llength $missed]} {
+    fail "negative slack: [join $missed {, }]"
+}
+puts "FLAT TIMING PASS: mode $mode, setup and hold met at [join $corners { and }]"

@@ -1,0 +1,160 @@
+# ------------------------------------------------------------------------------
+# own_checks.mk : scan, four-state, BIST, flat timing and SLVT checks
+# ------------------------------------------------------------------------------
+
+VERIFY        := $(BUILD)/verification
+SEED          ?= 1
+SLVT_LIMIT    := 32
+
+.PHONY: own-checks scan-shift scan-shift-bank scan-shift-top four-state four-state-rtl \
+        four-state-netlist netlist-bist flat-timing flat-timing-func flat-timing-shift \
+        vt-share placed-views
+
+own-checks: scan-shift four-state netlist-bist flat-timing vt-share
+
+# ------------------------------------------------------------------ netlists
+# The checks read the final netlists and parasitics of both levels. With
+# NETLIST_STAGE=placed they read those of the placement, with estimated
+# parasitics and ideal clocks. A missing file fails the check that needs it.
+NETLIST_STAGE ?= final
+
+ifeq ($(NETLIST_STAGE),final)
+BANK_NETLIST  ?= $(BANK)/final/fqr_bank.v
+TOP_NETLIST   ?= $(TOP)/final/fqr_top.v
+BANK_SPEF_SS  ?= $(BANK)/final/fqr_bank.spef
+BANK_SPEF_FF  ?= $(BANK)/final/fqr_bank.spef
+TOP_SPEF_SS   ?= $(TOP)/final/fqr_top.spef
+TOP_SPEF_FF   ?= $(TOP)/final/fqr_top.spef
+CLOCK_MODEL   := propagated
+else ifeq ($(NETLIST_STAGE),placed)
+BANK_NETLIST  ?= $(VERIFY)/placed/fqr_bank.v
+TOP_NETLIST   ?= $(VERIFY)/placed/fqr_top.v
+BANK_SPEF_SS  ?= $(VERIFY)/placed/fqr_bank.spef
+BANK_SPEF_FF  ?= $(VERIFY)/placed/fqr_bank.spef
+TOP_SPEF_SS   ?= $(VERIFY)/placed/fqr_top.spef
+TOP_SPEF_FF   ?= $(VERIFY)/placed/fqr_top.spef
+CLOCK_MODEL   := ideal
+else
+$(error NETLIST_STAGE must be final or placed)
+endif
+
+NETLISTS      := $(BANK_NETLIST) $(TOP_NETLIST)
+PARASITICS    := $(BANK_SPEF_SS) $(BANK_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF)
+
+# The placed views, which a rule below makes, are always prerequisites. Other
+# inputs are prerequisites when they exist, so that a stale one is rebuilt by
+# its rule, and a missing one is left to the recipe, which fails on it by name.
+inputs = $(filter $(VERIFY)/placed/%,$(1)) $(wildcard $(filter-out $(VERIFY)/placed/%,$(1)))
+
+define require
+@for file in $(2); do [ -f $$file ] || { echo "$(1) FAIL: no $$file"; exit 1; }; done
+endef
+
+# A run passes on a zero exit status and its PASS line.
+define judge
+status=$$?; \
+if [ $$status -eq 0 ] && grep -q "^$(1) PASS" $(2); then \
+    grep "^$(1) PASS" $(2) | sed "s|\$$| ($(strip $(3)))|"; \
+else \
+    tail -n 15 $(2); echo "$(1) FAIL: $(3), exit status $$status, log $(2)"; exit 1; \
+fi
+endef
+
+# ------------------------------------------------------------------ placed views
+placed-views: $(VERIFY)/placed/fqr_bank.v $(VERIFY)/placed/fqr_top.v
+
+# The top's netlist is written with the partition's timing view loaded.
+$(VERIFY)/placed/fqr_top.v: $(VIEW_LIBS)
+
+$(VERIFY)/placed/%.v $(VERIFY)/placed/%.spef: $(BUILD)/%/placed.odb scripts/placed_views.tcl
+	@mkdir -p $(VERIFY)/placed
+	@echo "placed views $*"
+	@DESIGN=$* RESULTS=$(BUILD)/$* VIEWS=$(VERIFY)/placed PARTITION_VIEWS="$(PARTITION)" \
+	    $(LAYOUT) scripts/placed_views.tcl > $(VERIFY)/placed/$*.log 2>&1 \
+	    || { tail -20 $(VERIFY)/placed/$*.log; exit 1; }
+
+# ------------------------------------------------------------------ simulation models
+# The kit's models come in the regular flavour only. The low and super-low
+# flavours have the same functions, so their models are copies with the
+# flavour's cell names, made at run time.
+CELL_MODELS   := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
+FLAVOUR_MODELS := $(VERIFY)/cells/asap7_L.v $(VERIFY)/cells/asap7_SL.v
+MACRO_MODELS  := models/fakeram_256x64.v models/fakeregfile_128x64.v models/fakeram7_64x256.v
+GATE_MODELS   := $(CELL_MODELS) $(FLAVOUR_MODELS) $(MACRO_MODELS)
+
+$(VERIFY)/cells/asap7_%.v: $(CELL_MODELS)
+	@mkdir -p $(@D)
+	@[ -n "$(CELL_MODELS)" ] || { echo "no cell models in the kit"; exit 1; }
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(CELL_MODELS) > $@
+
+# ------------------------------------------------------------------ scan shift
+scan-shift: scan-shift-bank scan-shift-top
+
+scan-shift-bank: $(GATE_MODELS) $(call inputs,$(BANK_NETLIST)) tests/scan/scan_shift.sv tests/scan/scan_bank_tb.sv
+	$(call require,SCAN SHIFT,$(BANK_NETLIST))
+	@mkdir -p $(VERIFY)/scan
+	@python3 -B scripts/scan_chains.py --top fqr_bank --output $(VERIFY)/scan/fqr_bank_chains.txt $(BANK_NETLIST)
+	@printf '%s\n' $(GATE_MODELS) $(BANK_NETLIST) tests/scan/scan_shift.sv tests/scan/scan_bank_tb.sv \
+	    > $(VERIFY)/scan/fqr_bank.f
+	@$(call simulate,scan_bank_tb,$(VERIFY)/scan/fqr_bank.f,+chains=$(VERIFY)/scan/fqr_bank_chains.txt, \
+	    $(VERIFY)/scan/fqr_bank.log); \
+	$(call judge,SCAN SHIFT,$(VERIFY)/scan/fqr_bank.log,fqr_bank $(BANK_NETLIST))
+
+# The top's chains run through the partition, whose netlist serves all four copies.
+scan-shift-top: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tests/scan/scan_shift.sv tests/scan/scan_top_tb.sv
+	$(call require,SCAN SHIFT,$(NETLISTS))
+	@mkdir -p $(VERIFY)/scan
+	@python3 -B scripts/scan_chains.py --top fqr_top --output $(VERIFY)/scan/fqr_top_chains.txt $(NETLISTS)
+	@printf '%s\n' $(GATE_MODELS) $(NETLISTS) tests/scan/scan_shift.sv tests/scan/scan_top_tb.sv \
+	    > $(VERIFY)/scan/fqr_top.f
+	@$(call simulate,scan_top_tb,$(VERIFY)/scan/fqr_top.f,+chains=$(VERIFY)/scan/fqr_top_chains.txt, \
+	    $(VERIFY)/scan/fqr_top.log); \
+	$(call judge,SCAN SHIFT,$(VERIFY)/scan/fqr_top.log,fqr_top $(TOP_NETLIST))
+
+# ------------------------------------------------------------------ four-state
+four-state: four-state-rtl four-state-netlist
+
+four-state-rtl: $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv
+	@mkdir -p $(VERIFY)/fourstate
+	@printf '%s\n' $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv \
+	    > $(VERIFY)/fourstate/rtl.f
+	@$(call simulate,fourstate_tb,$(VERIFY)/fourstate/rtl.f,,$(VERIFY)/fourstate/rtl.log); \
+	$(call judge,FOUR-STATE,$(VERIFY)/fourstate/rtl.log,RTL)
+
+four-state-netlist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tests/fourstate/fourstate_tb.sv
+	$(call require,FOUR-STATE,$(NETLISTS))
+	@mkdir -p $(VERIFY)/fourstate
+	@printf '%s\n' $(GATE_MODELS) $(NETLISTS) tests/fourstate/fourstate_tb.sv > $(VERIFY)/fourstate/netlist.f
+	@$(call simulate,fourstate_tb,$(VERIFY)/fourstate/netlist.f,,$(VERIFY)/fourstate/netlist.log); \
+	$(call judge,FOUR-STATE,$(VERIFY)/fourstate/netlist.log,$(TOP_NETLIST))
+
+# ------------------------------------------------------------------ BIST
+# The project bench checks the control outputs from power-up on, as its sign-off
+# run does, so it starts from random values in place of unknowns.
+netlist-bist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tb/fqr_model.sv tb/fqr_tb.sv
+	$(call require,BENCH,$(NETLISTS))
+	@mkdir -p $(VERIFY)/bist
+	@printf '%s\n' $(GATE_MODELS) $(NETLISTS) tb/fqr_model.sv tb/fqr_tb.sv > $(VERIFY)/bist/netlist.f
+	@$(call simulate,fqr_tb,$(VERIFY)/bist/netlist.f,$(TWO_STATE) +test=bist,$(VERIFY)/bist/netlist.log); \
+	$(call judge,BENCH,$(VERIFY)/bist/netlist.log,+test=bist on $(NETLISTS))
+
+# ------------------------------------------------------------------ flat timing
+flat-timing: flat-timing-func flat-timing-shift
+
+flat-timing-func flat-timing-shift: flat-timing-%: $(call inputs,$(NETLISTS) $(PARASITICS)) \
+                                    scripts/flat_timing.tcl constraints/fqr_top_%.sdc
+	@mkdir -p $(VERIFY)/timing
+	@rm -f $(VERIFY)/timing/flat_timing_$*.txt
+	@MODE=$* REPORTS=$(VERIFY)/timing CLOCKS=$(CLOCK_MODEL) \
+	    BANK_NETLIST=$(BANK_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	    BANK_SPEF_SS=$(BANK_SPEF_SS) BANK_SPEF_FF=$(BANK_SPEF_FF) \
+	    TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) \
+	    $(TIMING) scripts/flat_timing.tcl > $(VERIFY)/timing/$*.log 2>&1; \
+	status=$$?; [ -f $(VERIFY)/timing/flat_timing_$*.txt ] && cat $(VERIFY)/timing/flat_timing_$*.txt; \
+	(exit $$status); $(call judge,FLAT TIMING,$(VERIFY)/timing/$*.log,$(CLOCK_MODEL) clocks)
+
+# ------------------------------------------------------------------ threshold flavours
+vt-share: $(call inputs,$(NETLISTS))
+	@python3 -B scripts/vt_share.py --limit $(SLVT_LIMIT) \
+	    --macros "fakeram_256x64 fakeregfile_128x64 fakeram7_64x256 fqr_bank" \
+	    fqr_bank=$(BANK_NETLIST) fqr_top=$(TOP_NETLIST)
