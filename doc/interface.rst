@@ -385,9 +385,11 @@ outstanding the rule keeps 16 epochs clear of that. The migration is accepted wh
 pending-migration register is free. A write that arrives while it is busy
 waits, with its response withheld, until it is released. On acceptance:
 
-* if four scrub jobs are queued or running, the core is not ready, or BIST
-  is draining or running, the write completes with SLVERR and the
-  migration has no effect (``MIGRATE`` reads back the value written);
+* if the core is not ready, the control port refuses the write with SLVERR
+  and no register changes;
+* if four scrub jobs are queued or running, or BIST is draining or running,
+  the write completes with SLVERR and the migration has no effect
+  (``MIGRATE`` reads back the value written);
 * otherwise the pending register takes (C, epoch), and from the next edge
   every port compares results of C against the new epoch. Each of the four
   epoch copies is then written. The register is released no later than 40
