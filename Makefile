@@ -12,6 +12,8 @@ export FLOW_HOME
 export THREADS
 $(if $(FLOW_HOME),,$(error FLOW_HOME must name the folder of the OpenROAD flow scripts))
 
+# doc-images writes into doc/images, whose pictures are committed.
+.PHONY: doc-images
 .PHONY: all synth-bank place-bank abstract-bank route-bank views-bank gds-bank power-bank \
         synth-top place-top route-top gds-top power-top pictures bumps \
         check-floorplan early signoff ci-flow check-stitch clean FORCE
@@ -81,7 +83,7 @@ endef
 # picture: design, stage, view, image
 define picture
 	@echo "picture $(1): $(4)"
-	@DESIGN=$(1) RESULTS=$(BUILD)/$(1) STAGE=$(2) VIEW=$(3) IMAGE=$(4) PARTITION_VIEWS="$(PARTITION)" \
+	@DESIGN=$(1) RESULTS=$(BUILD)/$(1) STAGE=$(2) VIEW=$(3) IMAGE=$(4) PARTITION_VIEWS="$(PARTITION)" $(5) \
 	    QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(BUILD)/$(1)/picture_$(3).log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/picture_$(3).log; exit 1; }
 endef
@@ -274,6 +276,13 @@ bumps: $(TOP)/grid.odb
 # The placed and routed layouts, the congestion of the global routes, and the drop
 # at the cells' rails.
 pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion drop,$(level)/$(image).png))
+
+# Small copies of the routed layouts and the top's drop map for the documents.
+doc-images: $(BANK)/final.odb $(TOP)/final.odb $(TOP)/power.txt
+	@mkdir -p doc/images
+	$(call picture,fqr_top,final,routing,doc_routing.png,RESOLUTION=0.5 IMAGE_PATH=doc/images/fqr_top.png)
+	$(call picture,fqr_bank,final,routing,doc_routing.png,RESOLUTION=0.25 IMAGE_PATH=doc/images/fqr_bank.png)
+	$(call picture,fqr_top,final,drop,doc_drop.png,RESOLUTION=0.5 IMAGE_PATH=doc/images/fqr_top_drop.png)
 
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl $(SETTINGS)
 	$(call picture,$*,placed,placement,placed.png)

@@ -6,7 +6,17 @@ source flow/settings.tcl
 
 set stage $::env(STAGE)
 set view  $::env(VIEW)
-set image [file normalize $results/$::env(IMAGE)]
+set image $results/$::env(IMAGE)
+if {[info exists ::env(IMAGE_PATH)]} {
+    set image $::env(IMAGE_PATH)
+}
+set image [file normalize $image]
+
+# um per pixel
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
 
 read_physical
 read_def $results/$stage.def
@@ -58,4 +68,4 @@ switch $view {
     }
 }
 
-save_image -area $area -resolution 0.1 $image
+save_image -area $area -resolution $resolution $image
