@@ -115,6 +115,10 @@ if {[llength $unannotated] || $partial > 0} {
 puts "parasitics: $count drivers of constant nets or of no load are not annotated"
 
 # ------------------------------------------------------------------ constraints
+# The port budgets count from the mean clock arrival once the tree is built.
+if {$::env(CLOCKS) eq "propagated"} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
