@@ -33,10 +33,34 @@ model = ["models/fakeram_256x64.v"]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
+# ------------------------------------------------------------------ resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync_core.synchronizer"]
+reason = "outside pin, synchronized by reset_sync with asynchronous assertion"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ctl_rst_n"]
+to     = ["u_reset_sync_control.synchronizer"]
+reason = "outside pin, synchronized by reset_sync with asynchronous assertion"
+
+# ------------------------------------------------------------------ structure
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the port answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wstrb"]
+reason = "registers are whole 32-bit words: address bits 1:0 and the write strobes are ignored by specification"
+
 # ------------------------------------------------------------------ scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage  = "layout"
 reason = "scan chains are stitched by the layout flow after the first placement"
 
