@@ -1,0 +1,32 @@
+.. ============================================================================
+.. README.rst : table of layout and sign-off runs
+.. ============================================================================
+
+====
+Runs
+====
+
+Every run that decided something has a record in this folder. The table
+gives the stage that each run reached and its main figures at the slow
+corner, with the flow's own extraction unless the run is a sign-off run.
+Hold is the worst of the slow and fast corners.
+
+.. table:: Runs
+
+   ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
+   Record Commit    Level      Stage        WNS (ps)   TNS (ps)   Hold (ps) Overflow   DRC      Area (um2)
+   ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
+   R01    728d098   fqr_bank   synthesis    n/a        n/a        n/a       n/a        n/a      4,566
+   R01    728d098   fqr_top    synthesis    n/a        n/a        n/a       n/a        n/a      n/a
+   R02    8d07923   fqr_top    placement    -92.7      -457       n/a       n/a        n/a      54,240
+   R02    728d098   fqr_top    placement    +44.9      0          n/a       n/a        n/a      54,240
+   R02    728d098   fqr_bank   placement    +56.0      0          n/a       n/a        n/a      4,846
+   R03    58996fd   fqr_bank   routed       -64.2      -2,528     +5.6      0          0        4,936
+   R03    58996fd   fqr_bank   sign-off     -63.9      n/a        +6.4      0          0        11,287 die
+   R03    58996fd   fqr_top    routed       -42.2      -571       +4.1      260        538      54,667
+   R03    58996fd   fqr_top    sign-off     -24.4      n/a        -12.2     260        578      59,391 die
+   ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
+
+Placement runs use ideal clocks, so their hold is not given. The area of the
+flow's rows is the placed cell and macro area; sign-off rows give the die.
+The top's placement area counts the four partitions as macros.
