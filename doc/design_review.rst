@@ -14,8 +14,8 @@ who had no part in it and who had only the requirements and the plan. They
 worked concrete cases through the plan step by step, recomputed its budgets,
 and reported only faults that they could show with a failing case. The plan
 was then fixed. A second review of the fixed plan found five more cases,
-numbered R2-1 to R2-5. Later work that changes the architecture gets the same
-review.
+numbered R2-1 to R2-5. The protocol models later found one more, numbered
+M-1. Later work that changes the architecture gets the same review.
 
 The fixes are part of the Design Specification, and the sections cited in the
 table of section 3 are sections of that document.
@@ -63,7 +63,7 @@ are run by ``make model``.
      - A grant that writes a way reserves the bank's slot four cycles later
        (section 4.6, rule 1).
      - ``protocol/pipeline.m``, and ``+test=maintenance`` case DR-1
-     - planned
+     - passed (make model, pipeline.m, and bench run test=maintenance)
    * - DR-2
      - A context migrates twice, and one of its paths is inserted with the
        newest epoch in between. The older scrub job reaches that set and
@@ -73,7 +73,7 @@ are run by ``make model``.
        job of the context, and the queue holds one job per migration, four at
        most (section 5.3).
      - ``protocol/messages.m``, and ``+test=migration`` case DR-2
-     - planned
+     - passed (make model, messages.m, and bench run test=migration)
    * - DR-3
      - Two headers on one path are two cycles apart, with a lookup of another
        path between them. The second reads the record on the edge of the
@@ -84,7 +84,7 @@ are run by ``make model``.
        cycle 9, and a two-entry bypass on {way, set[7:1]} merges the written
        half (section 4.4).
      - ``protocol/pipeline.m``, and ``+test=psn`` case DR-3
-     - planned
+     - passed (make model, pipeline.m, and bench run test=psn)
    * - DR-4
      - The 272 ingress pins and wires must pass the 10 um channel, where M4
        alone has 208 tracks, and the FIFOs sat in the channel as well. The
@@ -95,7 +95,8 @@ are run by ``make model``.
        fallback is defined (sections 8.5 and 9.2).
      - global route of the top without overflow in the channel, and the
        floorplan check script (pin layers, channel width)
-     - planned
+     - failing (260 global-route overflows and 93 LVS shorts at the channel
+       and spine pin edges, R03)
    * - DR-5
      - BIST started while all ports stream switches the macros while
        accepted headers are still queued or in flight. They get results from
@@ -104,7 +105,8 @@ are run by ``make model``.
      - Ready drops, commands are refused, and the FIFOs, pipeline, pending
        register and scrub queue drain before the switch (section 5.5).
      - ``+test=bist`` case DR-5
-     - planned
+     - passed (bench run test=bist, and the same run on the final netlists,
+       make netlist-bist)
    * - DR-6
      - With the divider in the core reset domain, a core reset stops
        ``ctl_clk``, and a command in progress never gets its SLVERR. The
@@ -116,7 +118,8 @@ are run by ``make model``.
        both resets are applied after shift (section 2.3).
      - ``+test=core_reset`` and ``+test=ctl_reset`` case DR-6, and the
        four-state simulation after reset
-     - planned
+     - passed (bench runs test=core_reset and test=ctl_reset, and
+       make four-state on the RTL and the final netlist)
    * - DR-7
      - Two ports streaming one path each often hash to the same bank, which is
        then granted every cycle. The scrub, at the lowest priority, never runs,
@@ -126,7 +129,7 @@ are run by ``make model``.
        waits, and the rate is guaranteed for uniformly hashed keys (sections
        4.6 and 9.4).
      - ``+test=scrub`` case DR-7
-     - planned
+     - passed (bench run test=scrub)
    * - DR-8
      - The pending-migration register was released at the last copy write,
        while a result that had read the old word was still on its way to the
@@ -136,7 +139,7 @@ are run by ``make model``.
      - The register is released two cycles after the last copy write
        (section 5.2).
      - ``protocol/messages.m``, and ``+test=migration`` case DR-8
-     - planned
+     - passed (make model, messages.m, and bench run test=migration)
    * - DR-9
      - A port that presents a header every cycle reads its epoch copy every
        cycle, so the copy gets no idle cycles for its update. The register
@@ -145,7 +148,7 @@ are run by ``make model``.
      - While an update is pending on a copy, that port gets no grant in up to
        two cycles (section 4.6, rule 4).
      - ``protocol/messages.m``, and ``+test=migration`` case DR-9
-     - planned
+     - passed (make model, messages.m, and bench run test=migration)
    * - DR-10
      - Pass-through stages in the core reset hold ``txp_out_valid`` low during
        the reset. The bus has no ready, so beats are lost and the two-cycle
@@ -153,7 +156,7 @@ are run by ``make model``.
      - medium
      - The two stages have no reset (section 5.6).
      - ``+test=core_reset`` case DR-10
-     - planned
+     - passed (bench run test=core_reset)
    * - DR-11
      - An epoch macro with its halos is 37.25 um wide against half of a
        58 um spine, and four stacked on one side take 203 of 262 um. They
@@ -165,7 +168,7 @@ are run by ``make model``.
        follows from its contents (sections 8.4 and 9.3).
      - floorplan check script (macro placement), global route of the top, and
        the floorplan picture of the top
-     - planned
+     - passed at placement (floorplan check), routing open (R03)
    * - DR-12
      - In the checkerboard each rail has one bump per 5,000 um2. Scaled from a
        drop recorded on this kit, the top alone drops about 2.6% at
@@ -177,7 +180,9 @@ are run by ``make model``.
        (sections 8.7 and 9.8).
      - IR check of the sign-off command at each level, with the bumps as
        sources
-     - planned
+     - top 1.17% at sign-off without the partitions' power (estimate),
+       partition 0.92% by the flow's own analysis against 0.4%, failing
+       (estimate, R03)
    * - DR-13
      - The macro pins lie on the left edge, so a macro faces only west or east,
        and a row along a north edge cannot face the logic. Eight macros in one
@@ -187,7 +192,8 @@ are run by ``make model``.
        the R0 view, each with a pin-access channel (section 8.3).
      - floorplan check script (macro orientation), and global route of the
        partition without overflow at the macro pins
-     - planned
+     - passed (partition routes with no overflow and no router violation,
+       R03)
    * - DR-14
      - A way with a double-bit error can be removed by neither delete nor
        scrub, and if its valid bit reads 1 an insert treats it as used until
@@ -197,7 +203,7 @@ are run by ``make model``.
      - Insert and scrub treat such a way as free, and it forces a miss only
        when no other way hits (sections 4.2 and 4.5).
      - ``+test=ecc`` case DR-14
-     - planned
+     - passed (bench run test=ecc)
    * - DR-15
      - A register on ``scan_en`` at the partition edge either shifts chain
        data onto ``scan_en`` or, kept out of the chains, breaks full scan.
@@ -205,14 +211,16 @@ are run by ``make model``.
      - ``clk``, ``scan_en`` and the scan ports are not registered at the edge
        (section 4.7).
      - scan shift simulation through all chains on the final netlists
-     - planned
+     - passed (scan shift simulation through every chain on the final
+       netlists, make scan-shift)
    * - DR-16
      - The 36 pass/fail bits at ``WAYS`` = 4, and 52 at ``WAYS`` = 6, do not
        fit one 32-bit status register.
      - low
      - ``BIST_STATUS0`` and ``BIST_STATUS1`` hold them (section 7.3).
      - ``+test=bist`` case DR-16
-     - planned
+     - passed (bench run test=bist, and the same run on the final netlists,
+       make netlist-bist)
    * - DR-17
      - The plan had no budget for the 32% SLVT limit, and it argued the rate
        from a bank capacity of one request per cycle, where head-of-line
@@ -223,17 +231,21 @@ are run by ``make model``.
        0.5 (sections 7.4 and 9.4).
      - SLVT count at each level, and ``+test=workload`` with its figure
        ``lookup_rate_mlps``
-     - planned
+     - passed (SLVT 3.3% in the partition and 8.2% in the top, rate 2,572 M
+       lookups/s in bench run test=workload)
    * - R2-1
      - The control reset stopped ``ctl_clk``, while the control flops reset
        synchronously and needed its edges. They never reset.
      - high
-     - The divider is released first, the control flops stay in reset for two
-       more ``ctl_clk`` edges, and the AXI ready and valid outputs and
-       ``ctl_phase`` are gated low until then (section 2.3).
+     - The divider runs on for four ``clk`` edges into a control reset, so
+       that a divided edge clears every control flop, and the reset must last
+       eight cycles. The AXI outputs and ``ctl_phase`` come straight from
+       ``ctl_clk`` registers, and the control flops stay in reset for the
+       first two ``ctl_clk`` edges after release (section 2.3).
      - ``+test=ctl_reset`` case R2-1, and the four-state simulation after
        reset
-     - planned
+     - passed (bench run test=ctl_reset, and make four-state on the RTL and
+       the final netlist)
    * - R2-2
      - A migrated path inserted again met its stale entry in the duplicate
        check and kept the old epoch. The scrub then removed the path.
@@ -242,7 +254,7 @@ are run by ``make model``.
        and initializes its path record with the new epoch and PSN
        (section 4.5).
      - ``protocol/messages.m``, and ``+test=maintenance`` case R2-2
-     - planned
+     - passed (make model, messages.m, and bench run test=maintenance)
    * - R2-3
      - An asynchronous reset assertion reached flops with a synchronous reset
        beside running logic. It could cut a ``ctl_clk`` pulse short and
@@ -253,7 +265,7 @@ are run by ``make model``.
        (section 2.3).
      - ``+test=core_reset`` and ``+test=ctl_reset`` case R2-3, and the
        crossing check of the sign-off command on both reset inputs
-     - planned
+     - passed (sign-off crossings on the partition, R03)
    * - R2-4
      - A second migration could overwrite the pending-migration register
        before all epoch copies had taken the first, and some copies kept the
@@ -263,7 +275,7 @@ are run by ``make model``.
        write response withheld, and is accepted after the release
        (section 5.2).
      - ``protocol/messages.m``, and ``+test=migration`` case R2-4
-     - planned
+     - passed (make model, messages.m, and bench run test=migration)
    * - R2-5
      - Under the ``cfg_`` budget of 818 ps on the 1,818 ps clock, the phase
        output could legally arrive after the ``clk`` edge that must sample it.
@@ -273,12 +285,22 @@ are run by ``make model``.
        and 2.5).
      - ``+test=ctl_reset`` case R2-5 (phase rule), and the port timing of the
        sign-off command in func
-     - planned
+     - passed (sdc check of the early sign-off runs, R02, with
+       ``ctl_phase`` outside the ``cfg_`` budget)
+   * - M-1
+     - A migration names an epoch that is reused before the scrub has passed
+       the paths retired under it. Those paths become current again.
+     - high
+     - Each migration gives the context its current epoch plus one, which
+       the Interface Specification settles in section 6.2.
+     - ``protocol/messages.m``
+     - passed (make model, messages.m)
 
 4 Status
 ========
 
 A row stays planned until its test or run has passed on the current design.
-It then reads passed, and a row whose test fails reads failed until the fix
-has passed. The figures of the layout runs stand in the run table of the
-project.
+It then reads passed with the run that covers it, and a row whose test fails
+reads failing with its figure until the fix has passed. Figures that rest on
+the typical-only SRAM views are marked as estimates. The figures of the
+layout runs stand in the run table of the project.
