@@ -256,6 +256,7 @@ foreach net {VDD VSS} {
 # ------------------------------------------------------------------ scan chains
 # A chain is followed from its scan input through each flop's scan input and output,
 # past buffers and inverters, to a scan output or a partition's scan input.
+# Hold repair can string several delay buffers on a scan input, so up to 16 are passed.
 proc chain_end {net} {
     foreach port [$net getBTerms] {
         if {[$port getIoType] eq "OUTPUT" && [string match scan_out* [$port getName]]} {
@@ -312,7 +313,7 @@ proc follow {net} {
             incr flops
             set net [[$flop findITerm QN] getNet]
         } else {
-            set net [passing $net 3]
+            set net [passing $net 16]
         }
         if {$flops > 100000} break
     }
