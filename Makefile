@@ -305,10 +305,8 @@ check-floorplan: $(BANK)/placed.odb $(TOP)/placed.odb
 	        || exit 1; \
 	done
 
-# sign-off early run
-early: $(BANK)/placed.odb $(TOP)/placed.odb
-	signoff run signoff/fqr_bank.toml --early $(BANK)/placed.def
-	signoff run signoff/fqr_top.toml --early $(TOP)/placed.def
+# sign-off early run, the same as continuous integration's
+early: check-early
 
 # Both levels from the RTL to GDS, and then sign-off of each, the partition first.
 # The top's run is made even when the partition's fails, and make fails after it.
