@@ -32,22 +32,15 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
-# The top's round robin, set interlock and request crossbar reach the req_ pins late,
-# at up to 732 ps after the clock when placed at the slow corner with ideal clocks.
-# The partition keeps the rest of the cycle, 142 ps after uncertainty, for its port
-# buffer and the wire to its request register.
-set requests [get_ports req_*]
-set_input_delay {*}$core -max 740 $requests
-set_input_delay {*}$core -min 0   $requests
-
 # Responses leave edge flops and cross the spine into the top's response crossbar
 # register through a four-way select, which takes the top some 240 ps with setup.
 set responses [get_ports rsp_*]
 set_output_delay {*}$core -max 300 $responses
 set_output_delay {*}$core -min 0   $responses
 
-# Control, BIST and scan ports are registered on both sides and share the cycle equally.
-set control_inputs  [get_ports {rst_n bist_start bist_inject[*] scan_in[*]}]
+# Requests, control, BIST and scan ports are registered on both sides and share the
+# cycle equally.
+set control_inputs  [get_ports {req_* rst_n bist_start bist_inject[*] scan_in[*]}]
 set control_outputs [get_ports {ready bist_done bist_fail[*] scan_out[*]}]
 set_input_delay  {*}$core -max 455 $control_inputs
 set_input_delay  {*}$core -min 0   $control_inputs

@@ -279,7 +279,7 @@ and bits 7:0 the set.
 Every accepted header gets exactly one result on the result port of the
 same number, and each port's results come in the order in which its
 headers were accepted. A header accepted at edge *a* with no other traffic
-in the block gives ``resN_valid`` sampled high at edge *a* + 14. Under
+in the block gives ``resN_valid`` sampled high at edge *a* + 15. Under
 contention results come later, never earlier.
 
 Headers of one key that arrive on different ports update its path record

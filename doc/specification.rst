@@ -266,9 +266,9 @@ input.
 3.1 Cycle Table
 ---------------
 
-A header accepted at edge *a* gives ``resN_valid`` at edge *a* + 14 when no
+A header accepted at edge *a* gives ``resN_valid`` at edge *a* + 15 when no
 other request contends, against the limit of 16 cycles. The testbench
-measures the same 14 cycles (bench run test=latency). Cycle *n* is the
+measures the same 15 cycles (bench run test=latency). Cycle *n* is the
 interval between edge *a* + *n* - 1 and edge *a* + *n*, and the register of
 each cycle is loaded at the edge that ends it. The cycles are listed below.
 
@@ -282,22 +282,23 @@ each cycle is loaded at the edge that ends it. The cycles are listed below.
    2       ``ingress``        CRC-10 hash of the FIFO head, registered as bank = hash[9:8] and
                               set = hash[7:0]
    3       ``request_xbar``   round-robin per bank among the four ports and maintenance, with the
-                              rules of section 4.6, driven straight to the partition pins
-   4       ``fqr_bank``       request register at the partition pins (edge *r* = *a* + 3)
-   5       ``bank_lookup``    way macro address and enable for all ways, sampled at *r* + 2
-   6       ``bank_lookup``    218 ps way access and SEC-DED syndrome
-   7       ``bank_lookup``    correction, 42-bit key compare per way, hit way
-   8       ``bank_path``      path macro read of all ways at set[7:1], address sampled at *r* + 4,
+                              rules of section 4.6
+   4       ``request_xbar``   request register at the top's side of the partition edge
+   5       ``fqr_bank``       request register at the partition pins (edge *r* = *a* + 4)
+   6       ``bank_lookup``    way macro address and enable for all ways, sampled at *r* + 2
+   7       ``bank_lookup``    218 ps way access and SEC-DED syndrome
+   8       ``bank_lookup``    correction, 42-bit key compare per way, hit way
+   9       ``bank_path``      path macro read of all ways at set[7:1], address sampled at *r* + 4,
                               data registered at *r* + 5
-   9       ``bank_path``      forwarding mux, window compare and PSN increment, record and mask into
+   10      ``bank_path``      forwarding mux, window compare and PSN increment, record and mask into
                               the macro at *r* + 6, way write of a maintenance operation at *r* + 6,
                               response register
-   10      ``fqr_bank``       response register at the partition pins
-   11      ``response_xbar``  register loaded from the partition pins, route by tag, epoch address
-   12      ``epoch_check``    epoch macro read from the copy of the port
-   13      ``epoch_check``    4-bit select by ctx[5:0], compare with the path epoch and the
+   11      ``fqr_bank``       response register at the partition pins
+   12      ``response_xbar``  register loaded from the partition pins, route by tag, epoch address
+   13      ``epoch_check``    epoch macro read from the copy of the port
+   14      ``epoch_check``    4-bit select by ctx[5:0], compare with the path epoch and the
                               pending-migration register
-   14      ``epoch_check``    result register at the east pins
+   15      ``epoch_check``    result register at the east pins
    ======= ================== ==========================================================================
 
 A partition delivers its response a fixed 6 edges after its request register
@@ -501,7 +502,7 @@ compare against it from the next edge, so all ports see the change at once.
 
 Each copy then takes a read-modify-write in two idle cycles, which arbitration
 rule 4 provides. A grant held back in cycle 3 leaves the copy of that port
-idle nine cycles later, in cycle 12. The four copies are therefore updated
+idle ten cycles later, in cycle 13. The four copies are therefore updated
 independently and in parallel, each as its port yields the two cycles. The
 register is released two cycles after the last copy is written, when no read
 of an old word can still reach the compare. A migration is refused with SLVERR
@@ -864,12 +865,11 @@ good, which gives its 2,186.
 9.5 Latency
 -----------
 
-The top spends cycles 1 to 3 before the partition and cycles 11 to 14 after
-it, and the partition spends cycles 4 to 10. The latency is 3 + 7 + 4 = 14
+The top spends cycles 1 to 4 before the partition and cycles 12 to 15 after
+it, and the partition spends cycles 5 to 11. The latency is 4 + 7 + 4 = 15
 cycles without contention, against the specified 16, and the bench measures
-14 (bench run test=latency). The two spare cycles are kept for transport
-stages. One of them is planned for the request register of section 9.9, which
-will bring the latency to 15.
+15 (bench run test=latency). One of the plan's two spare cycles holds the
+request register of section 9.9, and one is left for a transport stage.
 
 9.6 Maintenance Bounds
 ----------------------
@@ -984,9 +984,9 @@ derate applies within each share.
    Ports                                        Path                                          Arrival   Top    Partition
                                                                                               at pin    share  share
    ============================================ ============================================= ========= ====== ==========
-   ``req_``                                     top grant register through the round robin,   740       740    142
-                                                set interlock, request select and spine wire
-                                                to the partition input registers
+   ``req_``                                     top request register through the spine wire   455       455    427
+                                                to the partition's request register and its
+                                                clock gate
    ``rsp_``                                     partition output registers through spine      582       300    582
                                                 wire and a four-way select to the top
                                                 response register
@@ -995,20 +995,18 @@ derate applies within each share.
    ``ready``, ``bist_done``, ``bist_fail``      partition registers to the top registers      427       455    427
    ============================================ ============================================= ========= ====== ==========
 
-The top's share of ``req_`` holds the arbitration of cycle 3, which reaches
-the partition pins at up to 732 ps at placement, and is the largest. The
+Every share is set by a register on each side of the boundary. The
 partition's share of ``rst_n`` holds the buffer tree that carries the
 synchronous reset to all flops. The partition's constraints carry these
 budgets, and flat timing across the hierarchy checks the sums on the final
 layouts.
 
-The 142 ps that ``req_`` leaves the partition is too little. At sign-off
-(run R03) the partition misses setup by 63.9 ps on 98 request inputs, since
-the clock gate of the request register is enabled straight from the port. The
-planned fix is a request register on the top's side of the boundary, which
-spends one of the two spare latency cycles and brings the latency to 15 of
-the 16 allowed. It also relieves the top's own worst paths. The change is
-planned and not yet made.
+The request pins were first driven straight from the arbitration of cycle 3,
+which reached them at up to 732 ps at placement, and left the partition 142
+ps. At sign-off (run R03) the partition missed setup by 63.9 ps on 98
+request inputs, since the clock gate of its request register is enabled
+straight from the port. The request register on the top's side (cycle 4)
+was added for that report, and spends one of the two spare latency cycles.
 
 9.10 Clock Trees
 ----------------

@@ -11,13 +11,7 @@ def   = "build/fqr_bank/final.def"
 gds   = "build/fqr_bank/final/fqr_bank.gds"
 
 # ------------------------------------------------------------------ port budgets
-# The top's arbitration reaches the request pins late in the cycle, and the
-# top's response register needs about 240 ps after the response pins.
-[[timing.port]]
-name     = "req*"
-modes    = ["func"]
-input_ns = [0.0, 0.74]
-
+# The top's response register needs about 240 ps after the response pins.
 [[timing.port]]
 name      = "rsp*"
 modes     = ["func"]

@@ -29,17 +29,18 @@ module migration (
 );
 
   // Steps after acceptance. The ports lose the grants of the two edges after
-  // it, so no result reads a copy at the ninth and tenth edges, where the copy
-  // update reads and writes. The register is released two edges later.
+  // it, so no result reads a copy at the tenth and eleventh edges, where the
+  // copy update reads and writes. The register is released two edges later.
   localparam [3:0] STEP_HOLD    = 4'd1;
-  localparam [3:0] STEP_READ    = 4'd8;
-  localparam [3:0] STEP_WRITE   = 4'd9;
-  localparam [3:0] STEP_RELEASE = 4'd12;
+  localparam [3:0] STEP_READ    = 4'd9;
+  localparam [3:0] STEP_WRITE   = 4'd10;
+  localparam [3:0] STEP_RELEASE = 4'd13;
 
   // --------------------------------------------------------------------------
   // Start and waiting request
   // --------------------------------------------------------------------------
 
+  reg         start_level;
   reg         start_seen;
   reg         waiting;
   reg         chained;
@@ -53,8 +54,19 @@ module migration (
   wire        decide;
   wire        follow;
 
+  // The start level is taken into one register of this clock first, because
+  // the control clock's register cannot drive the wide fan-out of the edge
+  // within the cycle.
+  always @(posedge clk) begin
+    if (reset) begin
+      start_level <= 1'b0;
+    end else begin
+      start_level <= mig_start;
+    end
+  end
+
   // start edge and decision
-  assign start_edge = mig_start & ~start_seen;
+  assign start_edge = start_level & ~start_seen;
   assign decide     = waiting & ~pending;
 
   // The refusal is taken from the status of the edge before. The job count
@@ -78,7 +90,7 @@ module migration (
       waiting    <= 1'b0;
       chained    <= 1'b0;
     end else begin
-      start_seen <= mig_start;
+      start_seen <= start_level;
       if (decide) begin
         waiting <= follow;
         chained <= 1'b0;

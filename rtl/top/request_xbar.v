@@ -170,7 +170,7 @@ module request_xbar (
       end
 
       // ----------------------------------------------------------------------
-      // Request to the bank
+      // Selected request
       // ----------------------------------------------------------------------
 
       // The port fields follow the round robin winner alone, and maintenance
@@ -194,17 +194,63 @@ module request_xbar (
                                | ({24{winner_onehot[2]}} & port_psn[71:48])
                                | ({24{winner_onehot[3]}} & port_psn[95:72]);
 
-      assign req_valid[b]          = grant_port | grant_maintenance;
-      assign req_op[2*b+1:2*b]     = grant_maintenance ? (command_eligible ? command_op : OP_SCRUB) : OP_LOOKUP;
-      assign req_tag[2*b+1:2*b]    = winner;
-      assign req_set[8*b+7:8*b]    = grant_maintenance ? maintenance_set : port_set_selected;
-      assign req_key[42*b+41:42*b] = grant_command ? command_key : port_key_selected;
-      assign req_psn[24*b+23:24*b] = grant_command ? command_psn : port_psn_selected;
+      wire        grant_any;
+      wire [1:0]  grant_op;
+      wire [7:0]  grant_set;
+      wire [41:0] grant_key;
+      wire [23:0] grant_psn;
 
-      // lookups ignore these
-      assign req_ctx[12*b+11:12*b] = command_eligible ? command_ctx : scrub_ctx;
-      assign req_epoch[4*b+3:4*b]  = command_eligible ? command_epoch : scrub_epoch;
-      assign req_inject[2*b+1:2*b] = command_eligible ? command_inject : 2'd0;
+      assign grant_any = grant_port | grant_maintenance;
+      assign grant_op  = grant_maintenance ? (command_eligible ? command_op : OP_SCRUB) : OP_LOOKUP;
+      assign grant_set = grant_maintenance ? maintenance_set : port_set_selected;
+      assign grant_key = grant_command ? command_key : port_key_selected;
+      assign grant_psn = grant_command ? command_psn : port_psn_selected;
+
+      // ----------------------------------------------------------------------
+      // Request register at the partition edge
+      // ----------------------------------------------------------------------
+
+      // The fields load at every edge and the partition reads them only with
+      // valid, so they need no enable and stay off the arbitration path.
+      reg         request_valid;
+      reg  [1:0]  request_op;
+      reg  [1:0]  request_tag;
+      reg  [7:0]  request_set;
+      reg  [41:0] request_key;
+      reg  [23:0] request_psn;
+      reg  [11:0] request_ctx;
+      reg  [3:0]  request_epoch;
+      reg  [1:0]  request_inject;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          request_valid <= 1'b0;
+        end else begin
+          request_valid <= grant_any;
+        end
+      end
+
+      // lookups ignore ctx, epoch and inject
+      always @(posedge clk) begin
+        request_op     <= grant_op;
+        request_tag    <= winner;
+        request_set    <= grant_set;
+        request_key    <= grant_key;
+        request_psn    <= grant_psn;
+        request_ctx    <= command_eligible ? command_ctx : scrub_ctx;
+        request_epoch  <= command_eligible ? command_epoch : scrub_epoch;
+        request_inject <= command_eligible ? command_inject : 2'd0;
+      end
+
+      assign req_valid[b]          = request_valid;
+      assign req_op[2*b+1:2*b]     = request_op;
+      assign req_tag[2*b+1:2*b]    = request_tag;
+      assign req_set[8*b+7:8*b]    = request_set;
+      assign req_key[42*b+41:42*b] = request_key;
+      assign req_psn[24*b+23:24*b] = request_psn;
+      assign req_ctx[12*b+11:12*b] = request_ctx;
+      assign req_epoch[4*b+3:4*b]  = request_epoch;
+      assign req_inject[2*b+1:2*b] = request_inject;
 
     end
   endgenerate
