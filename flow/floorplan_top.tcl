@@ -115,6 +115,19 @@ proc fence_area {cells ports} {
     expr {$area + $ports * [microns [$buffer getWidth]] * [microns [$buffer getHeight]]}
 }
 
+proc cells_matching {patterns} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
 proc ports_matching {pattern} {
     llength [lsearch -all -glob [lmap port [[ord::get_db_block] getBTerms] {$port getName}] $pattern]
 }
@@ -191,6 +204,49 @@ foreach epoch $epochs y $stacks {
     $epoch setPlacementStatus FIRM
 }
 
+# ------------------------------------------------------------------ pass-through stages
+# The bus pins lie over the epoch macro column, four a slot, so that the bus runs
+# straight over the macros on M5 and M7. Pins keep off the M5 and M7 straps, which
+# start at the rows. The north pins are placed once to find their span, and again
+# centred on the column.
+set keepouts {}
+foreach layer {M5 M7} pitch [list $strap_pitch $top_strap_pitch(M7)] {
+    set second [expr {$strap_offset($layer) + $strap_width($layer) + $strap_spacing($layer)}]
+    dict set keepouts $layer [list [list $strap_offset($layer) $strap_width($layer) $pitch] \
+                                  [list $second $strap_width($layer) $pitch]]
+}
+
+set bus_pattern {{M5 0.012} {M7 0.080} {M5 0.108} {M7 0.144}}
+set bus_in  [lsearch -all -inline -glob [ports_by_interface txp_in_*] txp_in_*]
+set bus_out [lsearch -all -inline -glob [ports_by_interface txp_out_*] txp_out_*]
+set bus_span [expr {[place_ports $bus_out north $x $bus_pattern $keepouts] - $x + $port_slot}]
+set bus_low  [snap_up [expr {$x + ($epoch_width - $bus_span) / 2}] $port_slot]
+set bus_high [place_ports $bus_out north $bus_low $bus_pattern $keepouts]
+
+# Clock and resets stand at the spine's centre line among the south bus pins.
+set centre [expr {$bank_width + $spine / 2}]
+set before [expr {max(0, int(floor(($centre - $bus_low) / $port_slot)) * [llength $bus_pattern])}]
+set next [place_ports [lrange $bus_in 0 [expr {$before - 1}]] south $bus_low $bus_pattern $keepouts]
+set next [place_ports {clk rst_n ctl_rst_n} south $next $bus_pattern $keepouts]
+place_ports [lrange $bus_in $before end] south $next $bus_pattern $keepouts
+
+# Each stage has a fence under those pins between the macro stacks, stage one
+# against the south stack and stage two against the north one.
+set south_top  [expr {$low + $step + $epoch_height + $channel_halo}]
+set north_foot [expr {$high - $step - $channel_halo}]
+set stage_room [expr {($north_foot - $south_top) / 2}]
+foreach stage {one two} ports {txp_in_* txp_out_*} {
+    set cells [cells_matching [list u_passthrough.stage_${stage}_* u_passthrough.u_gate_${stage}.*]]
+    set depth [expr {min($stage_room, [fence_area $cells [ports_matching $ports]] / $bus_density / ($bus_high - $bus_low))}]
+    if {$stage eq "one"} {
+        set box [list $bus_low $south_top $bus_high [expr {$south_top + $depth}]]
+    } else {
+        set box [list $bus_low [expr {$north_foot - $depth}] $bus_high $north_foot]
+    }
+    fence bus_$stage $box $cells
+    puts [format "bus stage %s: %d cells in %.2f x %.2f um" $stage [llength $cells] [expr {$bus_high - $bus_low}] $depth]
+}
+
 # ------------------------------------------------------------------ central channel
 # Only the ingress registers, at the west end, and the result registers, at the east
 # end, sit in the channel. Each group has a fence there, and blockages close the rest.
@@ -217,27 +273,21 @@ puts [format "channel: %d ingress cells in %.2f um, %d result cells in %.2f um" 
 set across {{M4 0.016} {M6 0.016} {M4 0.064} {M6 0.080} {M4 0.112} {M6 0.144}}
 set upward {{M5 0.012} {M7 0.016} {M5 0.060} {M7 0.080} {M5 0.108} {M7 0.144}}
 
-# ingress headers west and results east, centred in the channel
+# Ingress headers west and results east, above the M6 supply pair that runs along
+# the channel's south edge.
+set pins_low [expr {$south + $bank_height + $channel_strap_gap + 2 * $strap_width(M6) + 2 * 0.096}]
+
 set headers [lsearch -all -inline -glob [ports_by_interface {hdr0_* hdr1_* hdr2_* hdr3_*}] hdr*]
-place_ports $headers west [expr {$south + $bank_height + ($channel - [span [llength $headers] $across]) / 2}] $across
+place_ports $headers west $pins_low $across
 
 set results_ports [lsearch -all -inline -glob [ports_by_interface {res0_* res1_* res2_* res3_*}] res*]
-place_ports $results_ports east [expr {$south + $bank_height + ($channel - [span [llength $results_ports] $across]) / 2}] $across
+place_ports $results_ports east $pins_low $across
 
-# spine edges, clock and resets centred
-set all_ports [ports_by_interface {txp_in_* cfg_* ctl_phase clk rst_n ctl_rst_n scan_* test_mode txp_out_*}]
-set bus_in  [lsearch -all -inline -glob $all_ports txp_in_*]
-set bus_out [lsearch -all -inline -glob $all_ports txp_out_*]
-set control [concat [lsearch -all -inline -glob $all_ports cfg_*] ctl_phase]
-set test    [concat [lsearch -all -inline -glob $all_ports scan_*] test_mode]
-set half    [expr {[llength $bus_in] / 2}]
-set south_ports [concat [lrange $bus_in 0 [expr {$half - 1}]] $control {clk rst_n ctl_rst_n} $test \
-                     [lrange $bus_in $half end]]
-
-set centre [expr {$bank_width + $spine / 2}]
-set before [span [expr {$half + [llength $control] + 1}] $upward]
-place_ports $south_ports south [expr {$centre - $before}] $upward
-place_ports $bus_out north [expr {$centre - [span [llength $bus_out] $upward] / 2}] $upward
+# The control and scan pins lie over the strip west of the macros.
+set side_ports [concat [lsearch -all -inline -glob [ports_by_interface cfg_*] cfg_*] ctl_phase \
+                    [lsearch -all -inline -glob [ports_by_interface {scan_*}] scan_*] test_mode]
+set side_span [span [llength $side_ports] $upward]
+place_ports $side_ports south [expr {$bus_low - $port_slot - 1.5 * $side_span}] $upward $keepouts
 
 # ------------------------------------------------------------------ taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

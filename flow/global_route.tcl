@@ -23,6 +23,8 @@ timing_summary $results/groute_before_timing.txt "global routes before repair, t
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+read_shift_mode
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion.rpt {*}$overflow

@@ -77,8 +77,12 @@ set channel_halo       0.54
 # the hold buffers of inputs that have no minimum delay, or those cells land in
 # the spine and reach back over the channel.
 set ingress_density    0.40
+set bus_density        0.45
 set bus_route_share    0.70
-set spine_strip        8.64
+
+# The strip beside the epoch macros holds each copy's read and write logic at the
+# macro's 512 data pins, and the control, BIST and scrub units near the south pins.
+set spine_strip        20.736
 set bump_pitch         50.0
 set bump_pad           25.0
 
@@ -89,6 +93,19 @@ set strap_pitch        5.400
 set strap_width(M5)    0.120
 set strap_width(M6)    0.288
 set strap_width(M7)    0.544
+
+# The top's M6 and M7 straps join the M5 straps to the mesh. One M6 pair runs this
+# far above the south edge of the central channel, and the pitch keeps the next
+# ones out of it.
+set top_strap_pitch(M6) 12.960
+set top_strap_pitch(M7) 10.800
+set channel_strap_gap   0.144
+
+# strap offsets and spacings of both nets' straps on the vertical layers
+set strap_offset(M5)    0.300
+set strap_spacing(M5)   0.072
+set strap_offset(M7)    1.000
+set strap_spacing(M7)   0.096
 set mesh_width         2.000
 set mesh_spacing       1.000
 
@@ -245,6 +262,7 @@ proc read_corners {} {
 
 proc read_constraints {} {
     global design platform dont_use clock_wire_layer
+    set_mode func
     read_sdc constraints/${design}_func.sdc
     source $platform/setRC.tcl
 
@@ -254,6 +272,19 @@ proc read_constraints {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
     set_wire_rc -clock -layer $clock_wire_layer
     set_dont_use $dont_use
+}
+
+# The shift mode at both corners, beside the functional scenes, so that hold repair
+# also pads the scan paths, which the functional mode's case analysis turns off.
+proc read_shift_mode {} {
+    global design timing_corners
+    read_sdc -mode shift constraints/${design}_shift.sdc
+    foreach corner $timing_corners {
+        define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+    }
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
 }
 
 # Both modes hold scan_en constant, so repair would leave its tree as it stands. The
@@ -318,15 +349,21 @@ proc design_areas {} {
 # Ports in the given order along one edge from a starting point. Each slot of
 # port_slot holds one pin per entry of the pattern, a layer and its offset in the
 # slot, so that every pin lies on a track of its layer.
-proc place_ports {ports edge start pattern} {
+# A position under a supply strap of the pin's layer, given as a dict of layers with
+# their straps' offset, width and pitch, is skipped.
+proc place_ports {ports edge start pattern {keepouts {}}} {
     global port_slot
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set slot [snap_up $start $port_slot]
     set index 0
     foreach port $ports {
-        lassign [lindex $pattern [expr {$index % [llength $pattern]}]] layer offset
-        set along [expr {$slot + ($index / [llength $pattern]) * $port_slot + $offset}]
+        while 1 {
+            lassign [lindex $pattern [expr {$index % [llength $pattern]}]] layer offset
+            set along [expr {$slot + ($index / [llength $pattern]) * $port_slot + $offset}]
+            if {![under_strap $keepouts $layer $along]} break
+            incr index
+        }
         switch $edge {
             west  {set location [list [microns [$die xMin]] $along]}
             east  {set location [list [microns [$die xMax]] $along]}
@@ -337,6 +374,24 @@ proc place_ports {ports edge start pattern} {
         incr index
     }
     expr {$slot + int(ceil($index / double([llength $pattern]))) * $port_slot}
+}
+
+proc under_strap {keepouts layer along} {
+    set margin 0.060
+    if {![dict exists $keepouts $layer]} {
+        return 0
+    }
+    foreach strap [dict get $keepouts $layer] {
+        lassign $strap offset width pitch
+        set position [expr {fmod($along - $offset + $margin, $pitch)}]
+        if {$position < 0} {
+            set position [expr {$position + $pitch}]
+        }
+        if {$position < $width + 2 * $margin} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # port names by interface
