@@ -24,7 +24,8 @@ foreach net {VDD VSS} {
 
 # ------------------------------------------------------------------ bumps
 # Bumps stand on the pitch over the whole outline, centred, in a checkerboard of the
-# two rails. Each feeds its rail's M9 straps under its pad, at the bump's height.
+# two rails. Each feeds its rail's M9 straps along the whole length under its pad,
+# which takes a feed point every source_step along each strap.
 set columns [expr {int(round([microns [$die dx]] / $bump_pitch))}]
 set rows    [expr {int(round([microns [$die dy]] / $bump_pitch))}]
 set x0 [expr {([microns [$die dx]] - ($columns - 1) * $bump_pitch) / 2}]
@@ -41,8 +42,13 @@ for {set row 0} {$row < $rows} {incr row} {
         lappend bumps [list $net $x $y]
         foreach strap $straps($net) {
             lassign $strap center bottom top
-            if {abs($center - $x) <= $bump_pad / 2 && $bottom <= $y && $y <= $top} {
-                lappend points($net) [format {["M9", %.3f, %.3f]} $center $y]
+            if {abs($center - $x) > $bump_pad / 2} continue
+            set reach [expr {int(floor($bump_pad / 2 / $source_step))}]
+            for {set step [expr {-$reach}]} {$step <= $reach} {incr step} {
+                set along [expr {$y + $step * $source_step}]
+                if {$bottom <= $along && $along <= $top} {
+                    lappend points($net) [format {["M9", %.3f, %.3f]} $center $along]
+                }
             }
         }
     }

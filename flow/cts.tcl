@@ -165,6 +165,11 @@ repair_with_scan_enable -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 report_cts -out_file $results/cts_tree.txt
 
+# Tree and scan enable buffers of fenced registers go into their fences before any
+# latency is read, since the legalizer would else keep them outside.
+join_fences
+detailed_placement
+
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

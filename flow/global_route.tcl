@@ -26,6 +26,7 @@ repair_timing -setup -setup_margin $setup_margin
 read_shift_mode
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion.rpt {*}$overflow
 check_placement -verbose

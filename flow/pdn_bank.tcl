@@ -17,7 +17,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $strap_width(M5) -spacing 0.072 -pitch $strap_pitch -offset 0.300
+
+# The rails reach an M5 strap of their net every 2.7 um, since over the 5.4 um of
+# the top's pitch the rails' own drop took the partition to 0.76% (run R04).
+add_pdn_stripe -grid core -layer M5 -width $strap_width(M5) -spacing $strap_spacing(M5) -pitch $bank_m5_pitch \
+    -offset $strap_offset(M5)
+
 add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -spacing 0.096 -pitch $strap_pitch -offset 1.000
 add_pdn_connect -grid core -layers {M1 M2}
@@ -29,7 +34,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch(M6_M7)
 # macro rails to M5 straps
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters($design) \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# The core's M5 straps cross a path macro only once or twice for each rail, and the
+# drop at those macros was twice the partition's share (run R04). Straps every
+# 1.08 um over each macro join all of its M4 supply pins to the M6 straps.
+add_pdn_stripe -grid macros -layer M5 -width $strap_width(M5) -spacing $strap_spacing(M5) \
+    -pitch $macro_strap_pitch -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

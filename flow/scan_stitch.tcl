@@ -128,41 +128,34 @@ if {$design eq "fqr_bank"} {
         incr index
     }
 } else {
-    # Each top chain is a segment of top flops followed by one partition chain. The
-    # segments go to the partition chains whose inputs lie nearest either end, and
-    # turn to end there.
-    set partition_chains {}
-    foreach partition [instances_of fqr_bank] {
-        for {set i 0} {$i < $scan_chains(fqr_bank)} {incr i} {
-            lappend partition_chains [list $partition $i]
-        }
-    }
-
-    set free $partition_chains
-    set index 0
-    foreach chain $chains {
-        set nearest {}
-        foreach entry $free {
-            lassign $entry partition i
-            set pin [[$partition findITerm scan_in\[$i\]] getBBox]
-            set gap [expr {min([distance [lindex $chain 0] $pin], [distance [lindex $chain end] $pin])}]
-            lappend nearest [list $gap $entry]
-        }
-        set entry [lindex [lsort -real -index 0 $nearest] 0 1]
-        set free [lsearch -all -inline -not -exact $free $entry]
-        lassign $entry partition i
-        set chain [ending_near $chain [[$partition findITerm scan_in\[$i\]] getBBox]]
-
-        set last [link_chain [port_net scan_in\[$index\]] $chain]
-        set chain_input [$partition findITerm scan_in\[$i\]]
-        $chain_input disconnect
-        $chain_input connect $last
+    # Each top chain is one partition chain followed by a segment of top flops. The
+    # partition chain takes its input straight from the scan input of the same number,
+    # as the RTL connects it, so the stitch rewires no partition input. The segment
+    # whose end lies nearest the partition chain's output follows it and turns to end
+    # at the scan output.
+    set partitions [instances_of fqr_bank]
+    set free $chains
+    set chains {}
+    for {set index 0} {$index < $scan_chains(fqr_top)} {incr index} {
+        set partition [lindex $partitions [expr {$index / $scan_chains(fqr_bank)}]]
+        set i [expr {$index % $scan_chains(fqr_bank)}]
         set chain_output [$partition findITerm scan_out\[$i\]]
+        set pin [$chain_output getBBox]
+        set nearest {}
+        foreach chain $free {
+            set gap [expr {min([distance [lindex $chain 0] $pin], [distance [lindex $chain end] $pin])}]
+            lappend nearest [list $gap $chain]
+        }
+        set chain [lindex [lsort -real -index 0 $nearest] 0 1]
+        set free [lsearch -all -inline -not -exact $free $chain]
+        set chain [ending_near $chain [[$block findBTerm scan_out\[$index\]] getBBox]]
+        lappend chains $chain
+
         if {[$chain_output getNet] eq "NULL"} {
             $chain_output connect [odb::dbNet_create $block "[$partition getName]_scan_out_$i"]
         }
-        drive_port scan_out\[$index\] [$chain_output getNet]
-        incr index
+        set last [link_chain [$chain_output getNet] $chain]
+        drive_port scan_out\[$index\] $last
     }
 }
 

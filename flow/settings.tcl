@@ -101,6 +101,10 @@ set top_strap_pitch(M6) 12.960
 set top_strap_pitch(M7) 10.800
 set channel_strap_gap   0.144
 
+# M5 straps of the partition, and over its macros
+set bank_m5_pitch       2.700
+set macro_strap_pitch   1.080
+
 # strap offsets and spacings of both nets' straps on the vertical layers
 set strap_offset(M5)    0.300
 set strap_spacing(M5)   0.072
@@ -148,6 +152,10 @@ set port_setup_reserve    20
 # and a flat reading of both levels both come out a few picoseconds worse.
 set setup_margin       0
 set hold_margin        4
+
+# The scan enable's tree is repaired on placement wires, and routing added up to 16%
+# to the slew at its pins (run R04).
+set scan_enable_slew_margin 20
 
 # ------------------------------------------------------------------ routing
 set signal_layers(fqr_bank) M2-M6
@@ -287,13 +295,55 @@ proc read_shift_mode {} {
     set_mode func
 }
 
+# Tree, repair and hold buffers join no group, so the legalizer keeps them out of the
+# fences and they drive their fenced loads from outside, over long wires. A buffer or
+# inverter whose loads all lie in one group joins that group, up each tree.
+proc join_fences {} {
+    set block [ord::get_db_block]
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL"} continue
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isSequential]} continue
+            set inputs 0
+            set output {}
+            foreach term [$inst getITerms] {
+                if {[$term getNet] eq "NULL" || [$term getSigType] in {POWER GROUND}} continue
+                if {[$term isInputSignal]} {
+                    incr inputs
+                } elseif {[$term isOutputSignal]} {
+                    set output [$term getNet]
+                }
+            }
+            if {$inputs != 1 || $output eq ""} continue
+            set groups {}
+            foreach load [$output getITerms] {
+                if {[$load getInst] ne $inst && [$load isInputSignal]} {
+                    lappend groups [[$load getInst] getGroup]
+                }
+            }
+            set groups [lsort -unique $groups]
+            if {[llength $groups] == 1 && $groups ne "NULL" && [llength [$output getBTerms]] == 0} {
+                $groups addInst $inst
+                incr joined
+                set changed 1
+            }
+        }
+    }
+    puts "fences: $joined buffers joined the groups of their loads"
+}
+
 # Both modes hold scan_en constant, so repair would leave its tree as it stands. The
 # enable still switches between shift and capture, so the repair lifts the constant.
 # The constraints are read again after it, and the wire values they reset are
 # estimated again from placement or global routes.
 proc repair_with_scan_enable {wires} {
+    global scan_enable_slew_margin
     unset_case_analysis [get_ports scan_en]
-    repair_design
+    repair_design -slew_margin $scan_enable_slew_margin
     read_constraints
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]

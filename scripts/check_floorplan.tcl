@@ -95,8 +95,19 @@ if {$design eq "fqr_bank"} {
     }
     set utilization [expr {$spine_cells / $spine_area}]
     lappend notes [format "spine utilization %.1f%% against the %.0f%% start" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
-    if {abs($utilization - $start_utilization) > 0.08} {
-        fault [format "spine utilization %.1f%% is not near the %.0f%% start" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+
+    # A spine below the start utilization is allowed only where its width is that of
+    # an epoch macro column with its halos and the strip beside it.
+    set spine_width [expr {$spine_east - $spine_west}]
+    lassign [box_um [[lindex $macros 0] getBBox]] x0 y0 x1 y1
+    set by_strip [expr {ceil(($x1 - $x0 + 2 * $macro_halo + $spine_strip) / $outline_step_x - 1e-9) * $outline_step_x}]
+    if {$utilization > $start_utilization + 0.08} {
+        fault [format "spine utilization %.1f%% is above the %.0f%% start" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+    } elseif {$utilization < $start_utilization - 0.08 && $spine_width > $by_strip + 0.001} {
+        fault [format "spine of %.3f um is wider than the %.3f um of its macro column and strip, at %.1f%% utilization" \
+                   $spine_width $by_strip [expr {100 * $utilization}]]
+    } elseif {$utilization < $start_utilization - 0.08} {
+        lappend notes [format "spine width %.3f um set by the macro column and strip" $spine_width]
     }
 }
 

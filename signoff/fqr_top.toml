@@ -60,7 +60,7 @@ reason = "registers are whole 32-bit words: address bits 1:0 and the write strob
 # ------------------------------------------------------------------ scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the layout flow after the first placement"
 
