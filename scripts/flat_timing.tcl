@@ -126,10 +126,32 @@ if {$::env(CLOCKS) eq "propagated"} {
     fail "clocks must be propagated or ideal, not $::env(CLOCKS)"
 }
 
-with_output_to_variable unconstrained {check_setup -unconstrained_endpoints}
-if {[regexp {(\d+) unconstrained endpoint} $unconstrained -> count] && $count > 0} {
+# An input port that no cell reads is listed as an unconstrained endpoint too. The
+# interface ignores some control port bits, so such ports are named and left out.
+with_output_to_variable unconstrained {check_setup -verbose -unconstrained_endpoints}
+set endpoints {}
+set unread {}
+foreach line [split $unconstrained "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} continue
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == input"]] == 0} {
+        lappend unread $name
+    } else {
+        lappend endpoints $name
+    }
+}
+if {[regexp {(\d+) unconstrained endpoint} $unconstrained -> count] && $count != [llength $endpoints] + [llength $unread]} {
     puts $unconstrained
-    fail "$count unconstrained endpoints"
+    fail "$count unconstrained endpoints reported, [expr {[llength $endpoints] + [llength $unread]}] read from the list"
+}
+if {[llength $unread]} {
+    puts "unread input ports, not timed: [join $unread {, }]"
+}
+if {[llength $endpoints]} {
+    puts $unconstrained
+    fail "[llength $endpoints] unconstrained endpoints: [join [lrange $endpoints 0 9] {, }]"
 }
 
 # ------------------------------------------------------------------ slack
