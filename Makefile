@@ -147,7 +147,12 @@ $(BANK)/routed.stamp: $(BANK)/groute.odb flow/detail_route.tcl $(SETTINGS) $(BAN
 $(BANK)/routed.odb: $(BANK)/routed.stamp
 	$(call layout,fqr_bank,flow/detail_route.tcl,route)
 
-$(BANK)/final.stamp: $(BANK)/routed.odb flow/finish.tcl $(SETTINGS) $(BANK_SDC) FORCE
+$(BANK)/eco.stamp: $(BANK)/routed.odb flow/eco.tcl $(SETTINGS) $(BANK_SDC) FORCE
+	$(stamp)
+$(BANK)/eco.odb: $(BANK)/eco.stamp
+	$(call layout,fqr_bank,flow/eco.tcl,eco)
+
+$(BANK)/final.stamp: $(BANK)/eco.odb flow/finish.tcl $(SETTINGS) $(BANK_SDC) FORCE
 	$(stamp)
 $(BANK)/final.odb $(VIEWS)/fqr_bank.spef &: $(BANK)/final.stamp
 	$(call layout,fqr_bank,flow/finish.tcl,finish)
@@ -246,7 +251,12 @@ $(TOP)/routed.stamp: $(TOP)/groute.odb flow/detail_route.tcl $(SETTINGS) $(TOP_S
 $(TOP)/routed.odb: $(TOP)/routed.stamp
 	$(call layout,fqr_top,flow/detail_route.tcl,route)
 
-$(TOP)/final.stamp: $(TOP)/routed.odb flow/finish.tcl $(SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/routed.odb flow/eco.tcl $(SETTINGS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call layout,fqr_top,flow/eco.tcl,eco)
+
+$(TOP)/final.stamp: $(TOP)/eco.odb flow/finish.tcl $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final/fqr_top.spef &: $(TOP)/final.stamp
 	$(call layout,fqr_top,flow/finish.tcl,finish)

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_stage routed read_corners
+load_stage eco read_corners
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------ fill

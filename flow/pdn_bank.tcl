@@ -32,8 +32,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $cut_pitch(M6_M7)
 
 # ------------------------------------------------------------------ macro grids
 # macro rails to M5 straps
+# The grid keeps off the macros by the placement halo across, and by a single gap
+# above and below. With the full halo there, the VDD rail two rows under a way macro
+# lost its vias to M5 where that macro overhangs the path macro below it, and its
+# cells dropped 0.8% (run R05).
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters($design) \
-    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -halo [list $macro_halo $macro_gap $macro_halo $macro_gap]
 # The core's M5 straps cross a path macro only once or twice for each rail, and the
 # drop at those macros was twice the partition's share (run R04). Straps every
 # 1.08 um over each macro join all of its M4 supply pins to the M6 straps.

@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------------------
+# eco.tcl : hold repair on the routed wires, rerouting what changed
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set ::clock_tree_built 1
+load_stage routed read_corners
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
+lassign [split $signal_layers($design) -] bottom_layer top_layer
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------ routed parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
+write_spef $results/eco_before.spef
+read_spef $results/eco_before.spef
+timing_summary $results/eco_before_timing.txt "routed, extracted parasitics, before the ECO"
+
+# ------------------------------------------------------------------ hold repair
+# Hold is repaired in the functional mode on the extracted wires, which also mends
+# the shift mode's misses at the same ports. Cells that the repair adds or moves lose
+# the wires of their nets, and only those nets are routed again.
+set places [dict create]
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+join_fences
+detailed_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets routed again"
+
+global_route -end_incremental
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $results/eco_drc.rpt -verbose 1
+
+set report [open $results/eco_drc.rpt]
+set markers [regexp -all -line {^violation type} [read $report]]
+close $report
+puts "router violations: $markers"
+
+save_stage eco
