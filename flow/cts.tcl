@@ -60,13 +60,15 @@ proc tree_ancestors {term} {
 }
 
 # Moves a clock input up the tree, to the net that comes closest to arriving the
-# given time earlier, and returns the advance that the move gives.
-proc advance_clock {term advance} {
+# given time earlier, but never more than the limit earlier, and returns the advance
+# that the move gives.
+proc advance_clock {term advance {limit 1e9}} {
     set current [slow_arrival [term_pin $term]]
     set best {}
     foreach ancestor [tree_ancestors $term] {
         lassign $ancestor net arrival
         set gain [expr {$current - $arrival}]
+        if {$gain > $limit} continue
         if {$best eq "" || abs($gain - $advance) < abs([lindex $best 1] - $advance)} {
             set best [list $net $gain]
         }
@@ -195,6 +197,15 @@ foreach clock [all_clocks] {
     puts [format "clock %s: %.1f ps late, divider %s moved %.1f ps up the tree" \
               [get_name $clock] $late [get_full_name $register] $gain]
 
+    # The net that it now hangs on is a trunk that runs far, so the divider gets a
+    # buffer of its own beside it, which keeps its clock pin's slew.
+    set name [get_name $clock]_divider
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [list $clock_pin] \
+        -buffer_name ${name}_buffer -net_name ${name}_clock
+    set buffer [[net_driver [$term getNet]] getInst]
+    $buffer setLocation {*}[[$term getInst] getLocation]
+    puts "clock [get_name $clock]: divider clocked through [$buffer getName]"
+
     # The divider's other loads move behind a buffer of their own, off the clock
     # network, so that hold repair can pad them for the earlier edge.
     set clock_cells [lmap cell [get_fanin -to [get_property $clock sources] -only_cells] {get_full_name $cell}]
@@ -240,7 +251,7 @@ dict for {gate missing} $gated {
     set advance [expr {[mean [lmap pin $clock_pins {slow_arrival $pin}]] - [clock_mean $clock] + $port_register_advance}]
     set slack [data_slack [concat $registers [list [get_cells [$gate getName]]]]]
     if {$advance <= 0 || $slack < $advance + $port_setup_reserve} continue
-    set gain [advance_clock [$gate findITerm CLK] $advance]
+    set gain [advance_clock [$gate findITerm CLK] $advance [expr {$advance + $port_register_advance}]]
     puts [format "gate %s: %d registers moved %.1f ps ahead" [$gate getName] [llength $registers] $gain]
 }
 

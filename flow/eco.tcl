@@ -30,6 +30,15 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+
+# The scan enable's slew is repaired again on its extracted wires, with both modes
+# taken as the enable switching.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $scan_enable_slew_margin
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $results/eco_before.spef
+
 join_fences
 detailed_placement
 

@@ -141,10 +141,11 @@ set port_buffer        BUFx3_ASAP7_75t_R
 set clock_wire_layer   M5
 set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_leaf_buffer  BUFx4_ASAP7_75t_R
 
 # Registers at inputs that miss hold are clocked ahead of the mean by up to this
 # advance, where their setup keeps the reserve.
-set port_register_advance 25
+set port_register_advance 15
 set port_setup_reserve    20
 
 # ------------------------------------------------------------------ timing repair
