@@ -255,6 +255,32 @@ dict for {gate missing} $gated {
     puts [format "gate %s: %d registers moved %.1f ps ahead" [$gate getName] [llength $registers] $gain]
 }
 
+# ------------------------------------------------------------------ early gated trees
+# The tree builder places the buffers under a fenced clock gate outside the fence,
+# and balances the tree with those wires. Once the buffers join the fence the
+# gate's registers come that much ahead of the mean, beyond what sign-off allows at
+# ports (run R05). Such a gate gets a leaf buffer behind it, beside it.
+set clock_mean_arrival [clock_mean [get_clocks clk]]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set registers [gate_registers $inst]
+    if {[llength $registers] == 0} continue
+    set clock_pins [lmap register $registers {lindex [get_pins -of_objects $register -filter "is_register_clock"] 0}]
+    set early [expr {$clock_mean_arrival - [mean [lmap pin $clock_pins {slow_arrival $pin}]]}]
+    if {$early <= $early_tree_limit} continue
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    set loads [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? [term_pin $term] : [continue]}}]
+    set name [string map {. _ / _} [$inst getName]]_delay
+    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -buffer_name $name -net_name $name
+    foreach term [[$output getNet] getITerms] {
+        if {[$term isInputSignal]} {
+            [$term getInst] setLocation {*}[$inst getLocation]
+        }
+    }
+    puts [format "gate %s: %d registers %.1f ps ahead of the mean, delayed by a buffer" \
+              [$inst getName] [llength $registers] $early]
+}
+
 # The port budgets count from the mean that the moves above changed.
 read_constraints
 set_propagated_clock [all_clocks]

@@ -64,9 +64,28 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
     -output_drc $results/eco_drc.rpt -verbose 1
 
-set report [open $results/eco_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $report]]
-close $report
+# Nets that the router leaves with a violation, such as a wire into a partition pin
+# from the inside (run R05), lose their wires and are routed again, twice at most.
+proc router_markers {file} {
+    set report [open $file]
+    set text [read $report]
+    close $report
+    list [regexp -all -line {^violation type} $text] [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
+}
+
+lassign [router_markers $results/eco_drc.rpt] markers nets
+for {set round 0} {$round < 2 && $markers > 0} {incr round} {
+    foreach source $nets {
+        set net [$block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: $markers router violations, [llength $nets] nets routed again"
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+        -output_drc $results/eco_drc.rpt -verbose 1
+    lassign [router_markers $results/eco_drc.rpt] markers nets
+}
 puts "router violations: $markers"
 
 save_stage eco

@@ -68,7 +68,7 @@ foreach column $bank_columns {
 # ------------------------------------------------------------------ ports
 # east edge near the channel, M4 and M6
 set ports [ports_by_interface {req_* rsp_* clk rst_n ready bist_* scan_*}]
-set end [place_ports $ports east 1.0 {{M4 0.064} {M6 0.144}}]
+set end [place_ports $ports east 1.0 {{M4 0.064} {M6 0.144}} {} $port_length]
 if {$end > $port_window} {
     error "[llength $ports] ports reach [format %.2f $end] um, past the $port_window um window"
 }

@@ -66,6 +66,11 @@ set macro_offset_y     0.004
 set port_window        24.0
 set port_slot          0.192
 
+# The partition's pins reach this far in, so that the top's wires can join them
+# clear of the partition's own shapes; at the least length the router entered two
+# pins from the inside (run R05).
+set port_length        0.288
+
 # top level
 set channel_height     10.0
 
@@ -147,6 +152,10 @@ set clock_leaf_buffer  BUFx4_ASAP7_75t_R
 # advance, where their setup keeps the reserve.
 set port_register_advance 15
 set port_setup_reserve    20
+
+# A gate's registers that come further ahead of the mean than this, with no move to
+# call for it, get a delay buffer behind the gate; sign-off allows 45 ps at ports.
+set early_tree_limit      30
 
 # ------------------------------------------------------------------ timing repair
 # The fast corner's hold is repaired with a margin, since the macros' clock pins
@@ -402,7 +411,7 @@ proc design_areas {} {
 # slot, so that every pin lies on a track of its layer.
 # A position under a supply strap of the pin's layer, given as a dict of layers with
 # their straps' offset, width and pitch, is skipped.
-proc place_ports {ports edge start pattern {keepouts {}}} {
+proc place_ports {ports edge start pattern {keepouts {}} {length 0}} {
     global port_slot
     set block [ord::get_db_block]
     set die [$block getDieArea]
@@ -421,7 +430,12 @@ proc place_ports {ports edge start pattern {keepouts {}}} {
             south {set location [list $along [microns [$die yMin]]]}
             north {set location [list $along [microns [$die yMax]]]}
         }
-        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        set size {}
+        if {$length > 0} {
+            set width [microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
+            set size [list -pin_size [expr {$edge in {east west} ? [list $length $width] : [list $width $length]}]]
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary {*}$size
         incr index
     }
     expr {$slot + int(ceil($index / double([llength $pattern]))) * $port_slot}
