@@ -15,7 +15,9 @@ worked concrete cases through the plan step by step, recomputed its budgets,
 and reported only faults that they could show with a failing case. The plan
 was then fixed. A second review of the fixed plan found five more cases,
 numbered R2-1 to R2-5. The protocol models later found one more, numbered
-M-1. Later work that changes the architecture gets the same review.
+M-1. Later work that changes the architecture gets the same review. The
+layout runs found three cases that changed the plan, numbered L-1 to L-3,
+and these have not yet had that review.
 
 The fixes are part of the Design Specification, and the sections cited in the
 table of section 3 are sections of that document.
@@ -295,6 +297,38 @@ are run by ``make model``.
        the Interface Specification settles in section 6.2.
      - ``protocol/messages.m``
      - passed (make model, messages.m)
+   * - L-1
+     - The request pins were driven straight from the arbitration of cycle 3,
+       at up to 732 ps, and left the partition 142 ps for its input clock
+       gate and registers. The partition missed setup by 63.9 ps (run R03).
+     - medium
+     - A request register on the top's side of the boundary spends one spare
+       latency cycle (latency 15 of 16), and the request pins share the cycle
+       like the other registered ports (sections 3.1 and 9.9).
+     - ``+test=latency``, and the partition's slack at sign-off
+     - passed (partition slack at sign-off, R05)
+   * - L-2
+     - The grid's stacks from M8 to M5 took two thirds of the M6 tracks
+       across every M5 strap, and the bus flops sat beside the epoch macros,
+       so that 577 bus wires jogged sideways over them. The top's global
+       route overflowed 260 times and its routes shorted (run R03).
+     - medium
+     - M6 and M7 straps that each join only the next layer, one M6 pair
+       along the channel's south edge, bus stages fenced under their pins,
+       a strip of 20.736 um beside the epoch macros (sections 8.4 and 8.7).
+     - the top's global route and routing at sign-off
+     - passed (routing and LVS at sign-off, R04 and R05)
+   * - L-3
+     - A partition scan input that stitching moved from its scan port to a
+       top flop counts as a difference between the netlist and the RTL in
+       functional mode (run R03).
+     - low
+     - Each top chain is a partition chain followed by a top segment, and the
+       partition takes its scan input straight from the port that the RTL
+       connects (section 7.1).
+     - the scan shift simulation on the final netlists, and equivalence at
+       sign-off
+     - passed (scan shift on the final netlists, R05)
 
 4 Status
 ========

@@ -588,10 +588,19 @@ channels of section 8.3 leave room for.
 Full scan uses mux-D scan flops with synchronous reset. The scan flop of the
 kit has no asynchronous reset, so only the two flops with asynchronous clear
 in each ``reset_sync`` stay out of the chains. Each partition has four chains
-on ``scan_in[3:0]`` and ``scan_out[3:0]``. Each of the 16 top chains is a top
-segment followed by one partition chain, and the chains are balanced within
-10%. The chains are stitched by location after the first global placement,
-and their lengths follow from that placement.
+on ``scan_in[3:0]`` and ``scan_out[3:0]``. Each of the 16 top chains is one
+partition chain followed by a top segment, and the chains are balanced within
+10%. Chain *k* enters partition ``u_bank``\ *k*/4 at its ``scan_in[``\ *k*
+mod 4\ ``]`` straight from the top's ``scan_in[``\ *k*\ ``]``, as the RTL
+connects it, so that stitching rewires no partition input. The top segment
+is the one whose end lies nearest that partition chain's output, and it ends
+at ``scan_out[``\ *k*\ ``]``. The chains are stitched by location after the
+first global placement, and their lengths follow from that placement.
+
+The plan put the top segment first. Sign-off compares the partitions'
+inputs with the RTL in functional mode, and a partition scan input that
+stitching had moved from its port to a top flop counted as a difference
+(run R03), so the order was turned.
 
 7.2 Clock Gating
 ----------------
@@ -637,7 +646,7 @@ The count on the final netlists (``make vt-share``) gives the shares below.
 
 The die is a 2 x 2 array of partitions with a north-south spine between the
 columns and a horizontal channel between the rows. The figures below are
-those of the first routing (run R03), as section 9.1 derives them.
+those of the second routing (run R04), as section 9.1 derives them.
 
 .. table:: Arrangement
 
@@ -647,9 +656,9 @@ those of the first routing (run R03), as section 9.1 derives them.
    Partition outline          93.312 x 120.96 um (1:1.30) at 41.9% starting utilization
    Partition orientations     ``u_bank0`` R0 at NW, ``u_bank1`` MY at NE, ``u_bank2`` MX at SW,
                               ``u_bank3`` R180 at SE, flush with the die edges
-   Spine                      48.384 um wide, from its contents (section 9.3)
+   Spine                      58.752 um wide, from its contents (section 9.3)
    Central channel            9.952 um high
-   Die                        235.008 x 252.72 um
+   Die                        245.376 x 252.72 um
    ========================== ================================================================
 
 The spine is a placement region of the top that holds logic and macros. The
@@ -665,14 +674,18 @@ The pins of the top are placed by interface as listed below.
    ======================================================= ================================================
    Ports                                                   Place
    ======================================================= ================================================
-   ``hdr0_`` to ``hdr3_`` (272 pins)                       west edge, in the central channel, on M4 and M6
-                                                           in a fixed pattern
-   ``res0_`` to ``res3_`` (72 pins)                        east edge, in the central channel
-   ``cfg_``, ``ctl_phase``                                 south edge, beside the spine
-   ``txp_in_`` (577 pins)                                  south edge, within the spine
-   ``txp_out_`` (577 pins)                                 north edge, within the spine
-   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   south edge, beside the spine
-   ``clk``, ``rst_n``, ``ctl_rst_n``                       south edge, at the centre line of the spine
+   ``hdr0_`` to ``hdr3_`` (272 pins)                       west edge, in the central channel above its M6
+                                                           supply pair, six pins on M4 and M6 a 0.192 um slot
+   ``res0_`` to ``res3_`` (72 pins)                        east edge, in the central channel, as the headers
+   ``cfg_``, ``ctl_phase``                                 south edge, over the strip west of the epoch
+                                                           macros, six pins on M5 and M7 a slot
+   ``txp_in_`` (577 pins)                                  south edge, over the epoch macro column, four pins
+                                                           on M5 and M7 a slot, clear of the M5 and M7 straps
+   ``txp_out_`` (577 pins)                                 north edge, over the epoch macro column, as
+                                                           ``txp_in_``
+   ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``   south edge, beside the ``cfg_`` pins
+   ``clk``, ``rst_n``, ``ctl_rst_n``                       south edge, among the bus pins at the centre
+                                                           line of the spine
    ======================================================= ================================================
 
 8.3 Partition Floorplan
@@ -691,11 +704,15 @@ of these macros face only west or east.
 8.4 Spine
 ---------
 
-The crossbars, the FIFOs, the hash units and the epoch checks sit at the
-centre of the spine, beside the port windows of the partitions. Two epoch
-macros are stacked at each end of the spine, with their pins facing the free
-strip of the spine. ``control``, ``bist_top`` and ``scrub`` sit near the
-south pins. The pass-through wires cross the epoch macros on M5 and M7.
+The crossbars, the FIFOs, the hash units and the request registers sit at
+the centre of the spine, beside the port windows of the partitions. Two epoch
+macros are stacked at each end of the spine, at its east side, with their
+pins facing the free strip of the spine, which holds the epoch checks.
+``control``, ``bist_top`` and ``scrub`` sit near the south pins. The bus pins
+lie over the macro column, so the pass-through wires cross the epoch macros
+on M5 and M7 as straight wires. Each bus stage has a fence under the pins
+between the macro stacks, stage one against the south stack and stage two
+against the north one, at 45% density (31.10 x 18.65 um each in run R04).
 
 8.5 Central Channel
 -------------------
@@ -720,15 +737,22 @@ carry power only.
 The partition grid uses M1 and M2 rails, M5 and M6 straps and M7 supply pins.
 The top grid is a mesh on M8 and M9, as wide as the rules allow for each rail,
 since those layers carry no signals. It joins the M7 supply pins of each
-partition and drops through M7 to M5 in the spine. The grid has the same
-density everywhere, so the width of the spine includes the M7 tracks that its
-via stacks take.
+partition. In the spine and the channel each layer below the mesh has straps
+of its own (M7 at 10.8 um and M6 at 12.96 um for each rail, M5 at 5.4 um),
+and each joins only the next layer, so that no via stack crosses a signal
+layer. One M6 pair runs along the south edge of the central channel and
+feeds the fences at its ends. The grid has the same density everywhere.
+
+The first routing (run R03) dropped from M8 to M5 through stacks at every
+crossing. Their M6 pads took two thirds of the M6 tracks across each M5
+strap, in the channel as in the spine, and the M6 pads broke the width rule
+M6.W.2.
 
 The grid is fed by bumps on a 50 um pitch over the whole outline in a VDD/VSS
 checkerboard, which gives one bump of each rail per 5,000 um2. Each bump feeds
-the M9 straps of its rail under a 25 um pad. The die of 235.008 x 252.72 um
+the M9 straps of its rail under a 25 um pad. The die of 245.376 x 252.72 um
 holds a 5 x 5 array of 25 bumps, 13 on VDD and 12 on VSS, with centres from
-16.64 to 216.64 um across and from 26.36 to 226.36 um up.
+22.688 to 222.688 um across and from 26.36 to 226.36 um up.
 
 
 9 Derived Sizes and Margins
@@ -760,13 +784,14 @@ the planned utilization is open. The outline is listed below.
 The three columns are 16.72 + 16.72 + 8.36 = 41.8 um wide, and the rest of
 the 93.312 um width holds the pin-access channels and the logic.
 
-The die of the first routing (run R03) is 235.008 x 252.72 um. Its width is
-two partitions and a 48.384 um spine, and its height is two partitions, a
+The die of the second routing (run R04) is 245.376 x 252.72 um. Its width
+is two partitions and a 58.752 um spine, and its height is two partitions, a
 9.952 um central channel and the row margins at the north and south edges.
-The spine at the first placement (run R02) was 46.656 um wide, set by the
-epoch macros with their halos and an 8.64 um strip for the bus flops, and
-the die was then 233.28 um wide. In run R03 the top's own cells at 54%
-need more, so the spine follows their area.
+The spine is the widest of three figures: the top's own cells at 54% (47.71
+um), the epoch macros with their halos beside a strip of 20.736 um (57.99
+um), and the bus wires over the macros (24.26 um). Section 9.3 gives the
+reason for the strip. The first routing (run R03) had a strip of 8.64 um, a
+48.384 um spine set by the cells' area, and a die 235.008 um wide.
 
 9.2 Channel Track Budget
 ------------------------
@@ -796,26 +821,32 @@ M2 tracks and the two-beat fallback of section 8.5. The eastern half carries
 the 72 result wires and has ample room. At the west edge the 272 pins are
 planned as 136 on M4 and 136 on M6.
 
-The first global route of the top (run R03) overflows 260 times at the pin
-edges. At the west edge of the channel six header pins share each 0.192 um
-slot, and at the spine the bus pins sit under the epoch macros. The router
-then leaves 538 violations and the layout 93 shorts. The pin plan of the
-channel edge and of the bus is being redone before the top is routed again.
+The first global route of the top (run R03) overflowed 260 times, in the
+channel and along the strip beside the epoch macros. The grid's stacks from
+M8 to M5 had taken two thirds of the M6 tracks across every M5 strap, and
+the bus flops sat in the strip, so that the bus wires jogged sideways over
+the macros. With the grid of section 8.7 and the bus stages under their pins
+(run R04) the global route ends with 2 tracks of overflow on 2 gcell edges
+in the ingress fence, and the router with 4 violations. The two-beat fallback
+is not needed.
 
 9.3 Spine Fit
 -------------
 
 An epoch macro with a 2 um halo on each side is 37.25 um wide. The spine of
-48.384 um (run R03) thus leaves a free strip of about 11 um beside the
-macros, which holds their pin access, the bus flops and the via stacks of the
-grid. Two stacked epoch macros take 2 x 46.8 = 93.6 um at each end, which
+58.752 um (run R04) thus leaves a free strip of about 21 um beside the
+macros. Each macro has 521 signal pins on its west edge, and the strip holds
+the read and write logic of its copy at those pins, the request and response
+logic of the west partitions, and the control units near the south pins. Two stacked epoch macros take 2 x 46.8 = 93.6 um at each end, which
 leaves 252.72 - 187.2 = 65.5 um at the centre. The port windows of the
 partitions and the channel between them span 24 + 9.952 + 24 = 58 um, so
 they face the centre of the spine and are not blocked by a macro.
 
 The 577 wires of the pass-through bus cross the epoch macros, which obstruct
 only M1 to M4. Over the 33.25 um width of a macro M5 holds 692 tracks and M7
-holds 519, of which the bus takes 48% before the via stacks of the grid.
+holds 519, of which the bus takes 48%. The pins keep off the tracks of the
+M5 and M7 straps, so the 577 pins of each side span about 31 um of the
+macro's 33.25 um.
 
 9.4 Throughput
 --------------
@@ -1043,8 +1074,11 @@ in the testbench with the number of the finding.
    ======================= ====================================================================
    Run                     Content
    ======================= ====================================================================
-   ``+test=workload``      a header on every port at every ready cycle with a scrub job
-                           running, prints ``FIGURE lookup_rate_mlps``
+   ``+test=workload``      each port's source makes one header every two cycles into its own
+                           backlog with a scrub job running and random data on ``txp_in_``,
+                           prints ``FIGURE lookup_rate_mlps``, the largest backlog, the rate of
+                           sources that never make up a stall, and the capacity with a header
+                           at every ready cycle
    ``+test=latency``       isolated headers, prints ``FIGURE lookup_latency_cycles``
    ``+test=commands``      insert, delete, upsert, full set, registers and SLVERR cases
    ``+test=psn``           PSN window, bypass distances 1 and 2, two halves of one word
@@ -1054,8 +1088,21 @@ in the testbench with the number of the finding.
    ``+test=ecc``           single and double errors
    ``+test=bist``          BIST in mid-traffic and with injected faults
    ``+test=core_reset``    ``rst_n`` alone in mid-traffic, access after release
-   ``+test=ctl_reset``     ``ctl_rst_n`` alone in mid-traffic, access after release
+   ``+test=ctl_reset``     ``ctl_rst_n`` alone in mid-traffic, access after release, test mode
+   ``+test=protocol``      the counterexamples of the protocol models, each labelled with the
+                           rule that was broken on purpose
    ======================= ====================================================================
+
+The bench reaches 99.8% of the RTL's lines (871 of 873) and 99.7% of its
+branches (360 of 361) over all runs. The branch that no run reaches is the
+default arm of the state case in ``bist_top``, which no input can reach,
+since the state register is loaded only with its five defined codes. Of the
+mutants that the sign-off command draws, the bench catches 27 of 30 over all
+modules and 15 of 20 in control logic (run ``bench_helper_final``). Six of
+the eight survivors change no output of the top, and two change only values
+that the specification leaves free: the count field of delete and scrub
+responses, which the top reads only for inserts, and a BIST start one cycle
+later that still drops ``hdrN_ready`` within the specified four cycles.
 
 10.2 Protocol Models
 --------------------

@@ -25,6 +25,14 @@ Hold is the worst of the slow and fast corners.
    R03    58996fd   fqr_bank   sign-off     -63.9      n/a        +6.4      0          0        11,287 die
    R03    58996fd   fqr_top    routed       -42.2      -571       +4.1      260        538      54,667
    R03    58996fd   fqr_top    sign-off     -24.4      n/a        -12.2     260        578      59,391 die
+   R04    9bf6782   fqr_bank   routed       +36.2      0          +7.6      0          0        n/a
+   R04    9bf6782   fqr_bank   sign-off     +44.1      n/a        +6.6      0          0        11,287 die
+   R04    9bf6782   fqr_top    routed       +14.2      0          -1.4      2          4        n/a
+   R04    9bf6782   fqr_top    sign-off     +45.3      n/a        +2.9      2          0        62,011 die
+   R05    737f533   fqr_bank   routed       +86.3      0          +12.7     0          0        4,938
+   R05    737f533   fqr_bank   sign-off     +97.8      n/a        +12.3     0          0        11,287 die
+   R05    737f533   fqr_top    routed       +40.5      0          +4.2      1          0        54,776
+   R05    737f533   fqr_top    sign-off     +45.3      n/a        +1.9      1          0        62,011 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
