@@ -288,11 +288,14 @@ bumps: $(TOP)/grid.odb
 pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion drop,$(level)/$(image).png))
 
 # Small copies of the routed layouts and the top's drop map for the documents.
-doc-images: $(BANK)/final.odb $(TOP)/final.odb $(TOP)/power.txt
+# The drop map is drawn from the VDD voltages of the top's last whole sign-off run.
+TOP_DROP    := $(BUILD)/signoff/fqr_top/ir/VDD.voltage.csv
+
+doc-images: $(BANK)/final.odb $(TOP)/final.odb $(TOP_DROP)
 	@mkdir -p doc/images
 	$(call picture,fqr_top,final,routing,doc_routing.png,RESOLUTION=0.5 IMAGE_PATH=doc/images/fqr_top.png)
 	$(call picture,fqr_bank,final,routing,doc_routing.png,RESOLUTION=0.25 IMAGE_PATH=doc/images/fqr_bank.png)
-	$(call picture,fqr_top,final,drop,doc_drop.png,RESOLUTION=0.5 IMAGE_PATH=doc/images/fqr_top_drop.png)
+	python3 -B scripts/drop_map.py $(TOP_DROP) doc/images/fqr_top_drop.png --supply 0.70 --def $(TOP)/final.def
 
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl $(SETTINGS)
 	$(call picture,$*,placed,placement,placed.png)
