@@ -42,7 +42,8 @@
       "+test=ecc",
       "+test=bist",
       "+test=core_reset",
-      "+test=ctl_reset"
+      "+test=ctl_reset",
+      "+test=protocol"
     ]
   },
   "spec": "doc/interface.rst",
