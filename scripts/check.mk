@@ -9,10 +9,10 @@ CHECKS := $(BUILD)/signoff/check
 check: check-function ci-flow check-early check-floorplan
 
 # ------------------------------------------------------------------ function
-# The testbench on the RTL of both levels, and its mutants.
+# The testbench on the RTL of both levels, its mutants, and coverage from RTL freeze on.
 check-function:
-	signoff run signoff/fqr_bank.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CHECKS)/fqr_bank
-	signoff run signoff/fqr_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CHECKS)/fqr_top
+	signoff run signoff/fqr_bank.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CHECKS)/fqr_bank
+	signoff run signoff/fqr_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CHECKS)/fqr_top
 
 # ------------------------------------------------------------------ early
 # Constraints and taps of both placed levels. The top is placed against the

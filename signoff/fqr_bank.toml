@@ -54,6 +54,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by the layout flow after the first placement"
 
+# ------------------------------------------------------------------ power
+# Peak power is taken over the workload's window at the specified offer, with every
+# port streaming hits, scrub jobs running and random data on the pass-through bus.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
 # ------------------------------------------------------------------ modes
 [[mode]]
 name = "func"
