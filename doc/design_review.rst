@@ -97,8 +97,10 @@ are run by ``make model``.
        fallback is defined (sections 8.5 and 9.2).
      - global route of the top without overflow in the channel, and the
        floorplan check script (pin layers, channel width)
-     - failing (260 global-route overflows and 93 LVS shorts at the channel
-       and spine pin edges, R03)
+     - failing by one track (R05: the global route leaves one track of
+       overflow on one gcell edge at the east end of the ingress fence in the
+       channel; R03 had 260). The detailed router resolves it, and routing
+       and LVS pass at sign-off (R06)
    * - DR-5
      - BIST started while all ports stream switches the macros while
        accepted headers are still queued or in flight. They get results from
@@ -170,7 +172,8 @@ are run by ``make model``.
        follows from its contents (sections 8.4 and 9.3).
      - floorplan check script (macro placement), global route of the top, and
        the floorplan picture of the top
-     - passed at placement (floorplan check), routing open (R03)
+     - passed (floorplan check, and routing and LVS of the top at sign-off,
+       R06)
    * - DR-12
      - In the checkerboard each rail has one bump per 5,000 um2. Scaled from a
        drop recorded on this kit, the top alone drops about 2.6% at
@@ -182,9 +185,8 @@ are run by ``make model``.
        (sections 8.7 and 9.8).
      - IR check of the sign-off command at each level, with the bumps as
        sources
-     - top 1.17% at sign-off without the partitions' power (estimate),
-       partition 0.92% by the flow's own analysis against 0.4%, failing
-       (estimate, R03)
+     - passed (top 1.86% with the partitions' current, partition 0.357%, at
+       peak power, estimates, R06)
    * - DR-13
      - The macro pins lie on the left edge, so a macro faces only west or east,
        and a row along a north edge cannot face the logic. Eight macros in one
@@ -195,7 +197,7 @@ are run by ``make model``.
      - floorplan check script (macro orientation), and global route of the
        partition without overflow at the macro pins
      - passed (partition routes with no overflow and no router violation,
-       R03)
+       R06)
    * - DR-14
      - A way with a double-bit error can be removed by neither delete nor
        scrub, and if its valid bit reads 1 an insert treats it as used until
@@ -233,8 +235,9 @@ are run by ``make model``.
        0.5 (sections 7.4 and 9.4).
      - SLVT count at each level, and ``+test=workload`` with its figure
        ``lookup_rate_mlps``
-     - passed (SLVT 3.3% in the partition and 8.2% in the top, rate 2,572 M
-       lookups/s in bench run test=workload)
+     - passed (SLVT 2.2% in the partition and 3.6% in the top, rate
+       2,200.0 M lookups/s at the specified offer and 2,517.9 at saturation,
+       bench run test=workload, R06)
    * - R2-1
      - The control reset stopped ``ctl_clk``, while the control flops reset
        synchronously and needed its edges. They never reset.
@@ -267,7 +270,7 @@ are run by ``make model``.
        (section 2.3).
      - ``+test=core_reset`` and ``+test=ctl_reset`` case R2-3, and the
        crossing check of the sign-off command on both reset inputs
-     - passed (sign-off crossings on the partition, R03)
+     - passed (sign-off crossings at both levels, R06)
    * - R2-4
      - A second migration could overwrite the pending-migration register
        before all epoch copies had taken the first, and some copies kept the
@@ -306,7 +309,7 @@ are run by ``make model``.
        latency cycle (latency 15 of 16), and the request pins share the cycle
        like the other registered ports (sections 3.1 and 9.9).
      - ``+test=latency``, and the partition's slack at sign-off
-     - passed (partition slack at sign-off, R05)
+     - passed (partition slack at sign-off, R05 and R06)
    * - L-2
      - The grid's stacks from M8 to M5 took two thirds of the M6 tracks
        across every M5 strap, and the bus flops sat beside the epoch macros,

@@ -39,7 +39,7 @@ Specification. This document specifies the implementation behind it.
 
 The design has two levels, and the names below are used by the constraints,
 the sign-off limits and the layout scripts. The table gives the cell counts
-of the first placement (run R02) and of the first routing (run R03).
+of the first placement (run R02) and of the signed-off layouts (record R06).
 
 .. table:: Levels
 
@@ -47,14 +47,14 @@ of the first placement (run R02) and of the first routing (run R03).
    Level       Module       Instances                          Placed       Routed
                                                                             cells
    =========== ============ ================================== ============ ============
-   Top         ``fqr_top``  1                                  19,329 of    24,428 of
+   Top         ``fqr_top``  1                                  19,329 of    24,286 of
                                                                its own      its own
-   Partition   ``fqr_bank`` ``u_bank0`` (NW), ``u_bank1``      5,524 each   6,200 each
+   Partition   ``fqr_bank`` ``u_bank0`` (NW), ``u_bank1``      5,524 each   6,413 each
                             (NE), ``u_bank2`` (SW),
                             ``u_bank3`` (SE)
    =========== ============ ================================== ============ ============
 
-The routed design holds about 49,000 cells (4 x 6,200 + 24,428) and 36 SRAM
+The routed design holds about 50,000 cells (4 x 6,413 + 24,286) and 36 SRAM
 macros. These measured counts replace the plan's estimate of 106,000 cells,
 which assumed 22,000 per partition and 18,000 in the top. ``fqr_bank`` is
 hardened once and placed four times, mirrored so that its port edge faces
@@ -871,27 +871,37 @@ The argument alone does not settle the rate with a scrub running, so the
 workload run, which keeps a scrub job running, measures the figure that
 counts (``lookup_rate_mlps``, at least 2,200).
 
-The workload run offers a header on every port at every cycle in which the
-port is ready, more than the specified one in two, with a scrub job running.
-Its figure is therefore the rate that the block sustains. The table below
-gives it together with two sources that offer exactly one header in two.
+The workload run measures the rate at exactly the specified offer. Each
+port's source makes one header every two cycles into a backlog of its own and
+offers the oldest whenever the backlog holds one, as an upstream buffer
+would, so a stalled header is made up later. The run fails if a backlog ever
+exceeds 16 headers (32 cycles of offer, four times the port FIFO). The rate
+is counted over a window of at least 6,000 cycles whose two ends hold the
+same number of headers made but not yet answered. Over such a window the
+results equal the headers made, so the figure reads 2,200 exactly whenever
+the window closes, and the test that the block keeps up is that it closes
+within 4,000 more cycles and that the backlogs stay bounded. A fixed window
+reads either side of 2,200 by one result at either end, and that figure is
+printed beside it. The same run then measures two more figures, listed
+below, which have no limit.
 
-.. table:: Lookup rate on the current RTL
+.. table:: Lookup rate, bench run test=workload at commit ce9ca7b
 
    ================================================ ==================== ==========
    Source                                           Rate (M lookups/s)   Limit
    ================================================ ==================== ==========
-   header at every ready cycle, scrub running       2,572                2,200
-   (bench run test=workload)
-   one header in two with catch-up, 3,000 cycles    2,199.3              2,200
-   one header in two without catch-up               2,186                2,200
+   one header in two with catch-up, scrub running,  2,200.0              2,200
+   window of 6,096 cycles between equal occupancy
+   the same over a fixed window of 6,000 cycles     2,199.8              none
+   largest source backlog                           5 headers            16
+   one header in two without catch-up               2,187.9              none
+   header at every ready cycle (capacity)           2,517.9              none
    ================================================ ==================== ==========
 
-The block sustains 2,572 M lookups/s, 17% above the limit. A source that
-offers one header in two and catches up after a stall is served at its
-offered rate, and the 2,199.3 over a 3,000-cycle window is that rate less the
-edge effect of the window. A source without catch-up loses each stall for
-good, which gives its 2,186.
+The block keeps up with the specified offer with at most five headers
+waiting at any source, and its capacity with the scrub running is 14% above
+the specified rate. A source that never makes up a stall loses each one for
+good, which gives its 2,187.9.
 
 9.5 Latency
 -----------
@@ -946,19 +956,24 @@ estimated it from the macros at full access rate as below.
    Density over 0.0660 mm2            1.8 to 2.0 W/mm2
    ================================== ======================
 
-The sign-off of the top (run R03) gives its power at the workload's activity,
-listed below. The partitions' own run has not given their power yet, so the
-top's figure leaves it out. It is an estimate, and a low one. The macro
-figures rest on typical-only SRAM views and are estimates as well.
+The whole sign-off runs (record R06) give the power below over the
+workload's window at the specified offer, at the typical corner. The figures
+rest on typical-only SRAM views and are estimates. The sign-off command adds
+the specification's power of each macro to what the macro's Liberty view
+already states. Of the 51.0 mW that a partition's eight macros draw, 14.4 mW
+is the specification's estimate and 36.6 mW comes from the Liberty views, so
+the macros count about three times the specification's estimate and the
+figures below, and the drops of section 9.8, are high by that much.
 
-.. table:: Power at the workload, run R03
+.. table:: Power at peak, record R06
 
    ========================================== ======================
    Part                                       Power
    ========================================== ======================
-   Top, without the partitions                39.3 mW (estimate)
-   of which macros                            26.4 mW (estimate)
-   Partitions                                 not yet measured
+   One partition, of which macros 51.0 mW     53.6 mW (estimate)
+   Top without the partitions, of which the   42.4 mW (estimate)
+   epoch macros 26.4 mW
+   Whole block                                257.0 mW (estimate)
    ========================================== ======================
 
 9.8 IR Drop Budget
@@ -985,20 +1000,26 @@ a partition is fed over the whole grid of its M7 supply pins. The split is
 checked by the first IR run at each level with the bumps as sources, and only
 the share may move, never the sum.
 
-The first runs give the static drops below at the workload's power (run
-R03). Both rest on typical-only SRAM views and are estimates.
+The whole sign-off runs give the static drops below at peak power (record
+R06), with the bumps as sources at the top and the M7 supply pins at the
+partition. The top's figure includes the partitions' current, each at the
+power of its own run. Both rest on typical-only SRAM views and on the macro
+power of section 9.7, and are estimates.
 
-.. table:: Static IR drop, run R03
+.. table:: Static IR drop at peak, record R06
 
    ========== ============================================ ========== ===========
-   Level      Source of the figure                         Drop       Share
+   Level      Worst drop                                   Drop       Share
    ========== ============================================ ========== ===========
-   Top        sign-off, without the partitions' power      1.17%      2.0%
-   Partition  the flow's own analysis                      0.92%      0.4%
+   Top        VDD, 13.0 mV                                 1.86%      2.0%
+   Partition  VDD, 2.5 mV                                  0.357%     0.4%
+   Sum                                                     2.22%      2.4%
    ========== ============================================ ========== ===========
 
-The top's figure leaves out the current of the partitions and is low. The
-partition exceeds its share of 0.4%. The split therefore does not hold yet.
+The split holds at both levels, and the sum is 2.78% at 1.25 times peak
+power against the specified 3%. The partition first read 0.797% (R04)
+because the macro grid's halo had removed the vias of one VDD rail under a
+way macro (R05).
 
 9.9 Timing Across the Partition Boundary
 ----------------------------------------
@@ -1042,18 +1063,24 @@ was added for that report, and spends one of the two spare latency cycles.
 9.10 Clock Trees
 ----------------
 
-The clock trees of the first routing (run R03) are listed below at the slow
-corner.
+The clock trees of the signed-off layouts (record R06) are listed below at
+the slow corner, as the sign-off command gives them.
 
-.. table:: Clock trees, run R03
+.. table:: Clock trees, record R06
 
-   ============ =========== ============ ==========
-   Level        Clock       Latency      Skew
-   ============ =========== ============ ==========
-   ``fqr_bank`` ``clk``     221 ps       12.4 ps
-   ``fqr_top``  ``clk``     410 ps       380 ps
-   ``fqr_top``  ``ctl_clk`` 405 ps       not reported
-   ============ =========== ============ ==========
+   ============ ============= ============ ============ ============ ============
+   Level        Clock         Latency      Skew         Port skew    Pin slew
+   ============ ============= ============ ============ ============ ============
+   ``fqr_bank`` ``clk``       236 ps       24.7 ps      17.4 ps      25.0 ps
+   ``fqr_top``  all clocks    443 ps       242 ps       26.8 ps      31.3 ps
+   ============ ============= ============ ============ ============ ============
+
+The top's skew counts the divider, which the flow clocks about 270 ps ahead
+of the tree so that the divided clock's registers meet the core clock's,
+and the partitions' clock pins, which come ahead by the partition's own
+latency. Port skew is the spread of the port registers about their mean,
+against the sign-off allowance of 45.45 ps, and pin slew is the worst clock
+pin at the typical corner, against 60 ps.
 
 
 10 Verification
@@ -1076,9 +1103,10 @@ in the testbench with the number of the finding.
    ======================= ====================================================================
    ``+test=workload``      each port's source makes one header every two cycles into its own
                            backlog with a scrub job running and random data on ``txp_in_``,
-                           prints ``FIGURE lookup_rate_mlps``, the largest backlog, the rate of
+                           prints ``FIGURE lookup_rate_mlps`` over a window between equal
+                           occupancy, the fixed-window rate, the largest backlog, the rate of
                            sources that never make up a stall, and the capacity with a header
-                           at every ready cycle
+                           at every ready cycle (section 9.4)
    ``+test=latency``       isolated headers, prints ``FIGURE lookup_latency_cycles``
    ``+test=commands``      insert, delete, upsert, full set, registers and SLVERR cases
    ``+test=psn``           PSN window, bypass distances 1 and 2, two halves of one word

@@ -33,6 +33,8 @@ Hold is the worst of the slow and fast corners.
    R05    737f533   fqr_bank   sign-off     +97.8      n/a        +12.3     0          0        11,287 die
    R05    737f533   fqr_top    routed       +40.5      0          +4.2      1          0        54,776
    R05    737f533   fqr_top    sign-off     +45.3      n/a        +1.9      1          0        62,011 die
+   R06    17471d1   fqr_bank   sign-off     +97.8      n/a        +12.3     0          0        11,287 die
+   R06    17471d1   fqr_top    sign-off     +45.3      n/a        +1.9      1          0        62,011 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
