@@ -235,7 +235,7 @@ are run by ``make model``.
        0.5 (sections 7.4 and 9.4).
      - SLVT count at each level, and ``+test=workload`` with its figure
        ``lookup_rate_mlps``
-     - passed (SLVT 2.2% in the partition and 3.6% in the top, rate
+     - passed (SLVT 0.8% in the partition and 5.4% in the top, rate
        2,200.0 M lookups/s at the specified offer and 2,517.9 at saturation,
        bench run test=workload, R06)
    * - R2-1
