@@ -186,10 +186,9 @@ set route_adjustment(M5)    0.05
 set route_adjustment(M6)    0.10
 set route_adjustment(M7)    0.05
 
-# The top's global routes overflow at two pin edges, the bus pins under the south
-# and north epoch macros and the header pins at the west end of the channel, where
-# the floorplan puts more pins than the edge has free tracks. The top's route goes
-# on with that overflow, so that the later stages can be judged.
+# The top's global route leaves one or two tracks of overflow where the header
+# registers' wires leave the east end of the ingress fence (run R05). The route goes
+# on with it, and the detailed router resolves it.
 set route_overflow(fqr_bank) 0
 set route_overflow(fqr_top)  1
 
