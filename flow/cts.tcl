@@ -47,6 +47,11 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
+# mean clock arrival of registers at the slow corner
+proc registers_arrival {registers} {
+    mean [lmap register $registers {slow_arrival [lindex [get_pins -of_objects $register -filter "is_register_clock"] 0]}]
+}
+
 # The tree's nets above a clock input, through buffers, each with its arrival.
 proc tree_ancestors {term} {
     set ancestors {}
@@ -161,7 +166,7 @@ foreach region [$block getRegions] {
 
 # ------------------------------------------------------------------ scan enable
 estimate_parasitics -placement
-repair_with_scan_enable -placement
+repair_with_scan_enable {estimate_parasitics -placement}
 
 # ------------------------------------------------------------------ clock tree
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
@@ -248,7 +253,7 @@ dict for {gate missing} $gated {
     if {[llength [lsort -unique $missing]] < 0.75 * [llength $registers]} continue
     set clock_pins [lmap register $registers {lindex [get_pins -of_objects $register -filter "is_register_clock"] 0}]
     set clock [lindex [get_property [lindex $clock_pins 0] clocks] 0]
-    set advance [expr {[mean [lmap pin $clock_pins {slow_arrival $pin}]] - [clock_mean $clock] + $port_register_advance}]
+    set advance [expr {[registers_arrival $registers] - [clock_mean $clock] + $port_register_advance}]
     set slack [data_slack [concat $registers [list [get_cells [$gate getName]]]]]
     if {$advance <= 0 || $slack < $advance + $port_setup_reserve} continue
     set gain [advance_clock [$gate findITerm CLK] $advance [expr {$advance + $port_register_advance}]]
@@ -265,8 +270,7 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set registers [gate_registers $inst]
     if {[llength $registers] == 0} continue
-    set clock_pins [lmap register $registers {lindex [get_pins -of_objects $register -filter "is_register_clock"] 0}]
-    set early [expr {$clock_mean_arrival - [mean [lmap pin $clock_pins {slow_arrival $pin}]]}]
+    set early [expr {$clock_mean_arrival - [registers_arrival $registers]}]
     if {$early <= $early_tree_limit} continue
     set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
     set loads [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? [term_pin $term] : [continue]}}]

@@ -26,9 +26,7 @@ if {$antennas > 0} {
 }
 puts "antenna violations: $antennas"
 
-set report [open $results/route_drc.rpt]
-set markers [regexp -all -line {^violation type} [read $report]]
-close $report
+lassign [router_markers $results/route_drc.rpt] markers
 puts "router violations: $markers"
 
 save_stage routed

@@ -31,13 +31,8 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 
-# The scan enable's slew is repaired again on its extracted wires, with both modes
-# taken as the enable switching.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $scan_enable_slew_margin
-read_constraints
-set_propagated_clock [all_clocks]
-read_spef $results/eco_before.spef
+# The scan enable's slew is repaired again on its extracted wires.
+repair_with_scan_enable [list read_spef $results/eco_before.spef]
 
 join_fences
 detailed_placement
@@ -66,13 +61,6 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
 # Nets that the router leaves with a violation, such as a wire into a partition pin
 # from the inside (run R05), lose their wires and are routed again, twice at most.
-proc router_markers {file} {
-    set report [open $file]
-    set text [read $report]
-    close $report
-    list [regexp -all -line {^violation type} $text] [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
-}
-
 lassign [router_markers $results/eco_drc.rpt] markers nets
 for {set round 0} {$round < 2 && $markers > 0} {incr round} {
     foreach source $nets {

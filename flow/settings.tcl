@@ -347,9 +347,9 @@ proc join_fences {} {
 
 # Both modes hold scan_en constant, so repair would leave its tree as it stands. The
 # enable still switches between shift and capture, so the repair lifts the constant.
-# The constraints are read again after it, and the wire values they reset are
-# estimated again from placement or global routes.
-proc repair_with_scan_enable {wires} {
+# The constraints are read again after it, and the wire values that they reset are
+# restored by the given command (an estimate or a SPEF).
+proc repair_with_scan_enable {parasitics} {
     global scan_enable_slew_margin
     unset_case_analysis [get_ports scan_en]
     repair_design -slew_margin $scan_enable_slew_margin
@@ -357,7 +357,15 @@ proc repair_with_scan_enable {wires} {
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         set_propagated_clock [all_clocks]
     }
-    estimate_parasitics $wires
+    {*}$parasitics
+}
+
+# violation count and nets of a router's report
+proc router_markers {file} {
+    set report [open $file]
+    set text [read $report]
+    close $report
+    list [regexp -all -line {^violation type} $text] [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
 }
 
 proc load_stage {stage {libraries read_timing}} {
