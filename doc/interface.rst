@@ -12,7 +12,7 @@ Isopoda-FQR Interface Specification
 ``fqr_top`` resolves parsed RDMA receive headers to the queue-pair context
 that owns each network path. Four ingress ports take one header descriptor
 each over valid/ready. The 42-bit key of a header is hashed to one of four
-``fqr_bank`` partitions, where a four-way set-associative table gives the
+``fqr_bank`` partitions, where a six-way set-associative table gives the
 12-bit context index and a path record gives the expected PSN of that path.
 The path epoch of the hit entry is then checked against the per-context
 epoch table, and the result leaves on the result port of the same number.
@@ -170,7 +170,7 @@ result outputs of port N are 0.
 
 ``fqr_bank`` is placed four times by the top. Its functional inputs and
 outputs are registered inside the partition at its edge. ``WAYS`` is the
-number of ways, 4 in this design. The partition has no ready on ``req_``: it
+number of ways, 6 in this design. The partition has no ready on ``req_``: it
 accepts one operation at every edge.
 
 .. table:: Ports of fqr_bank
@@ -441,7 +441,7 @@ A fail bit is 1 for a macro that failed. With ``BIST_CTRL.inject`` = 1 the
 compare of the macro whose fail bit is ``BIST_CTRL.target`` is inverted, so
 that this macro, and only it, fails.
 
-.. table:: BIST fail bits (laid out for up to six ways)
+.. table:: BIST fail bits
 
    ================= ==================================
    Bit               Macro
@@ -451,7 +451,8 @@ that this macro, and only it, fails.
    48 + p            epoch copy of port p
    ================= ==================================
 
-Bits of macros that do not exist (w >= ``WAYS``) read 0.
+The 52 bits cover every macro of the block: 24 way macros, 24 path macros
+and the 4 epoch copies. Bits 31:20 of ``BIST_STATUS1`` read 0.
 
 8 Pass-Through Bus
 ==================

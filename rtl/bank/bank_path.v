@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module bank_path #(
-  parameter WAYS = 4
+  parameter WAYS = 6
 ) (
   input                     clk,
   input                     rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module fqr_bank #(
-  parameter WAYS = 4
+  parameter WAYS = 6
 ) (
   input                 clk,
   input                 rst_n,

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module bist_top #(
-  parameter WAYS = 4
+  parameter WAYS = 6
 ) (
   input                 clk,
   input                 reset,

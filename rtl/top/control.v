@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module control #(
-  parameter WAYS = 4
+  parameter WAYS = 6
 ) (
   input         ctl_clk,
   input         ctl_reset,
