@@ -54,19 +54,29 @@ if {$design eq "fqr_bank"} {
         set box [$macro getBBox]
         set macro_area [expr {$macro_area + [microns [$box getDX]] * [microns [$box getDY]]}]
     }
-    lassign [box_um [$block getCoreArea]] x0 y0 x1 y1
-    set utilization [expr {($cell_area + $macro_area) / (($x1 - $x0) * ($y1 - $y0))}]
+    # A DEF keeps no core area, and the rows' extent leaves out the west macro column,
+    # so the core is the die less the margins of the floorplan.
+    set core_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0 - 2 * $core_margin)}]
+    set utilization [expr {($cell_area + $macro_area) / $core_area}]
 
-    # Where the macro columns set the outline's height, utilization follows from them.
+    # The outline must come within 3 points of the start utilization and 0.05 of the
+    # aspect ratio. Only a macro column taller than the outline at that utilization
+    # may set the height instead.
     set tallest 0.0
     foreach macro $macros {
-        set tallest [expr {max($tallest, [microns [[$macro getBBox] yMax]])}]
+        set tallest [expr {max($tallest, [microns [[$macro getBBox] yMax]] + $core_margin)}]
     }
-    set column_bound [expr {$die_y1 - $tallest - $core_margin <= $outline_step_y}]
-    lappend notes [format "utilization %.1f%% against the %.0f%% start%s" [expr {100 * $utilization}] \
-        [expr {100 * $start_utilization}] [expr {$column_bound ? ", height set by the macro columns" : ""}]]
-    if {!$column_bound && abs($utilization - $start_utilization) > 0.08} {
-        fault [format "utilization %.1f%% is not near the %.0f%% start" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+    set aspect [expr {($die_y1 - $die_y0) / ($die_x1 - $die_x0)}]
+    set planned_height [expr {sqrt(($cell_area + $macro_area) / $start_utilization * $bank_aspect)}]
+    set column_bound [expr {$tallest > $planned_height}]
+    lappend notes [format "utilization %.1f%% against the %.0f%% start, aspect 1:%.3f, tallest column %.2f um of the %.2f um outline at the start%s" \
+        [expr {100 * $utilization}] [expr {100 * $start_utilization}] $aspect $tallest $planned_height \
+        [expr {$column_bound ? ", height set by the macro columns" : ""}]]
+    if {!$column_bound && abs($utilization - $start_utilization) > 0.03} {
+        fault [format "utilization %.1f%% is more than 3 points off the %.0f%% start" [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+    }
+    if {!$column_bound && abs($aspect - $bank_aspect) > 0.05} {
+        fault [format "aspect 1:%.3f is more than 0.05 off 1:%.1f" $aspect $bank_aspect]
     }
 } else {
     # At the top the partitions fill most of the die, so the spine's free area is held
