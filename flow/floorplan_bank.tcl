@@ -34,11 +34,12 @@ foreach column $bank_columns {
 }
 
 # ------------------------------------------------------------------ outline
-# The outline keeps its aspect ratio. Where the macro columns don't fit the height that
-# the start utilization gives, the tallest column sets the height instead.
+# The height comes from the aspect ratio, or from the tallest macro column where that
+# is taller. The width is then the step nearest the start utilization's area, since
+# rounding both sides up left the outline a point under it.
 set outline_area [expr {($cell_area + $macro_area) / $start_utilization}]
 set height [snap_up [expr {max(sqrt($outline_area * $bank_aspect), $tallest)}] $outline_step_y]
-set width  [snap_up [expr {$height / $bank_aspect}] $outline_step_x]
+set width  [expr {round($outline_area / $height / $outline_step_x) * $outline_step_x}]
 
 puts [format "outline: cells %.1f um2, macros %.1f um2, tallest column needs %.2f um" $cell_area $macro_area $tallest]
 puts [format "outline: %.3f x %.3f um, utilization %.1f%%" $width $height \

@@ -24,7 +24,15 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width(M5) -spacing $strap_spac
     -offset $strap_offset(M5)
 
 add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -spacing 0.096 -pitch $strap_pitch -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -spacing 0.096 -pitch $strap_pitch -offset 1.000
+
+# The M7 pin pairs are centred across the outline with room at both edges. A pair
+# at the port edge put its vias beside the M6 pins, and the top's wires into those
+# pins broke spacing (run R07).
+set width [microns [[[ord::get_db_block] getDieArea] dx]]
+set pair  [expr {2 * $strap_width(M7) + 0.096}]
+set gaps  [expr {int(floor(($width - $pair - 2 * $pin_strap_clearance) / $strap_pitch))}]
+set m7_offset [expr {($width - $gaps * $strap_pitch - $pair) / 2}]
+add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -spacing 0.096 -pitch $strap_pitch -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -48,8 +48,10 @@ set outline_step_y     8.640
 # stays inside the outline.
 set core_margin        0.270
 
-# partition macro columns from the west, north to south
-set bank_columns       {{way way path} {way way path} {path path}}
+# Partition macro columns from the west, north to south. Three way macros stack in
+# the 54% outline's height, and each column's read logic lies in the channel at
+# its pins. The path columns come last, nearest the PSN loop and the port edge.
+set bank_columns       {{way way way} {way way way} {path path path} {path path path}}
 set macro_gap          0.54
 set macro_channel      8.64
 
@@ -80,8 +82,10 @@ set channel_halo       0.54
 
 # The channel's fences leave room for the clock tree under their registers and for
 # the hold buffers of inputs that have no minimum delay, or those cells land in
-# the spine and reach back over the channel.
-set ingress_density    0.40
+# the spine and reach back over the channel. At 0.40 the header inputs' hold
+# buffers crowded the ingress fence, and its east end went one track over the
+# global route's capacity (run R07).
+set ingress_density    0.30
 set bus_density        0.45
 set bus_route_share    0.70
 
@@ -105,6 +109,9 @@ set strap_width(M7)    0.544
 set top_strap_pitch(M6) 12.960
 set top_strap_pitch(M7) 10.800
 set channel_strap_gap   0.144
+
+# least distance from the partition's pin edge to its M7 supply pins
+set pin_strap_clearance 1.0
 
 # M5 straps of the partition, and over its macros
 set bank_m5_pitch       2.700
@@ -158,10 +165,19 @@ set port_setup_reserve    20
 set early_tree_limit      30
 
 # ------------------------------------------------------------------ timing repair
-# The fast corner's hold is repaired with a margin, since the macros' clock pins
-# and a flat reading of both levels both come out a few picoseconds worse.
+# Hold is repaired with a small margin on the global routes and with the full one
+# by the ECO on the extracted wires. The full margin stands over the 5 ps that
+# sign-off must show at the fast corner, since a flat reading of both levels comes
+# out 4 to 6 ps worse inside the partition, and at 4 ps the top read only +5.8 ps
+# at sign-off (run R07). At 10 ps on the global routes the top's repair ran out of
+# buffers and its fences out of room (run R07).
 set setup_margin       0
 set hold_margin        4
+set eco_hold_margin    10
+
+# The ECO's setup repair keeps a margin for the wires that its own hold buffers
+# and reroutes change.
+set eco_setup_margin   10
 
 # The scan enable's tree is repaired on placement wires, and routing added up to 16%
 # to the slew at its pins (run R04).
@@ -186,11 +202,9 @@ set route_adjustment(M5)    0.05
 set route_adjustment(M6)    0.10
 set route_adjustment(M7)    0.05
 
-# The top's global route leaves one or two tracks of overflow where the header
-# registers' wires leave the east end of the ingress fence (run R05). The route goes
-# on with it, and the detailed router resolves it.
+# Neither level's global route may end with overflow, so neither allows congestion.
 set route_overflow(fqr_bank) 0
-set route_overflow(fqr_top)  1
+set route_overflow(fqr_top)  0
 
 # ------------------------------------------------------------------ finishing
 # Gaps are filled in the flavour of their neighbours, so each flavour has its fill.
@@ -500,6 +514,29 @@ proc make_layout_tracks {} {
 proc macro_row {value} {
     global macro_step_y macro_offset_y
     expr {[snap_up [expr {$value - $macro_offset_y}] $macro_step_y] + $macro_offset_y}
+}
+
+# Offset of a layer's strap pairs in the spine, stepped by the layer's track pitch
+# from the usual one, that keeps the pairs furthest from the partitions' pin edges
+# on both sides of the spine. The vias of a pair just in front of a pin edge left
+# the top's wires no way onto the partition's M4 and M6 pins (run R07).
+proc spine_strap_offset {layer pitch west_edge east_edge} {
+    global strap_offset strap_width strap_spacing
+    set pair  [expr {2 * $strap_width($layer) + $strap_spacing($layer)}]
+    set track [microns [[[ord::get_db_tech] findLayer $layer] getPitch]]
+    set best  {}
+    for {set step 0} {$step * $track < $pitch} {incr step} {
+        set offset [expr {$strap_offset($layer) + $step * $track}]
+        set west [expr {fmod($west_edge - $offset, $pitch)}]
+        set east [expr {fmod($east_edge - $offset, $pitch)}]
+        set clearance [expr {min($west < $pair ? -1 : $pitch - $west, $east - $pair)}]
+        if {$best eq "" || $clearance > [lindex $best 1] + 1e-9} {
+            set best [list $offset $clearance]
+        }
+    }
+    lassign $best offset clearance
+    puts [format "%s straps: offset %.3f um, %.3f um from the partition pin edges" $layer $offset $clearance]
+    return $offset
 }
 
 proc snap_up {value step} {
