@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# eco.tcl : hold repair on the routed wires, rerouting what changed
+# eco.tcl : setup and hold repair on the routed wires, rerouting what changed
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -19,17 +19,20 @@ write_spef $results/eco_before.spef
 read_spef $results/eco_before.spef
 timing_summary $results/eco_before_timing.txt "routed, extracted parasitics, before the ECO"
 
-# ------------------------------------------------------------------ hold repair
-# Hold is repaired in the functional mode on the extracted wires, which also mends
-# the shift mode's misses at the same ports. Cells that the repair adds or moves lose
-# the wires of their nets, and only those nets are routed again.
+# ------------------------------------------------------------------ setup and hold repair
+# Setup and then hold are repaired in the functional mode on the extracted wires,
+# which also mends the shift mode's misses at the same ports. Routing took up to
+# 21 ps from output paths that carry hold buffers for the shift mode (run R07), so
+# setup comes first. Cells that the repair adds or moves lose the wires of their
+# nets, and only those nets are routed again.
 set places [dict create]
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
 }
 
 global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # The scan enable's slew is repaired again on its extracted wires.
 repair_with_scan_enable [list read_spef $results/eco_before.spef]

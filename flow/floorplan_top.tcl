@@ -211,8 +211,9 @@ foreach epoch $epochs y $stacks {
 # centred on the column.
 set keepouts {}
 foreach layer {M5 M7} pitch [list $strap_pitch $top_strap_pitch(M7)] {
-    set second [expr {$strap_offset($layer) + $strap_width($layer) + $strap_spacing($layer)}]
-    dict set keepouts $layer [list [list $strap_offset($layer) $strap_width($layer) $pitch] \
+    set offset [spine_strap_offset $layer $pitch $bank_width $east]
+    set second [expr {$offset + $strap_width($layer) + $strap_spacing($layer)}]
+    dict set keepouts $layer [list [list $offset $strap_width($layer) $pitch] \
                                   [list $second $strap_width($layer) $pitch]]
 }
 

@@ -14,6 +14,7 @@ foreach layer [array names route_adjustment] {
     set_global_routing_layer_adjustment $layer $route_adjustment($layer)
 }
 set overflow [expr {$route_overflow($design) ? "-allow_congestion" : ""}]
+file delete -force $results/congestion.rpt
 global_route -congestion_report_file $results/congestion.rpt -verbose {*}$overflow
 
 # ------------------------------------------------------------------ repair

@@ -31,15 +31,22 @@ set core_low    [microns [[$block getCoreArea] yMin]]
 # to feed the fences at its ends, and leaves the rest of it to the header pins.
 set m6_offset [expr {fmod($channel_low + $channel_strap_gap - $core_low, $top_strap_pitch(M6))}]
 
+# The vertical straps keep clear of the partitions' pin edges on both sides of
+# the spine.
+set west_edge [tcl::mathfunc::min {*}[lmap partition [instances_of fqr_bank] {microns [[$partition getBBox] xMax]}]]
+set east_edge [tcl::mathfunc::max {*}[lmap partition [instances_of fqr_bank] {microns [[$partition getBBox] xMin]}]]
+set m5_offset [spine_strap_offset M5 $strap_pitch $west_edge $east_edge]
+set m7_offset [spine_strap_offset M7 $top_strap_pitch(M7) $west_edge $east_edge]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $strap_width(M5) -spacing $strap_spacing(M5) -pitch $strap_pitch \
-    -offset $strap_offset(M5)
+    -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -spacing 0.096 -pitch $top_strap_pitch(M6) \
     -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -spacing $strap_spacing(M7) \
-    -pitch $top_strap_pitch(M7) -offset $strap_offset(M7)
+    -pitch $top_strap_pitch(M7) -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
     -pitch [expr {2 * ($mesh_width + $mesh_spacing)}] -offset 1.000
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
