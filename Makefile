@@ -27,11 +27,14 @@ BANK_SDC    := constraints/fqr_bank_func.sdc
 TOP_SDC     := constraints/fqr_top_func.sdc
 SETTINGS    := flow/settings.tcl
 
-# The top is built on the routed partition's views, a Liberty file a corner.
+# The top is built on the routed partition's views, a Liberty file a corner. An
+# early top (TOP_VIEWS=$(BANK)/abstract, in a folder of its own) is placed on the
+# views of the placed partition.
 VIEWS       := $(BANK)/final
+TOP_VIEWS   ?= $(VIEWS)
 VIEW_LIBS   := $(VIEWS)/fqr_bank_SS.lib $(VIEWS)/fqr_bank_TT.lib $(VIEWS)/fqr_bank_FF.lib
-PARTITION   := lef $(VIEWS)/fqr_bank.lef SS $(VIEWS)/fqr_bank_SS.lib \
-               TT $(VIEWS)/fqr_bank_TT.lib FF $(VIEWS)/fqr_bank_FF.lib power $(VIEWS)/fqr_bank_power.txt
+PARTITION   := lef $(TOP_VIEWS)/fqr_bank.lef SS $(TOP_VIEWS)/fqr_bank_SS.lib \
+               TT $(TOP_VIEWS)/fqr_bank_TT.lib FF $(TOP_VIEWS)/fqr_bank_FF.lib power $(TOP_VIEWS)/fqr_bank_power.txt
 
 # cell views of the GDS merge
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
@@ -55,21 +58,25 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# results folder of each level
+RESULTS_fqr_bank = $(BANK)
+RESULTS_fqr_top  = $(TOP)
+
 # layout step
 define layout
 	@echo "layout $(1): $(3)"
-	@DESIGN=$(1) RESULTS=$(BUILD)/$(1) PARTITION_VIEWS="$(PARTITION)" $(4) \
-	    $(LAYOUT) $(2) > $(BUILD)/$(1)/$(3).log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/$(3).log; exit 1; }
+	@DESIGN=$(1) RESULTS=$(RESULTS_$(1)) PARTITION_VIEWS="$(PARTITION)" $(4) \
+	    $(LAYOUT) $(2) > $(RESULTS_$(1))/$(3).log 2>&1 \
+	    || { tail -30 $(RESULTS_$(1))/$(3).log; exit 1; }
 endef
 
 # synthesis run
 define synthesis
 	@echo "synthesis $(1)"
-	@DESIGN=$(1) RESULTS=$(BUILD)/$(1) RTL="$(2)" SDC=$(3) MACROS="$(4)" \
+	@DESIGN=$(1) RESULTS=$(RESULTS_$(1)) RTL="$(2)" SDC=$(3) MACROS="$(4)" \
 	    BLACKBOXES="$(5)" BLOCK_LIBS="$(6)" \
-	    $(SYNTHESIZE) > $(BUILD)/$(1)/synth.log 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/synth.log; exit 1; }
+	    $(SYNTHESIZE) > $(RESULTS_$(1))/synth.log 2>&1 \
+	    || { tail -30 $(RESULTS_$(1))/synth.log; exit 1; }
 endef
 
 # GDS merge: design, cell name, extra LEF files, block GDS files
@@ -197,12 +204,12 @@ $(BANK)/power.txt $(VIEWS)/fqr_bank_power.txt &: $(BANK)/power.stamp
 synth-top: $(TOP)/synth.v
 place-top: $(TOP)/placed.odb
 
-$(TOP)/synth.stamp: $(TOP_RTL) tools/synthesize.tcl $(TOP_SDC) $(VIEWS)/fqr_bank_SS.lib FORCE
+$(TOP)/synth.stamp: $(TOP_RTL) tools/synthesize.tcl $(TOP_SDC) $(TOP_VIEWS)/fqr_bank_SS.lib FORCE
 	$(stamp)
 $(TOP)/synth.v: $(TOP)/synth.stamp
-	$(call synthesis,fqr_top,$(TOP_RTL),$(TOP_SDC),fakeram7_64x256,fqr_bank,$(VIEWS)/fqr_bank_SS.lib)
+	$(call synthesis,fqr_top,$(TOP_RTL),$(TOP_SDC),fakeram7_64x256,fqr_bank,$(TOP_VIEWS)/fqr_bank_SS.lib)
 
-$(TOP)/floorplan.stamp: $(TOP)/synth.v $(VIEWS)/fqr_bank.lef $(VIEWS)/fqr_bank_SS.lib \
+$(TOP)/floorplan.stamp: $(TOP)/synth.v $(TOP_VIEWS)/fqr_bank.lef $(TOP_VIEWS)/fqr_bank_SS.lib \
                         flow/floorplan_top.tcl $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/floorplan.odb: $(TOP)/floorplan.stamp
@@ -313,8 +320,9 @@ $(BUILD)/%/drop.png: $(BUILD)/%/final.odb $(BUILD)/%/power.txt flow/picture.tcl 
 # floorplan and scan targets
 check-floorplan: $(BANK)/placed.odb $(TOP)/placed.odb
 	@for level in fqr_bank fqr_top; do \
-	    DESIGN=$$level RESULTS=$(BUILD)/$$level PARTITION_VIEWS="$(PARTITION)" \
-	        FLOORPLAN_DEF=$(BUILD)/$$level/placed.def openroad -exit scripts/check_floorplan.tcl \
+	    results=$$([ $$level = fqr_bank ] && echo $(BANK) || echo $(TOP)); \
+	    DESIGN=$$level RESULTS=$$results PARTITION_VIEWS="$(PARTITION)" \
+	        FLOORPLAN_DEF=$$results/placed.def openroad -exit scripts/check_floorplan.tcl \
 	        || exit 1; \
 	done
 
