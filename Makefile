@@ -331,10 +331,13 @@ early: check-early
 
 # Both levels from the RTL to GDS, and then sign-off of each, the partition first.
 # The top's run is made even when the partition's fails, and make fails after it.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_FLAGS ?=
+
 signoff: all power-bank power-top
 	@status=0; \
-	signoff run signoff/fqr_bank.toml || status=1; \
-	signoff run signoff/fqr_top.toml || status=1; \
+	signoff run signoff/fqr_bank.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fqr_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
