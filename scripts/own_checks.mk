@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# own_checks.mk : scan, four-state, BIST, flat timing and SLVT checks
+# own_checks.mk : scan, four-state, BIST, timing, SLVT and floorplan checks
 # ------------------------------------------------------------------------------
 
 VERIFY        := $(BUILD)/verification
@@ -10,7 +10,9 @@ SLVT_LIMIT    := 32
         four-state-netlist netlist-bist flat-timing flat-timing-func flat-timing-shift \
         vt-share placed-views
 
-own-checks: scan-shift four-state netlist-bist flat-timing vt-share
+# The floorplan check of continuous integration reads the placed databases of the
+# same build.
+own-checks: scan-shift four-state netlist-bist flat-timing vt-share check-floorplan
 
 # ------------------------------------------------------------------ netlists
 # The checks read the final netlists and parasitics of both levels. With
