@@ -30,9 +30,10 @@ add_pdn_stripe -grid core -layer M6 -width $strap_width(M6) -spacing 0.096 -pitc
 # pins broke spacing (run R07).
 set width [microns [[[ord::get_db_block] getDieArea] dx]]
 set pair  [expr {2 * $strap_width(M7) + 0.096}]
-set gaps  [expr {int(floor(($width - $pair - 2 * $pin_strap_clearance) / $strap_pitch))}]
-set m7_offset [expr {($width - $gaps * $strap_pitch - $pair) / 2}]
-add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -spacing 0.096 -pitch $strap_pitch -offset $m7_offset
+set gaps  [expr {int(floor(($width - $pair - 2 * $pin_strap_clearance) / $bank_m7_pitch))}]
+set m7_offset [expr {($width - $gaps * $bank_m7_pitch - $pair) / 2}]
+add_pdn_stripe -grid core -layer M7 -width $strap_width(M7) -spacing 0.096 -pitch $bank_m7_pitch \
+    -offset $m7_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
