@@ -35,8 +35,20 @@ Hold is the worst of the slow and fast corners.
    R05    737f533   fqr_top    sign-off     +45.3      n/a        +1.9      1          0        62,011 die
    R06    17471d1   fqr_bank   sign-off     +97.8      n/a        +12.3     0          0        11,287 die
    R06    17471d1   fqr_top    sign-off     +45.3      n/a        +1.9      1          0        62,011 die
+   R07    f2d7087   fqr_bank   synthesis    n/a        n/a        n/a       n/a        n/a      6,673
+   R07    f2d7087   fqr_top    synthesis    n/a        n/a        n/a       n/a        n/a      36,224
+   R07    58740d6   fqr_bank   sign-off     +71.2      n/a        +16.8     0          0        12,765 die
+   R07    58740d6   fqr_top    sign-off     +38.8      n/a        +12.3     0          0        69,051 die
+   R08    bdbed2a   fqr_bank   sign-off     +71.2      n/a        +16.8     0          0        12,765 die
+   R08    bdbed2a   fqr_top    sign-off     +38.8      n/a        +12.3     0          0        69,051 die
+   R08    6730ff7   fqr_bank   sign-off     +73.8      n/a        +16.7     0          0        12,765 die
+   R08    6730ff7   fqr_top    sign-off     +32.0      n/a        +11.0     0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
 flow's rows is the placed cell and macro area; sign-off rows give the die.
 The top's placement area counts the four partitions as macros.
+The sign-off rows of R07 come from runs with ``--only`` on the layouts of the
+working build (the partition's checks but the record, the top's physical and
+timing checks), not from whole runs. Both R08 runs are whole runs from a clean
+checkout. In the first, the top failed its drop check alone (2.20% on VDD).
