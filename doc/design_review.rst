@@ -19,6 +19,13 @@ M-1. Later work that changes the architecture gets the same review. The
 layout runs found three cases that changed the plan, numbered L-1 to L-3,
 and these have not yet had that review.
 
+The change from four to six ways and the partition outline at 54% starting
+utilization were reviewed twice in the same way. The first round read the
+design as built at four ways against the plan's change and found the cases
+WF-1 to WF-7. A reviewer who took no part in the change, with only the
+requirements and the changed plan, then worked its budgets again and found
+WR-1 to WR-4. Both rounds are in section 3.2.
+
 The fixes are part of the Design Specification, and the sections cited in the
 table of section 3 are sections of that document.
 
@@ -97,10 +104,8 @@ are run by ``make model``.
        fallback is defined (sections 8.5 and 9.2).
      - global route of the top without overflow in the channel, and the
        floorplan check script (pin layers, channel width)
-     - failing by one track (R05: the global route leaves one track of
-       overflow on one gcell edge at the east end of the ingress fence in the
-       channel; R03 had 260). The detailed router resolves it, and routing
-       and LVS pass at sign-off (R06)
+     - passed (the top's global route ends with no overflow, R07 and R08;
+       R03 had 260 tracks over and R05 one)
    * - DR-5
      - BIST started while all ports stream switches the macros while
        accepted headers are still queued or in flight. They get results from
@@ -173,7 +178,7 @@ are run by ``make model``.
      - floorplan check script (macro placement), global route of the top, and
        the floorplan picture of the top
      - passed (floorplan check, and routing and LVS of the top at sign-off,
-       R06)
+       R08)
    * - DR-12
      - In the checkerboard each rail has one bump per 5,000 um2. Scaled from a
        drop recorded on this kit, the top alone drops about 2.6% at
@@ -185,8 +190,8 @@ are run by ``make model``.
        (sections 8.7 and 9.8).
      - IR check of the sign-off command at each level, with the bumps as
        sources
-     - passed (top 1.86% with the partitions' current, partition 0.357%, at
-       peak power, estimates, R06)
+     - passed (top 1.79% on VSS with the partitions' current, partition
+       0.319% on VDD, at peak power, estimates, R08)
    * - DR-13
      - The macro pins lie on the left edge, so a macro faces only west or east,
        and a row along a north edge cannot face the logic. Eight macros in one
@@ -197,7 +202,7 @@ are run by ``make model``.
      - floorplan check script (macro orientation), and global route of the
        partition without overflow at the macro pins
      - passed (partition routes with no overflow and no router violation,
-       R06)
+       R08)
    * - DR-14
      - A way with a double-bit error can be removed by neither delete nor
        scrub, and if its valid bit reads 1 an insert treats it as used until
@@ -235,9 +240,9 @@ are run by ``make model``.
        0.5 (sections 7.4 and 9.4).
      - SLVT count at each level, and ``+test=workload`` with its figure
        ``lookup_rate_mlps``
-     - passed (SLVT 0.8% in the partition and 5.4% in the top, rate
+     - passed (SLVT 0.8% in the partition and 4.5% in the top, rate
        2,200.0 M lookups/s at the specified offer and 2,517.9 at saturation,
-       bench run test=workload, R06)
+       bench run test=workload, R08)
    * - R2-1
      - The control reset stopped ``ctl_clk``, while the control flops reset
        synchronously and needed its edges. They never reset.
@@ -270,7 +275,7 @@ are run by ``make model``.
        (section 2.3).
      - ``+test=core_reset`` and ``+test=ctl_reset`` case R2-3, and the
        crossing check of the sign-off command on both reset inputs
-     - passed (sign-off crossings at both levels, R06)
+     - passed (sign-off crossings at both levels, R08)
    * - R2-4
      - A second migration could overwrite the pending-migration register
        before all epoch copies had taken the first, and some copies kept the
@@ -309,7 +314,7 @@ are run by ``make model``.
        latency cycle (latency 15 of 16), and the request pins share the cycle
        like the other registered ports (sections 3.1 and 9.9).
      - ``+test=latency``, and the partition's slack at sign-off
-     - passed (partition slack at sign-off, R05 and R06)
+     - passed (partition slack at sign-off, R08)
    * - L-2
      - The grid's stacks from M8 to M5 took two thirds of the M6 tracks
        across every M5 strap, and the bus flops sat beside the epoch macros,
@@ -320,7 +325,7 @@ are run by ``make model``.
        along the channel's south edge, bus stages fenced under their pins,
        a strip of 20.736 um beside the epoch macros (sections 8.4 and 8.7).
      - the top's global route and routing at sign-off
-     - passed (routing and LVS at sign-off, R04 and R05)
+     - passed (routing and LVS at sign-off, R08)
    * - L-3
      - A partition scan input that stitching moved from its scan port to a
        top flop counts as a difference between the netlist and the RTL in
@@ -331,7 +336,131 @@ are run by ``make model``.
        connects (section 7.1).
      - the scan shift simulation on the final netlists, and equivalence at
        sign-off
-     - passed (scan shift on the final netlists, R05)
+     - passed (scan shift on the final netlists, R08)
+
+3.2 Six Ways and the Partition Outline
+--------------------------------------
+
+The findings on the change to six ways are listed below, in the same form as
+those of section 3.
+
+.. list-table:: Findings on six ways and the partition outline
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - WF-1
+     - The first synthesis gave 35,581 cells at four ways and 41,117 at six
+       against the planned 106,000 (run R01), yet ``WAYS`` stayed at 4
+       because no value came within 15%. The sizing rule sets ``WAYS``
+       nearest the planned size first.
+     - high
+     - ``WAYS`` = 6, 52 macros, 1,536 entries a bank; the planned size is
+       corrected to the count at six ways (sections 1.1 and 1.2).
+     - the synthesis at six ways (run R07) and sign-off at six ways
+     - passed (synthesis at six ways, R07; sign-off at six ways, R08)
+   * - WF-2
+     - The columns [way way path] [way way path] [path path] needed 119.3 um
+       of height, so the partition outline followed them and started at
+       41.9% (run R02).
+     - high
+     - Columns of three way macros fit the height of the 54% outline; the
+       outline is 98.496 x 129.6 um at 53.9% (sections 8.3 and 9.1).
+     - the floorplan check, and the die area goals at both levels
+     - passed (floorplan check on the placed partition, 53.9% and 1:1.316, and
+       both die goals, R08)
+   * - WF-3
+     - The floorplan check skipped utilization wherever the tallest column
+       reached within one step of the top edge, so a 41.9% outline and a
+       60.9% one both passed.
+     - medium
+     - A partition more than 3 points off 54% or 0.05 off 1:1.3 fails,
+       unless its tallest column is taller than the 54% outline.
+     - the floorplan check, seen to fail on a 43.0% outline and on a
+       1:0.970 outline (run R07)
+     - passed (seen to fail on both bad outlines, R07; passes on the design,
+       R08)
+   * - WF-4
+     - The top's hold slack at the fast corner was +1.9 ps (run R06), which
+       a rebuild on another machine can lose.
+     - medium
+     - Hold is repaired to 10 ps by the ECO on the extracted wires, after a
+       setup repair with a 10 ps margin (section 9.10).
+     - ``make signoff`` from a clean checkout, at least +5 ps in both modes
+     - passed (clean checkout: hold +16.7 ps in the partition and +11.0 ps at
+       the top, both modes at FF, R08)
+   * - WF-5
+     - Scaled to six ways, the top's drop of 13.0 mV (run R06) comes to
+       about 13.7 mV, 1.96% of the 2.0% share, with M8 and M9 already as
+       wide as the rules allow.
+     - medium
+     - The first drop analysis at six ways read 2.20% on VDD at a
+       partition's pins, so the partition's M7 supply pins, already at the
+       layer's widest strap, stand every 2.7 um in place of 5.4 um (section
+       8.7).
+     - the sign-off ir check of ``fqr_top``
+     - passed after a fix (first read 2.20%; with the partition M7 pins every
+       2.7 um, 1.70% on VDD and 1.79% on VSS, R08)
+   * - WF-6
+     - Peak power, partition pins and cell area of the plan were still
+       those of four ways.
+     - low
+     - The figures are restated at six ways (sections 4.7, 9.1 and 9.7).
+     - the specification's derived sizes
+     - passed (sections 4.7, 9.1 and 9.7 restated)
+   * - WF-7
+     - The pending list held the macro power note, which is no miss, and
+       continuous integration took about 45 minutes against the 20 aimed at.
+     - low
+     - The note moves to section 9.7. The two levels' function checks and
+       the flow checks run side by side, and the top's early run stands on
+       the placed partition's views.
+     - the pending list and the time of a continuous integration run
+     - passed (the pending list holds no row; continuous integration took
+       5.4 minutes from a clean clone with an empty home folder, commit
+       97164a5)
+   * - WR-1
+     - Rounding both sides of the outline up gave 100.224 x 129.6 um, which
+       starts at 52.9%, where 98.496 um of width starts at 53.9%.
+     - medium
+     - The width is the outline step nearest the start utilization's area
+       (section 9.1).
+     - the floorplan check
+     - passed (floorplan check, 53.9% start, R08)
+   * - WR-2
+     - With a 10 um channel the northern partitions' pins land 16 nm off
+       the top's M4 and M6 tracks, and mirrored copies 6 nm off.
+     - medium
+     - None needed: the channel is 9.952 um, with the north row on the last
+       port slot under it, and the M4 tracks start at 16 nm at both levels,
+       so every copy's pins lie on the top's tracks (section 8.2).
+     - the top's detailed route with no violation at the partition pins
+     - passed (no router violation and no routing fault at the top, R08)
+   * - WR-3
+     - The channel's registers lie up to 100 um from the spine, fed only by
+       the M1 and M2 rails of the channel's rows, and no budget counts
+       their drop.
+     - medium
+     - The M6 pair along the channel's south edge and the spine's M5
+       straps feed the channel's fences, and the top's drop analysis covers
+       the registers there (section 8.7).
+     - the sign-off ir check of ``fqr_top`` and the global route with no
+       overflow in the channel
+     - passed (sign-off ir of the top, 1.79% on VSS with the channel inside the
+       analysis, R08)
+   * - WR-4
+     - A 5 x 5 checkerboard gives 13 bumps to one rail and 12 to the other,
+       one per 5,754 um2 of the die on the weaker rail, not per 5,000.
+     - low
+     - The sign-off drop analysis takes the real bump list of each rail,
+       which the flow writes from the grid (section 8.7).
+     - the sign-off ir check of ``fqr_top`` on both rails
+     - passed (sign-off ir on the 13 VDD and 12 VSS bumps, R08)
 
 4 Status
 ========

@@ -10,7 +10,7 @@ Isopoda-FQR Integration Notes
 =======
 
 ``fqr_top`` is delivered as a hard block with four hardened ``fqr_bank``
-partitions and 36 SRAM macros inside. It takes one clock, two asynchronous
+partitions and 52 SRAM macros inside. It takes one clock, two asynchronous
 resets and one supply pair, and it makes its control clock itself. Its outline
 and pin placement are given in the Design Specification, sections 8.1 and 8.2,
 and its ports and registers in the Interface Specification. These notes list
@@ -216,7 +216,7 @@ The block has the limitations below.
 * No capture mode is constrained. Capture runs with ``test_mode`` = 1 at the
   shift clock, where ``ctl_clk`` is ``clk``, and hold between the two domains
   in that state is not signed off.
-* ``WAYS`` is 4 in this build and reads back in ``ID[7:0]``.
+* ``WAYS`` is 6 in this build and reads back in ``ID[7:0]``.
 
 Where requests meet on one address or resource, the Interface Specification
 leaves the order free in the cases below. The chip and its software must
@@ -237,7 +237,7 @@ accept either outcome.
 11 Status
 =========
 
-The block is not signed off. The sizes, budgets and power figures that these
-notes refer to are planned values of the Design Specification and are replaced
-by measured figures as the runs land. The run table of the project holds the
-figures that have been measured.
+Both levels are signed off at six ways (record R08). The sizes, budgets and
+power figures that these notes refer to are those of the Design
+Specification, which gives the measured figures with the run that made each,
+and the run table of the project holds every run's figures.

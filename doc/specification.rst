@@ -39,32 +39,35 @@ Specification. This document specifies the implementation behind it.
 
 The design has two levels, and the names below are used by the constraints,
 the sign-off limits and the layout scripts. The table gives the cell counts
-of the first placement (run R02) and of the signed-off layouts (record R06).
+of the first synthesis at six ways (record R07) and of the signed-off
+layouts (record R08), where the sign-off command counts cells with buffers
+and ties aside.
 
 .. table:: Levels
 
    =========== ============ ================================== ============ ============
-   Level       Module       Instances                          Placed       Routed
+   Level       Module       Instances                          Synthesized  Signed-off
                                                                             cells
    =========== ============ ================================== ============ ============
-   Top         ``fqr_top``  1                                  19,329 of    24,286 of
+   Top         ``fqr_top``  1                                  16,413 of    16,331 of
                                                                its own      its own
-   Partition   ``fqr_bank`` ``u_bank0`` (NW), ``u_bank1``      5,524 each   6,413 each
+   Partition   ``fqr_bank`` ``u_bank0`` (NW), ``u_bank1``      6,375 each   6,358 each
                             (NE), ``u_bank2`` (SW),
                             ``u_bank3`` (SE)
    =========== ============ ================================== ============ ============
 
-The routed design holds about 50,000 cells (4 x 6,413 + 24,286) and 36 SRAM
-macros. These measured counts replace the plan's estimate of 106,000 cells,
-which assumed 22,000 per partition and 18,000 in the top. ``fqr_bank`` is
-hardened once and placed four times, mirrored so that its port edge faces
-the central spine.
+The design holds 41,913 synthesized cells, 41,763 cells at sign-off, 57,642
+placed cells with the buffers and the clock trees (taps and fill aside), and
+52 SRAM macros. These measured counts replace the planned 106,000 cells and
+36 macros, which were estimates at four ways with 22,000 cells per partition
+and 18,000 in the top. ``fqr_bank`` is hardened once and placed
+four times, mirrored so that its port edge faces the central spine.
 
 1.2 Sizing Parameter
 --------------------
 
 ``WAYS`` sets the number of ways per bank. It may take the values 3 to 6 and
-is set at 4. Each way adds one way macro and one path macro to each bank,
+is set at 6. Each way adds one way macro and one path macro to each bank,
 so the design holds 8 x ``WAYS`` + 4 macros. Capacity follows ``WAYS``, and
 the lookup rate does not. The table below gives the size at each value.
 
@@ -79,15 +82,16 @@ the lookup rate does not. The table below gives the size at each value.
    6        52       1,536              6,144
    ======== ======== ================== ===============
 
-The cells are counted at the first full synthesis, and ``WAYS`` is then set
-to the value whose placed count comes nearest 106,000. If no value in the
-range comes within 15%, the planned size in this document is corrected
-instead, and no logic is added or removed to reach it. ``WAYS`` is the default
-parameter of both ``fqr_top`` and ``fqr_bank`` and is changed in both at once,
-because the hardened partition is placed without a parameter override.
+The cells are counted at the first full synthesis, and ``WAYS`` is then set,
+within its range, to the value whose count comes nearest the planned size.
+Where the design is still off the planned size, the planned size in this
+document is corrected to the measured count, and no logic is added or
+removed to reach it. ``WAYS`` is the default parameter of both ``fqr_top``
+and ``fqr_bank`` and is changed in both at once, because the hardened
+partition is placed without a parameter override.
 
 The first full synthesis (run R01) gave the partition counts below, with the
-top's own 15,617 cells added for the design total.
+top's own 15,617 cells at four ways added for the design total.
 
 .. table:: Synthesized cells by WAYS, run R01
 
@@ -100,9 +104,11 @@ top's own 15,617 cells added for the design total.
    6        6,375            41,117               -61%
    ======== ================ ==================== ===============
 
-No value comes within 15% of the planned 106,000 cells. By the rule above the
-planned size is corrected to the measured counts of section 1.1, and ``WAYS``
-stays at 4 with its 36 macros.
+Six ways come nearest the planned 106,000 cells, so ``WAYS`` is 6, with 52
+macros (24 way, 24 path and 4 epoch) and 1,536 entries and path records in
+each bank. The planned size is then corrected to the counts of section 1.1.
+The top's own count at six ways (16,413) is above the 15,617 of R01 because
+its BIST map and status registers follow ``WAYS``.
 
 
 2 Clocks, Resets and Modes
@@ -445,8 +451,8 @@ partition at its edge, so each port path is flop to pin or pin to flop.
 ``clk``, ``scan_en`` and the scan ports are not registered, because a register
 on ``scan_en`` would break full scan. ``rst_n`` comes from a top register and
 drives the synchronous resets of the partition directly. The ports are listed
-in the Interface Specification, section 3.2. At ``WAYS`` = 4 they come to 159
-signal pins (97 on ``req_``, 32 on ``rsp_``, 18 on ``bist_``, 9 for scan, and
+in the Interface Specification, section 3.2. At ``WAYS`` = 6 they come to 167
+signal pins (97 on ``req_``, 32 on ``rsp_``, 26 on ``bist_``, 9 for scan, and
 ``clk``, ``rst_n`` and ``ready``).
 
 
@@ -564,8 +570,8 @@ them. The macros are listed below.
    Wrapper          Macro                        Size (um)        Per bank   Top    Total   Power   Total
                                                                                             each    power
    ================ ============================ ================ ========== ====== ======= ======= ==========
-   ``sram_way``     ``fakeram_256x64`` (1RW)     16.72 x 42.00    4          0      16      2.0 mW  32.0 mW
-   ``sram_path``    ``fakeregfile_128x64``       8.36 x 33.60     4          0      16      1.6 mW  25.6 mW
+   ``sram_way``     ``fakeram_256x64`` (1RW)     16.72 x 42.00    6          0      24      2.0 mW  48.0 mW
+   ``sram_path``    ``fakeregfile_128x64``       8.36 x 33.60     6          0      24      1.6 mW  38.4 mW
                     (1R1W, bit mask)
    ``sram_epoch``   ``fakeram7_64x256`` (1RW)    33.25 x 46.80    0          4      4       3.5 mW  14.0 mW
    ================ ============================ ================ ========== ====== ======= ======= ==========
@@ -617,8 +623,8 @@ Memory BIST runs a March C- on all macros at speed in func mode. A write to
 ``BIST_CTRL`` starts it in ``bist_top`` and in the ``bank_bist`` of each
 bank, after the drain of section 5.5. Lookups are refused while it runs, and
 the tables are cleared when it ends. ``BIST_STATUS0`` and ``BIST_STATUS1`` give
-one pass/fail bit for each macro and are laid out for ``WAYS`` = 6. The bit
-positions are given in the Interface Specification, section 7.
+one pass/fail bit for each of the 52 macros. The bit positions are given in
+the Interface Specification, section 7.
 
 7.4 Threshold Voltage
 ---------------------
@@ -626,15 +632,16 @@ positions are given in the Interface Specification, section 7.
 Flops and the clock tree use RVT cells. LVT and SLVT cells are used only where
 timing repair needs them. The SLVT share is held at or below 32% of the cells
 at each level, as counted by a script of the project on each final netlist.
-The count on the final netlists (``make vt-share``) gives the shares below.
+The count on the final netlists (``make vt-share``, record R08) gives the
+shares below.
 
 .. table:: SLVT share on the final netlists
 
    ============ ============ ==========
    Level        SLVT share   Limit
    ============ ============ ==========
-   ``fqr_bank`` 3.3%         32%
-   ``fqr_top``  8.2%         32%
+   ``fqr_bank`` 0.8%         32%
+   ``fqr_top``  4.5%         32%
    ============ ============ ==========
 
 
@@ -646,19 +653,19 @@ The count on the final netlists (``make vt-share``) gives the shares below.
 
 The die is a 2 x 2 array of partitions with a north-south spine between the
 columns and a horizontal channel between the rows. The figures below are
-those of the second routing (run R04), as section 9.1 derives them.
+those of the layouts at six ways (run R07), as section 9.1 derives them.
 
 .. table:: Arrangement
 
    ========================== ================================================================
    Item                       Value
    ========================== ================================================================
-   Partition outline          93.312 x 120.96 um (1:1.30) at 41.9% starting utilization
+   Partition outline          98.496 x 129.6 um (1:1.32) at 53.9% starting utilization
    Partition orientations     ``u_bank0`` R0 at NW, ``u_bank1`` MY at NE, ``u_bank2`` MX at SW,
                               ``u_bank3`` R180 at SE, flush with the die edges
    Spine                      58.752 um wide, from its contents (section 9.3)
    Central channel            9.952 um high
-   Die                        245.376 x 252.72 um
+   Die                        255.744 x 270.0 um (69,051 um2)
    ========================== ================================================================
 
 The spine is a placement region of the top that holds logic and macros. The
@@ -691,15 +698,34 @@ The pins of the top are placed by interface as listed below.
 8.3 Partition Floorplan
 -----------------------
 
-In the R0 view the port edge of a partition is east, and its ports lie in the
-24 um of that edge nearest the central channel, which is the south end, on M4
-and M6. The macros stand in vertical columns along the west edge, in MY, so
-that all pin edges face east toward the logic. Each column is followed by a
-pin-access channel that holds its read logic and the hold buffers of its
-inputs. The candidate columns, from west to east, are [way way path],
-[way way path] and [path path], with the path columns nearest the PSN logic.
-A row of macros along the north or south edge is not used, because the pins
-of these macros face only west or east.
+In the R0 view the port edge of a partition is east, and its 169 ports lie in
+the 24 um of that edge nearest the central channel, which is the south end,
+on M4 and M6. The macros stand in four vertical columns from the west edge,
+in MY, so that all pin edges face east toward the logic. Each column is
+followed by an 8.64 um pin-access channel that holds its read logic and the
+hold buffers of its inputs. The data flow sets the order. A lookup drives
+the address of every way macro, and the read data of each way goes through
+SEC-DED and the key compare beside its pins, so the two way columns come
+first. The hit way then selects a path macro, whose record goes through the
+PSN loop and leaves on the response pins, so the two path columns come last,
+nearest that logic and the port edge.
+
+.. table:: Macro columns of fqr_bank, R0 view
+
+   ======== ============================ ============ =============== ================
+   Column   Macros, north to south       West edge    Width           Height used
+   ======== ============================ ============ =============== ================
+   1        way 2, way 1, way 0          0            16.72 um        127.15 um
+   2        way 5, way 4, way 3          25.92 um     16.72 um        127.15 um
+   3        path 2, path 1, path 0       51.84 um     8.36 um         101.95 um
+   4        path 5, path 4, path 3       69.12 um     8.36 um         101.95 um
+   ======== ============================ ============ =============== ================
+
+The columns end at x = 77.48 um, and the 21 um east of them hold the PSN
+logic, the request and response registers and the port buffers. Three way
+macros of 42.0 um with two gaps of 0.54 um fit the 129.06 um between the
+row margins. A row of macros along the north or south edge is not used,
+because the pins of these macros face only west or east.
 
 8.4 Spine
 ---------
@@ -712,7 +738,7 @@ pins facing the free strip of the spine, which holds the epoch checks.
 lie over the macro column, so the pass-through wires cross the epoch macros
 on M5 and M7 as straight wires. Each bus stage has a fence under the pins
 between the macro stacks, stage one against the south stack and stage two
-against the north one, at 45% density (31.10 x 18.65 um each in run R04).
+against the north one, at 45% density (31.10 x 18.65 um each in run R07).
 
 8.5 Central Channel
 -------------------
@@ -735,13 +761,24 @@ carry power only.
 ------------------------
 
 The partition grid uses M1 and M2 rails, M5 and M6 straps and M7 supply pins.
-The top grid is a mesh on M8 and M9, as wide as the rules allow for each rail,
-since those layers carry no signals. It joins the M7 supply pins of each
-partition. In the spine and the channel each layer below the mesh has straps
-of its own (M7 at 10.8 um and M6 at 12.96 um for each rail, M5 at 5.4 um),
-and each joins only the next layer, so that no via stack crosses a signal
-layer. One M6 pair runs along the south edge of the central channel and
-feeds the fences at its ends. The grid has the same density everywhere.
+The M7 pins are pairs of 0.544 um straps, the widest that the layer's width
+table allows, every 2.7 um. At 5.4 um the top's drop at six ways read 2.20%
+against its 2.0% share, with the worst point on a partition's pins, and twice
+as many pins brought it to 1.70% on VDD and 1.79% on VSS (run R08). The 36 pairs span the outline
+with 1.1 um to spare at the west edge and 1.7 um at the port edge. A pair at
+the port edge put its vias beside the M6 pins, and the top's wires into those
+pins broke spacing (run R07).
+
+The top grid is a mesh on M8 and M9, as wide as the rules allow for each
+rail, since those layers carry no signals. It joins the M7 supply pins
+of each partition. In the spine and the channel each layer below the mesh has
+straps of its own (M7 at 10.8 um and M6 at 12.96 um for each rail, M5 at
+5.4 um), and each joins only the next layer, so that no via stack crosses a
+signal layer. The M5 and M7 pairs take the offset that keeps them furthest
+from both partition pin edges, 4.9 um and 7.2 um, since the vias of a pair
+just in front of a pin edge left the top's wires no way onto the pins (run
+R07). One M6 pair runs along the south edge of the central channel and feeds
+the fences at its ends. The grid has the same density everywhere.
 
 The first routing (run R03) dropped from M8 to M5 through stacks at every
 crossing. Their M6 pads took two thirds of the M6 tracks across each M5
@@ -750,9 +787,11 @@ M6.W.2.
 
 The grid is fed by bumps on a 50 um pitch over the whole outline in a VDD/VSS
 checkerboard, which gives one bump of each rail per 5,000 um2. Each bump feeds
-the M9 straps of its rail under a 25 um pad. The die of 245.376 x 252.72 um
+the M9 straps of its rail under a 25 um pad. The die of 255.744 x 270.0 um
 holds a 5 x 5 array of 25 bumps, 13 on VDD and 12 on VSS, with centres from
-22.688 to 222.688 um across and from 26.36 to 226.36 um up.
+27.872 to 227.872 um across and from 35.0 to 235.0 um up. VSS thus has one
+bump per 5,754 um2 of the die, and the drop analysis takes each rail's own
+bumps.
 
 
 9 Derived Sizes and Margins
@@ -761,37 +800,40 @@ holds a 5 x 5 array of 25 bumps, 13 on VDD and 12 on VSS, with centres from
 9.1 Partition Outline and Die
 -----------------------------
 
-The partition outline was planned as (cell area + macro area) / 0.54 at an
-aspect ratio of 1:1.3. At the first placement (run R02) the cells and
-macros at 54% need 82.1 x 106.7 um. The tallest macro column,
-[way way path], needs 119.3 um of height with its halos and gaps, which is
-more than that outline gives. The height therefore follows the columns, and
-the starting utilization falls to 41.9% instead of 54%. This departure from
-the planned utilization is open. The outline is listed below.
+The partition outline is (cell area + macro area) / 0.54 at an aspect ratio
+near 1:1.3. The synthesized netlist with its scan flops holds 986.7 um2 of
+cells and the twelve macros 5,898.8 um2, so the outline needs 12,751 um2.
+At 1:1.3 that is 128.7 um high, which the flow's outline step of 8.64 um
+rounds up to 129.6 um. The width is then the step of 1.728 um nearest the
+area over that height, 98.496 um. Rounding the width up as well gave 100.224
+um and a start of 53.0%. The outline is listed below.
 
-.. table:: Partition outline, run R02
+.. table:: Partition outline, run R07
 
    ============================================ ===================
    Item                                         Value
    ============================================ ===================
-   Cells and macros at 54%, 1:1.3               82.1 x 106.7 um
-   Height of the macro columns                  119.3 um
-   Outline                                      93.312 x 120.96 um
-   Aspect ratio                                 1:1.30
-   Starting utilization                         41.9%
+   Cells and macros                             6,885.5 um2
+   Area at 54%                                  12,751 um2
+   Outline                                      98.496 x 129.6 um
+   Aspect ratio                                 1:1.316
+   Starting utilization                         53.9%
+   Utilization after placement (R08)            55.5%
+   Tallest macro column with margins            127.71 um
    ============================================ ===================
 
-The three columns are 16.72 + 16.72 + 8.36 = 41.8 um wide, and the rest of
-the 93.312 um width holds the pin-access channels and the logic.
+The tallest column, three way macros, is lower than the outline, so the
+utilization sets the height. The four columns are 2 x 16.72 + 2 x 8.36 = 50.16
+um wide, and with their channels they end at 77.48 um.
 
-The die of the second routing (run R04) is 245.376 x 252.72 um. Its width
-is two partitions and a 58.752 um spine, and its height is two partitions, a
-9.952 um central channel and the row margins at the north and south edges.
-The spine is the widest of three figures: the top's own cells at 54% (47.71
-um), the epoch macros with their halos beside a strip of 20.736 um (57.99
-um), and the bus wires over the macros (24.26 um). Section 9.3 gives the
-reason for the strip. The first routing (run R03) had a strip of 8.64 um, a
-48.384 um spine set by the cells' area, and a die 235.008 um wide.
+The die is 255.744 x 270.0 um (run R07). Its width is two partitions and a
+58.752 um spine, and its height is two partitions, a 9.952 um central channel
+and the row margins at the north and south edges. The spine is the widest of
+three figures: the top's own cells at 54% (44.72 um), the epoch macros with
+their halos beside a strip of 20.736 um (57.99 um), and the bus wires over
+the macros (24.26 um). Section 9.3 gives the reason for the strip. The die
+area of 69,051 um2 is within the 72,000 um2 that the top's limits allow, and
+the partition's 12,765 um2 within its 12,500 to 13,500 um2.
 
 9.2 Channel Track Budget
 ------------------------
@@ -827,18 +869,22 @@ M8 to M5 had taken two thirds of the M6 tracks across every M5 strap, and
 the bus flops sat in the strip, so that the bus wires jogged sideways over
 the macros. With the grid of section 8.7 and the bus stages under their pins
 (run R04) the global route ends with 2 tracks of overflow on 2 gcell edges
-in the ingress fence, and the router with 4 violations. The two-beat fallback
-is not needed.
+in the ingress fence, and the router with 4 violations. At six ways the
+ingress fence at 40% density still ended one track over at its east end,
+where the hold buffers of the header inputs crowd the registers. At 30%
+density (46.66 um long) the global route of the top ends with no overflow
+(run R07). The two-beat fallback is not needed.
 
 9.3 Spine Fit
 -------------
 
 An epoch macro with a 2 um halo on each side is 37.25 um wide. The spine of
-58.752 um (run R04) thus leaves a free strip of about 21 um beside the
+58.752 um (runs R04 and R07) thus leaves a free strip of about 21 um beside the
 macros. Each macro has 521 signal pins on its west edge, and the strip holds
 the read and write logic of its copy at those pins, the request and response
-logic of the west partitions, and the control units near the south pins. Two stacked epoch macros take 2 x 46.8 = 93.6 um at each end, which
-leaves 252.72 - 187.2 = 65.5 um at the centre. The port windows of the
+logic of the west partitions, and the control units near the south pins.
+Two stacked epoch macros take 2 x 46.8 = 93.6 um at each end, which leaves
+270.0 - 187.2 = 82.8 um at the centre. The port windows of the
 partitions and the channel between them span 24 + 9.952 + 24 = 58 um, so
 they face the centre of the spine and are not blocked by a macro.
 
@@ -941,39 +987,39 @@ per bank every four cycles.
 
 Peak power is the workload with all ports streaming hits at the specified
 rate, the scrub engine running and random data on ``txp_in_``. The plan
-estimated it from the macros at full access rate as below.
+estimated it at six ways from the macros at full access rate as below.
 
-.. table:: Peak power estimate
+.. table:: Peak power estimate at six ways
 
    ================================== ======================
    Part                               Power
    ================================== ======================
-   Way macros, 16 x 2.0 mW            32.0 mW (estimate)
-   Path macros, 16 x 1.6 mW           25.6 mW (estimate)
+   Way macros, 24 x 2.0 mW            48.0 mW (estimate)
+   Path macros, 24 x 1.6 mW           38.4 mW (estimate)
    Epoch macros, 4 x 3.5 mW           14.0 mW (estimate)
    Logic, clock tree, pass-through    48 to 58 mW (planned)
-   Peak                               120 to 130 mW
-   Density over 0.0660 mm2            1.8 to 2.0 W/mm2
+   Peak                               148 to 158 mW
+   Density over 0.0691 mm2            2.1 to 2.3 W/mm2
    ================================== ======================
 
-The whole sign-off runs (record R06) give the power below over the
-workload's window at the specified offer, at the typical corner. The figures
-rest on typical-only SRAM views and are estimates. The sign-off command adds
-the specification's power of each macro to what the macro's Liberty view
-already states. Of the 51.0 mW that a partition's eight macros draw, 14.4 mW
-is the specification's estimate and 36.6 mW comes from the Liberty views, so
-the macros count about three times the specification's estimate and the
-figures below, and the drops of section 9.8, are high by that much.
+The sign-off command counts each macro with the power that its Liberty view
+states plus the specification's estimate at full access rate, which it adds
+as documented. Of the 76.6 mW that a partition's twelve macros draw, 21.6 mW
+is the specification's estimate and the rest comes from the Liberty views.
+The count is conservative, and both grids are sized for it. The whole
+sign-off runs (record R08) give the power below over the workload's window at
+the specified offer, at the typical corner. The figures rest on typical-only
+SRAM views and are estimates.
 
-.. table:: Power at peak, record R06
+.. table:: Power at peak, record R08
 
    ========================================== ======================
    Part                                       Power
    ========================================== ======================
-   One partition, of which macros 51.0 mW     53.6 mW (estimate)
-   Top without the partitions, of which the   42.4 mW (estimate)
-   epoch macros 26.4 mW
-   Whole block                                257.0 mW (estimate)
+   One partition, of which macros 76.6 mW     79.7 mW (estimate)
+   Top without the partitions, of which the   42.7 mW (estimate)
+   epoch macros 39.1 mW
+   Whole block                                361.6 mW (estimate)
    ========================================== ======================
 
 9.8 IR Drop Budget
@@ -1001,25 +1047,29 @@ checked by the first IR run at each level with the bumps as sources, and only
 the share may move, never the sum.
 
 The whole sign-off runs give the static drops below at peak power (record
-R06), with the bumps as sources at the top and the M7 supply pins at the
+R08), with the bumps as sources at the top and the M7 supply pins at the
 partition. The top's figure includes the partitions' current, each at the
 power of its own run. Both rest on typical-only SRAM views and on the macro
 power of section 9.7, and are estimates.
 
-.. table:: Static IR drop at peak, record R06
+.. table:: Static IR drop at peak, record R08
 
-   ========== ============================================ ========== ===========
-   Level      Worst drop                                   Drop       Share
-   ========== ============================================ ========== ===========
-   Top        VDD, 13.0 mV                                 1.86%      2.0%
-   Partition  VDD, 2.5 mV                                  0.357%     0.4%
-   Sum                                                     2.22%      2.4%
-   ========== ============================================ ========== ===========
+   ========== ============================== ============== ============== ===========
+   Level      Worst point                    VDD            VSS            Share
+   ========== ============================== ============== ============== ===========
+   Top        spine, beside the east         1.70%, 11.9 mV 1.79%, 12.5 mV 2.0%
+              partitions' port windows
+   Partition  clock buffer and path macro    0.319%, 2.2 mV 0.275%, 1.9 mV 0.4%
+              at the east macro columns
+   Sum                                       2.02%          2.07%          2.4%
+   ========== ============================== ============== ============== ===========
 
-The split holds at both levels, and the sum is 2.78% at 1.25 times peak
-power against the specified 3%. The partition first read 0.797% (R04)
-because the macro grid's halo had removed the vias of one VDD rail under a
-way macro (R05).
+The split holds at both levels, and the worse rail's sum is 2.58% at 1.25
+times peak power against the specified 3%. The partition first read 0.797%
+(R04) because the macro grid's halo had removed the vias of one VDD rail
+under a way macro (R05). At six ways the top first read 2.20% on VDD, at a
+partition's pins, and the partition's M7 pins went from every 5.4 um to
+every 2.7 um (section 8.7, R08).
 
 9.9 Timing Across the Partition Boundary
 ----------------------------------------
@@ -1063,16 +1113,16 @@ was added for that report, and spends one of the two spare latency cycles.
 9.10 Clock Trees
 ----------------
 
-The clock trees of the signed-off layouts (record R06) are listed below at
+The clock trees of the signed-off layouts (record R08) are listed below at
 the slow corner, as the sign-off command gives them.
 
-.. table:: Clock trees, record R06
+.. table:: Clock trees, record R08
 
    ============ ============= ============ ============ ============ ============
    Level        Clock         Latency      Skew         Port skew    Pin slew
    ============ ============= ============ ============ ============ ============
-   ``fqr_bank`` ``clk``       236 ps       24.7 ps      17.4 ps      25.0 ps
-   ``fqr_top``  all clocks    443 ps       242 ps       26.8 ps      31.3 ps
+   ``fqr_bank`` ``clk``       233 ps       24.8 ps      17.5 ps      27.5 ps
+   ``fqr_top``  all clocks    428 ps       242 ps       26.8 ps      33.0 ps
    ============ ============= ============ ============ ============ ============
 
 The top's skew counts the divider, which the flow clocks about 270 ps ahead
@@ -1081,6 +1131,12 @@ and the partitions' clock pins, which come ahead by the partition's own
 latency. Port skew is the spread of the port registers about their mean,
 against the sign-off allowance of 45.45 ps, and pin slew is the worst clock
 pin at the typical corner, against 60 ps.
+
+Hold is repaired to 4 ps on the global routes and to 10 ps by the ECO on the
+extracted wires, after a setup repair with a 10 ps margin. The margin covers
+the few picoseconds by which a rebuild or flat timing can differ, and the
+sign-off runs of record R08 read +16.7 ps at the partition and +11.0 ps at
+the top, in both modes at the fast corner.
 
 
 10 Verification
@@ -1113,24 +1169,46 @@ in the testbench with the number of the finding.
    ``+test=maintenance``   way writes against later lookups, re-insert after a migration
    ``+test=migration``     migrations under traffic, waiting and refused migrations
    ``+test=scrub``         scrub results and its bound under concentrated traffic
-   ``+test=ecc``           single and double errors
+   ``+test=ecc``           single and double errors, in every way of one set
    ``+test=bist``          BIST in mid-traffic and with injected faults
    ``+test=core_reset``    ``rst_n`` alone in mid-traffic, access after release
-   ``+test=ctl_reset``     ``ctl_rst_n`` alone in mid-traffic, access after release, test mode
+   ``+test=ctl_reset``     ``ctl_rst_n`` alone in mid-traffic, access after release, a
+                           ``BIST_CTRL`` write cut short by the reset, test mode
    ``+test=protocol``      the counterexamples of the protocol models, each labelled with the
                            rule that was broken on purpose
    ======================= ====================================================================
 
 The bench reaches 99.8% of the RTL's lines (871 of 873) and 99.7% of its
-branches (360 of 361) over all runs. The branch that no run reaches is the
-default arm of the state case in ``bist_top``, which no input can reach,
-since the state register is loaded only with its five defined codes. Of the
-mutants that the sign-off command draws, the bench catches 27 of 30 over all
-modules and 15 of 20 in control logic (run ``bench_helper_final``). Six of
-the eight survivors change no output of the top, and two change only values
-that the specification leaves free: the count field of delete and scrub
-responses, which the top reads only for inserts, and a BIST start one cycle
-later that still drops ``hdrN_ready`` within the specified four cycles.
+branches (360 of 361) over all runs at the top, and every line and branch of
+the partition. The branch that no run reaches is the default arm of the state
+case in ``bist_top``, which no input can reach, since the state register is
+loaded only with its five defined codes. Of the mutants that the sign-off
+command draws, the bench catches 29 of 30 over all modules and 19 of 20 in
+control logic at the partition, and 28 of 30 and 16 of 20 at the top (the
+function checks of continuous integration on commit 97164a5). The survivors
+are listed below with the reason why no test of the ports and registers can
+catch them.
+
+.. table:: Surviving mutants
+
+   ======= ================================================ =======================================================
+   Level   Mutant                                           Reason
+   ======= ================================================ =======================================================
+   bank    syndrome column of data bit 11 in way 1          the insert's error field flips only stored bit 20 (one
+                                                            error) or bits 20 and 21 (two), so no port can place an
+                                                            error on bit 11
+   bank    ``bank_bist`` done register inverted             BIST ends one cycle later, within the bound of section
+                                                            9.6, which fixes no exact duration
+   top     inject mask loaded while start is low (two       the mask changes only at a start from idle or at
+           banks)                                           reset, and is steady whenever results are compared
+   top     scrub's response count on the delete code        the top reads a response count only for an insert
+   top     ``bank_start`` set during reset                  the banks are held in reset in those cycles, and the
+                                                            mask is loaded again at the next start
+   top     bank done taken without ``banks_ready``          a stale done could show only in the two edges after a
+                                                            start, while the epoch macros' test still runs
+   top     bank 0 path macros in the upper half of the      March C- and the clearing pass still reach all 128 path
+           sweep                                            words, in the same order
+   ======= ================================================ =======================================================
 
 10.2 Protocol Models
 --------------------
