@@ -294,15 +294,21 @@ bumps: $(TOP)/grid.odb
 # at the cells' rails.
 pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion drop,$(level)/$(image).png))
 
-# Small copies of the routed layouts and the top's drop map for the documents.
-# The drop map is drawn from the VDD voltages of the top's last whole sign-off run.
-TOP_DROP    := $(BUILD)/signoff/fqr_top/ir/VDD.voltage.csv
+# Small copies of the routed layouts and the drop maps of both levels for the
+# documents, drawn from the voltages of each level's last whole sign-off run.
 
-doc-images: $(BANK)/final.odb $(TOP)/final.odb $(TOP_DROP)
+doc-images: $(BANK)/final.odb $(TOP)/final.odb
 	@mkdir -p doc/images
 	$(call picture,fqr_top,final,routing,doc_routing.png,RESOLUTION=0.5 IMAGE_PATH=doc/images/fqr_top.png)
 	$(call picture,fqr_bank,final,routing,doc_routing.png,RESOLUTION=0.25 IMAGE_PATH=doc/images/fqr_bank.png)
-	python3 -B scripts/drop_map.py $(TOP_DROP) doc/images/fqr_top_drop.png --supply 0.70 --def $(TOP)/final.def
+	@for level in fqr_bank fqr_top; do \
+	    for net in VDD VSS; do \
+	        supply=$$([ $$net = VDD ] && echo 0.70 || echo 0.0); \
+	        python3 -B scripts/drop_map.py $(BUILD)/signoff/$$level/ir/$$net.voltage.csv \
+	            doc/images/$${level}_drop_$$net.png --supply $$supply --def $(BUILD)/$$level/final.def \
+	            || exit 1; \
+	    done; \
+	done
 
 $(BUILD)/%/placed.png: $(BUILD)/%/placed.odb flow/picture.tcl $(SETTINGS)
 	$(call picture,$*,placed,placement,placed.png)
