@@ -149,5 +149,7 @@ Not run or not judged here: the command reads the SRAMs through their typical
 views only, so macro timing, power and drop are estimates, and its DRC deck
 ran on a sample of windows (36 of 130 in the partition, 141 of 702 at the
 top), as it does by default. The testbench cases added after this run
-(commit 97164a5) were run by the function checks of continuous integration,
-not by a whole sign-off.
+(commit 97164a5) were run by the function checks of continuous integration
+and, on this run's final netlists, by the command's netlist simulation alone
+(``--only gatesim``, runs ``gatesim_bank`` and ``gatesim_top``, 24 of 24
+items passed at each level), not by a whole sign-off.
