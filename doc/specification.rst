@@ -764,10 +764,10 @@ The partition grid uses M1 and M2 rails, M5 and M6 straps and M7 supply pins.
 The M7 pins are pairs of 0.544 um straps, the widest that the layer's width
 table allows, every 2.7 um. At 5.4 um the top's drop at six ways read 2.20%
 against its 2.0% share, with the worst point on a partition's pins, and twice
-as many pins brought it to 1.70% on VDD and 1.79% on VSS (run R08). The 36 pairs span the outline
-with 1.1 um to spare at the west edge and 1.7 um at the port edge. A pair at
-the port edge put its vias beside the M6 pins, and the top's wires into those
-pins broke spacing (run R07).
+as many pins brought it to 1.70% on VDD and 1.79% on VSS (run R08). The 36
+pairs span the outline with 1.1 um to spare at the west edge and 1.7 um at
+the port edge. A pair at the port edge put its vias beside the M6 pins, and
+the top's wires into those pins broke spacing (run R07).
 
 The top grid is a mesh on M8 and M9, as wide as the rules allow for each
 rail, since those layers carry no signals. It joins the M7 supply pins
@@ -779,6 +779,35 @@ from both partition pin edges, 4.9 um and 7.2 um, since the vias of a pair
 just in front of a pin edge left the top's wires no way onto the pins (run
 R07). One M6 pair runs along the south edge of the central channel and feeds
 the fences at its ends. The grid has the same density everywhere.
+
+The grids are listed below by layer. Widths and pitches are those of one
+rail, and each strap of VDD has its VSS strap beside it at the spacing given.
+The cut pitch is given where the design rules need a sparser array than the
+grid generator's own.
+
+.. table:: Power grid by layer
+
+   ============ ========= ========================== ========== =========== =========== ================================
+   Level        Layer     Shape                      Width      Spacing     Pitch       Joined to
+   ============ ========= ========================== ========== =========== =========== ================================
+   both         M1, M2    rails along the rows       0.018 um   n/a         0.54 um     each other, and M2 to M5
+   ``fqr_bank`` M5        vertical straps            0.120 um   0.072 um    2.7 um      M6
+   ``fqr_bank`` M5        straps over each macro     0.120 um   0.072 um    1.08 um     the macro's M4 pins and M6
+   ``fqr_bank`` M6        horizontal straps          0.288 um   0.096 um    5.4 um      M7, cuts at 0.08 um
+   ``fqr_bank`` M7        vertical supply pins       0.544 um   0.096 um    2.7 um      the top's M8, cuts at 0.08 um
+   ``fqr_top``  M5        vertical straps, spine     0.120 um   0.072 um    5.4 um      M6
+   ``fqr_top``  M6        horizontal straps          0.288 um   0.096 um    12.96 um    M7, cuts at 0.08 um
+   ``fqr_top``  M7        vertical straps, spine     0.544 um   0.096 um    10.8 um     M8, cuts at 0.08 um
+   ``fqr_top``  M8        horizontal mesh            2.0 um     1.0 um      6.0 um      M9, cuts at 0.114 um
+   ``fqr_top``  M9        vertical mesh, bump layer  2.0 um     1.0 um      6.0 um      the bumps
+   ``fqr_top``  M4 to M5  epoch macro pins           n/a        n/a         n/a         M5 straps across each macro
+   ============ ========= ========================== ========== =========== =========== ================================
+
+M8 and M9 are at the layer's largest width (2.0 um), with the 1.0 um spacing
+that the rules need at that width, so each rail covers a third of each layer.
+The top's M7 and M6 straps stand only where the top has cells, in the spine
+and the channel, and over a partition the mesh joins the partition's own M7
+pins.
 
 The first routing (run R03) dropped from M8 to M5 through stacks at every
 crossing. Their M6 pads took two thirds of the M6 tracks across each M5
@@ -1137,6 +1166,46 @@ extracted wires, after a setup repair with a 10 ps margin. The margin covers
 the few picoseconds by which a rebuild or flat timing can differ, and the
 sign-off runs of record R08 read +16.7 ps at the partition and +11.0 ps at
 the top, in both modes at the fast corner.
+
+
+9.11 Timing at Hand-Off
+-----------------------
+
+The sign-off runs of record R08 give the worst slack of each level below, by
+mode and corner, with extracted parasitics, 5% OCV and the specified
+uncertainty. The partition is timed alone with its boundary budgets, and the
+top with the partitions' timing views. Shift runs at 10 ns.
+
+.. table:: Worst slack by mode and corner, record R08 (ps)
+
+   ============ ======= ========= ========= ========= ========= ========= =========
+   Level        Mode    Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
+   ============ ======= ========= ========= ========= ========= ========= =========
+   ``fqr_bank`` func    +73.8     +201.8    +259.4    +49.1     +30.8     +16.7
+   ``fqr_bank`` shift   +6,632    +6,748    +6,805    +49.1     +30.8     +16.7
+   ``fqr_top``  func    +32.0     +146.5    +203.4    +41.6     +23.9     +11.0
+   ``fqr_top``  shift   +881.0    +892.4    +896.2    +41.6     +23.9     +11.0
+   ============ ======= ========= ========= ========= ========= ========= =========
+
+The top's shift setup is set by the reset inputs, whose maximum delay stays
+909 ps in both modes. Flat timing reads both final netlists together, with
+each partition's own parasitics, and times the paths across the partition
+boundary that neither level sees whole. It gives the figures below at the
+two sign-off corners (``make flat-timing``, record R08).
+
+.. table:: Flat timing across the hierarchy, record R08 (ps)
+
+   ======= ========= ========= ========= ========= ============================================
+   Mode    Setup SS  Hold SS   Setup FF  Hold FF   Worst path
+   ======= ========= ========= ========= ========= ============================================
+   func    +40.1     +37.3     +209.4    +10.5     setup: ingress CRC stage to the request
+                                                   crossbar register; hold: ingress header
+                                                   register to the next one's scan input
+   shift   +879.5    +38.2     +895.8    +10.5     setup: ``rst_n`` to its synchronizer
+   ======= ========= ========= ========= ========= ============================================
+
+Hold in flat timing is 0.5 ps below the top's own figure, within the margin
+that the repair leaves (section 9.10).
 
 
 10 Verification
