@@ -1,25 +1,32 @@
 # ------------------------------------------------------------------------------
-# flat_timing.tcl : top and partitions timed flat in one mode
+# flat_timing.tcl : top and partitions timed flat, or the partition alone
 # ------------------------------------------------------------------------------
 
 set mode       $::env(MODE)
 set reports    $::env(REPORTS)
+set design     fqr_top
+if {[info exists ::env(DESIGN)]} {
+    set design $::env(DESIGN)
+}
 set corners    {SS FF}
-set partitions {u_bank0 u_bank1 u_bank2 u_bank3}
+set partitions [dict get {fqr_top {u_bank0 u_bank1 u_bank2 u_bank3} fqr_bank {}} $design]
 set nldm       $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set macros     {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
 file mkdir $reports
 
 proc fail {message} {
-    global mode
-    puts "FLAT TIMING FAIL: mode $mode, $message"
+    global mode design
+    puts "FLAT TIMING FAIL: $design, mode $mode, $message"
     exit 1
 }
 
 # ------------------------------------------------------------------ inputs
 # Every file must be there. A missing netlist or SPEF stops the run, since
 # timing without one would read as met.
-set inputs {BANK_NETLIST TOP_NETLIST BANK_SPEF_SS BANK_SPEF_FF TOP_SPEF_SS TOP_SPEF_FF}
+set inputs {BANK_NETLIST BANK_SPEF_SS BANK_SPEF_FF}
+if {$design eq "fqr_top"} {
+    lappend inputs TOP_NETLIST TOP_SPEF_SS TOP_SPEF_FF
+}
 foreach name $inputs {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not given"
@@ -28,7 +35,10 @@ foreach name $inputs {
         fail "$name $::env($name) does not exist"
     }
 }
-set sdc constraints/fqr_top_$mode.sdc
+set sdc constraints/${design}_$mode.sdc
+if {[info exists ::env(SDC)] && $::env(SDC) ne ""} {
+    set sdc $::env(SDC)
+}
 if {![file readable $sdc]} {
     fail "no constraints $sdc"
 }
@@ -54,8 +64,10 @@ foreach corner $corners {
 
 # ------------------------------------------------------------------ netlists
 read_verilog $::env(BANK_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design fqr_top
+if {$design eq "fqr_top"} {
+    read_verilog $::env(TOP_NETLIST)
+}
+link_design $design
 
 foreach partition $partitions {
     set cell [get_cells -quiet $partition]
@@ -67,8 +79,9 @@ foreach partition $partitions {
 # ------------------------------------------------------------------ parasitics
 # The kit has one set of extraction rules, so the slow and the fast corner may
 # read the same files.
+set level [dict get {fqr_top TOP fqr_bank BANK} $design]
 foreach corner $corners {
-    read_spef -corner $corner $::env(TOP_SPEF_$corner)
+    read_spef -corner $corner $::env(${level}_SPEF_$corner)
     foreach partition $partitions {
         read_spef -corner $corner -path $partition $::env(BANK_SPEF_$corner)
     }
@@ -119,7 +132,13 @@ puts "parasitics: $count drivers of constant nets or of no load are not annotate
 if {$::env(CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
-read_sdc $sdc
+# A line that names no object only warns, and its budget or exception would be lost
+# unseen, so any message while reading fails the run.
+with_output_to_variable messages {read_sdc $sdc}
+if {[string trim $messages] ne ""} {
+    puts $messages
+    fail "[llength [split [string trim $messages] \n]] messages reading $sdc"
+}
 if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 } elseif {$::env(CLOCKS) ne "ideal"} {
@@ -182,7 +201,8 @@ proc worst_paths {side corner count} {
 }
 
 set summary [open $reports/flat_timing_$mode.txt w]
-set title "flat timing of fqr_top with four fqr_bank, mode $mode, $::env(CLOCKS) clocks"
+set title [dict get {fqr_top "flat timing of fqr_top with four fqr_bank" fqr_bank "timing of fqr_bank"} $design]
+append title ", mode $mode, $::env(CLOCKS) clocks, [file tail $sdc]"
 puts $summary $title
 puts $summary ""
 set header [format "%-6s %10s %11s %6s %10s %11s %6s" corner "setup wns" "setup tns" ends \
@@ -203,6 +223,67 @@ foreach corner $corners {
         }
     }
     set line [format "%-6s %10.1f %11.1f %6d %10.1f %11.1f %6d" {*}$row]
+    puts $summary $line
+    puts $line
+}
+
+# ------------------------------------------------------------------ port groups
+# label, direction and name patterns of each group
+set port_groups(fqr_top) {
+    {"hdr* in"     input  hdr*}
+    {"hdr*_ready"  output hdr*_ready}
+    {"res*"        output res*}
+    {"cfg_* in"    input  cfg_*}
+    {"cfg_* out"   output cfg_*}
+    {"txp_in_*"    input  txp_in_*}
+    {"txp_out_*"   output txp_out_*}
+    {"scan"        any    {scan_in* scan_out*}}
+    {"ctl_phase"   output ctl_phase}
+    {"resets"      input  {rst_n ctl_rst_n}}
+}
+set port_groups(fqr_bank) {
+    {"req_*"       input  req_*}
+    {"rsp_*"       output rsp_*}
+    {"bist_*"      any    bist_*}
+    {"ready"       output ready}
+    {"rst_n"       input  rst_n}
+    {"scan"        any    {scan_in* scan_out*}}
+}
+
+# worst slack of the paths from the group's inputs and to its outputs, empty without a path
+proc port_slack {patterns direction side corner} {
+    set worst {}
+    foreach way {input output} option {-from -to} {
+        if {$direction ni [list $way any]} continue
+        set group [get_ports -quiet $patterns -filter "direction == $way"]
+        if {![llength $group]} continue
+        set path [lindex [find_timing_paths -path_delay $side -scenes $corner $option $group -sort_by_slack] 0]
+        if {$path ne "" && ($worst eq "" || [get_property $path slack] < $worst)} {
+            set worst [get_property $path slack]
+        }
+    }
+    return $worst
+}
+
+puts $summary ""
+set header [format "%-12s %6s %10s %10s" ports count "setup SS" "hold FF"]
+puts $summary $header
+puts $header
+foreach entry $port_groups($design) {
+    lassign $entry label direction patterns
+    set ports [get_ports -quiet $patterns]
+    if {$direction ne "any"} {
+        set ports [get_ports -quiet $patterns -filter "direction == $direction"]
+    }
+    if {![llength $ports]} {
+        fail "no port of the group $label"
+    }
+    set row [list $label [llength $ports]]
+    foreach side {max min} corner {SS FF} {
+        set slack [port_slack $patterns $direction $side $corner]
+        lappend row [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
+    }
+    set line [format "%-12s %6d %10s %10s" {*}$row]
     puts $summary $line
     puts $line
 }
@@ -231,4 +312,4 @@ foreach corner $corners {
 if {[llength $missed]} {
     fail "negative slack: [join $missed {, }]"
 }
-puts "FLAT TIMING PASS: mode $mode, setup and hold met at [join $corners { and }]"
+puts "FLAT TIMING PASS: $design, mode $mode, setup and hold met at [join $corners { and }]"
