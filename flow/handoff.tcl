@@ -1,0 +1,26 @@
+# ------------------------------------------------------------------------------
+# handoff.tcl : constraints of one mode and the physical netlist
+# ------------------------------------------------------------------------------
+
+source flow/settings.tcl
+
+set mode  $::env(MODE)
+set views $::env(VIEWS)
+file mkdir $views
+
+read_timing
+read_db $results/final.odb
+read_spef $results/final/$design.spef
+
+# The port budgets count from the mean arrival of the routed tree, as at sign-off.
+# The written file names the register that each budget refers to, so that it reads
+# without the sign-off command's helper.
+set ::clock_tree_built 1
+read_sdc constraints/${design}_$mode.sdc
+set_propagated_clock [all_clocks]
+write_sdc $views/${design}_$mode.sdc
+
+# netlist with taps and fill
+if {$mode eq "func"} {
+    write_verilog $views/${design}_physical.v
+}
