@@ -363,3 +363,4 @@ clean:
 
 include scripts/check.mk
 include scripts/own_checks.mk
+include scripts/handoff.mk
