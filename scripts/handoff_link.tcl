@@ -48,7 +48,8 @@ foreach corner $timing_corners {
     if {$lib_pins ne $lef_pins} {
         set missing [lmap pin $lef_pins {if {$pin in $lib_pins} continue; set pin}]
         set extra   [lmap pin $lib_pins {if {$pin in $lef_pins} continue; set pin}]
-        fail "$corner view and LEF differ: not in Liberty [lrange $missing 0 4], not in LEF [lrange $extra 0 4]"
+        fail "$corner view and LEF differ, [llength $missing] pins only in the LEF [lrange $missing 0 4],\
+              [llength $extra] only in the Liberty [lrange $extra 0 4]"
     }
     set arcs($corner) [llength [get_timing_edges -of_objects $cell]]
     if {$arcs($corner) == 0} {
