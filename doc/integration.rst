@@ -167,35 +167,80 @@ Design Specification, section 9.9.
 9 Hand-off Views
 ================
 
-The views that chip integration receives are listed below. All views of this
-table are planned and are built from the checkout by the Makefile.
+The views that chip integration receives are listed below. ``make handoff``
+builds them from the signed-off databases of both levels into one folder a
+level, ``build/handoff/fqr_bank/`` and ``build/handoff/fqr_top/``, and none of
+them is committed.
 
 .. table:: Hand-off views
 
-   ============ ============================= ================================================== ==========
-   View         Levels                        Content                                            Status
-   ============ ============================= ================================================== ==========
-   GDS          ``fqr_bank``, ``fqr_top``     routed layout, the top with the partitions merged  planned
-   LEF          ``fqr_bank``, ``fqr_top``     abstract with pins, obstructions and supply pins   planned
-   Liberty      ``fqr_bank``, ``fqr_top``     timing views at the SS, TT and FF corners          planned
-   Netlist      ``fqr_bank``, ``fqr_top``     routed Verilog netlist with scan                   planned
-   SPEF         ``fqr_bank``, ``fqr_top``     extracted parasitics at each corner                planned
-   SDC          ``fqr_bank``, ``fqr_top``     constraints by mode, from ``constraints/``         planned
-   ============ ============================= ================================================== ==========
+   ============== =========================== ====================================================== ==========
+   View           Levels                      Content                                                Status
+   ============== =========================== ====================================================== ==========
+   GDS            ``fqr_bank``, ``fqr_top``   routed layout, the top with the partitions merged      built
+   LEF            ``fqr_bank``, ``fqr_top``   abstract with pins, obstructions and supply pins       built
+   Liberty        ``fqr_bank``, ``fqr_top``   timing views at the SS, TT and FF corners              built
+   Netlist        ``fqr_bank``, ``fqr_top``   final Verilog netlist with scan, without taps and fill built
+   Netlist, full  ``fqr_bank``, ``fqr_top``   the same with taps, fill and decaps                    built
+   SPEF           ``fqr_bank``, ``fqr_top``   parasitics of the one extraction corner                built
+   SDC            ``fqr_bank``, ``fqr_top``   constraints of the modes func and shift                built
+   ============== =========================== ====================================================== ==========
 
-The Makefile writes all views under ``build/fqr_bank/`` and
-``build/fqr_top/``, and none of them is committed. ``make abstract-bank``
-writes the LEF view of the placed partition and its Liberty views into
-``build/fqr_bank/abstract/``, and the top is planned with them. The routed
-views come from the routing stages, and ``make signoff`` rebuilds both levels
-from a clean checkout to GDS.
+The kit has one set of extraction rules, so each level is extracted once and
+its SPEF serves all three corners. In the top's SPEF the partitions are
+blocks: a flat reading takes the partition's SPEF under each instance. The SDC
+of each mode is the one that sign-off read, from ``constraints/``, written
+out on the final database. Each port budget then names the register nearest
+the mean arrival of the routed clock tree, so the file reads without the
+sign-off command's helper. The driving cells stay in it, as sign-off had
+them.
+
+Each folder holds a table, ``views.rst``, that gives each file's size and
+SHA-256, what it holds and which make target and script made it, with the
+commit of the checkout and the sign-off run, whose verdict must be PASS and
+whose recorded hashes of the final DEF and GDS must match the build.
+``make handoff`` writes the table only after every view has been read back
+once by the tool that consumes it (``make handoff-check``):
+
+* The top's own flow code reads the partition's LEF and its three Liberty
+  files from the hand-off folder and links the top's netlist: all four
+  ``fqr_bank`` instances, every connected pin in the LEF and in each
+  Liberty view, and arcs through ``rsp_valid`` at each corner.
+* The timer reads each level's netlist, SPEF and SDC of each mode, the top
+  flat with the partition's, and reports setup at SS and hold at FF for the
+  level and for each port group. A line of an SDC that names nothing, or an
+  unconstrained endpoint, fails it.
+* KLayout reads each GDS, which must have one top cell named after the level,
+  the die of the final DEF as its outline, and at the top four placements of
+  ``fqr_bank``.
+* The FF view of each level must be faster than the SS view in every
+  clock-to-output arc.
+
+.. table:: Read-back of the hand-off views, worst slack in ps
+
+   ============ ====== ============ =========== ============================ ========================
+   Level        Mode   Setup at SS  Hold at FF  Tightest port group, setup   Tightest port group, hold
+   ============ ====== ============ =========== ============================ ========================
+   ``fqr_bank`` func   +64.6        +16.6       ``rst_n`` +73.8              ``req_*`` +22.7
+   ``fqr_bank`` shift  +6,619.8     +16.6       ``rst_n`` +6,619.8           ``req_*`` +22.7
+   ``fqr_top``  func   +39.2        +10.5       ``txp_in_*`` +39.2           ``txp_in_*`` +15.0
+   ``fqr_top``  shift  +879.5       +10.5       ``cfg_*`` inputs +6,394.5    ``txp_in_*`` +16.6
+   ============ ====== ============ =========== ============================ ========================
+
+The figures are those of ``make handoff`` at commit e1ecbb7, on the databases
+of record R08. The read-back times each level from the flow's own extraction,
+and sign-off extracts again with via resistances of its own, so the figures
+differ from the sign-off runs' by up to 10 ps. ``make abstract-bank`` writes the LEF view of the placed partition and
+its Liberty views into ``build/fqr_bank/abstract/``, and the top is planned
+with them. ``make signoff`` rebuilds both levels from a clean checkout to GDS.
 
 The Liberty view of each corner is written in a separate session, from a
 constraint set without driving cells. With several corners loaded, or with a
 driving cell on the clock port, the clock-to-output times of a view come out
-wrong and can hide hold violations at the chip. The macros have typical
-timing views only, so each arc through them in the views of the block is an
-estimate.
+wrong and can hide hold violations at the chip. The top's constraints drive
+every input, so its views are written from a copy without those lines. The
+macros have typical timing views only, so each arc through them in the views
+of the block is an estimate.
 
 10 Known Limitations
 ====================
