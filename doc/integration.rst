@@ -227,12 +227,16 @@ once by the tool that consumes it (``make handoff-check``):
    ``fqr_top``  shift  +879.5       +10.5       ``cfg_*`` inputs +6,394.5    ``txp_in_*`` +16.6
    ============ ====== ============ =========== ============================ ========================
 
-The figures are those of ``make handoff`` at commit e1ecbb7, on the databases
-of record R08. The read-back times each level from the flow's own extraction,
-and sign-off extracts again with via resistances of its own, so the figures
-differ from the sign-off runs' by up to 10 ps. ``make abstract-bank`` writes the LEF view of the placed partition and
-its Liberty views into ``build/fqr_bank/abstract/``, and the top is planned
-with them. ``make signoff`` rebuilds both levels from a clean checkout to GDS.
+The figures are those of ``make handoff`` at commit ad42b72, on the databases
+of record R08, which it read in 32 seconds. The read-back times each level
+from the flow's own extraction, and sign-off extracts again with via
+resistances of its own, so the figures differ from the sign-off runs' by up
+to 10 ps. The port budgets that each group uses are given in the Design
+Specification, section 9.11.
+
+``make abstract-bank`` writes the LEF view of the placed partition and its
+Liberty views into ``build/fqr_bank/abstract/``, and the top is planned with
+them. ``make signoff`` rebuilds both levels from a clean checkout to GDS.
 
 The Liberty view of each corner is written in a separate session, from a
 constraint set without driving cells. With several corners loaded, or with a

@@ -1207,6 +1207,37 @@ two sign-off corners (``make flat-timing``, record R08).
 Hold in flat timing is 0.5 ps below the top's own figure, within the margin
 that the repair leaves (section 9.10).
 
+Each port budget of section 2.5 leaves the block the rest of the period less
+the 27 ps setup uncertainty, counted from the mean clock arrival at the
+registers. The table gives that time, the worst setup slack of the port
+group in func mode at SS and the time that the block uses, which is the
+difference. The slacks are those of the hand-off read-back (``make
+handoff``, on the databases of record R08, from the flow's own extraction),
+which differ from the sign-off runs' by up to 10 ps.
+
+.. table:: Port budgets used, func mode at SS (ps)
+
+   ============ ================ =========== =========== ========= ====== =====
+   Level        Ports            Clock       Budget      Available Slack  Used
+   ============ ================ =========== =========== ========= ====== =====
+   ``fqr_top``  ``hdrN_`` inputs ``clk``     364 in      518       +54.2  463.8
+   ``fqr_top``  ``hdrN_ready``   ``clk``     455 out     427       +74.9  352.1
+   ``fqr_top``  ``resN_``        ``clk``     455 out     427       +203.3 223.7
+   ``fqr_top``  ``ctl_phase``    ``clk``     455 out     427       +154.7 272.3
+   ``fqr_top``  ``cfg_`` inputs  ``ctl_clk`` 818 in      973       +384.7 588.3
+   ``fqr_top``  ``cfg_`` outputs ``ctl_clk`` 818 out     973       +588.6 384.4
+   ``fqr_top``  ``txp_in_``      ``clk``     500 in      382       +39.2  342.8
+   ``fqr_top``  ``txp_out_``     ``clk``     500 out     382       +52.9  329.1
+   ``fqr_bank`` ``req_``         ``clk``     455 in      427       +176.8 250.2
+   ``fqr_bank`` ``rsp_``         ``clk``     300 out     582       +344.2 237.8
+   ``fqr_bank`` ``bist_``        ``clk``     455 in, out 427       +99.6  327.4
+   ``fqr_bank`` ``ready``        ``clk``     455 out     427       +212.6 214.4
+   ``fqr_bank`` ``rst_n``        ``clk``     455 in      427       +73.8  353.2
+   ============ ================ =========== =========== ========= ====== =====
+
+The resets of the top are held to a 909 ps maximum delay and keep 879.5 ps of
+it. Hold at FF is met on every group, by 15.0 ps at the least (``txp_in_``).
+
 
 10 Verification
 ===============
