@@ -115,12 +115,12 @@ set pin_strap_clearance 1.0
 
 # M5 straps of the partition, and over its macros
 set bank_m5_pitch       2.700
+set macro_strap_pitch   1.080
 
 # The top feeds a partition through its M7 pins, which the layer's width table
 # holds to 0.544 um. At 5.4 um the top's drop read 2.20% of its 2.0% share, most
 # of it along the pins (run R08), so the partition has twice as many.
 set bank_m7_pitch       2.700
-set macro_strap_pitch   1.080
 
 # strap offsets and spacings of both nets' straps on the vertical layers
 set strap_offset(M5)    0.300
