@@ -286,7 +286,8 @@ accept either outcome.
 11 Status
 =========
 
-Both levels are signed off at six ways (record R08). The sizes, budgets and
+Both levels are signed off at six ways (record R08), and release 1.0 passed
+the release runs of record R09. The sizes, budgets and
 power figures that these notes refer to are those of the Design
 Specification, which gives the measured figures with the run that made each,
 and the run table of the project holds every run's figures.

@@ -43,6 +43,8 @@ Hold is the worst of the slow and fast corners.
    R08    bdbed2a   fqr_top    sign-off     +38.8      n/a        +12.3     0          0        69,051 die
    R08    6730ff7   fqr_bank   sign-off     +73.8      n/a        +16.7     0          0        12,765 die
    R08    6730ff7   fqr_top    sign-off     +32.0      n/a        +11.0     0          0        69,051 die
+   R09    a70009b   fqr_bank   release      +73.8      n/a        +16.7     0          0        12,765 die
+   R09    a70009b   fqr_top    release      +32.0      n/a        +11.0     0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -52,3 +54,4 @@ The sign-off rows of R07 come from runs with ``--only`` on the layouts of the
 working build (the partition's checks but the record, the top's physical and
 timing checks), not from whole runs. Both R08 runs are whole runs from a clean
 checkout. In the first, the top failed its drop check alone (2.20% on VDD).
+The R09 rows are whole runs with ``--release`` on layouts identical to R08's.
