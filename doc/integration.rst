@@ -192,7 +192,7 @@ blocks: a flat reading takes the partition's SPEF under each instance. The SDC
 of each mode is the one that sign-off read, from ``constraints/``, written
 out on the final database. Each port budget then names the register nearest
 the mean arrival of the routed clock tree, so the file reads without the
-sign-off command's helper. The driving cells stay in it, as sign-off had
+sign-off command's SDC procedures. The driving cells stay in it, as sign-off had
 them.
 
 Each folder holds a table, ``views.rst``, that gives each file's size and

@@ -14,7 +14,7 @@ read_spef $results/final/$design.spef
 
 # The port budgets count from the mean arrival of the routed tree, as at sign-off.
 # The written file names the register that each budget refers to, so that it reads
-# without the sign-off command's helper.
+# without the sign-off command's SDC procedures.
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
