@@ -32,8 +32,13 @@ The worst point of both rails lay on a partition's pins. The currents that
 the analysis wrote for VDD show why: the analysis takes a partition's current
 at the middle of each of its M7 pin shapes, so the current runs along each
 pin from the top's M8 straps toward the partition's middle row, and the
-straps nearest that row carry most of it. The same analysis was repeated by
-hand on the same database with one layer's resistance halved at a time:
+straps nearest that row carry most of it. The flow's own drop estimate could not
+judge this, since it read 7.41% at the top and 0.92% in the partition on the
+same layouts, three to four times the sign-off figures, with the layer
+resistances that the flow sets for its timing estimates in place of the
+kit's. The sign-off
+analysis was therefore repeated by hand on the same database with one
+layer's resistance halved at a time:
 
 .. table:: Drop on VDD with one resistance halved, same database
 
