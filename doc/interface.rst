@@ -81,8 +81,10 @@ Core reset (``rst_n``):
   (256 cycles) and the epoch copies. ``hdrN_ready`` rises no later than
   edge *k* + 300.
 * While the core is in reset or initializing, a command (``CMD_OP``,
-  ``MIGRATE``, ``BIST_CTRL``) completes with SLVERR and no effect. A command
-  that was in flight in the core when the reset came completes with SLVERR.
+  ``MIGRATE``, ``BIST_CTRL``) or a write to ``ECC_COUNT`` completes with
+  SLVERR and no effect. A command that was in flight in the core when the
+  reset came completes with SLVERR. A clear of ``ECC_COUNT`` that was
+  accepted before the reset completes with OKAY (section 4.3).
   Reads of the control registers complete normally. ``STATUS.core_ready``
   is 0.
 * The pass-through bus keeps its two-cycle latency through the reset.
@@ -106,7 +108,9 @@ Control reset (``ctl_rst_n``):
 * After power-up the control outputs are defined from edge *k* + 8 on.
 * Every control register returns to its reset value. A write or read in
   progress on the port is abandoned with no response. A command already
-  passed to the core completes there, and its response is dropped.
+  passed to the core completes there, and its response is dropped. A clear
+  of ``ECC_COUNT`` acts or is dropped as section 4.3 states, and leaves no
+  response and no pending clear behind it.
 * Lookups, migrations, scrub jobs and BIST continue undisturbed.
 
 3 Ports
@@ -120,46 +124,46 @@ the ``cfg_`` port, which belongs to ``ctl_clk``. ``N`` is 0 to 3.
 
 .. table:: Ports of fqr_top
 
-   ============================ ====== ======= =====================================================
-   Port                         Dir    Width   Function
-   ============================ ====== ======= =====================================================
-   ``clk``                      in     1       core clock, 1.1 GHz
-   ``rst_n``                    in     1       core reset, active low, asynchronous
-   ``ctl_rst_n``                in     1       control reset, active low, asynchronous
-   ``hdrN_valid``               in     1       header descriptor valid
-   ``hdrN_ready``               out    1       header accepted at this edge if valid (registered)
-   ``hdrN_flow``                in     20      flow label
-   ``hdrN_entropy``             in     14      path entropy
-   ``hdrN_path``                in     8       source path ID
-   ``hdrN_psn``                 in     24      packet sequence number
-   ``resN_valid``               out    1       result valid for one cycle; no backpressure
-   ``resN_hit``                 out    1       key found
-   ``resN_stale``               out    1       found, but the path epoch is not the context's
-   ``resN_psn_state``           out    2       0 expected, 1 ahead, 2 behind, 3 none (miss)
-   ``resN_ecc_error``           out    1       miss forced by an uncorrectable way entry
-   ``resN_ctx``                 out    12      context index on a hit, else 0
-   ``cfg_awvalid``, ``cfg_awready``  in/out 1  AXI4-Lite write address handshake
-   ``cfg_awaddr``               in     8       write byte address
-   ``cfg_wvalid``, ``cfg_wready``    in/out 1  write data handshake
-   ``cfg_wdata``                in     32      write data
-   ``cfg_wstrb``                in     4       write strobes (ignored, see 4.1)
-   ``cfg_bvalid``, ``cfg_bready``    out/in 1  write response handshake
-   ``cfg_bresp``                out    2       0 OKAY, 2 SLVERR
-   ``cfg_arvalid``, ``cfg_arready``  in/out 1  read address handshake
-   ``cfg_araddr``               in     8       read byte address
-   ``cfg_rvalid``, ``cfg_rready``    out/in 1  read data handshake
-   ``cfg_rdata``                out    32      read data
-   ``cfg_rresp``                out    2       0 OKAY, 2 SLVERR
-   ``ctl_phase``                out    1       phase of ``ctl_clk``, see 2.1
-   ``txp_in_valid``             in     1       pass-through beat valid
-   ``txp_in_data``              in     576     pass-through beat
-   ``txp_out_valid``            out    1       ``txp_in_valid`` two cycles later
-   ``txp_out_data``             out    576     ``txp_in_data`` two cycles later
-   ``scan_en``                  in     1       scan shift enable
-   ``test_mode``                in     1       scan mode: ``ctl_clk`` is ``clk``
-   ``scan_in``                  in     16      scan chain inputs
-   ``scan_out``                 out    16      scan chain outputs
-   ============================ ====== ======= =====================================================
+   ================================== ====== ======= =====================================================
+   Port                               Dir    Width   Function
+   ================================== ====== ======= =====================================================
+   ``clk``                            in     1       core clock, 1.1 GHz
+   ``rst_n``                          in     1       core reset, active low, asynchronous
+   ``ctl_rst_n``                      in     1       control reset, active low, asynchronous
+   ``hdrN_valid``                     in     1       header descriptor valid
+   ``hdrN_ready``                     out    1       header accepted at this edge if valid (registered)
+   ``hdrN_flow``                      in     20      flow label
+   ``hdrN_entropy``                   in     14      path entropy
+   ``hdrN_path``                      in     8       source path ID
+   ``hdrN_psn``                       in     24      packet sequence number
+   ``resN_valid``                     out    1       result valid for one cycle; no backpressure
+   ``resN_hit``                       out    1       key found
+   ``resN_stale``                     out    1       found, but the path epoch is not the context's
+   ``resN_psn_state``                 out    2       0 expected, 1 ahead, 2 behind, 3 none (miss)
+   ``resN_ecc_error``                 out    1       miss forced by an uncorrectable way entry
+   ``resN_ctx``                       out    12      context index on a hit, else 0
+   ``cfg_awvalid``, ``cfg_awready``   in/out 1       AXI4-Lite write address handshake
+   ``cfg_awaddr``                     in     8       write byte address
+   ``cfg_wvalid``, ``cfg_wready``     in/out 1       write data handshake
+   ``cfg_wdata``                      in     32      write data
+   ``cfg_wstrb``                      in     4       write strobes, read by ``ECC_COUNT`` (1.1), see 4.3
+   ``cfg_bvalid``, ``cfg_bready``     out/in 1       write response handshake
+   ``cfg_bresp``                      out    2       0 OKAY, 2 SLVERR
+   ``cfg_arvalid``, ``cfg_arready``   in/out 1       read address handshake
+   ``cfg_araddr``                     in     8       read byte address
+   ``cfg_rvalid``, ``cfg_rready``     out/in 1       read data handshake
+   ``cfg_rdata``                      out    32      read data
+   ``cfg_rresp``                      out    2       0 OKAY, 2 SLVERR
+   ``ctl_phase``                      out    1       phase of ``ctl_clk``, see 2.1
+   ``txp_in_valid``                   in     1       pass-through beat valid
+   ``txp_in_data``                    in     576     pass-through beat
+   ``txp_out_valid``                  out    1       ``txp_in_valid`` two cycles later
+   ``txp_out_data``                   out    576     ``txp_in_data`` two cycles later
+   ``scan_en``                        in     1       scan shift enable
+   ``test_mode``                      in     1       scan mode: ``ctl_clk`` is ``clk``
+   ``scan_in``                        in     16      scan chain inputs
+   ``scan_out``                       out    16      scan chain outputs
+   ================================== ====== ======= =====================================================
 
 ``cfg_awprot`` and ``cfg_arprot`` are not provided. In functional operation
 ``scan_en`` and ``test_mode`` are 0. While ``resN_valid`` is 0 the other
@@ -219,18 +223,21 @@ The control port is an AXI4-Lite slave of 32 bits on ``ctl_clk``. It takes
 one write and one read at a time. A write is accepted when both
 ``cfg_awvalid`` and ``cfg_wvalid`` are high: ``cfg_awready`` and
 ``cfg_wready`` then rise together for one ``ctl_clk`` cycle. Address bits
-1:0 are ignored. ``cfg_wstrb`` is ignored and every write writes the whole
-register. A write to an address not in the map, or to a read-only register,
-completes with SLVERR and has no effect. A read of an address not in the map
-returns 0 with SLVERR. The write response of ``CMD_OP`` and ``MIGRATE`` is
-withheld until the action completes, as section 6 states. Every other
-response comes within four ``ctl_clk`` cycles of the address handshake.
+1:0 are ignored. Every register but ``ECC_COUNT`` ignores ``cfg_wstrb``, and
+a write to it writes the whole register. A write to an address not in the
+map, or to a read-only register, completes with SLVERR and has no effect. A
+read of an address not in the map returns 0 with SLVERR. The write response
+of ``CMD_OP`` and ``MIGRATE`` is withheld until the action completes, as
+section 6 states. Every other response comes within four ``ctl_clk`` cycles
+of the address handshake.
 
 4.2 Register Map
 ----------------
 
 Fields not listed read 0. Reset values are those after ``ctl_rst_n``;
-the status fields follow the core.
+the status fields follow the core. Behaviour marked 1.1 is new in release
+1.1. In release 1.0 ``ECC_COUNT`` is read-only, and a write to it completes
+with SLVERR and has no effect.
 
 .. table:: Control registers
 
@@ -240,8 +247,9 @@ the status fields follow the core.
    0x00     ``ID``           RO    [31:8] 0x465152, [7:0] ``WAYS``
    0x04     ``STATUS``       RO    [0] core_ready, [1] bist_busy, [2] migration_pending,
                                    [3] scrub_busy, [6:4] scrub_jobs (0 to 4)
-   0x08     ``ECC_COUNT``    RO    [15:0] responses with a corrected error, [31:16] responses with an
-                                   uncorrectable way; both saturate, cleared by core reset
+   0x08     ``ECC_COUNT``    RO/W  [15:0] responses with a corrected error, [31:16] responses with an
+                                   uncorrectable way; both saturate, cleared by core reset;
+                                   write (1.1): clears a count, section 4.3
    0x10     ``CMD_KEY_LO``   RW    [31:0] key[31:0]
    0x14     ``CMD_KEY_HI``   RW    [9:0] key[41:32]
    0x18     ``CMD_CTX``      RW    [11:0] ctx, [19:16] epoch
@@ -258,6 +266,66 @@ the status fields follow the core.
 
 All RW fields reset to 0. A key is {flow[19:0], entropy[13:0], path[7:0]}:
 key[41:22] is the flow label, key[21:8] the entropy and key[7:0] the path ID.
+
+4.3 Clearing ECC_COUNT (1.1)
+----------------------------
+
+Both counts of ``ECC_COUNT`` are cleared by the core reset, and from
+release 1.1 also by a write to ``ECC_COUNT``. The write clears each count
+whose lane strobe and bit are both 1, as the table below gives, and
+completes with OKAY. The strobe is needed because a bridge may copy the
+data of a 16-bit store into both halves of the bus. Every other data bit is
+ignored.
+
+.. table:: Write to ECC_COUNT (1.1)
+
+   ================================ ================================== ==========
+   ``cfg_wstrb[0]`` and             ``cfg_wstrb[2]`` and                Clears
+   ``cfg_wdata[0]`` both 1          ``cfg_wdata[16]`` both 1
+   ================================ ================================== ==========
+   no                               no                                 nothing
+   yes                              no                                 [15:0]
+   no                               yes                                [31:16]
+   yes                              yes                                both
+   ================================ ================================== ==========
+
+Let edge *A* be the ``ctl_clk`` edge of the write's address handshake. The
+following holds in either phase of ``ctl_phase``.
+
+* A write that clears nothing completes with OKAY as a write to
+  ``CMD_KEY_LO`` does, and changes no register.
+* A write that clears a count acts on the count once, at edge *A* + 1.
+  Its write response is raised at edge *A* + 2, the next ``ctl_clk`` edge,
+  and is OKAY. ``cfg_bvalid`` changes just after that edge, so the master
+  first samples it high at edge *A* + 4. A read whose address handshake
+  comes after the response therefore returns 0 plus the events counted
+  since the clear.
+* An event is counted at an edge. A lookup whose ``resN_valid`` is sampled
+  high at edge *r* with a corrected or uncorrectable error is counted at
+  edge *r* - 2. The events counted at the clear's edge *A* + 1 stay in the
+  count, and those counted at *A* or earlier are removed. A lookup result
+  at edge *A* + 3 or later is therefore in the count after the clear, and
+  one at edge *A* + 2 or earlier is not. No event is lost or counted twice.
+* A saturated count is cleared like any other.
+* Both counts of one write are cleared at the same edge.
+* While the core is in reset or initializing (``STATUS.core_ready`` = 0 at
+  the handshake) every write to ``ECC_COUNT``, one that clears nothing
+  included, completes with SLVERR and has no effect.
+* A core reset alone after the handshake clears both counts, whatever the
+  write asked. The write still completes with OKAY at edge *A* + 2.
+
+A control reset alone while a clear is waiting: let edge *a* be the first
+edge at which ``ctl_rst_n`` is sampled low (section 2.2).
+
+* The clear acts at edge *A* + 1 when *A* <= *a* + 1, and has no effect
+  when *A* >= *a* + 2.
+* Its response is raised at edge *A* + 2 only when *A* <= *a*. A response
+  raised then is subject to the control reset like any other: it may be
+  taken at a ``ctl_clk`` edge up to *a* + 4, and ``cfg_bvalid`` is low from
+  edge *a* + 5.
+* No clear acts more than once, no clear waits through the reset, and no
+  response from before the reset is given after it. The first write after
+  the release, at edge *k* + 10 or later, is answered on its own.
 
 5 Lookups
 =========
