@@ -16,8 +16,10 @@ and reported only faults that they could show with a failing case. The plan
 was then fixed. A second review of the fixed plan found five more cases,
 numbered R2-1 to R2-5. The protocol models later found one more, numbered
 M-1. Later work that changes the architecture gets the same review. The
-layout runs found three cases that changed the plan, numbered L-1 to L-3,
-and these have not yet had that review.
+layout runs found three cases that changed the plan, numbered L-1 to L-3.
+A reviewer who took no part in them later worked cases through the three
+changes with only the requirements and the plan, and found L-1.a and L-2.a
+(section 3.3).
 
 The change from four to six ways and the partition outline at 54% starting
 utilization were reviewed twice in the same way. The first round read the
@@ -25,6 +27,11 @@ design as built at four ways against the plan's change and found the cases
 WF-1 to WF-7. A reviewer who took no part in the change, with only the
 requirements and the changed plan, then worked its budgets again and found
 WR-1 to WR-4. Both rounds are in section 3.2.
+
+Release 1.1 changes what the control port does with a write to
+``ECC_COUNT``, and is made as an ECO on the release 1.0 top. A reviewer who
+took no part in the change read the requirements and the changed plan, and
+found E-1 and E-2 (section 3.4).
 
 The fixes are part of the Design Specification, and the sections cited in the
 table of section 3 are sections of that document.
@@ -461,6 +468,117 @@ those of section 3.
        which the flow writes from the grid (section 8.7).
      - the sign-off ir check of ``fqr_top`` on both rails
      - passed (sign-off ir on the 13 VDD and 12 VSS bumps, R08)
+
+3.3 Layout Changes L-1 to L-3
+-----------------------------
+
+The reviewer recomputed the boundary budgets of section 9.9 (every row adds
+up to 882 ps, the partition keeps about 221 ps over the 205.9 ps that its
+input path needed in run R03), hold at the fast corner with the added
+register, the latency of 15 cycles (the two-beat fallback of section 8.5
+would take the last spare cycle), the spacing of the reserved way slot, set
+interlock and path bypass in edges from the grant, the tracks that each new
+strap pair takes in the spine (8.9% on M5, 6.5% on M6, 12.5% on M7), the
+bus fence at 36.3% of its area, the local drop of the spine and channel
+straps, and the chain lengths, shift timing and mode changes of the changed
+scan order. L-3 passed every case. The two findings below are faults of
+the specification's text. The design passed the runs that they would have
+misled. The reviewer also named three margins to watch, none of them a
+fault: three spare tracks in the channel's worst case, 0.47 um between the
+first bus fence and the south-east partition's pin window, and M5 straps
+of the channel fences fed from one end (about 0.6% to 1.2% of local drop by
+hand, inside the 1.79% that the sign-off analysis of run R08 gives for the
+whole top).
+
+.. list-table:: Findings on the layout changes
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L-1.a
+     - The cycle table put edge *r* = *a* + 4 on the partition's request
+       register, which by the table's own rule loads at *a* + 5. Counted from
+       that register, the way write of a maintenance operation at *r* + 6
+       falls one edge after the slot that its grant reserved, on the way read
+       of a later grant, so a testbench written from the table expects a
+       collision that the design avoids.
+     - medium
+     - Edge *r* is the grant, the request register on the top's side at
+       *a* + 4, and the partition's register loads at *r* + 1 (section 3.1).
+       The RTL already worked this way.
+     - ``+test=maintenance`` case DR-1
+     - passed (text corrected; bench run test=maintenance on the RTL and the
+       final netlists, R08 and R10)
+   * - L-2.a
+     - Section 8.7 said that no via stack crosses a signal layer, but the
+       rails join the M5 straps through stacks with pads on M3 and M4. In
+       the channel that blocks 37 to 74 of the 208 M4 tracks at every M5
+       strap column, which the track budget did not count.
+     - low
+     - The stacks from the rails to M5 are stated, and the channel's M4
+       figure is marked as an upper bound (sections 8.7 and 9.2).
+     - the top's global route with no overflow in the channel
+     - passed (global route without overflow and routing without fault at
+       the top, R08)
+
+3.4 Release 1.1: ECC Count Clear
+--------------------------------
+
+The reviewer of the change also worked a clear and a read in both phases of
+``ctl_clk``, saturated counts, a core reset alone, a write while the core
+initializes, BIST, scan shift, and the timing and room of the new cells in
+the spine, and found them sound.
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E-1
+     - A clear of ``ECC_COUNT`` is accepted and ``ctl_rst_n`` falls before
+       it acts. Read as the plan stood, the control clock stops with the
+       reset, and the control registers, which reset only at a clock edge,
+       keep the clear and its response through the reset. After the release
+       the port answers a write that the master had dropped, a write in the
+       first cycle after the release takes that stale response, and a clear
+       held as a level repeats at every edge of the reset, so events counted
+       then are lost.
+     - medium
+     - The divider runs four ``clk`` edges into a control reset and the
+       domain reset is held over two divided edges (release 1.0). The clear
+       comes only from a ``ctl_clk`` register that this reset clears, gated
+       by the domain reset, and each count acts on the first of the two
+       ``clk`` edges that see it (Interface Specification, sections 2.2 and
+       4.3).
+     - ``+test=ctl_reset``, with ``ctl_rst_n`` first sampled low at edges
+       *A* - 1, *A* + 1 and *A* + 2 of a waiting clear, then a clear and a
+       read at the first edge after the release
+     - passed (bench run test=ctl_reset on the patched RTL and the ECO's
+       netlists, R10)
+   * - E-2
+     - Software clears the uncorrectable count with a 16-bit store of 1 to
+       byte address 0x0A. The port sees address 0x08, strobes 1100 and, from
+       a bridge that copies the half-word, data 0x0001_0001. A clear that
+       reads only data bits 0 and 16 clears both counts.
+     - medium
+     - A count is cleared only where its lane's strobe and its bit are both
+       1, ``cfg_wstrb[0]`` with ``cfg_wdata[0]`` and ``cfg_wstrb[2]`` with
+       ``cfg_wdata[16]``. The structure check's list of unread inputs
+       narrows to strobes 1 and 3.
+     - ``+test=ecc``, copied lanes with strobes 1100 and 0011 and each
+       single strobe, and the structure check of the ECO's sign-off
+     - passed (bench run test=ecc and structure check of ``fqr_top_eco1``,
+       R10)
 
 4 Status
 ========

@@ -289,8 +289,9 @@ each cycle is loaded at the edge that ends it. The cycles are listed below.
                               set = hash[7:0]
    3       ``request_xbar``   round-robin per bank among the four ports and maintenance, with the
                               rules of section 4.6
-   4       ``request_xbar``   request register at the top's side of the partition edge
-   5       ``fqr_bank``       request register at the partition pins (edge *r* = *a* + 4)
+   4       ``request_xbar``   request register at the top's side of the partition edge (edge *r* =
+                              *a* + 4, the grant)
+   5       ``fqr_bank``       request register at the partition pins, loaded at *r* + 1
    6       ``bank_lookup``    way macro address and enable for all ways, sampled at *r* + 2
    7       ``bank_lookup``    218 ps way access and SEC-DED syndrome
    8       ``bank_lookup``    correction, 42-bit key compare per way, hit way
@@ -773,8 +774,9 @@ The top grid is a mesh on M8 and M9, as wide as the rules allow for each
 rail, since those layers carry no signals. It joins the M7 supply pins
 of each partition. In the spine and the channel each layer below the mesh has
 straps of its own (M7 at 10.8 um and M6 at 12.96 um for each rail, M5 at
-5.4 um), and each joins only the next layer, so that no via stack crosses a
-signal layer. The M5 and M7 pairs take the offset that keeps them furthest
+5.4 um), and each joins only the next layer, so that no via stack from the
+mesh crosses a signal layer. The rails still join M5 through stacks that put
+via pads on M3 and M4 at every crossing (section 9.2). The M5 and M7 pairs take the offset that keeps them furthest
 from both partition pin edges, 4.9 um and 7.2 um, since the vias of a pair
 just in front of a pin edge left the top's wires no way onto the pins (run
 R07). One M6 pair runs along the south edge of the central channel and feeds
@@ -890,7 +892,10 @@ quarter of each layer in reserve, as the default setting of the platform does,
 on M4 and M6, and the first global route of the top decides between the
 M2 tracks and the two-beat fallback of section 8.5. The eastern half carries
 the 72 result wires and has ample room. At the west edge the 272 pins are
-planned as 136 on M4 and 136 on M6.
+planned as 136 on M4 and 136 on M6. The stacks that join the rails to each
+M5 strap put a via pad on M4 at every rail, about 18 across the channel's
+height, so where a wire crosses an M5 strap column about 37 to 74 of the
+208 M4 tracks are blocked, and the M4 figure above is an upper bound.
 
 The first global route of the top (run R03) overflowed 260 times, in the
 channel and along the strip beside the epoch macros. The grid's stacks from
