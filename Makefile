@@ -18,7 +18,7 @@ $(if $(FLOW_HOME),,$(error FLOW_HOME must name the folder of the OpenROAD flow s
         synth-top place-top route-top gds-top power-top pictures bumps \
         check-floorplan early signoff ci-flow check-stitch clean FORCE
 
-all: gds-bank gds-top
+all: gds-bank gds-top eco-gds
 
 # ------------------------------------------------------------------ sources
 BANK_RTL    := rtl/common/clock_gate.v $(sort $(wildcard rtl/bank/*.v))
@@ -335,16 +335,18 @@ check-floorplan: $(BANK)/placed.odb $(TOP)/placed.odb
 # sign-off early run, the same as continuous integration's
 early: check-early
 
-# Both levels from the RTL to GDS, and then sign-off of each, the partition first.
-# The top's run is made even when the partition's fails, and make fails after it.
+# Both levels from the RTL to GDS and the release 1.1 ECO on the top, then sign-off
+# of each, the partition first. Every run is made even when an earlier one fails,
+# and make fails after them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-signoff: all power-bank power-top
+signoff: all power-bank power-top eco
 	@status=0; \
 	signoff run signoff/fqr_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fqr_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run signoff/fqr_top_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -j 2 own-checks eco-own-checks || status=1; \
 	exit $$status
 
 # Partition through the first placement and scan stitch, with the flow's own checks
@@ -359,8 +361,9 @@ $(BANK)/stitch_functional.v: $(BANK)/stitch.odb flow/netlist.tcl
 
 # ------------------------------------------------------------------ clean
 clean:
-	rm -rf $(BANK) $(TOP)
+	rm -rf $(BANK) $(TOP) $(ECO)
 
 include scripts/check.mk
 include scripts/own_checks.mk
+include scripts/eco.mk
 include scripts/handoff.mk

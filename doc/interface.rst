@@ -299,7 +299,8 @@ following holds in either phase of ``ctl_phase``.
   and is OKAY. ``cfg_bvalid`` changes just after that edge, so the master
   first samples it high at edge *A* + 4. A read whose address handshake
   comes after the response therefore returns 0 plus the events counted
-  since the clear.
+  since the clear. A read whose handshake comes at edge *A* + 2 or earlier
+  may return the counts from before or after the clear.
 * An event is counted at an edge. A lookup whose ``resN_valid`` is sampled
   high at edge *r* with a corrected or uncorrectable error is counted at
   edge *r* - 2. The events counted at the clear's edge *A* + 1 stay in the
