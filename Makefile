@@ -295,17 +295,21 @@ bumps: $(TOP)/grid.odb
 pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion drop,$(level)/$(image).png))
 
 # Small copies of the routed layouts and the drop maps of both levels for the
-# documents, drawn from the voltages of each level's last whole sign-off run.
+# documents, drawn from the voltages of each level's last whole sign-off run. The
+# top is that of release 1.1, the ECO's database, with a close view of the cells
+# that the ECO added.
 
-doc-images: $(BANK)/final.odb $(TOP)/final.odb
+doc-images: $(BANK)/final.odb $(ECO)/final.odb
 	@mkdir -p doc/images
-	$(call picture,fqr_top,final,routing,doc_routing.png,RESOLUTION=0.5 IMAGE_PATH=doc/images/fqr_top.png)
+	$(call picture,fqr_top,final,routing,doc_routing.png,RESULTS=$(ECO) RESOLUTION=0.5 IMAGE_PATH=doc/images/fqr_top.png)
+	$(call picture,fqr_top,final,eco,doc_eco.png,RESULTS=$(ECO) RESOLUTION=0.1 IMAGE_PATH=doc/images/fqr_top_eco1.png)
 	$(call picture,fqr_bank,final,routing,doc_routing.png,RESOLUTION=0.25 IMAGE_PATH=doc/images/fqr_bank.png)
-	@for level in fqr_bank fqr_top; do \
+	@for level in fqr_bank fqr_top_eco1; do \
 	    for net in VDD VSS; do \
 	        supply=$$([ $$net = VDD ] && echo 0.70 || echo 0.0); \
+	        image=$$([ $$level = fqr_bank ] && echo fqr_bank || echo fqr_top); \
 	        python3 -B scripts/drop_map.py $(BUILD)/signoff/$$level/ir/$$net.voltage.csv \
-	            doc/images/$${level}_drop_$$net.png --supply $$supply --def $(BUILD)/$$level/final.def \
+	            doc/images/$${image}_drop_$$net.png --supply $$supply --def $(BUILD)/$$level/final.def \
 	            || exit 1; \
 	    done; \
 	done
@@ -363,7 +367,7 @@ $(BANK)/stitch_functional.v: $(BANK)/stitch.odb flow/netlist.tcl
 clean:
 	rm -rf $(BANK) $(TOP) $(ECO)
 
+include scripts/eco.mk
 include scripts/check.mk
 include scripts/own_checks.mk
-include scripts/eco.mk
 include scripts/handoff.mk
