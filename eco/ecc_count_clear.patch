@@ -552,7 +552,14 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
      if (now >= run_limit && !stop_now) begin
        fail("watchdog: the run did not finish");
        stop_now = 1;
-@@ -1818,8 +1901,8 @@
+@@ -1814,12 +1897,15 @@
+     key_t      set_keys[WAYS + 1];
+     key_t      key;
+     key_t      watched;
++    int        set_index;
++    int        neighbour;
++    bit [31:0] value;
+     bit [1:0]  resp;
      axi_op     op;
      axi_op     peek;
      bit [7:0]  unmapped[10] = '{8'h0C, 8'h28, 8'h2C, 8'h34, 8'h38, 8'h3C, 8'h4C, 8'h50, 8'h80, 8'hFC};
@@ -563,7 +570,7 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
  
      start_block();
  
-@@ -1854,6 +1937,10 @@
+@@ -1854,6 +1940,40 @@
        write_register(read_only[i], $urandom);
      read_all_registers();
  
@@ -571,10 +578,40 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
 +    write_register(ADDR_ECC_COUNT, $urandom);
 +    read_all_registers();
 +
++    // Full set and its neighbours
++    // A set address bit stuck in one bank puts two sets that differ in it into
++    // one row, so the insert one bit away from the full set finds it full.
++    for (int b = 0; b < 4; b++) begin
++      set_index = 45 + 70 * b;
++      for (int w = 0; w < WAYS; w++) begin
++        set_keys[w] = key_in(b, set_index);
++        insert_key(set_keys[w], 12'(400 + 16 * b + w), 4'd0, 24'(2000 * w));
++      end
++
++      for (int i = 0; i < 8; i++) begin
++        neighbour      = set_index ^ (1 << i);
++        set_keys[WAYS] = key_in(b, neighbour);
++        load_command(set_keys[WAYS], 12'(400 + 16 * b + WAYS + i), 4'd0, 24'h00_8000);
++        ctl_write(ADDR_CMD_OP, {30'd0, OP_INSERT}, resp);
++        ctl_read(ADDR_CMD_RESULT, value);
++        if (value[9:0] != 10'h001)
++          fail($sformatf("bank %0d set %0d insert beside full set %0d: CMD_RESULT %03h, expected way 0 written",
++                         b, neighbour, set_index, value[9:0]));
++
++        for (int w = 0; w <= WAYS; w++)
++          lookup(w % PORTS, set_keys[w], w < WAYS ? 24'(2000 * w + i) : 24'h00_8000);
++        wait_idle();
++        delete_key(set_keys[WAYS]);
++      end
++
++      for (int w = 0; w < WAYS; w++)
++        delete_key(set_keys[w]);
++    end
++
      // Full set of every way
      for (int b = 0; b < 4; b++) begin
        for (int i = 0; i <= WAYS; i++)
-@@ -2408,6 +2495,226 @@
+@@ -2408,6 +2528,226 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -801,7 +838,7 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
    // ECC run
    // --------------------------------------------------------------------------
  
-@@ -2516,6 +2823,9 @@
+@@ -2516,6 +2856,9 @@
      end
      check_ecc_count();
  
@@ -811,7 +848,7 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
      // Both counts saturate
      for (int p = 0; p < PORTS; p++) begin
        stream_pool[p].delete();
-@@ -2530,6 +2840,7 @@
+@@ -2530,6 +2873,7 @@
      end
      stop_streams();
      check_ecc_count();
@@ -819,7 +856,7 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
      finish_run();
    endtask
  
-@@ -2689,6 +3000,69 @@
+@@ -2689,6 +3033,69 @@
    // Core reset run
    // --------------------------------------------------------------------------
  
@@ -889,7 +926,7 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
    task automatic run_core_reset();
      key_t      keys[$];
      key_t      later;
-@@ -2779,6 +3153,10 @@
+@@ -2779,6 +3186,10 @@
      wait_edges(30);
      stop_streams();
      read_all_registers();
@@ -900,7 +937,7 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
      finish_run();
    endtask
  
-@@ -2838,6 +3216,93 @@
+@@ -2838,6 +3249,93 @@
      read_all_registers();
    endtask
  
@@ -994,7 +1031,7 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
    task automatic run_ctl_reset();
      key_t      keys[$];
      key_t      hot[PORTS];
-@@ -2976,6 +3441,9 @@
+@@ -2976,6 +3474,9 @@
      insert_key(pushed, 12'd76, 4'd0, 24'd0);
      lookup_wait(0, pushed, 24'd0);
      lookup_wait(1, keys[0], 24'd0);
@@ -1004,7 +1041,7 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
      finish_run();
    endtask
  
-@@ -3432,6 +3900,15 @@
+@@ -3432,6 +3933,15 @@
      before_value         = 0;
      migration_answered   = -1000;
      migration_deadline   = -1;
@@ -1020,7 +1057,7 @@ diff -ruN a/tb/fqr_tb.sv b/tb/fqr_tb.sv
      bist_phase           = 0;
      bist_handshake       = -1;
      bist_end_edge        = -1000;
-@@ -3459,8 +3936,10 @@
+@@ -3459,8 +3969,10 @@
      txp_last_known       = 0;
      txp_check_from       = 3;
      for (int i = 0; i < 64; i++) begin
