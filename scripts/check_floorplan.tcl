@@ -251,9 +251,19 @@ foreach port [$block getBTerms] {
         }
     }
 }
+# A routed layout's wires are read segment by segment.
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach layer [lsort -unique [lmap shape [[$net getWire] getShapes] {[$shape getTechLayer] getName}]] {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layers [dict create]
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL"} {
+            dict set layers [$layer getName] 1
+        }
+    }
+    foreach layer [dict keys $layers] {
         if {[layer_level $layer] > [layer_level $limit]} {
             fault "net [$net getName] is routed on $layer, above $limit"
         }
