@@ -13,19 +13,19 @@ import sys
 # content and maker of each file, by the name after the level's
 FILES = {
     ".gds": ("routed layout with its cells{blocks}, from the final DEF",
-             "make gds-{short}, flow/stream.py"),
+             "{gds_maker}"),
     ".lef": ("abstract with pins, obstructions and supply pins, as the level above reads it",
              "{lef_maker}"),
     "_SS.lib": ("timing view at SS, {pvt}, written in a session of its own", "{lib_maker}"),
     "_TT.lib": ("timing view at TT, {pvt}, written in a session of its own", "{lib_maker}"),
     "_FF.lib": ("timing view at FF, {pvt}, written in a session of its own", "{lib_maker}"),
     ".v": ("final netlist without taps and fill",
-           "make route-{short}, flow/finish.tcl"),
+           "{route_maker}"),
     "_physical.v": ("final netlist with taps, fill and decaps",
                     "make handoff, flow/handoff.tcl"),
     ".spef": ("parasitics of the one extraction corner: the kit has one set of RC rules, so this "
               "file serves SS, TT and FF{spef_blocks}",
-              "make route-{short}, flow/finish.tcl"),
+              "{route_maker}"),
     "_func.sdc": ("constraints of mode func as signed off, from constraints/{level}_func.sdc; the port budgets name "
                   "the register at the routed tree's mean arrival",
                   "make handoff, flow/handoff.tcl"),
@@ -35,15 +35,17 @@ FILES = {
 
 LEVELS = {
     "fqr_bank": {
-        "short": "bank",
         "blocks": " and macros",
+        "gds_maker": "make gds-bank, flow/stream.py",
+        "route_maker": "make route-bank, flow/finish.tcl",
         "lef_maker": "make views-bank, flow/abstract.tcl",
         "lib_maker": "make views-bank, flow/abstract.tcl",
         "spef_blocks": "",
     },
     "fqr_top": {
-        "short": "top",
         "blocks": ", macros and the four fqr_bank merged",
+        "gds_maker": "make eco-gds, flow/stream.py, from the release 1.1 ECO",
+        "route_maker": "make eco-route, flow/eco_function.tcl and flow/finish.tcl",
         "lef_maker": "make handoff, flow/views_top.tcl",
         "lib_maker": "make handoff, flow/views_top.tcl, with the fqr_bank views loaded",
         "spef_blocks": "; the fqr_bank instances take fqr_bank.spef",
