@@ -17,9 +17,8 @@ was then fixed. A second review of the fixed plan found five more cases,
 numbered R2-1 to R2-5. The protocol models later found one more, numbered
 M-1. Later work that changes the architecture gets the same review. The
 layout runs found three cases that changed the plan, numbered L-1 to L-3.
-A reviewer who took no part in them later worked cases through the three
-changes with only the requirements and the plan, and found L-1.a and L-2.a
-(section 3.3).
+An independent review of the three changes, from the requirements and the
+plan alone, later found L-1.a and L-2.a (section 3.3).
 
 The change from four to six ways and the partition outline at 54% starting
 utilization were reviewed twice in the same way. The first round read the
@@ -29,8 +28,8 @@ requirements and the changed plan, then worked its budgets again and found
 WR-1 to WR-4. Both rounds are in section 3.2.
 
 Release 1.1 changes what the control port does with a write to
-``ECC_COUNT``, and is made as an ECO on the release 1.0 top. A reviewer who
-took no part in the change read the requirements and the changed plan, and
+``ECC_COUNT``, and is made as an ECO on the release 1.0 top. An independent
+review of the change, from the requirements and the changed plan alone,
 found E-1 and E-2 (section 3.4).
 
 The fixes are part of the Design Specification, and the sections cited in the
@@ -472,23 +471,22 @@ those of section 3.
 3.3 Layout Changes L-1 to L-3
 -----------------------------
 
-The reviewer recomputed the boundary budgets of section 9.9 (every row adds
-up to 882 ps, the partition keeps about 221 ps over the 205.9 ps that its
-input path needed in run R03), hold at the fast corner with the added
-register, the latency of 15 cycles (the two-beat fallback of section 8.5
-would take the last spare cycle), the spacing of the reserved way slot, set
-interlock and path bypass in edges from the grant, the tracks that each new
-strap pair takes in the spine (8.9% on M5, 6.5% on M6, 12.5% on M7), the
-bus fence at 36.3% of its area, the local drop of the spine and channel
-straps, and the chain lengths, shift timing and mode changes of the changed
-scan order. L-3 passed every case. The two findings below are faults of
-the specification's text. The design passed the runs that they would have
-misled. The reviewer also named three margins to watch, none of them a
-fault: three spare tracks in the channel's worst case, 0.47 um between the
-first bus fence and the south-east partition's pin window, and M5 straps
-of the channel fences fed from one end (about 0.6% to 1.2% of local drop by
-hand, inside the 1.79% that the sign-off analysis of run R08 gives for the
-whole top).
+The review recomputed the boundary budgets of section 9.9, hold at the fast
+corner with the added register, and the latency of 15 cycles, to which the
+two-beat fallback of section 8.5 would add the last spare cycle. It worked
+the reserved way slot, set interlock and path bypass in edges from the
+grant. For the grid and the bus it counted the tracks that each new strap
+pair takes in the spine (8.9% on M5, 6.5% on M6, 12.5% on M7), the bus
+fence at 36.3% of its area and the local drop of the spine and channel
+straps. For the scan order it worked the chain lengths, shift timing and
+mode changes. L-3 passed every case. The two findings below are faults of
+the specification's text, and the design passed the runs that they would
+have misled. The review also named three margins to watch, none of them a
+fault. The channel keeps three spare tracks in its worst case, 0.47 um
+separate the first bus fence from the south-east partition's pin window,
+and the M5 straps of the channel fences are fed from one end, with about
+0.6% to 1.2% of local drop by hand, inside the 1.79% that the sign-off
+analysis of run R08 gives for the whole top.
 
 .. list-table:: Findings on the layout changes
    :header-rows: 1
@@ -529,7 +527,7 @@ whole top).
 3.4 Release 1.1: ECC Count Clear
 --------------------------------
 
-The reviewer of the change also worked a clear and a read in both phases of
+The review of the change also covered a clear and a read in both phases of
 ``ctl_clk``, saturated counts, a core reset alone, a write while the core
 initializes, BIST, scan shift, and the timing and room of the new cells in
 the spine, and found them sound.
@@ -561,8 +559,10 @@ the spine, and found them sound.
        ``clk`` edges that see it (Interface Specification, sections 2.2 and
        4.3).
      - ``+test=ctl_reset``, with ``ctl_rst_n`` first sampled low at edges
-       *A* - 1, *A* + 1 and *A* + 2 of a waiting clear, then a clear and a
-       read at the first edge after the release
+       *A* - 1, *A* + 1 and *A* + 2 of a waiting clear (*A* = *a* + 1,
+       *a* - 1 and *a* - 2), then a clear and a read at the first edge after
+       the release. The bounds *A* = *a* and *A* = *a* + 2 of the
+       Interface Specification, section 4.3, are not run.
      - passed (bench run test=ctl_reset on the patched RTL and the ECO's
        netlists, R10)
    * - E-2

@@ -83,6 +83,14 @@ released (Interface Specification, section 6.2). The interconnect must not
 time out on a withheld response. The other responses come within the time
 that the Interface Specification, section 4.1, gives.
 
+From release 1.1 a write to ``ECC_COUNT`` clears the counts that its strobes
+and data name, and its response comes one ``ctl_clk`` cycle after the
+handshake, once the clear has acted (Interface Specification, section 4.3).
+A bridge that turns a 16-bit store into a 32-bit write must pass the store's
+strobes on. A bridge that sets every strobe and copies a 16-bit store into
+both halves makes a store of 1 to either half clear both counts. Software of release 1.0 that never writes ``ECC_COUNT``
+sees no change.
+
 5 Pass-Through Bus
 ==================
 
@@ -170,7 +178,10 @@ Design Specification, section 9.9.
 The views that chip integration receives are listed below. ``make handoff``
 builds them from the signed-off databases of both levels into one folder a
 level, ``build/handoff/fqr_bank/`` and ``build/handoff/fqr_top/``, and none of
-them is committed.
+them is committed. For release 1.1 the top's views come from the ECO's
+database (``build/fqr_top_eco1/``) and the partition's from release 1.0,
+which the ECO leaves unchanged. The views of release 1.0 are built by
+``make handoff`` at its commit, a70009b.
 
 .. table:: Hand-off views
 
@@ -251,8 +262,9 @@ of the block is an estimate.
 
 The block has the limitations below.
 
-* ``cfg_wstrb`` is ignored, and each write writes the whole register
-  (Interface Specification, section 4.1). The master must write whole
+* Only writes to ``ECC_COUNT`` read ``cfg_wstrb`` (release 1.1), and every
+  other write writes the whole register (Interface Specification, sections
+  4.1 and 4.3). Writes to registers other than ``ECC_COUNT`` must write whole
   registers. ``cfg_awprot`` and ``cfg_arprot`` are not provided.
 * The specified rate holds for uniformly hashed keys. Keys that concentrate on
   one bank are served at the capacity of that bank less its maintenance
@@ -281,13 +293,17 @@ accept either outcome.
    Header accepted before a command's response, whose key it changes      table before or after the command            6.1
    Result that leaves before a ``MIGRATE`` response                       old or new epoch of the context              6.2
    Header whose entry a running scrub job removes                         hit or miss until ``STATUS.scrub_busy`` = 0  6.3
+   Read of ``ECC_COUNT`` accepted at edge *A* or *A* + 2 of a clear (1.1) counts from before or after the clear        4.3
    ====================================================================== ============================================ ==========
 
 11 Status
 =========
 
-Both levels are signed off at six ways (record R08), and release 1.0 passed
-the release runs of record R09. The sizes, budgets and
-power figures that these notes refer to are those of the Design
-Specification, which gives the measured figures with the run that made each,
-and the run table of the project holds every run's figures.
+Release 1.1 is signed off in record R10, with the partition of release 1.0
+and the top after the ECO of Design Specification, section 11. Its release
+runs are those of record R11. Release 1.0 was signed off in record R08 and
+released in record R09, and ``make`` rebuilds its databases unchanged on the
+commits of release 1.1 too. The sizes, budgets and power figures that these
+notes refer to are those of the Design Specification, which gives the
+measured figures with the run that made each, and the run table of the
+project holds every run's figures.

@@ -81,10 +81,11 @@ Core reset (``rst_n``):
   (256 cycles) and the epoch copies. ``hdrN_ready`` rises no later than
   edge *k* + 300.
 * While the core is in reset or initializing, a command (``CMD_OP``,
-  ``MIGRATE``, ``BIST_CTRL``) or a write to ``ECC_COUNT`` completes with
-  SLVERR and no effect. A command that was in flight in the core when the
-  reset came completes with SLVERR. A clear of ``ECC_COUNT`` that was
-  accepted before the reset completes with OKAY (section 4.3).
+  ``MIGRATE``, ``BIST_CTRL``) completes with SLVERR and no effect. A command
+  that was in flight in the core when the reset came completes with SLVERR.
+  A write to ``ECC_COUNT`` whose handshake comes while ``STATUS.core_ready``
+  is 0 completes with SLVERR and no effect, and a clear accepted while it was
+  1 completes with OKAY (section 4.3).
   Reads of the control registers complete normally. ``STATUS.core_ready``
   is 0.
 * The pass-through bus keeps its two-cycle latency through the reset.
@@ -109,8 +110,9 @@ Control reset (``ctl_rst_n``):
 * Every control register returns to its reset value. A write or read in
   progress on the port is abandoned with no response. A command already
   passed to the core completes there, and its response is dropped. A clear
-  of ``ECC_COUNT`` acts or is dropped as section 4.3 states, and leaves no
-  response and no pending clear behind it.
+  of ``ECC_COUNT`` acts or has no effect as section 4.3 states. Its
+  response comes before edge *a* + 5 or not at all, and no clear waits
+  through the reset.
 * Lookups, migrations, scrub jobs and BIST continue undisturbed.
 
 3 Ports
@@ -223,8 +225,8 @@ The control port is an AXI4-Lite slave of 32 bits on ``ctl_clk``. It takes
 one write and one read at a time. A write is accepted when both
 ``cfg_awvalid`` and ``cfg_wvalid`` are high: ``cfg_awready`` and
 ``cfg_wready`` then rise together for one ``ctl_clk`` cycle. Address bits
-1:0 are ignored. Every register but ``ECC_COUNT`` ignores ``cfg_wstrb``, and
-a write to it writes the whole register. A write to an address not in the
+1:0 are ignored. Writes to registers other than ``ECC_COUNT`` ignore
+``cfg_wstrb`` and write the whole register. A write to an address not in the
 map, or to a read-only register, completes with SLVERR and has no effect. A
 read of an address not in the map returns 0 with SLVERR. The write response
 of ``CMD_OP`` and ``MIGRATE`` is withheld until the action completes, as
@@ -247,9 +249,9 @@ with SLVERR and has no effect.
    0x00     ``ID``           RO    [31:8] 0x465152, [7:0] ``WAYS``
    0x04     ``STATUS``       RO    [0] core_ready, [1] bist_busy, [2] migration_pending,
                                    [3] scrub_busy, [6:4] scrub_jobs (0 to 4)
-   0x08     ``ECC_COUNT``    RO/W  [15:0] responses with a corrected error, [31:16] responses with an
-                                   uncorrectable way; both saturate, cleared by core reset;
-                                   write (1.1): clears a count, section 4.3
+   0x08     ``ECC_COUNT``    RO,   [15:0] responses with a corrected error, [31:16] responses with an
+                             W1C   uncorrectable way; both saturate and are cleared by core reset. A
+                                   write of 1 with its lane strobe clears a count (1.1, section 4.3)
    0x10     ``CMD_KEY_LO``   RW    [31:0] key[31:0]
    0x14     ``CMD_KEY_HI``   RW    [9:0] key[41:32]
    0x18     ``CMD_CTX``      RW    [11:0] ctx, [19:16] epoch
@@ -292,31 +294,34 @@ ignored.
 Let edge *A* be the ``ctl_clk`` edge of the write's address handshake. The
 following holds in either phase of ``ctl_phase``.
 
-* A write that clears nothing completes with OKAY as a write to
-  ``CMD_KEY_LO`` does, and changes no register.
 * A write that clears a count acts on the count once, at edge *A* + 1.
   Its write response is raised at edge *A* + 2, the next ``ctl_clk`` edge,
   and is OKAY. ``cfg_bvalid`` changes just after that edge, so the master
   first samples it high at edge *A* + 4. A read whose address handshake
   comes after the response therefore returns 0 plus the events counted
-  since the clear. A read whose handshake comes at edge *A* + 2 or earlier
-  may return the counts from before or after the clear.
+  since the clear. A read whose handshake comes at edge *A* or *A* + 2 may
+  return the counts from before or after the clear.
 * An event is counted at an edge. A lookup whose ``resN_valid`` is sampled
   high at edge *r* with a corrected or uncorrectable error is counted at
   edge *r* - 2. The events counted at the clear's edge *A* + 1 stay in the
   count, and those counted at *A* or earlier are removed. A lookup result
   at edge *A* + 3 or later is therefore in the count after the clear, and
   one at edge *A* + 2 or earlier is not. No event is lost or counted twice.
+  An error response of a command or a scrub visit that is in flight at
+  edge *A* + 1 may be counted before or after the clear.
 * A saturated count is cleared like any other.
 * Both counts of one write are cleared at the same edge.
+* A write that clears nothing completes with OKAY as a write to
+  ``CMD_KEY_LO`` does, and changes no register.
 * While the core is in reset or initializing (``STATUS.core_ready`` = 0 at
   the handshake) every write to ``ECC_COUNT``, one that clears nothing
   included, completes with SLVERR and has no effect.
 * A core reset alone after the handshake clears both counts, whatever the
   write asked. The write still completes with OKAY at edge *A* + 2.
 
-A control reset alone while a clear is waiting: let edge *a* be the first
-edge at which ``ctl_rst_n`` is sampled low (section 2.2).
+The rules below hold when a control reset alone comes while a clear waits.
+Edge *a* is the first edge at which ``ctl_rst_n`` is sampled low (section
+2.2).
 
 * The clear acts at edge *A* + 1 when *A* <= *a* + 1, and has no effect
   when *A* >= *a* + 2.

@@ -33,6 +33,8 @@ GDS in ASAP7.
 
 What is seen at the ports and registers is defined in the Interface
 Specification. This document specifies the implementation behind it.
+Release 1.1 adds a clear of the error counts by a register write, made as an
+ECO on the routed release 1.0 top (section 11).
 
 1.1 Levels and Instances
 ------------------------
@@ -1370,3 +1372,176 @@ simulation through all chains, a four-state simulation in which no control
 output is unknown after reset, flat timing across the hierarchy, the SLVT
 count at each level, and a check of the placed design against the floorplan
 and scan targets of sections 7 and 8. Their results stand in the run table.
+
+11 Release 1.1: ECC Count Clear
+===============================
+
+11.1 Change
+-----------
+
+Release 1.0 cleared ``ECC_COUNT`` only with the core reset, which also
+clears every table. From release 1.1 a write to ``ECC_COUNT`` clears either
+count or both, as the Interface Specification, section 4.3, states. The
+change is made as an ECO on the routed release 1.0 top. The signed-off
+database stays as it is, and the small change is signed off in a
+configuration of its own.
+``fqr_bank`` is unchanged, and the top uses its release 1.0 views.
+
+The write is decoded in ``control`` on ``ctl_clk``. Two new ``ctl_clk``
+registers hold the clear of each count for one ``ctl_clk`` cycle. The control
+domain reset clears them, and their outputs are gated with that reset like
+the command starts, so that no clear comes from a register that has not yet
+been reset. The write response is raised one ``ctl_clk`` cycle later, from
+the same registers, and no other write is accepted in that cycle. Each
+``ecc_counter`` on ``clk`` sees the clear at two ``clk`` edges, since
+``ctl_clk`` is ``clk`` divided by two, and a new register in each counter
+lets only the first of the two act. At that edge the count takes the
+events added at that edge, and no event is lost. The registers that the
+change touches are listed below.
+
+.. table:: Registers of the change
+
+   ============================================ ======== ===========================================
+   Register                                     Clock    Change
+   ============================================ ======== ===========================================
+   ``u_control.clear_corrected_request``        ctl_clk  new, clear of [15:0] for one cycle
+   ``u_control.clear_uncorrectable_request``    ctl_clk  new, clear of [31:16] for one cycle
+   ``u_ecc_corrected.clear_seen``               clk      new, the clear's first edge
+   ``u_ecc_uncorrectable.clear_seen``           clk      new, the clear's first edge
+   ``u_ecc_corrected.total``,                   clk      next state: the clear's edge loads the events
+   ``u_ecc_uncorrectable.total`` (16 bits each)          of that edge
+   ``u_control.write_ready``                    ctl_clk  no write accepted while a clear waits
+   ``u_control.write_response_valid``,          ctl_clk  OKAY for ``ECC_COUNT``, raised by a clear
+   ``u_control.write_response_error``                    one cycle later
+   ============================================ ======== ===========================================
+
+The clear of each count is a timed path from a ``ctl_clk`` register to
+``clk`` registers, as every path between the two synchronous clocks is, and
+needs no exception.
+
+11.2 ECO Method
+---------------
+
+The RTL, reference model and testbench of release 1.0 stay as they are, and
+``make`` still rebuilds the release 1.0 databases. The change is one patch,
+``eco/ecc_count_clear.patch``, which make applies to a copy of the sources
+under ``build/fqr_top_eco1/source/``. The patched RTL is synthesized as the
+top was, and that netlist is the ECO's synthesized design for equivalence.
+The ECO's stages are listed below.
+
+.. table:: ECO stages
+
+   ======================= ===========================================================================
+   Stage                   Work
+   ======================= ===========================================================================
+   sources                 copy of ``rtl/``, ``tb/`` and ``models/`` with the patch applied
+   synthesis               the patched RTL, with the release settings and the partition's views
+   cones                   ``scripts/eco_cones.py`` compares the release 1.0 final netlist with the
+                           new one and writes the patch of the layout
+   ECO                     ``flow/eco_function.tcl`` on the release 1.0 final database
+   finishing               fill, extraction, netlist and SDC, as for the release (``flow/finish.tcl``)
+   GDS                     the ECO's DEF streamed with the partition's release 1.0 GDS
+   ======================= ===========================================================================
+
+The cone script simulates both netlists on 4,096 patterns of the outputs of
+registers, blocks and ports, with a second set to confirm every match. A
+quarter of the patterns hold mostly ones and a quarter mostly zeros, since
+uniform patterns seldom fill a saturating counter. A register is changed when
+its next state differs and new when the release netlist lacks it, and the
+script fails if any port, block input or clock gate enable would change.
+Where the new next state equals the old one except under one condition of
+the new netlist, and then equals a constant or a net of the new cone, the
+release cone is kept and one gate at the register's input selects (an AND,
+an OR or an AO22). The condition that serves the most registers at the least
+cost is taken first. Every other changed register gets its cone from the new
+netlist, where each net that a net of the database carries with the same
+values is taken from the database. Each register's next state in the patched
+netlist is then proved equal to the new netlist's by a SAT miter in Yosys, over
+the same register, block and port outputs. A register that the proof rejects
+loses its select, then its matched nets, and the patch is made again. In
+record R10 the first attempt's select for ``u_control.write_response_valid``
+was rejected and its cone was copied instead, which the second attempt
+proved. A new input that no release cell read gets the flow's port buffer.
+
+The layout stage removes the fill, creates the new cells and nets, and moves
+the changed registers' D pins onto the patch. A new register is the scan
+flop that replaces its synthesized flop in the flow (section 7.1). It takes
+the clock leaf net and scan enable of the nearest register of its module,
+and follows that register in its scan chain.
+Each new cell starts at the mean position of the placed cells on its nets,
+and the legalizer places the new cells in free sites with every release cell
+locked. The nets whose pins changed lose their wires and are routed again,
+and the router may rewire nets beside them. Setup and hold are then
+repaired on the extracted wires with every release cell held, so that
+repair can only add buffers and size new cells. Hold is padded only under
+5 ps at the fast corner, the sign-off margin, and release paths that the
+release's own timing ECO left at 5 to 10 ps keep their cells (section
+9.10).
+The stage fails if any release cell has moved, changed master or gone.
+
+11.3 Frozen Design and Goals
+----------------------------
+
+``signoff/fqr_top_eco1.toml`` includes the locked limits of ``fqr_top_eco1``,
+which are those of ``fqr_top``, and holds the ECO's final layout to the
+release 1.0 final DEF in the ``[frozen]`` table. The items kept and their
+exceptions are listed below.
+
+.. table:: Frozen items
+
+   ============== ============================================================================
+   Item           Exception and reason
+   ============== ============================================================================
+   ports          none
+   pins           none
+   pin_order      none
+   outline        none
+   placement      none: no release cell moves or goes
+   clock_tree     the four new registers, which join leaf nets of registers of their modules
+   ============== ============================================================================
+
+The goals on the cells added and the nets routed again are derived from the
+patch. It adds 94 cells (88 gates, 2 port buffers and 4 registers) and
+changes the pins of 187 nets. Timing repair may add a quarter more of each,
+and the router may rewire about one neighbour for each net that it routes
+again, which gives at most 118 cells and 470 nets.
+
+11.4 Results
+------------
+
+The clean-checkout sign-off of record R10 gives the figures below for the
+release 1.0 top and the ECO's top, from the same build. The partition is the
+same in both.
+
+.. table:: Top before and after the ECO, record R10
+
+   ============================== ===================== =====================
+   Figure                         ``fqr_top`` (1.0)     ``fqr_top_eco1`` (1.1)
+   ============================== ===================== =====================
+   Setup, worst, SS               +32.0 ps              +32.0 ps
+   Hold, worst, FF                +11.0 ps              +11.0 ps
+   Drop, VDD and VSS              1.70%, 1.79%          1.70%, 1.79%
+   Power at peak (estimate)       361.77 mW             361.78 mW
+   Cells placed at the top        25,042                25,148
+   Wire length                    373,518 um            374,943 um
+   Cells added, removed, moved    n/a                   106, 0, 0
+   Nets routed again              n/a                   304
+   ============================== ===================== =====================
+
+The 106 cells are the patch's 94 and 12 hold buffers of timing repair, on
+control port inputs and nets of the patch. Setup repair changed only the
+threshold flavour of 4 new cells. Before repair, the flow's own timing of the
+patched and routed top missed setup by 57.2 ps and 47.2 ps at
+``write_response_valid`` and ``write_response_error``, from ``cfg_awaddr``
+through the address decode that the patch copied for them, and after repair
+it met setup by 35.5 ps. The 20 release cells that no longer drive a load
+stay in place, since the ECO removes no release cell, and
+``build/fqr_top_eco1/cones.txt`` lists them.
+
+The bench of release 1.1 catches 28 of the 30 mutants that the sign-off
+command draws over all modules of the patched RTL and 17 of 20 in control
+logic (``fqr_top_eco1``, record R10). Its five survivors are among those of
+the release 1.0 top in section 10.1. A sixth, a set address bit of one
+partition stuck at 1, survived the first clean run of record R10, and the
+case that fills a set of each bank and inserts one address bit away now
+catches it.
