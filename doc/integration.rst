@@ -227,23 +227,32 @@ once by the tool that consumes it (``make handoff-check``):
 * The FF view of each level must be faster than the SS view in every
   clock-to-output arc.
 
-.. table:: Read-back of the hand-off views, worst slack in ps
+.. table:: Read-back of the release 1.1 hand-off views, worst slack in ps
 
    ============ ====== ============ =========== ============================ ========================
    Level        Mode   Setup at SS  Hold at FF  Tightest port group, setup   Tightest port group, hold
    ============ ====== ============ =========== ============================ ========================
    ``fqr_bank`` func   +64.6        +16.6       ``rst_n`` +73.8              ``req_*`` +22.7
    ``fqr_bank`` shift  +6,619.8     +16.6       ``rst_n`` +6,619.8           ``req_*`` +22.7
-   ``fqr_top``  func   +39.2        +10.5       ``txp_in_*`` +39.2           ``txp_in_*`` +15.0
-   ``fqr_top``  shift  +879.5       +10.5       ``cfg_*`` inputs +6,394.5    ``txp_in_*`` +16.6
+   ``fqr_top``  func   +35.5        +10.5       ``cfg_*`` inputs +35.8       ``txp_in_*`` +16.5
+   ``fqr_top``  shift  +879.5       +8.6        ``cfg_*`` inputs +6,043.8    ``txp_in_*`` +8.6
    ============ ====== ============ =========== ============================ ========================
 
-The figures are those of ``make handoff`` at commit ad42b72, on the databases
-of record R08, which it read in 32 seconds. The read-back times each level
-from the flow's own extraction, and sign-off extracts again with via
+The figures are those of ``make handoff`` at commit b5d7800, on the
+databases of record R10 after the release runs of record R11, which it read
+in 37 seconds (runs/R11_handoff_readback.txt). The read-back times each
+level from the flow's own extraction, and sign-off extracts again with via
 resistances of its own, so the figures differ from the sign-off runs' by up
-to 10 ps. The port budgets that each group uses are given in the Design
-Specification, section 9.11.
+to 10 ps. The top's tightest setup group is now the control port's inputs,
+through the address decode that the ECO copied for the write response. Its
+shift-mode hold at FF reads 8.6 ps, where release 1.0 read 10.5 ps. The
+hand-off SDC names the register nearest the mean clock arrival as the
+reference of each port budget, and the ECO's added sinks moved that choice
+to another register in shift mode, which shifts the hold of every
+shift-mode input by the difference of the two registers' arrivals. Sign-off,
+which applies its own budget rule, reads +11.0 ps for both tops. The port
+budgets that each group uses are given in the Design Specification, section
+9.11.
 
 ``make abstract-bank`` writes the LEF view of the placed partition and its
 Liberty views into ``build/fqr_bank/abstract/``, and the top is planned with

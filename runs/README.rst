@@ -45,6 +45,14 @@ Hold is the worst of the slow and fast corners.
    R08    6730ff7   fqr_top    sign-off     +32.0      n/a        +11.0     0          0        69,051 die
    R09    a70009b   fqr_bank   release      +73.8      n/a        +16.7     0          0        12,765 die
    R09    a70009b   fqr_top    release      +32.0      n/a        +11.0     0          0        69,051 die
+   R10    910b4f7   fqr_top_e. ECO, routed  -57.2      -104       +10.1     0          0        n/a
+   R10    910b4f7   fqr_top_e. ECO, repair  +35.5      0          +10.1     0          0        n/a
+   R10    f010ce3   fqr_bank   sign-off     +73.8      n/a        +16.7     0          0        12,765 die
+   R10    f010ce3   fqr_top    sign-off     +32.0      n/a        +11.0     0          0        69,051 die
+   R10    f010ce3   fqr_top_e. sign-off     +32.0      n/a        +11.0     0          0        69,051 die
+   R11    b5d7800   fqr_bank   release      +73.8      n/a        +16.7     0          0        12,765 die
+   R11    b5d7800   fqr_top    release      +32.0      n/a        +11.0     0          0        69,051 die
+   R11    b5d7800   fqr_top_e. release      +32.0      n/a        +11.0     0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -55,3 +63,8 @@ working build (the partition's checks but the record, the top's physical and
 timing checks), not from whole runs. Both R08 runs are whole runs from a clean
 checkout. In the first, the top failed its drop check alone (2.20% on VDD).
 The R09 rows are whole runs with ``--release`` on layouts identical to R08's.
+In R10 and R11, ``fqr_top_e.`` is ``fqr_top_eco1``, the top of release 1.1
+after its ECO. Its two flow rows are the flow's own timing of the patched
+and routed top before and after the ECO's timing repair, the same in the
+first and the final clean runs of R10, whose layouts came out byte for byte
+equal.
