@@ -185,24 +185,34 @@ foreach entry $new_registers {
     puts "eco: $name clocked and chained after [$partner getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
 }
 
-set statuses [dict create]
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_cells $inst] < 0} {
-        dict set statuses [$inst getName] [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
+# The given cells are legalized with every other cell locked, and their nets are
+# marked for routing.
+proc legalize_only {cells} {
+    set block [ord::get_db_block]
+    set movable [dict create]
+    foreach inst $cells {
+        dict set movable [$inst getName] 1
+    }
+    set statuses [dict create]
+    foreach inst [$block getInsts] {
+        if {![dict exists $movable [$inst getName]]} {
+            dict set statuses [$inst getName] [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    dict for {name status} $statuses {
+        [$block findInst $name] setPlacementStatus $status
+    }
+    global_connect
+    foreach inst $cells {
+        foreach term [$inst getITerms] {
+            touch [$term getNet]
+        }
     }
 }
-detailed_placement
-dict for {name status} $statuses {
-    [$block findInst $name] setPlacementStatus $status
-}
-global_connect
 
-foreach inst $new_cells {
-    foreach term [$inst getITerms] {
-        touch [$term getNet]
-    }
-}
+legalize_only $new_cells
 
 # ------------------------------------------------------------------ routing
 # Only the nets whose pins changed lose their wires and are routed again.
@@ -283,23 +293,7 @@ foreach inst [$block getInsts] {
 puts "eco: timing repair added or changed [llength $repaired] cells"
 
 if {[llength $repaired] > 0} {
-    set statuses [dict create]
-    foreach inst [$block getInsts] {
-        if {[lsearch -exact $repaired $inst] < 0} {
-            dict set statuses [$inst getName] [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    dict for {name status} $statuses {
-        [$block findInst $name] setPlacementStatus $status
-    }
-    global_connect
-    foreach inst $repaired {
-        foreach term [$inst getITerms] {
-            touch [$term getNet]
-        }
-    }
+    legalize_only $repaired
     route_touched
 } else {
     global_route -end_incremental

@@ -42,3 +42,8 @@ Integration Notes, section 9).
 
 The runs read the layouts of the final clean run of record R10, so the own
 checks of that run stand for them and were not repeated.
+
+A later commit folds the two copies of the ECO stage's legalization step in
+flow/eco_function.tcl into one procedure. Make ran the ECO stage again on the
+working build, and its database came out byte for byte the same as that of
+the final clean run of record R10 (``eco.def`` and ``final.def`` compared).
