@@ -18,7 +18,7 @@ $(if $(FLOW_HOME),,$(error FLOW_HOME must name the folder of the OpenROAD flow s
         synth-top place-top route-top gds-top power-top pictures bumps \
         check-floorplan early signoff ci-flow check-stitch clean FORCE
 
-all: gds-bank gds-top eco-gds
+all: gds-bank gds-top
 
 # ------------------------------------------------------------------ sources
 BANK_RTL    := rtl/common/clock_gate.v $(sort $(wildcard rtl/bank/*.v))
@@ -295,21 +295,17 @@ bumps: $(TOP)/grid.odb
 pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion drop,$(level)/$(image).png))
 
 # Small copies of the routed layouts and the drop maps of both levels for the
-# documents, drawn from the voltages of each level's last whole sign-off run. The
-# top is that of release 1.1, the ECO's database, with a close view of the cells
-# that the ECO added.
+# documents, drawn from the voltages of each level's last whole sign-off run.
 
-doc-images: $(BANK)/final.odb $(ECO)/final.odb
+doc-images: $(BANK)/final.odb $(TOP)/final.odb
 	@mkdir -p doc/images
-	$(call picture,fqr_top,final,routing,doc_routing.png,RESULTS=$(ECO) RESOLUTION=0.5 IMAGE_PATH=doc/images/fqr_top.png)
-	$(call picture,fqr_top,final,eco,doc_eco.png,RESULTS=$(ECO) RESOLUTION=0.1 IMAGE_PATH=doc/images/fqr_top_eco1.png)
+	$(call picture,fqr_top,final,routing,doc_routing.png,RESOLUTION=0.5 IMAGE_PATH=doc/images/fqr_top.png)
 	$(call picture,fqr_bank,final,routing,doc_routing.png,RESOLUTION=0.25 IMAGE_PATH=doc/images/fqr_bank.png)
-	@for level in fqr_bank fqr_top_eco1; do \
+	@for level in fqr_bank fqr_top; do \
 	    for net in VDD VSS; do \
 	        supply=$$([ $$net = VDD ] && echo 0.70 || echo 0.0); \
-	        image=$$([ $$level = fqr_bank ] && echo fqr_bank || echo fqr_top); \
 	        python3 -B scripts/drop_map.py $(BUILD)/signoff/$$level/ir/$$net.voltage.csv \
-	            doc/images/$${image}_drop_$$net.png --supply $$supply --def $(BUILD)/$$level/final.def \
+	            doc/images/$${level}_drop_$$net.png --supply $$supply --def $(BUILD)/$$level/final.def \
 	            || exit 1; \
 	    done; \
 	done
@@ -339,18 +335,16 @@ check-floorplan: $(BANK)/placed.odb $(TOP)/placed.odb
 # sign-off early run, the same as continuous integration's
 early: check-early
 
-# Both levels from the RTL to GDS and the release 1.1 ECO on the top, then sign-off
-# of each, the partition first. Every run is made even when an earlier one fails,
-# and make fails after them.
+# Both levels from the RTL to GDS, and then sign-off of each, the partition first.
+# The top's run is made even when the partition's fails, and make fails after it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-signoff: all power-bank power-top eco
+signoff: all power-bank power-top
 	@status=0; \
 	signoff run signoff/fqr_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fqr_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fqr_top_eco1.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -j 2 own-checks eco-own-checks || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # Partition through the first placement and scan stitch, with the flow's own checks
@@ -365,9 +359,8 @@ $(BANK)/stitch_functional.v: $(BANK)/stitch.odb flow/netlist.tcl
 
 # ------------------------------------------------------------------ clean
 clean:
-	rm -rf $(BANK) $(TOP) $(ECO)
+	rm -rf $(BANK) $(TOP)
 
-include scripts/eco.mk
 include scripts/check.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk

@@ -2,25 +2,22 @@
 # handoff.mk : views for chip integration, and their read-back
 # ------------------------------------------------------------------------------
 
-# Release 1.1 hands off the top from the ECO's database and the partition of
-# release 1.0.
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_CHECK := $(VERIFY)/handoff
-HANDOFF_TOP   := $(ECO)
-TOP_FINAL     := $(HANDOFF_TOP)/final
+TOP_FINAL     := $(TOP)/final
 TOP_VIEW_LIBS := $(TOP_FINAL)/fqr_top_SS.lib $(TOP_FINAL)/fqr_top_TT.lib $(TOP_FINAL)/fqr_top_FF.lib
 
 .PHONY: handoff handoff-check handoff-views handoff-link handoff-timing handoff-gds
 
 # ------------------------------------------------------------------ top views
 # The top's LEF and Liberty, one corner a session, on the partition's views.
-$(TOP_FINAL)/views.stamp: $(HANDOFF_TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/views_top.tcl \
+$(TOP_FINAL)/views.stamp: $(TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/views_top.tcl \
                           $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_FINAL)/fqr_top.lef $(TOP_VIEW_LIBS) &: $(TOP_FINAL)/views.stamp
-	$(call eco_layout,flow/views_top.tcl,views_SS,CORNER=SS VIEWS=$(TOP_FINAL))
-	$(call eco_layout,flow/views_top.tcl,views_TT,CORNER=TT VIEWS=$(TOP_FINAL))
-	$(call eco_layout,flow/views_top.tcl,views_FF,CORNER=FF VIEWS=$(TOP_FINAL))
+	$(call layout,fqr_top,flow/views_top.tcl,views_SS,CORNER=SS VIEWS=$(TOP_FINAL))
+	$(call layout,fqr_top,flow/views_top.tcl,views_TT,CORNER=TT VIEWS=$(TOP_FINAL))
+	$(call layout,fqr_top,flow/views_top.tcl,views_FF,CORNER=FF VIEWS=$(TOP_FINAL))
 
 # ------------------------------------------------------------------ constraints and physical netlists
 $(VIEWS)/handoff.stamp: $(BANK)/final.odb $(VIEWS)/fqr_bank.spef flow/handoff.tcl $(SETTINGS) \
@@ -30,13 +27,13 @@ $(VIEWS)/fqr_bank_func.sdc $(VIEWS)/fqr_bank_shift.sdc $(VIEWS)/fqr_bank_physica
 	$(call layout,fqr_bank,flow/handoff.tcl,handoff_func,MODE=func VIEWS=$(VIEWS))
 	$(call layout,fqr_bank,flow/handoff.tcl,handoff_shift,MODE=shift VIEWS=$(VIEWS))
 
-$(TOP_FINAL)/handoff.stamp: $(HANDOFF_TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/handoff.tcl $(SETTINGS) \
+$(TOP_FINAL)/handoff.stamp: $(TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/handoff.tcl $(SETTINGS) \
                             constraints/fqr_top_func.sdc constraints/fqr_top_shift.sdc FORCE
 	$(stamp)
 $(TOP_FINAL)/fqr_top_func.sdc $(TOP_FINAL)/fqr_top_shift.sdc $(TOP_FINAL)/fqr_top_physical.v &: \
         $(TOP_FINAL)/handoff.stamp
-	$(call eco_layout,flow/handoff.tcl,handoff_func,MODE=func VIEWS=$(TOP_FINAL))
-	$(call eco_layout,flow/handoff.tcl,handoff_shift,MODE=shift VIEWS=$(TOP_FINAL))
+	$(call layout,fqr_top,flow/handoff.tcl,handoff_func,MODE=func VIEWS=$(TOP_FINAL))
+	$(call layout,fqr_top,flow/handoff.tcl,handoff_shift,MODE=shift VIEWS=$(TOP_FINAL))
 
 # The finishing stage writes the netlists beside the SPEF.
 $(VIEWS)/fqr_bank.v: $(VIEWS)/fqr_bank.spef ;
@@ -63,8 +60,8 @@ handoff: $(call handoff_files,fqr_bank) $(call handoff_files,fqr_top) scripts/ha
 	    --report $(BUILD)/signoff/fqr_bank/report.json \
 	    --signed $(BANK)/final.def $(VIEWS)/fqr_bank.gds
 	@python3 -B scripts/handoff_table.py --level fqr_top --folder $(HANDOFF)/fqr_top \
-	    --report $(BUILD)/signoff/fqr_top_eco1/report.json \
-	    --signed $(HANDOFF_TOP)/final.def $(TOP_FINAL)/fqr_top.gds $(VIEWS)/fqr_bank.lef $(VIEW_LIBS)
+	    --report $(BUILD)/signoff/fqr_top/report.json \
+	    --signed $(TOP)/final.def $(TOP_FINAL)/fqr_top.gds $(VIEWS)/fqr_bank.lef $(VIEW_LIBS)
 
 # ------------------------------------------------------------------ read-back
 # Each view is read once by the tool that consumes it. The checks read only the
@@ -114,9 +111,8 @@ handoff-gds:
 	@mkdir -p $(HANDOFF_CHECK)
 	@for level in fqr_bank fqr_top; do \
 	    block=$$([ $$level = fqr_top ] && echo fqr_bank); \
-	    final=$$([ $$level = fqr_top ] && echo $(HANDOFF_TOP) || echo $(BANK)); \
 	    klayout -zz -r scripts/check_gds.py -rd gds=$(HANDOFF)/$$level/$$level.gds -rd top=$$level \
-	        -rd die_def=$$final/final.def -rd block=$$block -rd copies=4 \
+	        -rd die_def=$(BUILD)/$$level/final.def -rd block=$$block -rd copies=4 \
 	        > $(HANDOFF_CHECK)/gds_$$level.log 2>&1; \
 	    $(call judge,GDS,$(HANDOFF_CHECK)/gds_$$level.log,$(HANDOFF)/$$level/$$level.gds); \
 	done

@@ -44,8 +44,8 @@ LEVELS = {
     },
     "fqr_top": {
         "blocks": ", macros and the four fqr_bank merged",
-        "gds_maker": "make eco-gds, flow/stream.py, from the release 1.1 ECO",
-        "route_maker": "make eco-route, flow/eco_function.tcl and flow/finish.tcl",
+        "gds_maker": "make gds-top, flow/stream.py",
+        "route_maker": "make route-top, flow/finish.tcl",
         "lef_maker": "make handoff, flow/views_top.tcl",
         "lib_maker": "make handoff, flow/views_top.tcl, with the fqr_bank views loaded",
         "spef_blocks": "; the fqr_bank instances take fqr_bank.spef",

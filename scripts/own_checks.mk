@@ -41,10 +41,6 @@ $(error NETLIST_STAGE must be final or placed)
 endif
 
 NETLISTS      := $(BANK_NETLIST) $(TOP_NETLIST)
-
-# RTL of the four-state run and sources of the bench, which an ECO replaces
-FOUR_STATE_RTL ?= $(TOP_RTL)
-BENCH_FILES   ?= tb/fqr_model.sv tb/fqr_tb.sv
 PARASITICS    := $(BANK_SPEF_SS) $(BANK_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF)
 
 # The placed views, which a rule below makes, are always prerequisites. Other
@@ -120,9 +116,9 @@ scan-shift-top: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tests/scan/scan_shift.
 # ------------------------------------------------------------------ four-state
 four-state: four-state-rtl four-state-netlist
 
-four-state-rtl: $(CELL_MODELS) $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv
+four-state-rtl: $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv
 	@mkdir -p $(VERIFY)/fourstate
-	@printf '%s\n' $(CELL_MODELS) $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv \
+	@printf '%s\n' $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv \
 	    > $(VERIFY)/fourstate/rtl.f
 	@$(call simulate,fourstate_tb,$(VERIFY)/fourstate/rtl.f,,$(VERIFY)/fourstate/rtl.log); \
 	$(call judge,FOUR-STATE,$(VERIFY)/fourstate/rtl.log,RTL)
@@ -137,10 +133,10 @@ four-state-netlist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tests/fourstate/fo
 # ------------------------------------------------------------------ BIST
 # The project bench checks the control outputs from power-up on, as its sign-off
 # run does, so it starts from random values in place of unknowns.
-netlist-bist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) $(BENCH_FILES)
+netlist-bist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tb/fqr_model.sv tb/fqr_tb.sv
 	$(call require,BENCH,$(NETLISTS))
 	@mkdir -p $(VERIFY)/bist
-	@printf '%s\n' $(GATE_MODELS) $(NETLISTS) $(BENCH_FILES) > $(VERIFY)/bist/netlist.f
+	@printf '%s\n' $(GATE_MODELS) $(NETLISTS) tb/fqr_model.sv tb/fqr_tb.sv > $(VERIFY)/bist/netlist.f
 	@$(call simulate,fqr_tb,$(VERIFY)/bist/netlist.f,$(TWO_STATE) +test=bist,$(VERIFY)/bist/netlist.log); \
 	$(call judge,BENCH,$(VERIFY)/bist/netlist.log,+test=bist on $(NETLISTS))
 

@@ -54,8 +54,8 @@ reason = "the port answers only OKAY (0) and SLVERR (2), so bit 0 of each respon
 
 [[allow]]
 what   = "unread_input"
-names  = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wstrb"]
-reason = "registers are whole 32-bit words: address bits 1:0 and the write strobes are ignored by specification"
+names  = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_wstrb[1]", "cfg_wstrb[3]"]
+reason = "registers are whole 32-bit words: address bits 1:0 are ignored, and only ECC_COUNT reads strobes 0 and 2"
 
 # ------------------------------------------------------------------ scan
 [[inserted]]

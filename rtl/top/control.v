@@ -11,8 +11,8 @@ module control #(
   input         cfg_awvalid,
   output        cfg_awready,
 
-  // Every write writes the whole register, so the strobes and the byte offset
-  // within a word are not used.
+  // Every write but one to ECC_COUNT writes the whole register, so two of the
+  // strobes and the byte offset within a word are not used.
   /* verilator lint_off UNUSEDSIGNAL */
   input  [7:0]  cfg_awaddr,
   input         cfg_wvalid,
@@ -46,6 +46,8 @@ module control #(
   output        bist_start,
   output        bist_inject,
   output [5:0]  bist_target,
+  output        ecc_clear_corrected,
+  output        ecc_clear_uncorrectable,
 
   // answers and status from the core
   input         cmd_done,
@@ -128,6 +130,9 @@ module control #(
   reg [5:0]  bist_target_field;
   reg        bist_start_request;
 
+  reg        clear_corrected_request;
+  reg        clear_uncorrectable_request;
+
   // --------------------------------------------------------------------------
   // Write decode
   // --------------------------------------------------------------------------
@@ -143,11 +148,17 @@ module control #(
   wire       write_command;
   wire       write_migrate;
   wire       write_bist;
+  wire       write_ecc_count;
+  wire       write_clear_corrected;
+  wire       write_clear_uncorrectable;
+  wire       write_clear;
+  wire       clear_waiting;
   wire       write_immediate;
   wire       write_refused;
 
   assign write_address         = {cfg_awaddr[7:2], 2'b00};
-  assign write_idle            = ~write_ready & ~write_response_valid & ~command_pending & ~migrate_pending;
+  assign write_idle            = ~write_ready & ~write_response_valid & ~command_pending & ~migrate_pending &
+                                 ~clear_waiting;
   assign write_accept          = write_ready & cfg_awvalid & cfg_wvalid;
 
   assign write_key_low         = write_accept & (write_address == ADDRESS_CMD_KEY_LO);
@@ -161,8 +172,17 @@ module control #(
   assign write_migrate         = write_accept & (write_address == ADDRESS_MIGRATE) & core_ready;
   assign write_bist            = write_accept & (write_address == ADDRESS_BIST_CTRL) & core_ready & ~bist_busy;
 
-  assign write_immediate       = write_key_low | write_key_high | write_context | write_psn | write_bist;
-  assign write_refused         = write_accept & ~write_immediate & ~write_command & ~write_migrate;
+  // A count is cleared only when its lane's strobe and its bit are both set, since
+  // a bridge may copy a half-word store into both halves of the data.
+  assign write_ecc_count           = write_accept & (write_address == ADDRESS_ECC_COUNT) & core_ready;
+  assign write_clear_corrected     = write_ecc_count & cfg_wstrb[0] & cfg_wdata[0];
+  assign write_clear_uncorrectable = write_ecc_count & cfg_wstrb[2] & cfg_wdata[16];
+  assign write_clear               = write_clear_corrected | write_clear_uncorrectable;
+  assign clear_waiting             = clear_corrected_request | clear_uncorrectable_request;
+
+  assign write_immediate       = write_key_low | write_key_high | write_context | write_psn | write_bist |
+                                 (write_ecc_count & ~write_clear);
+  assign write_refused         = write_accept & ~write_immediate & ~write_command & ~write_migrate & ~write_clear;
 
   // --------------------------------------------------------------------------
   // Withheld responses
@@ -184,7 +204,8 @@ module control #(
   assign migrate_finish       = migrate_pending & (mig_done | ~core_ready);
   assign migrate_failed       = mig_error | ~core_ready;
 
-  assign write_response_set   = write_immediate | write_refused | command_finish | migrate_finish;
+  // A clear answers one ctl_clk cycle after the write, once the core has acted on it.
+  assign write_response_set   = write_immediate | write_refused | command_finish | migrate_finish | clear_waiting;
   assign write_response_fault = write_refused | (command_finish & command_failed) | (migrate_finish & migrate_failed);
 
   // --------------------------------------------------------------------------
@@ -324,6 +345,17 @@ module control #(
     end
   end
 
+  // ECC count clears, held for one ctl_clk cycle
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      clear_corrected_request     <= 1'b0;
+      clear_uncorrectable_request <= 1'b0;
+    end else begin
+      clear_corrected_request     <= write_clear_corrected;
+      clear_uncorrectable_request <= write_clear_uncorrectable;
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Read channel
   // --------------------------------------------------------------------------
@@ -403,7 +435,7 @@ module control #(
   // The handshakes and the phase come straight from ctl_clk registers, which the
   // reset clears before the control clock stops. The starts are also gated with
   // the reset, a clk register, so that a power-up value never reaches a core
-  // released earlier.
+  // released earlier. The clears are gated in the same way.
   assign cfg_awready = write_ready;
   assign cfg_wready  = write_ready;
   assign cfg_bvalid  = write_response_valid;
@@ -429,5 +461,8 @@ module control #(
   assign bist_start  = bist_start_request & ~ctl_reset;
   assign bist_inject = bist_inject_field;
   assign bist_target = bist_target_field;
+
+  assign ecc_clear_corrected     = clear_corrected_request & ~ctl_reset;
+  assign ecc_clear_uncorrectable = clear_uncorrectable_request & ~ctl_reset;
 
 endmodule
