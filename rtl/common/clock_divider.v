@@ -6,12 +6,14 @@ module clock_divider (
   input      clk,
   input      reset,
   output reg divided_clock,
-  output reg domain_reset
+  output reg domain_reset,
+  output reg domain_reset_early
 );
 
   reg       stretch;
   reg [3:0] reset_age;
   wire      hold;
+  wire      quiet_edge;
 
   // The divider keeps running for four clk edges into a reset, so the control
   // flops, which have only synchronous reset, are cleared by at least one
@@ -31,17 +33,33 @@ module clock_divider (
     end
   end
 
+  // A clk edge that does not raise the divided clock, where it is high or held low
+  assign quiet_edge = divided_clock | hold;
+
   // Hold the domain reset over the first two divided edges, since the control
   // flops have only synchronous reset and take it only while their clock runs.
-  // It never changes at a clk edge that raises the divided clock, so it does not
-  // race the control flops, in silicon or in zero-delay simulation.
+  // It changes only at quiet edges, so it never races the control flops, in
+  // silicon or in zero-delay simulation. At a divided edge the flops see the same
+  // value as they would of a reset that changed at any clk edge.
   always @(posedge clk) begin
     if (reset) begin
-      stretch      <= 1'b1;
-      domain_reset <= 1'b1;
+      stretch <= 1'b1;
+      if (quiet_edge) begin
+        domain_reset <= 1'b1;
+      end
     end else if (divided_clock) begin
       stretch      <= 1'b0;
       domain_reset <= stretch;
+    end
+  end
+
+  // The same reset from the first clk edge that sees it, for the clk registers
+  // that the control domain's starts and clears reach.
+  always @(posedge clk) begin
+    if (reset) begin
+      domain_reset_early <= 1'b1;
+    end else if (divided_clock) begin
+      domain_reset_early <= stretch;
     end
   end
 

@@ -7,6 +7,7 @@ module control #(
 ) (
   input         ctl_clk,
   input         ctl_reset,
+  input         ctl_reset_early,
 
   input         cfg_awvalid,
   output        cfg_awready,
@@ -433,9 +434,10 @@ module control #(
   // --------------------------------------------------------------------------
 
   // The handshakes and the phase come straight from ctl_clk registers, which the
-  // reset clears before the control clock stops. The starts are also gated with
-  // the reset, a clk register, so that a power-up value never reaches a core
-  // released earlier. The clears are gated in the same way.
+  // reset clears before the control clock stops. The starts and clears are also
+  // gated with the early copy of the reset, a clk register that asserts at the
+  // first clk edge, so that a power-up value never reaches a core released earlier
+  // and no clear acts after that edge.
   assign cfg_awready = write_ready;
   assign cfg_wready  = write_ready;
   assign cfg_bvalid  = write_response_valid;
@@ -446,7 +448,7 @@ module control #(
   assign cfg_rresp   = {read_response_error, 1'b0};
   assign ctl_phase   = phase;
 
-  assign cmd_start   = command_start & ~ctl_reset;
+  assign cmd_start   = command_start & ~ctl_reset_early;
   assign cmd_op      = command_operation;
   assign cmd_inject  = command_inject;
   assign cmd_key     = {key_high, key_low};
@@ -454,15 +456,15 @@ module control #(
   assign cmd_epoch   = command_epoch;
   assign cmd_psn     = command_psn;
 
-  assign mig_start   = migrate_start & ~ctl_reset;
+  assign mig_start   = migrate_start & ~ctl_reset_early;
   assign mig_ctx     = migrate_context;
   assign mig_epoch   = migrate_epoch;
 
-  assign bist_start  = bist_start_request & ~ctl_reset;
+  assign bist_start  = bist_start_request & ~ctl_reset_early;
   assign bist_inject = bist_inject_field;
   assign bist_target = bist_target_field;
 
-  assign ecc_clear_corrected     = clear_corrected_request & ~ctl_reset;
-  assign ecc_clear_uncorrectable = clear_uncorrectable_request & ~ctl_reset;
+  assign ecc_clear_corrected     = clear_corrected_request & ~ctl_reset_early;
+  assign ecc_clear_uncorrectable = clear_uncorrectable_request & ~ctl_reset_early;
 
 endmodule

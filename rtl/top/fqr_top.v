@@ -97,6 +97,7 @@ module fqr_top #(
   wire           control_reset;
   wire           divided_clock;
   wire           domain_reset;
+  wire           domain_reset_early;
   wire           ctl_clk;
   reg            bank_reset_n;
 
@@ -113,10 +114,11 @@ module fqr_top #(
   );
 
   clock_divider u_clock_divider (
-    .clk           (clk),
-    .reset         (control_reset),
-    .divided_clock (divided_clock),
-    .domain_reset  (domain_reset)
+    .clk                (clk),
+    .reset              (control_reset),
+    .divided_clock      (divided_clock),
+    .domain_reset       (domain_reset),
+    .domain_reset_early (domain_reset_early)
   );
 
   clock_mux u_clock_mux (
@@ -173,6 +175,7 @@ module fqr_top #(
   ) u_control (
     .ctl_clk                 (ctl_clk),
     .ctl_reset               (domain_reset),
+    .ctl_reset_early         (domain_reset_early),
     .cfg_awvalid             (cfg_awvalid),
     .cfg_awready             (cfg_awready),
     .cfg_awaddr              (cfg_awaddr),
