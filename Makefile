@@ -131,7 +131,12 @@ $(BANK)/stitch.stamp: $(BANK)/global.odb flow/scan_stitch.tcl $(SETTINGS) $(BANK
 $(BANK)/stitch.odb: $(BANK)/stitch.stamp
 	$(call layout,fqr_bank,flow/scan_stitch.tcl,stitch)
 
-$(BANK)/placed.stamp: $(BANK)/stitch.odb flow/place.tcl $(SETTINGS) $(BANK_SDC) FORCE
+$(BANK)/spares.stamp: $(BANK)/stitch.odb flow/spares.tcl $(SETTINGS) $(BANK_SDC) FORCE
+	$(stamp)
+$(BANK)/spares.odb: $(BANK)/spares.stamp
+	$(call layout,fqr_bank,flow/spares.tcl,spares)
+
+$(BANK)/placed.stamp: $(BANK)/spares.odb flow/place.tcl $(SETTINGS) $(BANK_SDC) FORCE
 	$(stamp)
 $(BANK)/placed.odb: $(BANK)/placed.stamp
 	$(call layout,fqr_bank,flow/place.tcl,placed,STEP=final)
@@ -235,7 +240,12 @@ $(TOP)/stitch.stamp: $(TOP)/global.odb flow/scan_stitch.tcl $(SETTINGS) $(TOP_SD
 $(TOP)/stitch.odb: $(TOP)/stitch.stamp
 	$(call layout,fqr_top,flow/scan_stitch.tcl,stitch)
 
-$(TOP)/placed.stamp: $(TOP)/stitch.odb flow/place.tcl $(SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/spares.stamp: $(TOP)/stitch.odb flow/spares.tcl $(SETTINGS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/spares.odb: $(TOP)/spares.stamp
+	$(call layout,fqr_top,flow/spares.tcl,spares)
+
+$(TOP)/placed.stamp: $(TOP)/spares.odb flow/place.tcl $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(call layout,fqr_top,flow/place.tcl,placed,STEP=final)
@@ -292,15 +302,18 @@ bumps: $(TOP)/grid.odb
 # ------------------------------------------------------------------ pictures
 # The placed and routed layouts, the congestion of the global routes, and the drop
 # at the cells' rails.
-pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion drop,$(level)/$(image).png))
+pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion drop spares,$(level)/$(image).png))
 
 # Small copies of the routed layouts and the drop maps of both levels for the
-# documents, drawn from the voltages of each level's last whole sign-off run.
+# documents, drawn from the voltages of each level's last whole sign-off run, and
+# the spare clusters among the placed cells of each level.
 
 doc-images: $(BANK)/final.odb $(TOP)/final.odb
 	@mkdir -p doc/images
 	$(call picture,fqr_top,final,routing,doc_routing.png,RESOLUTION=0.5 IMAGE_PATH=doc/images/fqr_top.png)
 	$(call picture,fqr_bank,final,routing,doc_routing.png,RESOLUTION=0.25 IMAGE_PATH=doc/images/fqr_bank.png)
+	$(call picture,fqr_top,final,spares,doc_spares.png,RESOLUTION=0.25 IMAGE_PATH=doc/images/fqr_top_spares.png)
+	$(call picture,fqr_bank,final,spares,doc_spares.png,RESOLUTION=0.2 IMAGE_PATH=doc/images/fqr_bank_spares.png)
 	@for level in fqr_bank fqr_top; do \
 	    for net in VDD VSS; do \
 	        supply=$$([ $$net = VDD ] && echo 0.70 || echo 0.0); \
@@ -321,6 +334,9 @@ $(BUILD)/%/congestion.png: $(BUILD)/%/groute.odb flow/picture.tcl $(SETTINGS)
 
 $(BUILD)/%/drop.png: $(BUILD)/%/final.odb $(BUILD)/%/power.txt flow/picture.tcl $(SETTINGS)
 	$(call picture,$*,final,drop,drop.png)
+
+$(BUILD)/%/spares.png: $(BUILD)/%/final.odb flow/picture.tcl $(SETTINGS)
+	$(call picture,$*,final,spares,spares.png)
 
 # ------------------------------------------------------------------ checks
 # floorplan and scan targets

@@ -66,31 +66,16 @@ switch $view {
         gui::set_heatmap IRDrop ShowLegend 1
         gui::set_heatmap IRDrop rebuild
     }
-    eco {
-        # The cells of a functional ECO's patch among the release cells, without wires.
+    spares {
+        # The spare clusters highlighted among the placed cells, without wires.
         gui::set_display_controls "Instances/Physical/*" visible false
         gui::set_display_controls "Shape Types/Routing/*" visible false
         gui::set_display_controls "Nets/*" visible false
-        set patch [open $results/patch.tcl]
-        set names {}
-        foreach line [split [read $patch] \n] {
-            if {[regexp {^eco_(cell|port_buffer|register) \{?([^ \}]+)} $line -> kind name]} {
-                lappend names $name
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match spare_* [$inst getName]]} {
+                select -type Inst -name [$inst getName] -highlight 0
             }
         }
-        close $patch
-        set xs {}
-        set ys {}
-        foreach name $names {
-            set inst [[ord::get_db_block] findInst $name]
-            select -type Inst -name $name -highlight 0
-            lassign [$inst getLocation] x y
-            lappend xs [microns $x]
-            lappend ys [microns $y]
-        }
-        set margin 10.0
-        set area [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-                      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
     }
 }
 

@@ -16,7 +16,7 @@ if {$step eq "global"} {
     exit
 }
 
-load_stage stitch
+load_stage spares
 set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
 
 # ------------------------------------------------------------------ ports

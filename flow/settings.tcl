@@ -152,6 +152,43 @@ set scan_band          5.4
 set place_density      0.60
 set port_buffer        BUFx3_ASAP7_75t_R
 
+# ------------------------------------------------------------------ spare cells
+# One cluster, by master, of the threshold flavour that most cells use. The
+# registers are the scan flow's, and a 2:1 multiplexer is an AO32 with one input
+# tied high and an inverter.
+set spare_mix {
+    INVx1_ASAP7_75t_R    2
+    NAND2x1_ASAP7_75t_R  2
+    NOR2x1_ASAP7_75t_R   2
+    AO21x1_ASAP7_75t_R   1
+    AOI21x1_ASAP7_75t_R  1
+    OA21x2_ASAP7_75t_R   1
+    OAI21x1_ASAP7_75t_R  1
+    AO32x1_ASAP7_75t_R   1
+    XOR2x2_ASAP7_75t_R   1
+    BUFx2_ASAP7_75t_R    1
+    BUFx4_ASAP7_75t_R    1
+    SDFHx1_ASAP7_75t_R   2
+}
+set spare_tie_high     TIEHIx1_ASAP7_75t_R
+set spare_tie_low      TIELOx1_ASAP7_75t_R
+set spare_high_inputs  {NAND2x1 AO21x1 AOI21x1 OA21x2 OAI21x1 AO32x1}
+set spare_rows         3
+
+# Every cell of the function must lie within spare_reach (Manhattan) of a cluster's
+# centre after routing. Clusters are chosen against the global placement with a
+# margin for the cells that detailed placement, repair and the tree move or add.
+set spare_reach        25.0
+set spare_reach_margin 1.0
+set spare_step         0.540
+set spare_bin          10.800
+set spare_gain_share   0.90
+
+# Least clusters a level, for a spare area of 1.6% of its cell area in R10, a tenth
+# of a point over the specification's 1.5%.
+set spare_clusters_min(fqr_bank) 9
+set spare_clusters_min(fqr_top)  27
+
 # ------------------------------------------------------------------ clock tree
 # The platform prices clock wires at 51 ohm/um. The tree's trunks run on M5, which
 # has 19, so the tree is built and timed with M5's values.
