@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin($design)
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # The scan enable's slew is repaired again on its extracted wires.

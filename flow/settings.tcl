@@ -218,8 +218,11 @@ set hold_margin        4
 set eco_hold_margin    10
 
 # The ECO's setup repair keeps a margin for the wires that its own hold buffers
-# and reroutes change.
-set eco_setup_margin   10
+# and reroutes change. In the partition it also holds the margin of release 1.0,
+# since detailed routing can take 15 to 25 ps from the write data of the path
+# macros, which the repair then wins back with a few swaps (run R12).
+set eco_setup_margin(fqr_bank) 60
+set eco_setup_margin(fqr_top)  10
 
 # The scan enable's tree is repaired on placement wires, and routing added up to 16%
 # to the slew at its pins (run R04).
