@@ -30,12 +30,15 @@ proc layer_level {name} {
 set macros {}
 set partitions {}
 set cells {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] eq "fqr_bank"} {
         lappend partitions $inst
     } elseif {[$master isBlock]} {
         lappend macros $inst
+    } elseif {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
     } else {
         lappend cells $inst
     }
@@ -43,6 +46,14 @@ foreach inst [$block getInsts] {
 lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
 
 # ------------------------------------------------------------------ utilization
+# The start utilization counts the function's cells, and the spares fill free
+# sites after placement.
+set spare_area 0.0
+foreach spare $spares {
+    set box [$spare getBBox]
+    set spare_area [expr {$spare_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+}
+lappend notes [format "%d spare cells of %.1f um2 left out of the utilization" [llength $spares] $spare_area]
 set cell_area 0.0
 foreach cell $cells {
     set box [$cell getBBox]
@@ -130,7 +141,7 @@ foreach macro [concat $macros $partitions] {
     set y0 [expr {$y0 - $halo_y + 0.001}]
     set y1 [expr {$y1 + $halo_y - 0.001}]
     set inside 0
-    foreach cell $cells {
+    foreach cell [concat $cells $spares] {
         lassign [box_um [$cell getBBox]] cx0 cy0 cx1 cy1
         if {$cx0 < $x1 && $x0 < $cx1 && $cy0 < $y1 && $y0 < $cy1} {
             incr inside

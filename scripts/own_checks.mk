@@ -8,11 +8,11 @@ SLVT_LIMIT    := 32
 
 .PHONY: own-checks scan-shift scan-shift-bank scan-shift-top four-state four-state-rtl \
         four-state-netlist netlist-bist flat-timing flat-timing-func flat-timing-shift \
-        vt-share placed-views
+        vt-share placed-views spare-report
 
 # The floorplan check of continuous integration reads the placed databases of the
 # same build.
-own-checks: scan-shift four-state netlist-bist flat-timing vt-share check-floorplan
+own-checks: scan-shift four-state netlist-bist flat-timing vt-share check-floorplan spare-report
 
 # ------------------------------------------------------------------ netlists
 # The checks read the final netlists and parasitics of both levels. With
@@ -160,3 +160,16 @@ vt-share: $(call inputs,$(NETLISTS))
 	@python3 -B scripts/vt_share.py --limit $(SLVT_LIMIT) \
 	    --macros "fakeram_256x64 fakeregfile_128x64 fakeram7_64x256 fqr_bank" \
 	    fqr_bank=$(BANK_NETLIST) fqr_top=$(TOP_NETLIST)
+
+# ------------------------------------------------------------------ spare cells
+# Each level's routed spares against the record of the stage that placed them.
+spare-report: $(BANK)/final.odb $(TOP)/final.odb scripts/check_spares.tcl
+	@mkdir -p $(VERIFY)/spares
+	@for level in fqr_bank fqr_top; do \
+	    results=$(BUILD)/$$level; \
+	    DESIGN=$$level RESULTS=$$results PARTITION_VIEWS="$(PARTITION)" SPARES_DEF=$$results/final.def \
+	        SPARES_RECORD=$$results/spares.tsv SPARES_CLUSTERS=$$results/spare_clusters.tsv \
+	        SPARES_REPORT=$(VERIFY)/spares/$$level.txt \
+	        openroad -exit scripts/check_spares.tcl > $(VERIFY)/spares/$$level.log 2>&1; \
+	    $(call judge,SPARES,$(VERIFY)/spares/$$level.log,$$level $$results/final.def); \
+	done

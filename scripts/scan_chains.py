@@ -31,6 +31,7 @@ class Level:
         for left, right in module.assigns:
             self.loads.setdefault(right, []).append((None, left, 0, 1))
         self.outputs = set(module.bits("scan_out"))
+        self.linked = set()
 
     def pin_bit(self, item, pin, index):
         """Net on bit index of a bus pin of a partition instance."""
@@ -90,6 +91,7 @@ class Level:
                 if target.name in visited:
                     raise ChainError(f"{self.module.name} chain {index} loops at {target.name}")
                 visited.add(target.name)
+                self.linked.add(target.name)
                 flops += 1
                 inversions += 1
                 outputs = target.pins.get("QN", [])
@@ -104,6 +106,11 @@ class Level:
                 net = self.pin_bit(item, "scan_out", inner)
         self.chains[index] = (flops, inversions)
         return flops, inversions
+
+    def unlinked(self):
+        """Scan flops of the module that no chain reaches."""
+        return sorted(item.name for item in self.module.instances
+                      if SCAN_FLOP.match(item.cell) and item.name not in self.linked)
 
 
 def describe(stop):
@@ -139,6 +146,17 @@ def main():
             raise ChainError(f"{arguments.top} has {count} scan inputs and "
                              f"{len(level.module.bits('scan_out'))} scan outputs")
         chains = [level.trace(index) for index in range(count)]
+
+        # Spare registers have every input tied and stay outside the chains, to be
+        # wired into the function by a metal change. Any other flop left out fails.
+        spares = {}
+        for name in sorted(name for name in levels if name == arguments.top or levels[name].linked):
+            unlinked = levels[name].unlinked()
+            outside = [flop for flop in unlinked if not flop.startswith("spare_")]
+            if outside:
+                raise ChainError(f"{name}: {len(outside)} scan flops outside every chain, "
+                                 f"{', '.join(outside[:5])}")
+            spares[name] = len(unlinked)
     except (netlist.NetlistError, ChainError, OSError) as error:
         print(f"SCAN CHAINS FAIL: {error}")
         return 1
@@ -147,7 +165,10 @@ def main():
         for index, (flops, inversions) in enumerate(chains):
             table.write(f"{index} {flops} {inversions}\n")
             print(f"chain {index:2d}: {flops:5d} flops, {inversions:5d} inversions")
-    print(f"SCAN CHAINS PASS: {arguments.top}, {count} chains, {sum(f for f, _ in chains)} flops")
+    for name, number in spares.items():
+        print(f"{name}: {number} spare registers excluded from the chains, inputs tied")
+    print(f"SCAN CHAINS PASS: {arguments.top}, {count} chains, {sum(f for f, _ in chains)} flops, "
+          f"spare registers excluded: {', '.join(f'{n} {name}' for name, n in spares.items())}")
     return 0
 
 
