@@ -7,7 +7,7 @@ HANDOFF_CHECK := $(VERIFY)/handoff
 TOP_FINAL     := $(TOP)/final
 TOP_VIEW_LIBS := $(TOP_FINAL)/fqr_top_SS.lib $(TOP_FINAL)/fqr_top_TT.lib $(TOP_FINAL)/fqr_top_FF.lib
 
-.PHONY: handoff handoff-check handoff-views handoff-link handoff-timing handoff-gds
+.PHONY: handoff handoff-check handoff-views handoff-link handoff-timing handoff-gds handoff-spares
 
 # ------------------------------------------------------------------ top views
 # The top's LEF and Liberty, one corner a session, on the partition's views.
@@ -35,6 +35,14 @@ $(TOP_FINAL)/fqr_top_func.sdc $(TOP_FINAL)/fqr_top_shift.sdc $(TOP_FINAL)/fqr_to
 	$(call layout,fqr_top,flow/handoff.tcl,handoff_func,MODE=func VIEWS=$(TOP_FINAL))
 	$(call layout,fqr_top,flow/handoff.tcl,handoff_shift,MODE=shift VIEWS=$(TOP_FINAL))
 
+# ------------------------------------------------------------------ spare tables
+# Instance, master and location of every spare cell, read from the final DEF.
+$(VIEWS)/fqr_bank_spares.tsv: $(BANK)/final.odb scripts/spare_table.py
+	@python3 -B scripts/spare_table.py --level fqr_bank --output $@ $(BANK)/final.def
+
+$(TOP_FINAL)/fqr_top_spares.tsv: $(TOP)/final.odb scripts/spare_table.py
+	@python3 -B scripts/spare_table.py --level fqr_top --output $@ $(TOP)/final.def
+
 # The finishing stage writes the netlists beside the SPEF.
 $(VIEWS)/fqr_bank.v: $(VIEWS)/fqr_bank.spef ;
 $(TOP_FINAL)/fqr_top.v: $(TOP_FINAL)/fqr_top.spef ;
@@ -42,7 +50,7 @@ $(TOP_FINAL)/fqr_top.v: $(TOP_FINAL)/fqr_top.spef ;
 # ------------------------------------------------------------------ hand-off folders
 # Both folders hold the same views by name, each from its level's final folder.
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v _physical.v .spef \
-                    _func.sdc _shift.sdc)
+                    _func.sdc _shift.sdc _spares.tsv)
 
 $(HANDOFF)/fqr_bank/%: $(VIEWS)/%
 	@mkdir -p $(@D)
@@ -66,7 +74,7 @@ handoff: $(call handoff_files,fqr_bank) $(call handoff_files,fqr_top) scripts/ha
 # ------------------------------------------------------------------ read-back
 # Each view is read once by the tool that consumes it. The checks read only the
 # hand-off folders, so HANDOFF may name a copy of them.
-handoff-check: handoff-views handoff-link handoff-timing handoff-gds
+handoff-check: handoff-views handoff-link handoff-timing handoff-gds handoff-spares
 
 # The fast view must not carry the slow corner's clock-to-output.
 handoff-views:
@@ -115,4 +123,16 @@ handoff-gds:
 	        -rd die_def=$(BUILD)/$$level/final.def -rd block=$$block -rd copies=4 \
 	        > $(HANDOFF_CHECK)/gds_$$level.log 2>&1; \
 	    $(call judge,GDS,$(HANDOFF_CHECK)/gds_$$level.log,$(HANDOFF)/$$level/$$level.gds); \
+	done
+
+# Each spare table, in place of the layout stage's record, against the final DEF.
+handoff-spares:
+	@mkdir -p $(HANDOFF_CHECK)
+	@for level in fqr_bank fqr_top; do \
+	    results=$(BUILD)/$$level; \
+	    DESIGN=$$level RESULTS=$$results PARTITION_VIEWS="$(PARTITION)" SPARES_DEF=$$results/final.def \
+	        SPARES_RECORD=$(HANDOFF)/$$level/$${level}_spares.tsv SPARES_CLUSTERS=$$results/spare_clusters.tsv \
+	        SPARES_REPORT=$(HANDOFF_CHECK)/spares_$$level.txt \
+	        openroad -exit scripts/check_spares.tcl > $(HANDOFF_CHECK)/spares_$$level.log 2>&1; \
+	    $(call judge,SPARES,$(HANDOFF_CHECK)/spares_$$level.log,$(HANDOFF)/$$level/$${level}_spares.tsv); \
 	done

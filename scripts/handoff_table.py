@@ -31,6 +31,9 @@ FILES = {
                   "make handoff, flow/handoff.tcl"),
     "_shift.sdc": ("constraints of mode shift as signed off, from constraints/{level}_shift.sdc, likewise",
                    "make handoff, flow/handoff.tcl"),
+    "_spares.tsv": ("spare cells for metal-only changes: instance, master, cluster, lower-left corner in um "
+                    "and DEF orientation, from the final DEF",
+                    "make handoff, scripts/spare_table.py"),
 }
 
 LEVELS = {
