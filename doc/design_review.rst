@@ -32,6 +32,12 @@ Release 1.1 changes what the control port does with a write to
 review of the change, from the requirements and the changed plan alone,
 found E-1 and E-2 (section 3.4).
 
+Release 2.0 moves the release 1.1 clear into the RTL and adds spare cells at
+both levels. An independent review of the change, from the requirements, the
+changed plan, the sign-off command's notes and the kit's cell views, found
+S-1 to S-3. The testbench case that S-3 asked for then found S-3.a in the
+RTL (section 3.5).
+
 The fixes are part of the Design Specification, and the sections cited in the
 table of section 3 are sections of that document.
 
@@ -561,10 +567,10 @@ the spine, and found them sound.
      - ``+test=ctl_reset``, with ``ctl_rst_n`` first sampled low at edges
        *A* - 1, *A* + 1 and *A* + 2 of a waiting clear (*A* = *a* + 1,
        *a* - 1 and *a* - 2), then a clear and a read at the first edge after
-       the release. The bounds *A* = *a* and *A* = *a* + 2 of the
-       Interface Specification, section 4.3, are not run.
+       the release. From release 2.0 the bounds *A* = *a* and *A* = *a* + 2
+       are run too (S-3).
      - passed (bench run test=ctl_reset on the patched RTL and the ECO's
-       netlists, R10)
+       netlists, R10; with the bounds on the 2.0 RTL and netlists, R12)
    * - E-2
      - Software clears the uncorrectable count with a 16-bit store of 1 to
        byte address 0x0A. The port sees address 0x08, strobes 1100 and, from
@@ -579,6 +585,75 @@ the spine, and found them sound.
        single strobe, and the structure check of the ECO's sign-off
      - passed (bench run test=ecc and structure check of ``fqr_top_eco1``,
        R10)
+
+3.5 Release 2.0: Spare Cells
+----------------------------
+
+The review also worked the spares' area against their cell counts, the SLVT
+share, the load on each tie cell, the cell-count bar (which reads the
+synthesized netlist, without spares), placement density, drop and the strobe
+lanes of the clear, and found them sound.
+
+.. list-table:: Findings on release 2.0
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S-1
+     - A reach of 15 um from every cell to a cluster needs a cluster pitch
+       of 15 um. Over the partition's 7,090 um2 of rows that is about 32
+       clusters of 2.25 um2, 6.1% of its cell area, against a bound of 3%.
+       At the top 15 um needs about 52 clusters.
+     - serious
+     - The reach is 25 um and the area bound 1.5% to 4%. The cluster count
+       follows from covering every free row site of the floorplan within
+       the reach, with a floor set by the least area (Design Specification,
+       section 12.3).
+     - the spare report's reach and area at both levels, and the derivation
+       in the Design Specification
+     - planned
+   * - S-2
+     - The mix named a 2:1 multiplexer, and the library has none, so no
+       cluster could be built complete and a report that measures the
+       reach to a complete cluster fails at both levels.
+     - serious
+     - The mix is given by master, from the 1.1 patch and the level's
+       netlists, and a multiplexer is an AO32 with one input tied high and
+       an inverter of the cluster (Design Specification, section 12.2).
+     - the spare report's count of each master per cluster
+     - planned
+   * - S-3
+     - Counted in ``clk`` edges, a control reset at *A* = *a* and at
+       *A* = *a* + 2 falls in one ``ctl_clk`` phase, and release 1.1 ran
+       neither bound, so the two phases of the divider's edges into the
+       reset were not both covered.
+     - minor
+     - *A* and *a* are ``clk`` edges. The bench runs the reset's first low
+       edge at every offset from *A* - 2 to *A* + 2, each in both phases of
+       ``ctl_phase`` (Interface Specification, section 4.3).
+     - ``+test=ctl_reset`` on the RTL and the final netlists
+     - planned
+   * - S-3.a
+     - At *A* = *a* the write response must be raised at *A* + 2. The
+       domain reset, a ``clk`` register, was set at edge *a* + 2, which
+       also raises ``ctl_clk``. In silicon the control registers sample its
+       old value there, but in zero-delay simulation the divided clock
+       rises after the register has changed, so the RTL dropped the
+       response that the specification and the layout give.
+     - medium
+     - The domain reset that the control registers read now changes only
+       at ``clk`` edges that do not raise ``ctl_clk``, which gives the same
+       value at every divided edge. A copy that asserts at the first edge
+       still gates the starts and clears into the core, so the clear rule
+       of section 4.3 is unchanged (Design Specification, section 2.3).
+     - ``+test=ctl_reset`` at *A* = *a*, which failed in both phases on the
+       RTL before the fix
+     - planned
 
 4 Status
 ========

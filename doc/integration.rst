@@ -178,10 +178,9 @@ Design Specification, section 9.9.
 The views that chip integration receives are listed below. ``make handoff``
 builds them from the signed-off databases of both levels into one folder a
 level, ``build/handoff/fqr_bank/`` and ``build/handoff/fqr_top/``, and none of
-them is committed. For release 1.1 the top's views come from the ECO's
-database (``build/fqr_top_eco1/``) and the partition's from release 1.0,
-which the ECO leaves unchanged. The views of release 1.0 are built by
-``make handoff`` at its commit, a70009b.
+them is committed. The views of release 2.0 come from the release 2.0
+databases of both levels, spare tables included. Those of release 1.0 and
+1.1 are built by ``make handoff`` at their commits, a70009b and b5d7800.
 
 .. table:: Hand-off views
 
@@ -195,6 +194,8 @@ which the ECO leaves unchanged. The views of release 1.0 are built by
    Netlist, full  ``fqr_bank``, ``fqr_top``   the same with taps, fill and decaps                    built
    SPEF           ``fqr_bank``, ``fqr_top``   parasitics of the one extraction corner                built
    SDC            ``fqr_bank``, ``fqr_top``   constraints of the modes func and shift                built
+   Spare table    ``fqr_bank``, ``fqr_top``   instance, master, cluster, location and orientation    built
+                                              of every spare cell (release 2.0)
    ============== =========================== ====================================================== ==========
 
 The kit has one set of extraction rules, so each level is extracted once and
@@ -226,6 +227,9 @@ once by the tool that consumes it (``make handoff-check``):
   ``fqr_bank``.
 * The FF view of each level must be faster than the SS view in every
   clock-to-output arc.
+* The project's spare report reads each spare table in place of the record
+  of the layout stage, against the level's final DEF, and must find every
+  spare where the table puts it, with its inputs tied and its output open.
 
 .. table:: Read-back of the release 1.1 hand-off views, worst slack in ps
 
@@ -266,7 +270,32 @@ every input, so its views are written from a copy without those lines. The
 macros have typical timing views only, so each arc through them in the views
 of the block is an estimate.
 
-10 Known Limitations
+10 Spare Cells and Metal-Only Changes
+=====================================
+
+From release 2.0 each level holds clusters of spare cells for a later fix
+made in metal and via layers only: 17 clusters in each partition and 27 at
+the top, each of 16 cells of 12 masters with a high and a low tie cell of its
+own (Design Specification, section 12). The spare table of each level lists
+every spare, named ``spare_`` with its cluster and master, with its lower-left
+corner in micrometres and its DEF orientation. Every input of a spare is on
+its cluster's tie net and every output is open, and the spares are FIXED in
+the layout.
+
+A metal-only change picks the spares nearest the logic that it changes, so
+that each new wire stays short. It moves each chosen spare's inputs from the
+tie nets to the function's nets, connects its open output, and routes only
+the changed nets again, with the cells, the base layers
+and every other net left as they are. A register takes its clock from a leaf
+net of the clock tree near it, and its scan input and enable stay tied, since
+spare registers are outside the chains. An AND or OR gate is made from an
+AND-OR or OR-AND gate with one input left on a tie, and a 2:1 multiplexer
+from the AO32 with its third AND input on the high tie and the cluster's
+inverter on the select. The spares that a change uses leave the spare table,
+which the chip team keeps with the change. The change is then signed off
+with the base layers frozen. Spares that stay tied add leakage only.
+
+11 Known Limitations
 ====================
 
 The block has the limitations below.
@@ -305,7 +334,7 @@ accept either outcome.
    Read of ``ECC_COUNT`` accepted at edge *A* or *A* + 2 of a clear (1.1) counts from before or after the clear        4.3
    ====================================================================== ============================================ ==========
 
-11 Status
+12 Status
 =========
 
 Release 1.1 is signed off in record R10, with the partition of release 1.0

@@ -213,9 +213,17 @@ register gates them.
 At release the divider starts at once. ``domain_reset``, a ``clk`` register
 of ``clock_divider``, stays high until just after edge *k* + 7, so that the
 control flops are held in reset at the ``ctl_clk`` edges *k* + 4 and
-*k* + 6. It changes only at ``clk`` edges that do not raise ``ctl_clk``, so
-it never races the control flops. The edges of the control reset at the
-ports are given in the Interface Specification, section 2.2.
+*k* + 6. It changes, on assertion as on release, only at ``clk`` edges that
+do not raise ``ctl_clk``, so it never races the control flops. A reset
+seen at an edge that raises ``ctl_clk`` therefore reaches the register one
+edge later, and the control flops see at every divided edge the value that
+they would see in silicon of a register set at once. A second register,
+``domain_reset_early``, is set at the first edge that sees the reset and
+gates the starts and clears that the control domain sends into the core.
+Up to release 1.1 one register did both, and in zero-delay simulation the
+control flops saw its assertion one divided edge earlier than the layout
+does (release 2.0, design review S-3.a). The edges of the control reset at
+the ports are given in the Interface Specification, section 2.2.
 
 Both resets are applied when the tester leaves shift mode for functional
 operation.
@@ -484,7 +492,7 @@ The top holds the units below, one module per file.
    ``control``        1       AXI4-Lite slave and register file on ``ctl_clk``
    ``bist_top``       1       drain, March C- on the epoch macros, status of all macros
    ``passthrough``    1       two stages of the payload bus
-   ``clock_divider``  1       divide-by-2 register and ``domain_reset``
+   ``clock_divider``  1       divide-by-2 register, ``domain_reset`` and its early copy
    ``clock_mux``      1       one kit cell selecting ``ctl_clk``
    ``reset_sync``     2       core and control reset synchronizers
    ================== ======= =====================================================================
@@ -1379,6 +1387,11 @@ and scan targets of sections 7 and 8. Their results stand in the run table.
 11.1 Change
 -----------
 
+Release 2.0 carries this change in the RTL, the reference model and the
+testbench (section 12). This section describes how release 1.1 was built
+from release 1.0, and its patch and scripts stand at the release 1.1
+commit.
+
 Release 1.0 cleared ``ECC_COUNT`` only with the core reset, which also
 clears every table. From release 1.1 a write to ``ECC_COUNT`` clears either
 count or both, as the Interface Specification, section 4.3, states. The
@@ -1545,3 +1558,153 @@ the release 1.0 top in section 10.1. A sixth, a set address bit of one
 partition stuck at 1, survived the first clean run of record R10, and the
 case that fills a set of each bank and inserts one address bit away now
 catches it.
+
+12 Release 2.0: Spare Cells
+===========================
+
+12.1 Purpose
+------------
+
+Release 2.0 is an all-layer base that carries the ``ECC_COUNT`` clear of
+release 1.1 in its RTL and spare cells at both levels. A later fix of up to
+about 100 gates and a few registers in one region can then be made in metal
+and via layers only, by rewiring spares. The spares are grouped in clusters
+of 16 cells with two tie cells of their own. Every input of a spare is tied
+and every output is open, so no spare reaches a register, macro or port,
+and the function, equivalence and timing of the design are those without
+them.
+
+12.2 Cluster Mix
+----------------
+
+The mix is taken from the masters of the 1.1 patch (section 11.3: 88 gates,
+2 port buffers and 4 registers) and of each level's netlist, keeping only
+masters that the flow uses and the threshold flavour of most cells (RVT, 93%
+of the partition's cells). The patch's gates were mostly AND2 (32),
+inverters (16), AND3 (7), NOR2 (6), AO32 (4) and NAND2 (3), and the rest
+one or two each of wider AND, OR, AND-OR and OR-AND gates, a full adder and
+XOR and XNOR gates. The library has no multiplexer, so a 2:1 multiplexer is
+an AO32 with one input tied high and an inverter of the cluster. An AND or
+OR gate is an AND-OR or OR-AND gate with an input tied, or a NAND or NOR
+with an inverter. The registers are the scan flow's ``SDFHx1``. One cluster
+holds the cells below.
+
+.. table:: One spare cluster
+
+   ======================== ===== ========= =========================================
+   Master                   Cells Tied to   Use
+   ======================== ===== ========= =========================================
+   ``INVx1_ASAP7_75t_R``    2     low       inversion, multiplexer select
+   ``NAND2x1_ASAP7_75t_R``  2     high      NAND, AND with an inverter
+   ``NOR2x1_ASAP7_75t_R``   2     low       NOR, OR with an inverter
+   ``AO21x1_ASAP7_75t_R``   1     high      AND-OR, AND2 with one input tied low
+   ``AOI21x1_ASAP7_75t_R``  1     high      inverting AND-OR
+   ``OA21x2_ASAP7_75t_R``   1     high      OR-AND, OR2 with one input tied high
+   ``OAI21x1_ASAP7_75t_R``  1     high      inverting OR-AND
+   ``AO32x1_ASAP7_75t_R``   1     high      2:1 multiplexer, AND3
+   ``XOR2x2_ASAP7_75t_R``   1     low       parity, compare
+   ``BUFx2_ASAP7_75t_R``    1     low       buffer
+   ``BUFx4_ASAP7_75t_R``    1     low       port or long-wire buffer
+   ``SDFHx1_ASAP7_75t_R``   2     low       register (D, SI, SE and CLK tied)
+   ``TIEHIx1_ASAP7_75t_R``  1     n/a       high tie, 21 inputs
+   ``TIELOx1_ASAP7_75t_R``  1     n/a       low tie, 18 inputs
+   ======================== ===== ========= =========================================
+
+The 18 cells take 2.129 um2 and are placed as a block of three rows, 2.700 um
+wide and 0.810 um high. The two ties each drive about half of the cluster's
+39 inputs, a few femtofarads on wires of a few micrometres, well inside the
+Liberty capacitance limit. Neither Liberty nor the constraints limit fanout.
+The tied clock pins keep the registers out of the clock tree, the scan chains
+and timing.
+
+Counted by function, the 1.1 patch needs about 1.3 cluster gates for each
+of its gates, since most AND gates take an AND-OR gate with a tied input or
+a NAND and an inverter: about 115 gates and 4 registers, which is eight
+clusters of 14 gates. At the top the eight clusters nearest to the control
+and ECC count logic lie within about 60 um of it.
+
+12.3 Reach, Count and Area
+--------------------------
+
+Every placed cell of the function (taps, ties and fill aside) must lie
+within 25 um (Manhattan) of the centre of a complete cluster. On a square
+grid the worst Manhattan distance equals the pitch, but both floorplans are
+mostly macros and channels, so the stage covers the free rows themselves.
+It samples every free row site on a lattice of 0.54 um, takes every place
+where a cluster fits, and picks clusters so that each row site lies within
+24 um of one. The metre of margin covers the lattice, since a cell can sit
+anywhere in the rows. Covering the rows rather than the cells of the global
+placement keeps the count a property of the floorplan, and makes the reach
+hold for cells that repair and the tree builder add later.
+
+Along a channel of width *w* a cluster reaches 2 (24 - *w*/2) um of its
+length, which gives the counts below. The stage found the same counts with
+a greedy cover, pruning and merging of pairs (run R12).
+
+.. table:: Clusters of the partition, record R12
+
+   ===================================== ========== ======== =====
+   Free rows                             Size (um)  Expected Found
+   ===================================== ========== ======== =====
+   west channel, between the way columns 5.2 x 129  4        4
+   channel between way and path columns  5.2 x 129  3 to 4   3
+   channel between the path columns      4.9 x 102  3        3
+   east strip at the port edge           19.0 x 129 5 to 6   6
+   rows north of the path columns        25.6 x 25  1        1
+   all, 4,938 um2 of free rows                      16 to 18 17
+   ===================================== ========== ======== =====
+
+At the top the rows are the spine beside and between the epoch macros and
+the two fences of the central channel. The spine's strips beside the macro
+pairs, 20.4 um wide and 94.5 um long, take four clusters each, its centre
+between the pairs (58.7 by 81 um) about six, the ingress fence (46.7 by
+8.9 um) two and the results fence one. The stage found that 18 clusters
+reach all 8,389 um2 of free rows.
+
+The spares must take 1.5% to 4% of a level's placed standard-cell area. The
+reach alone gives the partition 17 clusters, 36.2 um2 or about 3% of its
+cells. At the top 18 clusters would be 38.3 um2, 1.1% of the 3,422 um2 of
+release 1.1, under the bound. Each level therefore has a least count for
+1.6% of its cell area in record R10, a tenth of a point over the bound: 9
+at the partition and 27 at the top. The top's nine further clusters go, one
+at a time, where the most cells of the function at global placement are
+reached by one cluster alone, which puts them in the crowded spine centre
+where a fix is likeliest. The final areas and shares are given in section
+12.5.
+
+12.4 Flow
+---------
+
+``flow/spares.tcl`` runs after the first global placement and the scan
+stitch, before the timing-driven placement. It finds the free rows by query
+(rows already cut around macros, halos and blockages, less the taps), and
+leaves out a place where a cluster would straddle the edge of a fence. A
+cluster inside a fence joins its group. The placement that follows holds
+every bin of 10.8 um to the target density of 60%, moving cells out of a
+bin that a cluster takes, so a cluster may take only a bin whose fixed cells,
+the cluster with them, stay under that density, and among places that
+reach nearly as many row sites the emptier bin is taken. Spares are named
+``spare_`` with their cluster and master, placed FIXED, and the gates and
+ties are dont_touch. The registers are not, since the tree builder stops on
+a dont_touch register. Their tie nets are dont_touch, so repair neither
+buffers nor splits them. The stage records each spare's master, site and
+orientation in ``spare_clusters.tsv`` and ``spares.tsv`` of the level's build
+folder.
+
+Repair, the tree builder and detailed placement leave the spares in place.
+After routing the project's spare report compares the final database with
+the record, and fails on a spare moved, resized or removed, an input that is
+not tied to its cluster's tie, an output that is connected, a cluster that
+is not complete, a reach over 25 um, or an area share outside 1.5% to 4%.
+The scan check traces every chain and fails on a scan flop outside them
+unless it is a spare. The floorplan check leaves the spares out of the
+start utilization, which counts the function's cells, and keeps them in the
+macro keep-out test. Drop, power, the SLVT share and the cell counts of
+sign-off include the spares. The cell-count bar reads the synthesized
+netlist, which holds none.
+
+12.5 Results
+------------
+
+The figures of both levels with their spares are those of record R12.
+
