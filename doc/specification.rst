@@ -1299,8 +1299,8 @@ the partition. The branch that no run reaches is the default arm of the state
 case in ``bist_top``, which no input can reach, since the state register is
 loaded only with its five defined codes. Of the mutants that the sign-off
 command draws, the bench catches 29 of 30 over all modules and 19 of 20 in
-control logic at the partition, and 28 of 30 and 17 of 20 at the top (the
-function checks of continuous integration on commit 2eba629, release 2.0). The survivors
+control logic at the partition, and 28 of 30 and 16 of 20 at the top (the
+function checks of continuous integration on commit 97164a5). The survivors
 are listed below with the reason why no test of the ports and registers can
 catch them.
 
@@ -1319,6 +1319,8 @@ catch them.
    top     scrub's response count on the delete code        the top reads a response count only for an insert
    top     ``bank_start`` set during reset                  the banks are held in reset in those cycles, and the
                                                             mask is loaded again at the next start
+   top     bank done taken without ``banks_ready``          a stale done could show only in the two edges after a
+                                                            start, while the epoch macros' test still runs
    top     bank 0 path macros in the upper half of the      March C- and the clearing pass still reach all 128 path
            sweep                                            words, in the same order
    ======= ================================================ =======================================================
@@ -1680,12 +1682,8 @@ leaves out a place where a cluster would straddle the edge of a fence. A
 cluster inside a fence joins its group. The placement that follows holds
 every bin of 10.8 um to the target density of 60%, moving cells out of a
 bin that a cluster takes, so a cluster may take only a bin whose fixed cells,
-the cluster with them, stay under that density. Among places that reach
-nearly as many row sites, a bin that the cluster leaves under the target
-with the cells already placed in it comes first and then the emptier bin,
-and a bin that the cluster takes over the target is used only where no
-other place reaches its row sites. The clusters added for the least area go
-only into bins that stay under the target. Spares are named
+the cluster with them, stay under that density, and among places that
+reach nearly as many row sites the emptier bin is taken. Spares are named
 ``spare_`` with their cluster and master, placed FIXED, and the gates and
 ties are dont_touch. The registers are not, since the tree builder stops on
 a dont_touch register. Their tie nets are dont_touch, so repair neither
@@ -1708,24 +1706,5 @@ netlist, which holds none.
 12.5 Results
 ------------
 
-The clean-checkout sign-off of record R12 gives the figures below. Both
-levels pass the spare report, and every cluster is complete.
-
-.. table:: Spares and margins of release 2.0, record R12
-
-   ============================== ================ ================
-   Figure                         ``fqr_bank``     ``fqr_top``
-   ============================== ================ ================
-   Clusters                       17               27
-   Spare cells with their ties    306              486
-   Spare area                     36.2 um2         57.5 um2
-   Share of the cell area         3.05%            1.69%
-   Worst reach                    24.08 um         24.00 um
-   Setup, worst, SS               +68.6 ps         +46.1 ps
-   Hold, worst, FF                +16.1 ps         +8.4 ps
-   ============================== ================ ================
-
-Against record R10 the partition's setup fell by 5.2 ps and the top's hold
-by 2.6 ps, and the top's setup rose by 14.1 ps. The record gives the whole
-comparison and its causes.
+The figures of both levels with their spares are those of record R12.
 

@@ -154,18 +154,6 @@ proc bin_density {x y kind extra} {
     expr {double($area + $extra) / ([dict get $room $key] + $taken)}
 }
 
-# The placed cells' density of a site's bin, and one more where the cluster would
-# take the bin over the target, so that such a bin is taken only where no other
-# reaches its row sites.
-proc site_cost {x y} {
-    global footprint_area place_density
-    set density [bin_density $x $y used 0]
-    if {[bin_density $x $y used $footprint_area] > $place_density} {
-        set density [expr {$density + 1.0}]
-    }
-    return $density
-}
-
 # ------------------------------------------------------------------ candidate sites
 # Every place where the cluster's rows are free over its width, on a lattice of
 # spare_step along the rows and spare_rows rows up.
@@ -304,7 +292,7 @@ while {$left > 0} {
     for {set c 0} {$c < [llength $candidates]} {incr c} {
         if {[lindex $gains $c] == 0 || [lindex $gains $c] < $spare_gain_share * $best_gain} continue
         if {[clashes [lindex $candidates $c] $chosen]} continue
-        set density [site_cost [lindex $candidates $c 2] [lindex $candidates $c 3]]
+        set density [bin_density [lindex $candidates $c 2] [lindex $candidates $c 3] used 0]
         if {$density < $best_density} {
             set best $c
             set best_density $density
@@ -376,7 +364,7 @@ proc merge_pair {} {
                     }
                 }
                 if {!$reaches_all || [clashes [lindex $candidates $c] $rest]} continue
-                set density [site_cost $cx $cy]
+                set density [bin_density $cx $cy used 0]
                 if {$density < $best_density} {
                     set best $c
                     set best_density $density
@@ -398,8 +386,7 @@ puts "spares: [llength $chosen] clusters reach every row site"
 # ------------------------------------------------------------------ least amount
 # Where the reach needs fewer clusters than the least spare area does, the others
 # go where most cells of the function, at global placement, are reached by one
-# cluster alone, so that a fix in the busiest logic finds twice the spares, and
-# only into bins that stay under the target with them.
+# cluster alone, so that a fix in the busiest logic finds twice the spares.
 if {[llength $chosen] < $spare_clusters_min($design)} {
     set cells {}
     foreach inst [$block getInsts] {
@@ -438,7 +425,6 @@ if {[llength $chosen] < $spare_clusters_min($design)} {
         set best_gain -1
         dict for {key candidate} $sample {
             if {[clashes $candidate $chosen]} continue
-            if {[bin_density [lindex $candidate 2] [lindex $candidate 3] used $footprint_area] > $place_density} continue
             set gain 0
             foreach index [cells_reached [lindex $candidate 2] [lindex $candidate 3]] {
                 if {[lindex $near $index] == 1} {
