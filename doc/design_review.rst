@@ -616,7 +616,8 @@ lanes of the clear, and found them sound.
        section 12.3).
      - the spare report's reach and area at both levels, and the derivation
        in the Design Specification
-     - planned
+     - passed (spare report, R12 at commit 7e42e72: worst reach 24.08 um
+       and 24.00 um, shares 3.05% and 1.69%)
    * - S-2
      - The mix named a 2:1 multiplexer, and the library has none, so no
        cluster could be built complete and a report that measures the
@@ -626,7 +627,7 @@ lanes of the clear, and found them sound.
        netlists, and a multiplexer is an AO32 with one input tied high and
        an inverter of the cluster (Design Specification, section 12.2).
      - the spare report's count of each master per cluster
-     - planned
+     - passed (spare report, every cluster complete at both levels, R12)
    * - S-3
      - Counted in ``clk`` edges, a control reset at *A* = *a* and at
        *A* = *a* + 2 falls in one ``ctl_clk`` phase, and release 1.1 ran
@@ -637,7 +638,7 @@ lanes of the clear, and found them sound.
        edge at every offset from *A* - 2 to *A* + 2, each in both phases of
        ``ctl_phase`` (Interface Specification, section 4.3).
      - ``+test=ctl_reset`` on the RTL and the final netlists
-     - planned
+     - passed (sign-off bench and gatesim items of both levels, R12)
    * - S-3.a
      - At *A* = *a* the write response must be raised at *A* + 2. The
        domain reset, a ``clk`` register, was set at edge *a* + 2, which
@@ -653,7 +654,7 @@ lanes of the clear, and found them sound.
        of section 4.3 is unchanged (Design Specification, section 2.3).
      - ``+test=ctl_reset`` at *A* = *a*, which failed in both phases on the
        RTL before the fix
-     - planned
+     - passed (sign-off bench and gatesim items of both levels, R12)
 
 4 Status
 ========

@@ -337,11 +337,13 @@ accept either outcome.
 12 Status
 =========
 
-Release 1.1 is signed off in record R10, with the partition of release 1.0
-and the top after the ECO of Design Specification, section 11. Its release
-runs are those of record R11. Release 1.0 was signed off in record R08 and
-released in record R09, and ``make`` rebuilds its databases unchanged on the
-commits of release 1.1 too. The sizes, budgets and power figures that these
-notes refer to are those of the Design Specification, which gives the
-measured figures with the run that made each, and the run table of the
-project holds every run's figures.
+Release 2.0 is signed off in record R12: both levels laid out again from the
+release 2.0 RTL, which holds the ``ECC_COUNT`` clear, with the spare clusters
+of section 10. Its release runs and its hand-off views, and with them the
+read-back figures of section 9 for release 2.0, are still to be made, so the
+table of section 9 gives those of release 1.1. Release 1.1 was signed off in
+record R10 and released in record R11, and release 1.0 in records R08 and
+R09. The sizes, budgets and power figures that these notes refer to are
+those of the Design Specification, which gives the measured figures with the
+run that made each, and the run table of the project holds every run's
+figures.

@@ -1658,15 +1658,16 @@ At the top the rows are the spine beside and between the epoch macros and
 the two fences of the central channel. The spine's strips beside the macro
 pairs, 20.4 um wide and 94.5 um long, take four clusters each, its centre
 between the pairs (58.7 by 81 um) about six, the ingress fence (46.7 by
-8.9 um) two and the results fence one. The stage found that 18 clusters
-reach all 8,389 um2 of free rows.
+8.9 um) two and the results fence one, about 18 in all. The stage found
+that 21 clusters are needed to reach all 8,389 um2 of free rows, three
+more than this estimate.
 
 The spares must take 1.5% to 4% of a level's placed standard-cell area. The
 reach alone gives the partition 17 clusters, 36.2 um2 or about 3% of its
-cells. At the top 18 clusters would be 38.3 um2, 1.1% of the 3,422 um2 of
+cells. At the top 21 clusters would be 44.7 um2, 1.3% of the 3,422 um2 of
 release 1.1, under the bound. Each level therefore has a least count for
 1.6% of its cell area in record R10, a tenth of a point over the bound: 9
-at the partition and 27 at the top. The top's nine further clusters go, one
+at the partition and 27 at the top. The top's six further clusters go, one
 at a time, where the most cells of the function at global placement are
 reached by one cluster alone, which puts them in the crowded spine centre
 where a fix is likeliest. The final areas and shares are given in section

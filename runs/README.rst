@@ -53,6 +53,10 @@ Hold is the worst of the slow and fast corners.
    R11    b5d7800   fqr_bank   release      +73.8      n/a        +16.7     0          0        12,765 die
    R11    b5d7800   fqr_top    release      +32.0      n/a        +11.0     0          0        69,051 die
    R11    b5d7800   fqr_top_e. release      +32.0      n/a        +11.0     0          0        69,051 die
+   R12    7e42e72   fqr_bank   sign-off     +68.6      n/a        +16.1     0          0        12,765 die
+   R12    7e42e72   fqr_top    sign-off     +46.1      n/a        +8.4      0          0        69,051 die
+   R12    31d00ce   fqr_bank   sign-off     +68.6      n/a        +16.1     0          0        12,765 die
+   R12    31d00ce   fqr_top    sign-off     +36.4      n/a        +9.7      0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -68,3 +72,7 @@ after its ECO. Its two flow rows are the flow's own timing of the patched
 and routed top before and after the ECO's timing repair, the same in the
 first and the final clean runs of R10, whose layouts came out byte for byte
 equal.
+
+In R12 the rows of commit 31d00ce are the two clean runs of a layout that was
+set aside: both levels signed off, but the top failed the project's flat
+timing check on hold (record R12).
