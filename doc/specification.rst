@@ -1299,8 +1299,8 @@ the partition. The branch that no run reaches is the default arm of the state
 case in ``bist_top``, which no input can reach, since the state register is
 loaded only with its five defined codes. Of the mutants that the sign-off
 command draws, the bench catches 29 of 30 over all modules and 19 of 20 in
-control logic at the partition, and 28 of 30 and 16 of 20 at the top (the
-function checks of continuous integration on commit 97164a5). The survivors
+control logic at the partition, and 28 of 30 and 17 of 20 at the top (the
+function checks of continuous integration on commit 53d7c37). The survivors
 are listed below with the reason why no test of the ports and registers can
 catch them.
 
@@ -1319,8 +1319,6 @@ catch them.
    top     scrub's response count on the delete code        the top reads a response count only for an insert
    top     ``bank_start`` set during reset                  the banks are held in reset in those cycles, and the
                                                             mask is loaded again at the next start
-   top     bank done taken without ``banks_ready``          a stale done could show only in the two edges after a
-                                                            start, while the epoch macros' test still runs
    top     bank 0 path macros in the upper half of the      March C- and the clearing pass still reach all 128 path
            sweep                                            words, in the same order
    ======= ================================================ =======================================================

@@ -31,7 +31,10 @@ Runs
    clean runs, 2         31d00ce   ``SIGNOFF PASS`` for both levels; own flat timing failed
                                    hold at the top in both modes (below); the same figures on
                                    two machines
-   final clean run       53d7c37   RESULT_FINAL
+   final clean run       53d7c37   ``SIGNOFF PASS`` for both levels with the
+                                   figures of 7e42e72; scan and four-state
+                                   passed, the other own checks unfinished
+                                   when recorded
    ===================== ========= ============================================================
 
 Commit 53d7c37 takes the spare stage back to its state at 7e42e72. Between

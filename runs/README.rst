@@ -57,6 +57,8 @@ Hold is the worst of the slow and fast corners.
    R12    7e42e72   fqr_top    sign-off     +46.1      n/a        +8.4      0          0        69,051 die
    R12    31d00ce   fqr_bank   sign-off     +68.6      n/a        +16.1     0          0        12,765 die
    R12    31d00ce   fqr_top    sign-off     +36.4      n/a        +9.7      0          0        69,051 die
+   R12    53d7c37   fqr_bank   sign-off     +68.6      n/a        +16.1     0          0        12,765 die
+   R12    53d7c37   fqr_top    sign-off     +46.1      n/a        +8.4      0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
