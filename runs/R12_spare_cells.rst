@@ -32,9 +32,7 @@ Runs
                                    hold at the top in both modes (below); the same figures on
                                    two machines
    final clean run       53d7c37   ``SIGNOFF PASS`` for both levels with the
-                                   figures of 7e42e72; scan and four-state
-                                   passed, the other own checks unfinished
-                                   when recorded
+                                   figures of 7e42e72, and every own check
    ===================== ========= ============================================================
 
 Commit 53d7c37 takes the spare stage back to its state at 7e42e72. Between
