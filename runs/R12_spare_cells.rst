@@ -181,9 +181,9 @@ The failing paths run from ``txp_in_data`` through the port buffer alone into
 mean clock arrival of all registers, the partitions' included, which is 410.6
 ps at SS, while the clock of ``stage_one_data[496]`` arrives at 497.1 ps.
 Sign-off, which reads the partitions as macros, read +9.7 ps of hold on the
-same layout. The moved clusters changed where the pass-through's first stage
-sits in the spine and how late its clock is, and the input paths have no hold
-buffer. The layout of commit 7e42e72 passed flat timing in both modes, and
+same layout. The input paths have no hold buffer, so their hold rests on how
+late the first stage's clock is against the mean. How the moved clusters
+changed the placement and tree of that stage was not measured. The layout of commit 7e42e72 passed flat timing in both modes, and
 no failure was seen in its bins, so the stage went back to it. The density
 rule is left for a later release, together with a flow hold margin on the
 pass-through's inputs that covers the flat reference.
