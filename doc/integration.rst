@@ -231,32 +231,30 @@ once by the tool that consumes it (``make handoff-check``):
   of the layout stage, against the level's final DEF, and must find every
   spare where the table puts it, with its inputs tied and its output open.
 
-.. table:: Read-back of the release 1.1 hand-off views, worst slack in ps
+.. table:: Read-back of the release 2.0 hand-off views, worst slack in ps
 
    ============ ====== ============ =========== ============================ ========================
    Level        Mode   Setup at SS  Hold at FF  Tightest port group, setup   Tightest port group, hold
    ============ ====== ============ =========== ============================ ========================
-   ``fqr_bank`` func   +64.6        +16.6       ``rst_n`` +73.8              ``req_*`` +22.7
-   ``fqr_bank`` shift  +6,619.8     +16.6       ``rst_n`` +6,619.8           ``req_*`` +22.7
-   ``fqr_top``  func   +35.5        +10.5       ``cfg_*`` inputs +35.8       ``txp_in_*`` +16.5
-   ``fqr_top``  shift  +879.5       +8.6        ``cfg_*`` inputs +6,043.8    ``txp_in_*`` +8.6
+   ``fqr_bank`` func   +60.0        +16.4       ``rst_n`` +64.1              ``bist_*`` +23.2
+   ``fqr_bank`` shift  +6,610.1     +16.4       ``rst_n`` +6,610.1           ``bist_*`` +23.2
+   ``fqr_top``  func   +40.9        +10.2       ``txp_in_*`` +48.4           ``txp_in_*`` +10.9
+   ``fqr_top``  shift  +882.5       +10.2       ``cfg_*`` inputs +6,434.2    ``txp_in_*`` +11.6
    ============ ====== ============ =========== ============================ ========================
 
-The figures are those of ``make handoff`` at commit b5d7800, on the
-databases of record R10 after the release runs of record R11, which it read
-in 37 seconds (runs/R11_handoff_readback.txt). The read-back times each
+The figures are those of ``make handoff`` at commit f8f6a6e, on the
+databases of the clean run of record R13 after its release runs, which it
+read in 38 seconds (runs/R13_handoff_readback.txt). The read-back times each
 level from the flow's own extraction, and sign-off extracts again with via
 resistances of its own, so the figures differ from the sign-off runs' by up
-to 10 ps. The top's tightest setup group is now the control port's inputs,
-through the address decode that the ECO copied for the write response. Its
-shift-mode hold at FF reads 8.6 ps, where release 1.0 read 10.5 ps. The
-hand-off SDC names the register nearest the mean clock arrival as the
-reference of each port budget, and the ECO's added sinks moved that choice
-to another register in shift mode, which shifts the hold of every
-shift-mode input by the difference of the two registers' arrivals. Sign-off,
-which applies its own budget rule, reads +11.0 ps for both tops. The port
-budgets that each group uses are given in the Design Specification, section
-9.11.
+to 10 ps: sign-off reads setup +68.6 ps and hold +16.1 ps in the partition
+and +46.1 ps and +8.4 ps at the top. The top's shift-mode setup of +882.5
+ps is that of the two reset inputs, which the constraints time by a maximum
+delay alone and which the port groups' columns leave out. The top's
+tightest hold, in both modes, is the pass-through bus's input
+``txp_in_data`` into the first stage's registers, which has no hold buffer
+(section 11). The port budgets that each group uses are given in the Design
+Specification, section 9.11.
 
 ``make abstract-bank`` writes the LEF view of the placed partition and its
 Liberty views into ``build/fqr_bank/abstract/``, and the top is planned with
@@ -316,6 +314,13 @@ The block has the limitations below.
   shift clock, where ``ctl_clk`` is ``clk``, and hold between the two domains
   in that state is not signed off.
 * ``WAYS`` is 6 in this build and reads back in ``ID[7:0]``.
+* The top's inputs ``txp_in_data`` reach the pass-through's first-stage
+  registers without hold buffers, so their hold rests on the placement of
+  those registers. They are the top's tightest hold (+10.9 ps at FF in the
+  read-back of section 9), and a layout of release 2.0 that was set aside
+  missed flat hold there (record R12). The hold is met against a minimum
+  input delay of 0 ps from the mean clock arrival at the registers (the
+  constraints of section 8): the chip must not launch these inputs earlier.
 
 Where requests meet on one address or resource, the Interface Specification
 leaves the order free in the cases below. The chip and its software must
@@ -337,13 +342,12 @@ accept either outcome.
 12 Status
 =========
 
-Release 2.0 is signed off in record R12: both levels laid out again from the
-release 2.0 RTL, which holds the ``ECC_COUNT`` clear, with the spare clusters
-of section 10. Its release runs and its hand-off views, and with them the
-read-back figures of section 9 for release 2.0, are still to be made, so the
-table of section 9 gives those of release 1.1. Release 1.1 was signed off in
-record R10 and released in record R11, and release 1.0 in records R08 and
-R09. The sizes, budgets and power figures that these notes refer to are
-those of the Design Specification, which gives the measured figures with the
-run that made each, and the run table of the project holds every run's
-figures.
+Release 2.0 is released in record R13, at commit f8f6a6e: both levels laid
+out again from the release 2.0 RTL, which holds the ``ECC_COUNT`` clear, with
+the spare clusters of section 10, signed off in records R12 and R13, and
+its hand-off views built and read back as section 9 gives them. Release 1.1
+was signed off in record R10 and released in record R11, and release 1.0 in
+records R08 and R09. The sizes, budgets and power figures that these notes
+refer to are those of the Design Specification, which gives the measured
+figures with the run that made each, and the run table of the project holds
+every run's figures.

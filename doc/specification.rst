@@ -1300,7 +1300,8 @@ case in ``bist_top``, which no input can reach, since the state register is
 loaded only with its five defined codes. Of the mutants that the sign-off
 command draws, the bench catches 29 of 30 over all modules and 19 of 20 in
 control logic at the partition, and 28 of 30 and 17 of 20 at the top (the
-function checks of continuous integration on commit 53d7c37). The survivors
+function checks of continuous integration on commit 53d7c37; the release
+runs of record R13 report the same survivors). The survivors
 are listed below with the reason why no test of the ports and registers can
 catch them.
 

@@ -59,6 +59,10 @@ Hold is the worst of the slow and fast corners.
    R12    31d00ce   fqr_top    sign-off     +36.4      n/a        +9.7      0          0        69,051 die
    R12    53d7c37   fqr_bank   sign-off     +68.6      n/a        +16.1     0          0        12,765 die
    R12    53d7c37   fqr_top    sign-off     +46.1      n/a        +8.4      0          0        69,051 die
+   R13    f8f6a6e   fqr_bank   sign-off     +68.6      n/a        +16.1     0          0        12,765 die
+   R13    f8f6a6e   fqr_top    sign-off     +46.1      n/a        +8.4      0          0        69,051 die
+   R13    f8f6a6e   fqr_bank   release      +68.6      n/a        +16.1     0          0        12,765 die
+   R13    f8f6a6e   fqr_top    release      +46.1      n/a        +8.4      0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -78,3 +82,8 @@ equal.
 In R12 the rows of commit 31d00ce are the two clean runs of a layout that was
 set aside: both levels signed off, but the top failed the project's flat
 timing check on hold (record R12).
+
+The R13 sign-off rows are the whole runs of ``make signoff`` from a clean
+checkout of commit f8f6a6e on a new machine, and its release rows the runs
+with ``--release`` on the same layouts, whose routed pictures and drop maps
+came out byte for byte equal to those of the first clean run of R12.
