@@ -90,6 +90,26 @@ final DEF, and the spare report finds every spare where the spare tables put
 it. Each folder's table names commit f8f6a6e and a sign-off run with
 verdict PASS whose recorded hashes match the build.
 
+Spare report on bad databases
+=============================
+
+The two faults of the spare report that record R12 did not try on a bad
+copy were tried on copies of the partition's final DEF of this run, made
+with sed and read by scripts/check_spares.tcl with the settings that ``make
+spare-report`` gives it: the input A1 of ``spare_c01_ao32x1_1`` moved from
+the cluster's high tie net to its low one, and the output Y of the same
+spare added to the signal net ``_00001_``. Both failed, and the unchanged
+DEF passed in the same way of calling:
+
+.. code-block:: text
+
+   SPARES FAIL fqr_bank: spare input spare_c01_ao32x1_1/A1 is tied to spare_c01_low, not to the high tie of c01; u_lookup.stage7_data\[17\]$_DFF_P_ lies 35.02 um from the nearest complete cluster c06, over 25.0 um
+   SPARES FAIL fqr_bank: spare output spare_c01_ao32x1_1/Y drives _00001_; u_lookup.stage7_data\[17\]$_DFF_P_ lies 35.02 um from the nearest complete cluster c06, over 25.0 um
+   SPARES PASS fqr_bank 17 clusters, 306 spares, 3.05% of cell area, worst reach 24.08 um, _09197_ to c10
+
+In each case the report also counts cluster c01 as incomplete, so that the
+reach of the cells nearest to it is taken to the next complete cluster.
+
 Not run
 =======
 
