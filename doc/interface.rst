@@ -64,7 +64,7 @@ at which the reset input is sampled high after a low period.
    Reset          Resets                                                      Leaves running
    ============== =========================================================== ===================================================
    ``rst_n``      lookup pipeline, FIFOs, tables, epoch copies, migration,    control domain, ``ctl_clk``, ``ctl_phase``,
-                  scrub, BIST, error counters                                 pass-through bus
+                  scrub, BIST, error counters, ``PORT_ENABLE`` (2.1)          pass-through bus
    ``ctl_rst_n``  ``ctl_clk`` divider, control registers, AXI4-Lite state     lookups, commands already passed to the core,
                                                                               migration, scrub, BIST, pass-through bus
    ============== =========================================================== ===================================================
@@ -85,7 +85,9 @@ Core reset (``rst_n``):
   that was in flight in the core when the reset came completes with SLVERR.
   A write to ``ECC_COUNT`` whose handshake comes while ``STATUS.core_ready``
   is 0 completes with SLVERR and no effect, and a clear accepted while it was
-  1 completes with OKAY (section 4.3).
+  1 completes with OKAY (section 4.3). A write to ``PORT_ENABLE`` (2.1)
+  whose handshake comes while ``STATUS.core_ready`` is 0 completes with
+  SLVERR and has no effect, and the register reads 0xF.
   Reads of the control registers complete normally. ``STATUS.core_ready``
   is 0.
 * The pass-through bus keeps its two-cycle latency through the reset.
@@ -107,7 +109,9 @@ Control reset (``ctl_rst_n``):
   AXI4-Lite transfer can be accepted at the ``ctl_clk`` edge that follows,
   edge *k* + 10.
 * After power-up the control outputs are defined from edge *k* + 8 on.
-* Every control register returns to its reset value. A write or read in
+* Every control register returns to its reset value, except
+  ``PORT_ENABLE`` (2.1), which belongs to the core domain and keeps its
+  value. A write or read in
   progress on the port is abandoned with no response. A command already
   passed to the core completes there, and its response is dropped. A clear
   of ``ECC_COUNT`` acts or has no effect as section 4.3 states. Its
@@ -239,7 +243,9 @@ of the address handshake.
 Fields not listed read 0. Reset values are those after ``ctl_rst_n``;
 the status fields follow the core. Behaviour marked 1.1 is new in release
 1.1. In release 1.0 ``ECC_COUNT`` is read-only, and a write to it completes
-with SLVERR and has no effect.
+with SLVERR and has no effect. Registers marked 2.1 are new in release 2.1.
+In release 2.0 and earlier their addresses are outside the map, so a read
+returns 0 with SLVERR, which is how software tells the releases apart.
 
 .. table:: Control registers
 
@@ -252,6 +258,8 @@ with SLVERR and has no effect.
    0x08     ``ECC_COUNT``    RO,   [15:0] responses with a corrected error, [31:16] responses with an
                              W1C   uncorrectable way; both saturate and are cleared by core reset. A
                                    write of 1 with its lane strobe clears a count (1.1, section 4.3)
+   0x0C     ``PORT_ENABLE``  RW    [3:0] bit N enables ingress port N; set to 0xF by the core reset
+                                   and kept through a control reset (2.1, section 4.4)
    0x10     ``CMD_KEY_LO``   RW    [31:0] key[31:0]
    0x14     ``CMD_KEY_HI``   RW    [9:0] key[41:32]
    0x18     ``CMD_CTX``      RW    [11:0] ctx, [19:16] epoch
@@ -264,9 +272,10 @@ with SLVERR and has no effect.
                                    read: [1] inject, [13:8] target, [16] busy, [17] done
    0x44     ``BIST_STATUS0`` RO    fail bits 31:0
    0x48     ``BIST_STATUS1`` RO    [19:0] fail bits 51:32
+   0x4C     ``REVISION``     RO    [15:8] base release, [7:0] metal revision; 0x0201 (2.1)
    ======== ================ ===== ==================================================================
 
-All RW fields reset to 0. A key is {flow[19:0], entropy[13:0], path[7:0]}:
+All RW fields but those of ``PORT_ENABLE`` reset to 0. A key is {flow[19:0], entropy[13:0], path[7:0]}:
 key[41:22] is the flow label, key[21:8] the entropy and key[7:0] the path ID.
 
 4.3 Clearing ECC_COUNT (1.1)
@@ -332,6 +341,63 @@ Edge *a* is the first edge at which ``ctl_rst_n`` is sampled low (section
 * No clear acts more than once, no clear waits through the reset, and no
   response from before the reset is given after it. The first write after
   the release, at edge *k* + 10 or later, is answered on its own.
+
+4.4 Port Enable (2.1)
+---------------------
+
+``PORT_ENABLE`` takes one ingress port out of service while the others run.
+While bit N is 0, ``hdrN_ready`` is low and ``hdrN_valid`` is ignored. Every
+header accepted before that is looked up and answered as usual, and results
+keep their order. The other ports are not affected. While bit N is 1 the
+port behaves as in release 2.0: ``hdrN_ready`` follows the room in its FIFO,
+and is low while the core is in reset or initializing and while BIST runs.
+A write sets all four bits and ignores ``cfg_wstrb`` and bits 31:4 of
+``cfg_wdata``. A read returns the bits in force.
+
+The register belongs to the core domain. The core reset sets it to 0xF, so
+the block behaves as release 2.0 until software writes it, and a control
+reset alone leaves it unchanged. BIST leaves it unchanged.
+
+Let edge *A* be the ``ctl_clk`` edge of the write's address handshake, and
+edges be counted in ``clk`` edges. The following holds in either phase of
+``ctl_phase``.
+
+* The write completes with OKAY. Its response is raised at edge *A*, so the
+  master first samples ``cfg_bvalid`` high at edge *A* + 2.
+* The new value is in force from edge *A* + 1. A read whose address
+  handshake comes at edge *A* + 2 or later returns it.
+* For a bit that the write clears, ``hdrN_ready`` falls just after edge
+  *A* + 2. A header handshake (``hdrN_valid`` and ``hdrN_ready`` both
+  sampled high) can take place at edge *A* + 2 or earlier, and none from
+  edge *A* + 3 on until the bit is set again.
+* For a bit that the write sets, ``hdrN_ready`` can rise just after edge
+  *A* + 2, so the first handshake can come at edge *A* + 3, when the FIFO
+  has room, the core is ready and BIST is not running.
+* A header whose handshake is at edge *A* + 2 or earlier is accepted
+  whatever the write, and gets its result. A write that leaves a bit
+  unchanged does not disturb that port's ready.
+* While the core is in reset or initializing (``STATUS.core_ready`` = 0 at
+  the handshake) a write completes with SLVERR and has no effect.
+* A write while BIST runs is accepted as at any other time when
+  ``STATUS.core_ready`` is 1. Its value is in force from edge *A* + 1, and
+  the ports that it enables accept headers again when BIST ends.
+* A core reset alone after the handshake leaves the register at 0xF after
+  the reset, whatever the write asked. The write still completes with OKAY.
+
+The rules below hold when a control reset alone comes near a write. Edge
+*a* is the first edge at which ``ctl_rst_n`` is sampled low (section 2.2).
+
+* The write takes effect at edge *A* + 1 when *A* <= *a* + 1, and has no
+  effect when *A* >= *a* + 2.
+* Its response is raised at edge *A*. It may be taken at a ``ctl_clk`` edge
+  up to *a* + 4, and ``cfg_bvalid`` is low from edge *a* + 5.
+* Whatever the write, the register keeps its value through the reset, and
+  every port whose bit is 0 keeps ``hdrN_ready`` low. The first access
+  after release, at edge *k* + 10 or later, reads or writes the register as
+  at any other time.
+
+``REVISION`` reads 0x0201 in release 2.1. A write to it completes with
+SLVERR and has no effect.
 
 5 Lookups
 =========
