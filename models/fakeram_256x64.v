@@ -2,6 +2,19 @@
 // fakeram_256x64.v : simulation model of the 256x64 single-port macro
 // ----------------------------------------------------------------------------
 
+// A testbench flips stored bits through this package rather than by instance
+// name, since the macro's name differs between the RTL and the netlists.
+package fakeram_errors;
+
+  bit        armed   = 1'b0;
+  bit [7:0]  address = 8'd0;
+  bit [63:0] select  = 64'd0;
+  bit [63:0] match   = 64'd0;
+  bit [63:0] flip    = 64'd0;
+  int        applied = 0;
+
+endpackage
+
 module fakeram_256x64 (
   output reg [63:0] rd_out,
   input      [63:0] wd_in,
@@ -36,6 +49,17 @@ module fakeram_256x64 (
           memory[word] <= {64{1'bx}};
         end
       end
+    end
+  end
+
+  // Stored-bit errors
+  // The word is found by the bits that select names, at the falling edge
+  // between two accesses of the macro.
+  always @(negedge clk) begin
+    if (fakeram_errors::armed &&
+        (memory[fakeram_errors::address] & fakeram_errors::select) === fakeram_errors::match) begin
+      memory[fakeram_errors::address] = memory[fakeram_errors::address] ^ fakeram_errors::flip;
+      fakeram_errors::applied         = fakeram_errors::applied + 1;
     end
   end
 
