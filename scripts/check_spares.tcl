@@ -8,6 +8,8 @@ set layout        $::env(SPARES_DEF)
 set record_file   $::env(SPARES_RECORD)
 set clusters_file $::env(SPARES_CLUSTERS)
 set report_file   $::env(SPARES_REPORT)
+set used_file     [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+set changed       [expr {$used_file ne ""}]
 set notes  {}
 set faults {}
 set incomplete [dict create]
@@ -49,16 +51,21 @@ proc finish {summary} {
 # rows of a record, numbers checked
 proc read_record {file header numbers} {
     set input [open $file]
-    set lines [lsearch -all -inline -not -glob [split [string trimright [read $input] \n] \n] "#*"]
+    set lines [split [string trimright [read $input] \n] \n]
     close $input
-    if {[lindex $lines 0] ne [join $header \t]} {
-        fault "[file tail $file] does not start with the header '$header'"
-        return {}
-    }
     set rows {}
-    set number 1
-    foreach line [lrange $lines 1 end] {
+    set number 0
+    set headed 0
+    foreach line $lines {
         incr number
+        if {[string match "#*" $line]} continue
+        if {!$headed} {
+            if {$line ne [join $header \t]} {
+                break
+            }
+            set headed 1
+            continue
+        }
         set fields [split $line \t]
         set parsed [expr {[llength $fields] == [llength $header]}]
         foreach column $numbers {
@@ -70,12 +77,21 @@ proc read_record {file header numbers} {
             fault "[file tail $file] line $number unparsed: '$line'"
         }
     }
+    if {!$headed} {
+        fault "[file tail $file] does not start with the header '$header'"
+        return {}
+    }
     return $rows
 }
 
 # ------------------------------------------------------------------ files
 lappend notes "spare check of $design in $layout" "record $record_file" "clusters $clusters_file"
-foreach file [list $layout $record_file $clusters_file] {
+set files [list $layout $record_file $clusters_file]
+if {$changed} {
+    lappend notes "used spares $used_file"
+    lappend files $used_file
+}
+foreach file $files {
     if {![file readable $file]} {
         fault "no file $file"
     }
@@ -104,6 +120,29 @@ foreach row [read_record $record_file {instance master cluster x_um y_um orient}
 }
 if {![dict size $members] || ![dict size $clusters]} {
     fault "the records hold [dict size $members] spares in [dict size $clusters] clusters"
+}
+
+# ------------------------------------------------------------------ used record
+# A changed level names the spares that its change used and, for each, the pins
+# that the change connected. Every other spare must stay as the stage left it.
+set used [dict create]
+if {$changed} {
+    foreach row [read_record $used_file {instance master cluster role pins} {}] {
+        lassign $row name master cluster role pins
+        set pins [split $pins ,]
+        if {![dict exists $members $name]} {
+            fault "used record names $name, not a spare of the stage record"
+        } elseif {[dict exists $used $name]} {
+            fault "used record repeats $name"
+        } elseif {$cluster ne [lindex [dict get $members $name] 1]} {
+            fault "used record puts $name in $cluster, the stage record in [lindex [dict get $members $name] 1]"
+        } elseif {[string trim $role] eq "" || ![llength $pins] || "" in $pins
+                  || [llength [lsort -unique $pins]] != [llength $pins]} {
+            fault "used record line of $name has no role, or an empty or repeated pin in '[join $pins ,]'"
+        } else {
+            dict set used $name [list $master $role $pins]
+        }
+    }
 }
 
 # ------------------------------------------------------------------ layout
@@ -167,6 +206,30 @@ foreach name [dict keys $spares] {
     }
 }
 
+dict for {name entry} $used {
+    lassign $entry master role pins
+    if {![dict exists $spares $name]} {
+        fault "used record names $name, which the layout does not hold"
+        dict unset used $name
+        continue
+    }
+    set placed [[[dict get $spares $name] getMaster] getName]
+    if {$master ne $placed} {
+        fault "used record gives $name as $master, placed as $placed"
+    }
+    set own {}
+    foreach term [[dict get $spares $name] getITerms] {
+        if {[$term getSigType] ni {POWER GROUND}} {
+            lappend own [[$term getMTerm] getName]
+        }
+    }
+    foreach pin $pins {
+        if {$pin ni $own} {
+            fault "used record lists $name/$pin, a pin that $placed does not have"
+        }
+    }
+}
+
 # ------------------------------------------------------------------ ties
 # A cluster's tie nets are taken from its tie cells' outputs, so that a tie net
 # of another name is reported once and not again at every input on it.
@@ -182,19 +245,32 @@ foreach cluster [dict keys $clusters] {
                 set net [$term getNet]
             }
         }
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL"} {
+            if {[dict exists $used $tie]} {
+                fault "used tie cell $tie drives nothing"
+            }
+            continue
+        }
         if {[$net getName] ne "spare_${cluster}_$side"} {
             fault "tie cell $tie drives [$net getName], not the net spare_${cluster}_$side"
         }
         dict set tie_nets $cluster $side $net
+        set loads {}
         foreach term [$net getITerms] {
             set owner [[$term getInst] getName]
             if {$owner eq $tie} continue
             if {[dict exists $members $owner] && [string match spare_${cluster}_* $owner] && [$term isInputSignal]} continue
-            fault "tie net [$net getName] reaches $owner/[[$term getMTerm] getName]"
+            lappend loads "tie net [$net getName] reaches $owner/[[$term getMTerm] getName]"
         }
         foreach port [$net getBTerms] {
-            fault "tie net [$net getName] reaches port [$port getName]"
+            lappend loads "tie net [$net getName] reaches port [$port getName]"
+        }
+        if {![dict exists $used $tie]} {
+            foreach text $loads {
+                fault $text
+            }
+        } elseif {![llength $loads]} {
+            fault "used tie cell $tie reaches only spare inputs of $cluster"
         }
     }
 }
@@ -209,51 +285,120 @@ dict for {name inst} $spares {
     if {[dict exists $tie_nets $named $side]} {
         set tie [dict get $tie_nets $named $side]
     }
+    set changes [dict create]
+    set pins    [expr {[dict exists $used $name] ? [lindex [dict get $used $name] 2] : {}}]
     foreach term [$inst getITerms] {
         if {[$term getSigType] in {POWER GROUND}} continue
-        set pin "$name/[[$term getMTerm] getName]"
+        set pin_name [[$term getMTerm] getName]
+        set pin      "$name/$pin_name"
+        set listed   [expr {$pin_name in $pins}]
         set net [$term getNet]
         set net_name [expr {$net eq "NULL" ? "nothing" : [$net getName]}]
         if {[$term isOutputSignal] && $net ne "NULL"} {
-            breaks $cluster "spare output $pin drives $net_name"
+            dict set changes $pin_name "spare output $pin drives $net_name"
+            if {$listed && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                fault "used output $pin drives $net_name, which has no load"
+            }
         } elseif {[$term isInputSignal] && ($tie eq "NULL" || $net ne $tie)} {
-            breaks $cluster "spare input $pin is tied to $net_name, not to the $side tie of $named"
+            dict set changes $pin_name "spare input $pin is tied to $net_name, not to the $side tie of $named"
+            if {$listed && $net eq "NULL"} {
+                fault "used input $pin is unconnected"
+            }
+        } elseif {$listed} {
+            fault "used pin $pin is still [expr {$net eq "NULL" ? "unconnected" : "on $net_name"}]"
+        }
+    }
+
+    # faults by mode
+    if {!$changed} {
+        dict for {pin_name text} $changes {
+            breaks $cluster $text
+        }
+    } elseif {![dict exists $used $name]} {
+        if {[dict size $changes]} {
+            breaks $cluster "used spare outside the used record, [join [dict values $changes] {, }]"
+        }
+    } else {
+        dict for {pin_name text} $changes {
+            if {$pin_name ni $pins} {
+                fault "pin not listed as used, $text"
+            }
         }
     }
 }
 
 # ------------------------------------------------------------------ masters and clusters
+set used_counts    [dict create]
+set used_clusters  [dict create]
+set used_area      0.0
+dict for {name entry} $used {
+    set master [[dict get $spares $name] getMaster]
+    dict incr used_counts [$master getName]
+    dict lappend used_clusters [lindex [dict get $members $name] 1] $name
+    set used_area [expr {$used_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
 lappend notes "[dict size $clusters] clusters, [dict size $spares] spare cells"
+if {$changed} {
+    lappend notes [format "  %-22s %6s %6s %6s %9s" master stage placed used remaining]
+}
 dict for {master count} [dict merge $spare_mix [dict create $spare_tie_high 1 $spare_tie_low 1]] {
     set found [expr {[dict exists $counts $master] ? [dict get $counts $master] : 0}]
-    lappend notes [format "  %-22s %4d of %d" $master $found [expr {$count * [dict size $clusters]}]]
+    set taken [expr {[dict exists $used_counts $master] ? [dict get $used_counts $master] : 0}]
+    if {$changed} {
+        lappend notes [format "  %-22s %6d %6d %6d %9d" $master [expr {$count * [dict size $clusters]}] \
+                           $found $taken [expr {$found - $taken}]]
+    } else {
+        lappend notes [format "  %-22s %4d of %d" $master $found [expr {$count * [dict size $clusters]}]]
+    }
     if {$found == 0} {
         fault "no $master among the spares"
     }
 }
 
+# A cluster with a used member is not complete, though its other spares remain.
 set centres {}
 dict for {cluster centre} $clusters {
     lassign $centre x y
+    set state {}
+    if {[dict exists $used_clusters $cluster]} {
+        lappend state "used [join [lsort [dict get $used_clusters $cluster]] {, }]"
+    }
     if {[dict exists $incomplete $cluster]} {
-        lappend notes [format "  %s at %8.3f %8.3f incomplete: %s" $cluster $x $y [join [dict get $incomplete $cluster] {, }]]
+        lappend state "incomplete: [join [dict get $incomplete $cluster] {, }]"
+    }
+    if {[llength $state]} {
+        lappend notes [format "  %s at %8.3f %8.3f %s" $cluster $x $y [join $state {, }]]
     } else {
         lappend notes [format "  %s at %8.3f %8.3f complete" $cluster $x $y]
         lappend centres [list $cluster $x $y]
     }
 }
+if {$changed} {
+    lappend notes "spares used [dict size $used], remaining [expr {[dict size $spares] - [dict size $used]}],\
+                   complete clusters [llength $centres] of [dict size $clusters]"
+}
 
 # ------------------------------------------------------------------ area
 set share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0}]
 lappend notes [format "spare area %.2f um2, %.2f%% of %.1f um2 of placed cells" $spare_area [expr {100 * $share}] $cell_area]
-if {$share < 0.015 || $share > 0.040} {
+if {$changed} {
+    set remaining_area [expr {$spare_area - $used_area}]
+    lappend notes [format "remaining spare area %.2f um2, %.2f%% of placed cells" $remaining_area \
+                       [expr {$cell_area > 0 ? 100 * $remaining_area / $cell_area : 0}]]
+} elseif {$share < 0.015 || $share > 0.040} {
     fault [format "spare area share %.2f%% lies outside 1.5%% to 4.0%%" [expr {100 * $share}]]
 }
 
 # ------------------------------------------------------------------ reach
 # Distances count to complete clusters only. Each cluster alone reaches some row
-# sites, so a single broken cluster mostly fails the reach as well.
-if {![llength $centres] || ![llength $function]} {
+# sites, so a single broken cluster mostly fails the reach as well. On a changed
+# level the reach and the area are figures, since their limits hold for an
+# all-layer base.
+if {$changed && ![llength $centres] && [llength $function]} {
+    set reach_text "no reach"
+    lappend notes "[llength $function] cells of the function, no complete cluster"
+} elseif {![llength $centres] || ![llength $function]} {
     fault "no reach: [llength $centres] complete clusters, [llength $function] cells of the function"
     set reach_text "no reach"
 } else {
@@ -278,13 +423,24 @@ if {![llength $centres] || ![llength $function]} {
         }
     }
     set reach_text [format "worst reach %.2f um, %s to %s" $worst $worst_cell $worst_cluster]
-    lappend notes "[llength $function] cells of the function, $reach_text, limit $spare_reach um"
-    if {$worst > $spare_reach} {
+    if {$changed} {
+        lappend notes "[llength $function] cells of the function, $reach_text, no limit on a changed level"
+    } else {
+        lappend notes "[llength $function] cells of the function, $reach_text, limit $spare_reach um"
+    }
+    if {!$changed && $worst > $spare_reach} {
         fault [format "%s lies %.2f um from the nearest complete cluster %s, over %.1f um" \
                    $worst_cell $worst $worst_cluster $spare_reach]
     }
 }
 
 # ------------------------------------------------------------------ verdict
-finish [format "%d clusters, %d spares, %.2f%% of cell area, %s" \
-            [dict size $clusters] [dict size $spares] [expr {100 * $share}] $reach_text]
+if {$changed} {
+    set summary [format "changed level, spares used %d, remaining %d, complete clusters %d, %.2f%% of cell area, %s" \
+                     [dict size $used] [expr {[dict size $spares] - [dict size $used]}] [llength $centres] \
+                     [expr {100 * $share}] $reach_text]
+} else {
+    set summary [format "%d clusters, %d spares, %.2f%% of cell area, %s" \
+                     [dict size $clusters] [dict size $spares] [expr {100 * $share}] $reach_text]
+}
+finish $summary

@@ -41,6 +41,10 @@ $(error NETLIST_STAGE must be final or placed)
 endif
 
 NETLISTS      := $(BANK_NETLIST) $(TOP_NETLIST)
+
+# RTL of the four-state run and sources of the bench, which an ECO replaces
+FOUR_STATE_RTL ?= $(TOP_RTL)
+BENCH_FILES   ?= tb/fqr_model.sv tb/fqr_tb.sv
 PARASITICS    := $(BANK_SPEF_SS) $(BANK_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF)
 
 # The placed views, which a rule below makes, are always prerequisites. Other
@@ -116,9 +120,9 @@ scan-shift-top: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tests/scan/scan_shift.
 # ------------------------------------------------------------------ four-state
 four-state: four-state-rtl four-state-netlist
 
-four-state-rtl: $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv
+four-state-rtl: $(CELL_MODELS) $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv
 	@mkdir -p $(VERIFY)/fourstate
-	@printf '%s\n' $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv \
+	@printf '%s\n' $(CELL_MODELS) $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv \
 	    > $(VERIFY)/fourstate/rtl.f
 	@$(call simulate,fourstate_tb,$(VERIFY)/fourstate/rtl.f,,$(VERIFY)/fourstate/rtl.log); \
 	$(call judge,FOUR-STATE,$(VERIFY)/fourstate/rtl.log,RTL)
@@ -133,10 +137,10 @@ four-state-netlist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tests/fourstate/fo
 # ------------------------------------------------------------------ BIST
 # The project bench checks the control outputs from power-up on, as its sign-off
 # run does, so it starts from random values in place of unknowns.
-netlist-bist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tb/fqr_model.sv tb/fqr_tb.sv
+netlist-bist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) $(BENCH_FILES)
 	$(call require,BENCH,$(NETLISTS))
 	@mkdir -p $(VERIFY)/bist
-	@printf '%s\n' $(GATE_MODELS) $(NETLISTS) tb/fqr_model.sv tb/fqr_tb.sv > $(VERIFY)/bist/netlist.f
+	@printf '%s\n' $(GATE_MODELS) $(NETLISTS) $(BENCH_FILES) > $(VERIFY)/bist/netlist.f
 	@$(call simulate,fqr_tb,$(VERIFY)/bist/netlist.f,$(TWO_STATE) +test=bist,$(VERIFY)/bist/netlist.log); \
 	$(call judge,BENCH,$(VERIFY)/bist/netlist.log,+test=bist on $(NETLISTS))
 
@@ -163,11 +167,13 @@ vt-share: $(call inputs,$(NETLISTS))
 
 # ------------------------------------------------------------------ spare cells
 # Each level's routed spares against the record of the stage that placed them.
+# SPARES_USED is cleared so that a record of used spares meant for a changed level
+# never switches the 2.0 levels out of the all-layer mode.
 spare-report: $(BANK)/final.odb $(TOP)/final.odb scripts/check_spares.tcl
 	@mkdir -p $(VERIFY)/spares
 	@for level in fqr_bank fqr_top; do \
 	    results=$(BUILD)/$$level; \
-	    DESIGN=$$level RESULTS=$$results PARTITION_VIEWS="$(PARTITION)" SPARES_DEF=$$results/final.def \
+	    DESIGN=$$level RESULTS=$$results PARTITION_VIEWS="$(PARTITION)" SPARES_USED= SPARES_DEF=$$results/final.def \
 	        SPARES_RECORD=$$results/spares.tsv SPARES_CLUSTERS=$$results/spare_clusters.tsv \
 	        SPARES_REPORT=$(VERIFY)/spares/$$level.txt \
 	        openroad -exit scripts/check_spares.tcl > $(VERIFY)/spares/$$level.log 2>&1; \
