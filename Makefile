@@ -380,3 +380,4 @@ clean:
 include scripts/check.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk
+include scripts/eco.mk
