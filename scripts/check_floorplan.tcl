@@ -31,9 +31,12 @@ set macros {}
 set partitions {}
 set cells {}
 set spares {}
+set fill 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getName] eq "fqr_bank"} {
+    if {[$master getName] in $fill_cells} {
+        incr fill
+    } elseif {[$master getName] eq "fqr_bank"} {
         lappend partitions $inst
     } elseif {[$master isBlock]} {
         lappend macros $inst
@@ -47,13 +50,16 @@ lassign [box_um $die] die_x0 die_y0 die_x1 die_y1
 
 # ------------------------------------------------------------------ utilization
 # The start utilization counts the function's cells, and the spares fill free
-# sites after placement.
+# sites after placement. A routed layout's fill is left out too.
 set spare_area 0.0
 foreach spare $spares {
     set box [$spare getBBox]
     set spare_area [expr {$spare_area + [microns [$box getDX]] * [microns [$box getDY]]}]
 }
 lappend notes [format "%d spare cells of %.1f um2 left out of the utilization" [llength $spares] $spare_area]
+if {$fill > 0} {
+    lappend notes "$fill fill cells of a routed layout left out of the utilization"
+}
 set cell_area 0.0
 foreach cell $cells {
     set box [$cell getBBox]

@@ -105,3 +105,27 @@ $(ECO)/final/gds.stamp: $(ECO)/final.odb $(VIEWS)/fqr_bank.gds flow/stream.py FO
 	$(stamp)
 $(ECO)/final/fqr_top.gds: $(ECO)/final/gds.stamp
 	$(call stream,$(ECO)/final.def,fqr_top,$(PLATFORM)/lef/fakeram7_64x256.lef $(VIEWS)/fqr_bank.lef,$(VIEWS)/fqr_bank.gds)
+
+# ------------------------------------------------------------------ own checks
+# The project's checks on the ECO's final netlist with the 2.0 partition, the
+# patched RTL and bench, in a folder of their own. The floorplan check reads the
+# ECO's final DEF, whose placement is that of 2.0, and the spare report runs in its
+# mode for a changed level.
+eco-own-checks: $(ECO)/final/fqr_top.spef $(ECO_SOURCE)/applied
+	@$(MAKE) --no-print-directory scan-shift four-state netlist-bist flat-timing vt-share \
+	    VERIFY=$(ECO_VERIFY) TOP_NETLIST=$(ECO)/final/fqr_top.v \
+	    TOP_SPEF_SS=$(ECO)/final/fqr_top.spef TOP_SPEF_FF=$(ECO)/final/fqr_top.spef \
+	    FOUR_STATE_RTL="$(ECO_RTL)" BENCH_FILES="$(ECO_SOURCE)/tb/fqr_model.sv $(ECO_SOURCE)/tb/fqr_tb.sv"
+	@$(MAKE) --no-print-directory eco-check-floorplan eco-spare-report
+
+eco-check-floorplan: $(ECO)/final.odb
+	@DESIGN=fqr_top RESULTS=$(ECO) PARTITION_VIEWS="$(PARTITION)" \
+	    FLOORPLAN_DEF=$(ECO)/final.def openroad -exit scripts/check_floorplan.tcl
+
+eco-spare-report: $(ECO)/final.odb scripts/check_spares.tcl
+	@mkdir -p $(ECO_VERIFY)/spares
+	@DESIGN=fqr_top RESULTS=$(ECO) PARTITION_VIEWS="$(PARTITION)" SPARES_USED=$(ECO)/used_spares.tsv \
+	    SPARES_DEF=$(ECO)/final.def SPARES_RECORD=$(TOP)/spares.tsv SPARES_CLUSTERS=$(TOP)/spare_clusters.tsv \
+	    SPARES_REPORT=$(ECO_VERIFY)/spares/fqr_top.txt \
+	    openroad -exit scripts/check_spares.tcl > $(ECO_VERIFY)/spares/fqr_top.log 2>&1; \
+	$(call judge,SPARES,$(ECO_VERIFY)/spares/fqr_top.log,fqr_top $(ECO)/final.def)
