@@ -351,16 +351,19 @@ check-floorplan: $(BANK)/placed.odb $(TOP)/placed.odb
 # sign-off early run, the same as continuous integration's
 early: check-early
 
-# Both levels from the RTL to GDS, and then sign-off of each, the partition first.
+# Both levels from the RTL to GDS and the release 2.1 ECO on the top, and then
+# sign-off of each, the partition first.
 # The top's run is made even when the partition's fails, and make fails after it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-signoff: all power-bank power-top
+signoff: all power-bank power-top eco-gds eco-masks
 	@status=0; \
 	signoff run signoff/fqr_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fqr_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/fqr_top_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 # Partition through the first placement and scan stitch, with the flow's own checks

@@ -38,6 +38,13 @@ changed plan, the sign-off command's notes and the kit's cell views, found
 S-1 to S-3. The testbench case that S-3 asked for then found S-3.a in the
 RTL (section 3.5).
 
+Release 2.1 adds ``PORT_ENABLE`` and ``REVISION`` to the control map as a
+change in metal and via layers only, wired from the 2.0 top's spares. An
+independent review of the change, from the requirements, the changed plan,
+the specifications' sections on resets, the register map, the floorplan and
+the spares, and the RTL of ``control``, ``ingress`` and the top, found M-1 to
+M-3 (section 3.6).
+
 The fixes are part of the Design Specification, and the sections cited in the
 table of section 3 are sections of that document.
 
@@ -655,6 +662,68 @@ lanes of the clear, and found them sound.
      - ``+test=ctl_reset`` at *A* = *a*, which failed in both phases on the
        RTL before the fix
      - passed (sign-off bench and gatesim items of both levels, R12)
+
+3.6 Release 2.1: Port Enable and Revision
+-----------------------------------------
+
+The review also worked a clear and a set of a port in both ``ctl_clk``
+phases, BIST with a port off, a write while the core initializes, the
+``REVISION`` decode, scan with used spare registers and the routes from
+``control`` to the spine centre, and found them sound.
+
+.. list-table:: Findings on release 2.1
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - M-1
+     - The cone method of release 1.1 keeps the old cone and selects at the
+       register's input. For ``ready``, whose next state is the enable AND
+       the occupancy compare, that select follows the grant, the occupancy
+       sum and the compare. A spare AO21x1 at the slow corner, with the wire
+       to a cluster up to 25 um away, takes 50 to 70 ps, more than the top's
+       worst setup margin on that cycle, and a metal-only change can neither
+       size nor swap the gate.
+     - serious
+     - The point of change of a register is the deepest net of its own cone
+       whose replacement gives the new next state. For each ready register
+       that is the enable term at the first gate of its cone, which takes the
+       AND of the enable and the port's bit (Design Specification, section
+       13.2).
+     - worst paths through each ready register, and the top's setup at
+       sign-off of ``fqr_top_eco2``
+     - @M1@
+   * - M-2
+     - The plan sent the enables to the ingress fence at the west end of the
+       central channel. The ready registers sit in the spine centre beside
+       their FIFO state, and ``hdrN_ready`` already spends 352 ps of its
+       455 ps on the channel wire, so a gate in the fence would add a round
+       trip of about 186 um to each ready register's input.
+     - medium
+     - The gates and the enable registers come from the clusters of the
+       spine centre, next to the ready registers (Design Specification,
+       section 13.3).
+     - the picture of the used spares and their wires, and the slack of
+       each enable path in the record
+     - @M2@
+   * - M-3
+     - With ``PORT_ENABLE`` in the control domain, a control reset alone
+       returns it to 0xF a few edges after it is sampled, and a port that
+       software closed accepts headers for about 15 cycles until the first
+       transfer after the reset, against the rule that a control reset
+       leaves lookups undisturbed.
+     - medium
+     - ``PORT_ENABLE`` is four ``clk`` registers that the core reset sets to
+       0xF, loaded by a one-cycle request from a ``ctl_clk`` register that
+       the control reset clears (Interface Specification, section 4.4).
+     - ``+test=port_enable_resets``, control reset alone with a port off in
+       both phases, with an access in the first cycle after release
+     - @M3@
 
 4 Status
 ========

@@ -15,7 +15,7 @@ ECO_LIBS     := $(CELL_LIBS) $(NLDM)/fakeram7_64x256.lib $(VIEWS)/fqr_bank_SS.li
 ECO_RTL       = $(sort $(wildcard $(ECO_SOURCE)/rtl/common/*.v $(ECO_SOURCE)/rtl/top/*.v $(ECO_SOURCE)/rtl/bank/*.v))
 ECO_VERIFY   := $(BUILD)/verification/fqr_top_eco2
 
-.PHONY: eco-source eco-synth eco-cones eco-route eco-gds eco eco-own-checks eco-check-floorplan \
+.PHONY: eco-source eco-synth eco-cones eco-route eco-gds eco eco-own-checks eco-check-floorplan eco-picture eco-masks eco-paths \
         eco-spare-report
 
 eco: eco-gds
@@ -129,3 +129,30 @@ eco-spare-report: $(ECO)/final.odb scripts/check_spares.tcl
 	    SPARES_REPORT=$(ECO_VERIFY)/spares/fqr_top.txt \
 	    openroad -exit scripts/check_spares.tcl > $(ECO_VERIFY)/spares/fqr_top.log 2>&1; \
 	$(call judge,SPARES,$(ECO_VERIFY)/spares/fqr_top.log,fqr_top $(ECO)/final.def)
+
+# ------------------------------------------------------------------ picture
+# The used spares and the nets routed again, for the documents.
+eco-picture: $(ECO)/final.odb flow/picture.tcl
+	@mkdir -p doc/images
+	@echo "picture fqr_top ECO: spares and new wires"
+	@DESIGN=fqr_top RESULTS=$(ECO) STAGE=final VIEW=eco IMAGE=eco.png RESOLUTION=0.25 \
+	    IMAGE_PATH=doc/images/fqr_top_eco2.png PARTITION_VIEWS="$(PARTITION)" \
+	    QT_QPA_PLATFORM=offscreen openroad -gui -exit flow/picture.tcl > $(ECO)/picture_eco.log 2>&1 \
+	    || { tail -20 $(ECO)/picture_eco.log; exit 1; }
+
+# ------------------------------------------------------------------ masks
+# The layers whose shapes differ from the 2.0 GDS, for the record. The script
+# fails on a changed instance or a changed layer below the first metal.
+eco-masks: $(ECO)/masks.txt
+
+$(ECO)/masks.txt: $(ECO)/final/fqr_top.gds $(TOP)/final/fqr_top.gds scripts/mask_diff.py
+	@echo "masks of the ECO against 2.0"
+	@python3 -B scripts/mask_diff.py $(TOP)/final/fqr_top.gds $(ECO)/final/fqr_top.gds \
+	    $(PLATFORM)/KLayout/asap7.lyp $@ > $(ECO)/masks.log 2>&1 || { tail -20 $(ECO)/masks.log; exit 1; }
+
+# ------------------------------------------------------------------ paths
+# Slack into and out of each used spare register and each ready register.
+eco-paths: $(ECO)/eco_paths.txt
+
+$(ECO)/eco_paths.txt: $(ECO)/final.odb scripts/eco_paths.tcl
+	$(call eco_layout,scripts/eco_paths.tcl,paths)

@@ -19,6 +19,7 @@ SPARE = re.compile(r"^spare_(c\d+)_")
 SUBSTITUTION_DEPTH = 6
 TAP_REACH = 15.0
 BUFFER_REACH = 12.0
+LONG_NET = 70.0
 PARTNERS = 12
 CANDIDATE_LIMIT = 300
 
@@ -531,6 +532,10 @@ def assign(gates, fixed_points, free, places):
     return choice
 
 
+def pin_of(pins, net):
+    return next(pin for pin, value in pins.items() if value == net)
+
+
 # ------------------------------------------------------------------ main
 def main():
     parser = argparse.ArgumentParser(description="Changed register cones mapped onto spare cells")
@@ -884,6 +889,35 @@ def main():
             for user, pin in taps[net]:
                 gates[user][1][pin] = output
         direct_taps = sorted(set(taps) - set(placed_taps))
+
+        # A net of the patch whose pins span more than LONG_NET is driven through
+        # a strong spare buffer beside its driver, since the spare gates are of
+        # the smallest drive and a long wire would break the slew limit.
+        long_nets = []
+        for name in sorted(gates):
+            master, pins = gates[name]
+            output = pins.get("Y") or pins.get("QN")
+            if output is None or master.startswith("BUFx4") or name.startswith("long_"):
+                continue
+            loads = [(other, pin) for other, (_, other_pins) in gates.items() for pin, value in other_pins.items()
+                     if value == output and pin not in ("Y", "QN")]
+            points = [places[choice[name]]] + [places[choice[other]] for other, _ in loads]
+            points += fixed_points.get(output, [])
+            if half_perimeter(points) <= LONG_NET:
+                continue
+            origin = places[choice[name]]
+            options = [spare for master_name in ("BUFx4_ASAP7_75t_R", "BUFx2_ASAP7_75t_R")
+                       for spare in free.get(master_name, []) if spare not in taken]
+            if not options:
+                raise EcoError(f"no free spare buffer is left for the long net {output}")
+            spare = min(options, key=lambda other: (distance(origin, places[other]),
+                                                    not spare_masters[other].startswith("BUFx4")))
+            taken.add(spare)
+            local = f"{output}_local"
+            gates[f"long_{output}"] = (spare_masters[spare], {"A": local, "Y": output})
+            choice[f"long_{output}"] = spare
+            pins[pin_of(pins, output)] = local
+            long_nets.append(output)
         nets_of = {name: list(pins.values()) for name, (master, pins) in gates.items()}
 
         # patched netlist for the proof: the used spares rewired in place
@@ -972,6 +1006,9 @@ def main():
         handle.write(f"taps far from their drivers with no spare buffer within {BUFFER_REACH} um: "
                      f"{len(direct_taps)}\n")
         handle.writelines(f"  {net}\n" for net in direct_taps)
+        handle.write(f"nets of the patch longer than {LONG_NET} um, driven through a spare buffer: "
+                     f"{len(long_nets)}\n")
+        handle.writelines(f"  {net}\n" for net in long_nets)
         handle.write(f"estimated wire length (half perimeter): {length:.1f} um\n")
         handle.write("proof of each register's next state against the new netlist:\n")
         handle.writelines(f"  {line}\n" for line in attempts)

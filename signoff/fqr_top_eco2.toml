@@ -94,8 +94,8 @@ except = ["spare_c05_sdfhx1_2", "spare_c06_sdfhx1_1", "spare_c08_sdfhx1_1", "spa
 reason = "the change uses nine spare registers, tied and outside the tree in 2.0, as the new registers of the port enable (four data registers and the write request on ctl_clk, four enables on clk), each clocked from the leaf net of the nearest register of its clock"
 
 # No cell may be added, removed, moved or resized. The patch of scripts/eco_spares.py
-# connects 259 spare pins, joins nine spare registers to clock leaf nets and scan
-# chains, and moves 15 input pins of 2.0 cells, which changes the pins of 183
+# connects 279 spare pins, joins nine spare registers to clock leaf nets and scan
+# chains, and moves 15 input pins of 2.0 cells, which changes the pins of 193
 # nets (build/fqr_top_eco2/eco_nets.tsv). Every other net is held while these are
 # routed, so none moves beside them. A tenth more covers a round of timing repair
 # with further spare buffers.
@@ -117,4 +117,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 200
+max    = 212
