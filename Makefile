@@ -382,5 +382,5 @@ clean:
 
 include scripts/check.mk
 include scripts/own_checks.mk
-include scripts/handoff.mk
 include scripts/eco.mk
+include scripts/handoff.mk
