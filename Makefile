@@ -380,7 +380,7 @@ $(BANK)/stitch_functional.v: $(BANK)/stitch.odb flow/netlist.tcl
 clean:
 	rm -rf $(BANK) $(TOP)
 
+include scripts/eco.mk
 include scripts/check.mk
 include scripts/own_checks.mk
-include scripts/eco.mk
 include scripts/handoff.mk
