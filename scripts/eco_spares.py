@@ -901,9 +901,9 @@ def main():
                 continue
             loads = [(other, pin) for other, (_, other_pins) in gates.items() for pin, value in other_pins.items()
                      if value == output and pin not in ("Y", "QN")]
-            points = [places[choice[name]]] + [places[choice[other]] for other, _ in loads]
-            points += fixed_points.get(output, [])
-            if half_perimeter(points) <= LONG_NET:
+            span = [places[choice[name]]] + [places[choice[other]] for other, _ in loads]
+            span += fixed_points.get(output, [])
+            if half_perimeter(span) <= LONG_NET:
                 continue
             origin = places[choice[name]]
             options = [spare for master_name in ("BUFx4_ASAP7_75t_R", "BUFx2_ASAP7_75t_R")
