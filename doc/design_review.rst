@@ -697,7 +697,8 @@ phases, BIST with a port off, a write while the core initializes, the
        13.2).
      - worst paths through each ready register, and the top's setup at
        sign-off of ``fqr_top_eco2``
-     - @M1@
+     - passed (sign-off of ``fqr_top_eco2``, setup +43.2 ps; each ready
+       register's slack within 1.9 ps of 2.0, R14)
    * - M-2
      - The plan sent the enables to the ingress fence at the west end of the
        central channel. The ready registers sit in the spine centre beside
@@ -710,7 +711,8 @@ phases, BIST with a port off, a write while the core initializes, the
        section 13.3).
      - the picture of the used spares and their wires, and the slack of
        each enable path in the record
-     - @M2@
+     - passed (``fqr_top_eco2.png``; enable paths with 330 to 409 ps of
+       setup slack at SS, R14)
    * - M-3
      - With ``PORT_ENABLE`` in the control domain, a control reset alone
        returns it to 0xF a few edges after it is sampled, and a port that
@@ -723,7 +725,7 @@ phases, BIST with a port off, a write while the core initializes, the
        the control reset clears (Interface Specification, section 4.4).
      - ``+test=port_enable_resets``, control reset alone with a port off in
        both phases, with an access in the first cycle after release
-     - @M3@
+     - passed (sign-off bench and gatesim items of ``fqr_top_eco2``, R14)
 
 4 Status
 ========

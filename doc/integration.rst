@@ -178,9 +178,11 @@ Design Specification, section 9.9.
 The views that chip integration receives are listed below. ``make handoff``
 builds them from the signed-off databases of both levels into one folder a
 level, ``build/handoff/fqr_bank/`` and ``build/handoff/fqr_top/``, and none of
-them is committed. The views of release 2.0 come from the release 2.0
-databases of both levels, spare tables included. Those of release 1.0 and
-1.1 are built by ``make handoff`` at their commits, a70009b and b5d7800.
+them is committed. The views of release 2.1 come from the metal-only ECO's
+database for the top and from the release 2.0 database for the partition,
+spare tables included, with a table of the spares that the ECO used. Those of
+release 2.0 are built by ``make handoff`` at its commit, f8f6a6e, and those
+of release 1.0 and 1.1 at theirs, a70009b and b5d7800.
 
 .. table:: Hand-off views
 
@@ -196,6 +198,8 @@ databases of both levels, spare tables included. Those of release 1.0 and
    SDC            ``fqr_bank``, ``fqr_top``   constraints of the modes func and shift                built
    Spare table    ``fqr_bank``, ``fqr_top``   instance, master, cluster, location and orientation    built
                                               of every spare cell (release 2.0)
+   Used spares    ``fqr_top``                 instance, master, cluster, function and connected      built
+                                              pins of each spare that release 2.1 used
    ============== =========================== ====================================================== ==========
 
 The kit has one set of extraction rules, so each level is extracted once and
@@ -230,6 +234,8 @@ once by the tool that consumes it (``make handoff-check``):
 * The project's spare report reads each spare table in place of the record
   of the layout stage, against the level's final DEF, and must find every
   spare where the table puts it, with its inputs tied and its output open.
+  The top's is read in the mode for a changed level with the table of used
+  spares, which must name every spare whose pins left their ties.
 
 .. table:: Read-back of the release 2.0 hand-off views, worst slack in ps
 
@@ -285,13 +291,58 @@ that each new wire stays short. It moves each chosen spare's inputs from the
 tie nets to the function's nets, connects its open output, and routes only
 the changed nets again, with the cells, the base layers
 and every other net left as they are. A register takes its clock from a leaf
-net of the clock tree near it, and its scan input and enable stay tied, since
-spare registers are outside the chains. An AND or OR gate is made from an
+net of the clock tree near it and joins the scan chain of the register whose
+leaf it takes, behind it, so that the scan stays full; the chains of such a
+release are one bit longer for each register used. An AND or OR gate is made from an
 AND-OR or OR-AND gate with one input left on a tie, and a 2:1 multiplexer
 from the AO32 with its third AND input on the high tie and the cluster's
 inverter on the select. The spares that a change uses leave the spare table,
 which the chip team keeps with the change. The change is then signed off
 with the base layers frozen. Spares that stay tied add leakage only.
+
+Release 2.1 is the first such change (Design Specification, section 13). At
+the chip's boundary nothing changes: the ports, the pins, the outline, the
+partition and the top's LEF keep their release 2.0 shapes, and the timing
+views are written again from the changed top with the same port budgets. The
+masks that change are those of the routing metals M1 to M7 and the vias V1
+to V6 between them; every base layer, the fill and the supply layers M8, V8
+and M9 keep their 2.0 shapes. The change uses 103 of the top's 486 spares,
+listed with what each now does in ``fqr_top_used_spares.tsv`` of the
+hand-off, and leaves the inventory below. Chains 0 to 15 of the top hold
+nine more registers in all, one in each chain that a used register joined.
+
+The spare inventory of the top after release 2.1 is listed below, from the
+spare report of the release 2.1 layout (record R14).
+
+.. table:: Spares of the top before and after release 2.1
+
+   ==================== ====== ====== =========
+   Master               2.0    used   remaining
+   ==================== ====== ====== =========
+   INVx1                    54     17        37
+   NAND2x1                  54     20        34
+   NOR2x1                   54     18        36
+   AO21x1                   27      6        21
+   AOI21x1                  27      0        27
+   OA21x2                   27     10        17
+   OAI21x1                  27      1        26
+   AO32x1                   27      0        27
+   XOR2x2                   27      1        26
+   BUFx2                    27     11        16
+   BUFx4                    27     10        17
+   SDFHx1                   54      9        45
+   TIEHIx1                  27      0        27
+   TIELOx1                  27      0        27
+   all                     486    103       383
+   ==================== ====== ====== =========
+
+Fifteen of the 27 clusters are still complete: c10, c12, c13, c15, c16 and
+c18 to c27, in the spine centre, the north half of the spine and the
+channels. The change took most of clusters c01 to c09 and c11, c14 and c17,
+so a later change near ``control`` and the south pins finds few spares
+there, and the worst distance from a cell of the function to a complete
+cluster is now 155 um (the spare report gives it as a figure only, since the
+25 um reach is a bar of an all-layer release).
 
 11 Known Limitations
 ====================

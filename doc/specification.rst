@@ -1284,7 +1284,10 @@ in the testbench with the number of the finding.
    ``+test=maintenance``   way writes against later lookups, re-insert after a migration
    ``+test=migration``     migrations under traffic, waiting and refused migrations
    ``+test=scrub``         scrub results and its bound under concentrated traffic
-   ``+test=ecc``           single and double errors, in every way of one set
+   ``+test=ecc``           single and double errors, in every way of one set, then a sweep of
+                           stored-bit errors: each of the 64 bits of a word, single and
+                           double, in every way of one set of each bank, put in through the
+                           way macros' model, with each result and ``ECC_COUNT`` checked
    ``+test=bist``          BIST in mid-traffic and with injected faults
    ``+test=core_reset``    ``rst_n`` alone in mid-traffic, access after release
    ``+test=ctl_reset``     ``ctl_rst_n`` alone in mid-traffic, access after release, a
@@ -1298,21 +1301,23 @@ branches (360 of 361) over all runs at the top, and every line and branch of
 the partition. The branch that no run reaches is the default arm of the state
 case in ``bist_top``, which no input can reach, since the state register is
 loaded only with its five defined codes. Of the mutants that the sign-off
-command draws, the bench catches 29 of 30 over all modules and 19 of 20 in
-control logic at the partition, and 28 of 30 and 17 of 20 at the top (the
-function checks of continuous integration on commit 53d7c37; the release
-runs of record R13 report the same survivors). The survivors
-are listed below with the reason why no test of the ports and registers can
-catch them.
+command draws, the bench catches 30 of 30 over all modules and 19 of 20 in
+control logic at the partition, and 28 of 30 and 17 of 20 at the top (record
+R14). The sweep of stored-bit errors was added for release 2.1: before it,
+the error field of an insert flipped only stored bits 20 and 21, and a
+mutant of the syndrome column of data bit 11 in way 1 survived (the function
+checks of continuous integration on commit 53d7c37 and the release runs of
+record R13). The sweep reaches the stored words through a package of the
+macro model, ``fakeram_errors``, which flips named bits of the one word whose
+valid bit and key match, so the same bench runs on the RTL and the netlists
+without naming an instance. The survivors are listed below with the reason
+why no test of the ports and registers can catch them.
 
 .. table:: Surviving mutants
 
    ======= ================================================ =======================================================
    Level   Mutant                                           Reason
    ======= ================================================ =======================================================
-   bank    syndrome column of data bit 11 in way 1          the insert's error field flips only stored bit 20 (one
-                                                            error) or bits 20 and 21 (two), so no port can place an
-                                                            error on bit 11
    bank    ``bank_bist`` done register inverted             BIST ends one cycle later, within the bound of section
                                                             9.6, which fixes no exact duration
    top     inject mask loaded while start is low (two       the mask changes only at a start from idle or at
@@ -1708,3 +1713,295 @@ netlist, which holds none.
 
 The figures of both levels with their spares are those of record R12.
 
+
+13 Release 2.1: Port Enable and Revision
+========================================
+
+13.1 Change
+-----------
+
+Release 2.1 adds ``PORT_ENABLE`` and ``REVISION`` to the control map
+(Interface Specification, sections 4.2 and 4.4). A port whose bit is 0 holds
+``hdrN_ready`` low, so a NIC can take one source port out of service while the
+others run. The change is made in metal and via layers only, on the routed
+release 2.0 top, from its spare cells. ``fqr_bank`` is unchanged, and the top
+uses its release 2.0 views.
+
+The write is decoded in ``control`` on ``ctl_clk``. A request register, which
+the control reset clears, holds the write for one ``ctl_clk`` cycle, and its
+output is gated with the early copy of the control reset, as the clear of
+``ECC_COUNT`` is. Four data registers take ``cfg_wdata[3:0]`` at every
+``ctl_clk`` edge, with no enable and no reset, since their value is used only
+in the cycle after a handshake. The enables are four ``clk`` registers in the
+new module ``port_enable``, which the core reset sets to 0xF and the request
+loads at both ``clk`` edges of its ``ctl_clk`` cycle, so that a control reset
+leaves them as they are (review row M-3). Each port's enable is ANDed with
+the existing ingress enable (``core_ready & ~bist_busy``) on the enable term
+of that port's ``ready`` register. The registers that the change touches are
+listed below.
+
+.. table:: Registers of the change
+
+   ============================================ ======== ===========================================
+   Register                                     Clock    Change
+   ============================================ ======== ===========================================
+   ``u_control.port_enable_request``            ctl_clk  new, write request for one cycle
+   ``u_control.port_enable_data[3:0]``          ctl_clk  new, write data
+   ``u_port_enable.enabled[3:0]``               clk      new, the enables, 0xF after core reset
+   ``u_ingress0.ready`` to ``u_ingress3.ready`` clk      enable term ANDed with the port's bit
+   ``u_control.read_data[0]``, ``[1]``,         ctl_clk  read data of ``PORT_ENABLE`` and
+   ``[2]``, ``[3]``, ``[9]``                             ``REVISION``
+   ``u_control.read_response_error``            ctl_clk  OKAY for both new addresses
+   ``u_control.write_response_error``           ctl_clk  OKAY for a write to ``PORT_ENABLE``
+   ============================================ ======== ===========================================
+
+The request and the data reach the enables on timed paths from ``ctl_clk``
+to ``clk`` registers, and the enables reach the ready registers on ``clk``
+paths, with no exception.
+
+13.2 ECO Method
+---------------
+
+As in release 1.1 (section 11.2), ``rtl/`` stays the release 2.0 base. The
+change is one patch, ``eco/port_enable.patch``, to the RTL, the reference
+model and the testbench, which make applies to a copy of the sources under
+``build/fqr_top_eco2/source/``. The patched RTL is synthesized as the top
+was, and that netlist is the ECO's synthesized design for equivalence. The
+stages are listed below.
+
+.. table:: ECO stages
+
+   ======================= ===========================================================================
+   Stage                   Work
+   ======================= ===========================================================================
+   sources                 copy of ``rtl/``, ``tb/`` and ``models/`` with the patch applied
+   synthesis               the patched RTL, with the release settings and the partition's views
+   cones on spares         ``scripts/eco_spares.py`` compares the release 2.0 final netlist with the
+                           new one, maps the changed cones onto the spare masters and assigns each
+                           gate to a spare, and writes the connection patch
+   connect                 ``flow/eco_spares.tcl`` applies the patch to the release 2.0 final
+                           database and removes the wires of the changed nets
+   route                   ``flow/eco_route.tcl`` routes the changed nets with every other net held
+                           as special wiring, and splices their routes into the patched DEF
+   check                   ``flow/eco_check.tcl`` reads the spliced DEF back and runs the antenna
+                           and router rule checks
+   finishing               ``flow/eco_finish.tcl``: extraction, netlist and SDC, with the 2.0 fill
+   GDS, masks              the ECO's DEF streamed with the partition's 2.0 GDS, and the layers whose
+                           shapes differ from the 2.0 GDS (``scripts/mask_diff.py``)
+   ======================= ===========================================================================
+
+The cone script simulates both netlists on 16,384 random patterns of the
+outputs of registers, blocks and ports, and then on as many neighbours of the
+patterns on which a register's next state differs, each neighbour being such
+a pattern with one input of the changed cones flipped. The neighbours hold
+the cases that tell a full address decode from a partial one. A register is
+changed when its next state differs, and every register whose cone reads the
+control port or an added register is also compared by a SAT proof, since a
+full decode is rare among random patterns.
+
+The point of change of each changed register is sought in this order.
+
+1. The deepest net of the register's own cone which, replaced by the AND or
+   OR of itself with a register output or input, gives the new next state. For
+   each ``ready`` register that is its enable term at the first gate of its
+   cone (net ``net4126`` at the A1 and B1 pins of the AO33 that drives the
+   register), ANDed with the port's enable (review row M-1). No gate is added
+   after the grant, the occupancy sum or the compare.
+2. The deepest net of the register's own cone that keeps its value outside a
+   condition and takes a constant inside it. The condition is an AND of port
+   and register literals, picked greedily so that each keeps every pattern
+   where the net must change and removes the most patterns where the constant
+   would be wrong.
+3. A select at the register's input on such a condition, with a constant, a
+   literal, or the AND or OR of two literals inside it.
+4. The register's whole cone from the new netlist, with nets of equal value
+   taken from the database, and last with none.
+
+Each register's next state in the patched netlist is then proved equal to the
+new netlist's by a SAT miter, over the outputs of registers, blocks and ports.
+A register that the proof rejects falls to the next step, and the patch is
+made again. The patch logic is mapped by ABC onto a library of the spare
+masters alone (Liberty cells copied at run time from the kit), so it uses only
+the masters that the clusters hold (section 12.2). Each gate and register is
+then assigned to a free spare of its master so that the total wire length
+(half perimeter, to the pins of the database and of other patch gates) is
+least: the gates with the most database pins go first, and moves to free
+spares and swaps of like gates follow while the length falls.
+
+Spare buffers are added where a net is too long for the smallest drive of the
+spare gates, and the rules are these.
+
+* A patch net whose pins span more than 70 um is driven through a BUFx4 (or
+  BUFx2) beside its driver. At 40 um, 19 nets took buffers and the chain from
+  ``cfg_awaddr`` to the write request crossed the spine four times and missed
+  setup by 116 ps. At 70 um, 10 did, setup was met and the worst slew was 253
+  ps against 320 ps.
+* A database net that the patch taps more than 15 um from its driver gets a
+  spare buffer within 12 um of the driver where one is free, nearest first.
+  Routed at first without them, a tap of a weak register output
+  (``u_clock_divider.domain_reset_early``) took 270 ps from a BIST path.
+* A register fed from an input port through buffers alone gets one more
+  buffer, since the port's minimum input delay is 0 and the port buffer left
+  2.9 ps of hold missing at the data registers.
+
+A used spare register takes the clock leaf net of the nearest of twelve
+registers of its clock and joins that register's scan chain behind it, so the
+scan stays full. A used spare keeps its ties on the inputs that it does not
+use. The connect stage fails if a cell is added, removed, moved or resized,
+if a pin or port changes outside the patch, or if a changed net has two
+drivers. It records the used spares (``used_spares.tsv``: instance, master,
+cluster, role and the pins connected) and the changed nets by kind.
+
+The router moves routed neighbours and clock trunks to make way, whatever
+their wire type. The route stage therefore reads the patched DEF, turns
+every net that keeps its wires into a special net with the same shapes (held
+clock shapes widened by the clock rule's extra spacing), and routes the
+changed nets alone on M2 to M7. A changed net at a router violation is routed
+again, twice at most, and one with an antenna violation is routed again on
+higher layers, never with a diode, since a diode is a base-layer cell. Only
+the changed nets' routes are spliced into the patched DEF. The comparison of
+the final DEF with the 2.0 DEF fails unless every component, fill included,
+is unchanged, the M8, V8 and M9 shapes are unchanged, and the nets whose
+wiring differs are exactly the changed nets.
+
+13.3 Where the Enables Stand
+----------------------------
+
+The plan left open whether the four enable registers stand beside
+``control``, with four wires to the spine centre, or beside the ready
+registers, with the request and four data bits going north. The routed 2.0
+top was read before any routing.
+
+* The enable term ``net4126`` is driven by an inverter at (105, 135) and
+  reaches the four ready registers' AO33 gates within about 13 um, on M2 to
+  M5. Its worst path had 299 ps of setup slack at SS.
+* The ready registers stand at (101 to 116, 135 to 146), and the registers of
+  ``control`` around (111, 92), about 45 um south, not the 120 um that the
+  plan assumed.
+* Global routing of 2.0 had no overflow. Its tightest area, at 112% of what
+  detailed routing can fill, is at (115, 66) to (117, 68), beside ``control``
+  and the south pins, and the spine centre is not crowded.
+* Clusters c09, c11, c14 and c17 lie within 30 um of the ready registers.
+
+The enables therefore stand in the spine centre, beside the ready registers,
+where the wire-length assignment also put them: their paths to the ready
+registers stay short and off the crowded south end, and the request and data,
+which have a whole ``clk`` period from a ``ctl_clk`` register, travel the 45 um
+north. The picture ``doc/images/fqr_top_eco2.png`` shows the used spares and
+the new wires.
+
+13.4 Frozen Design and Goals
+----------------------------
+
+``signoff/fqr_top_eco2.toml`` includes the locked limits of ``fqr_top_eco2``,
+which are those of ``fqr_top``, and holds the ECO's final layout to the
+release 2.0 final DEF in the ``[frozen]`` table, as listed below.
+
+.. table:: Frozen items
+
+   ============== ============================================================================
+   Item           Exception and reason
+   ============== ============================================================================
+   ports          none
+   pins           none
+   pin_order      none
+   outline        none
+   base_layers    none: the same cells in the same places, fill included
+   placement      none
+   clock_tree     the nine used spare registers, which join leaf nets of their clocks
+   layers         M8, V8 and M9, the supply-only layers, unchanged
+   ============== ============================================================================
+
+The goals are 0 cells added, removed, moved and resized, and at most 212 nets
+routed again. The patch connects 279 spare pins, joins nine spare registers
+to clock leaf nets and scan chains, and moves 15 input pins of 2.0 cells,
+which changes the pins of 193 nets. Every other net is held while these are
+routed, so none moves beside them, and a tenth more covers one round of
+timing repair with further spare buffers.
+
+13.5 Verification
+-----------------
+
+The patch carries the reference model and the testbench of section 4.4 of
+the Interface Specification, written from it and not from the RTL. The new
+cases run inside the twelve sign-off runs, each part starting from its own
+reset, and each can also be run alone by its name, as listed below.
+
+.. table:: Release 2.1 cases
+
+   ============================== ============== ======================================================
+   Cases (alone)                  Run            Content
+   ============================== ============== ======================================================
+   ``+test=revision``             ``commands``   ``REVISION`` reads 0x0201 and a write gets SLVERR;
+                                                 ``PORT_ENABLE`` ignores the strobes, data bits 31:4
+                                                 and address bits 1:0
+   ``+test=port_enable_resets``   ``core_reset`` a control reset alone with a port off, its first low
+                                                 edge at each of the four ``clk`` positions, ready held
+                                                 low throughout and an access at *k* + 10; a control
+                                                 reset at *A* = *a* + 1 to *a* - 2; a core reset alone
+                                                 with a port off, writes in reset and initialization
+                                                 (SLVERR) and 0xF after it; a core reset at *A* + 1
+   ``+test=port_enable_edges``    ``protocol``   a clear and a set with a header offered at each edge
+                                                 from *A* - 2 to *A* + 4, in both phases, ready checked
+                                                 to *A* + 8, the response at *A* + 2, reads at *A* - 2,
+                                                 *A* and *A* + 2, and a rewrite of the same value
+   ``+test=port_enable``          ``protocol``   each port off for 200 edges and on again at the full
+                                                 rate with the other three streaming, in both phases
+                                                 (each other port takes 100 headers in the window, as
+                                                 before it); all four off; BIST with port 2 off and a
+                                                 write during BIST
+   ============================== ============== ======================================================
+
+Every accepted header is answered and checked against the model, and a
+handshake on a port whose bit is 0 fails the run. Each new case fails on the
+release 2.0 RTL, and each of twelve faulty copies of the patched RTL (late
+and early enable, enable reset by the control reset, write during
+initialization acting, no early gating, BIST resetting or refusing the
+register, and others) was caught by the folded runs. The workload and latency
+runs give the release 2.0 figures, 2,200 M lookups/s and 15 cycles.
+
+The function checks of ``fqr_top_eco2`` (continuous integration's, on the
+patch of commit 542d469) passed: 99.78% of lines (905 of 907) and 99.74% of
+branches (377 of 378), with the same unreachable state case as in section
+10.1, and 28 of 30 mutants over all modules and 17 of 20 in control logic.
+The one mutant drawn in the new RTL (``port_enable.v``, a bit of the value
+stuck at 1) was caught by ``core_reset``, and the survivors are those of the
+release 2.0 top (section 10.1).
+
+The bench is stricter than section 4.4 in one place: it requires the first
+handshake after a set at exactly *A* + 3 where the specification says it can
+come then. A core reset near a write is run only with the reset first
+sampled at *A* + 1.
+
+13.6 Results
+------------
+
+The clean-checkout sign-off of record R14 (commit 2a6da6f) gives the figures
+below for the release 2.0 top and the ECO's top, from the same build. The
+partition is the same in both.
+
+.. table:: Top before and after the metal-only ECO, record R14
+
+   ============================== ===================== =====================
+   Figure                         ``fqr_top`` (2.0)     ``fqr_top_eco2`` (2.1)
+   ============================== ===================== =====================
+   Setup, worst, SS               +46.1 ps              +43.2 ps
+   Hold, worst, FF                +8.4 ps               +8.4 ps
+   Drop, worst rail               1.702%                1.702%
+   Power at peak (estimate)       367.25 mW             367.29 mW
+   Wire length                    377,867 um            381,326 um
+   Cells added, removed, moved,   n/a                   0, 0, 0, 0
+   resized
+   Nets routed again              n/a                   193 (bound 212)
+   Spares used                    n/a                   103 of 486
+   ============================== ===================== =====================
+
+The worst setup path is the same in both, from ``txp_in_valid`` into the
+pass-through's first clock gate, whose cells, wires and clock leaf the change
+left as they were. The ready registers' worst paths run from ``hdrN_valid``
+through the occupancy sum to the AO33 of their cone, with no spare gate on
+them, and kept their 2.0 slack within 1.9 ps at sign-off and 1.2 ps in the
+flow's timing. The patch holds 94 gates and 9 registers: 73 gates of the
+function, 4 copies of ``cfg_wdata`` into the data registers, 4 hold pads, 3
+buffers at far taps and 10 drivers of long nets. The masks that changed are
+M1 to M7 and V1 to V6.

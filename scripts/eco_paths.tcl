@@ -48,11 +48,14 @@ foreach entry $registers {
     }
     puts $output [format "%-30s %-32s %10s %10s %10s" $role $name {*}$slacks]
 }
-puts $output ""
+close $output
+
+# The timer's reports are appended to the same file.
 foreach entry $registers {
     lassign $entry name role
-    puts $output "# ---- $role ($name), worst setup path into it"
-    puts $output [report_checks -to [get_pins $name/D] -path_delay max -corner SS -format full \
-        -fields {fanout capacitance slew} -digits 1]
+    set output [open $results/eco_paths.txt a]
+    puts $output "\n# ---- $role ($name), worst setup path into it"
+    close $output
+    report_checks -to [get_pins $name/D] -path_delay max -corner SS -format full \
+        -fields {fanout capacitance slew} -digits 1 >> $results/eco_paths.txt
 }
-close $output
