@@ -237,30 +237,34 @@ once by the tool that consumes it (``make handoff-check``):
   The top's is read in the mode for a changed level with the table of used
   spares, which must name every spare whose pins left their ties.
 
-.. table:: Read-back of the release 2.0 hand-off views, worst slack in ps
+.. table:: Read-back of the release 2.1 hand-off views, worst slack in ps
 
    ============ ====== ============ =========== ============================ ========================
    Level        Mode   Setup at SS  Hold at FF  Tightest port group, setup   Tightest port group, hold
    ============ ====== ============ =========== ============================ ========================
    ``fqr_bank`` func   +60.0        +16.4       ``rst_n`` +64.1              ``bist_*`` +23.2
    ``fqr_bank`` shift  +6,610.1     +16.4       ``rst_n`` +6,610.1           ``bist_*`` +23.2
-   ``fqr_top``  func   +40.9        +10.2       ``txp_in_*`` +48.4           ``txp_in_*`` +10.9
-   ``fqr_top``  shift  +882.5       +10.2       ``cfg_*`` inputs +6,434.2    ``txp_in_*`` +11.6
+   ``fqr_top``  func   +40.9        +10.2       ``txp_in_*`` +48.3           ``txp_in_*`` +11.0
+   ``fqr_top``  shift  +883.0       +7.8        ``cfg_*`` inputs +6,176.2    ``txp_in_*`` +7.8
    ============ ====== ============ =========== ============================ ========================
 
-The figures are those of ``make handoff`` at commit f8f6a6e, on the
-databases of the clean run of record R13 after its release runs, which it
-read in 38 seconds (runs/R13_handoff_readback.txt). The read-back times each
-level from the flow's own extraction, and sign-off extracts again with via
-resistances of its own, so the figures differ from the sign-off runs' by up
-to 10 ps: sign-off reads setup +68.6 ps and hold +16.1 ps in the partition
-and +46.1 ps and +8.4 ps at the top. The top's shift-mode setup of +882.5
-ps is that of the two reset inputs, which the constraints time by a maximum
-delay alone and which the port groups' columns leave out. The top's
-tightest hold, in both modes, is the pass-through bus's input
-``txp_in_data`` into the first stage's registers, which has no hold buffer
-(section 11). The port budgets that each group uses are given in the Design
-Specification, section 9.11.
+The figures are those of ``make handoff`` at commit 2a6da6f, on the
+databases of the clean run of record R14 after its release runs, which it
+read in 55 seconds (runs/R14_handoff_readback.txt). The partition's figures
+are those of release 2.0. The top's in mode func equal 2.0's within 0.1 ps;
+in mode shift its hold on ``txp_in_data`` reads 7.8 ps where 2.0 read 11.6
+ps, on unchanged cells and wires, since the shift SDC's input budgets now
+count from another register at the tree's mean arrival (section 10). The
+read-back times each level from the flow's own extraction, and sign-off
+extracts again with via resistances of its own, so the figures differ from
+the sign-off runs' by up to 10 ps: sign-off reads setup +68.6 ps and hold
++16.1 ps in the partition and +43.2 ps and +8.4 ps at the 2.1 top. The top's
+shift-mode setup of +883.0 ps is that of the two reset inputs, which the
+constraints time by a maximum delay alone and which the port groups' columns
+leave out. The top's tightest hold, in both modes, is the pass-through bus's
+input ``txp_in_data`` into the first stage's registers, which has no hold
+buffer (section 11). The port budgets that each group uses are given in the
+Design Specification, section 9.11.
 
 ``make abstract-bank`` writes the LEF view of the placed partition and its
 Liberty views into ``build/fqr_bank/abstract/``, and the top is planned with
@@ -301,9 +305,15 @@ which the chip team keeps with the change. The change is then signed off
 with the base layers frozen. Spares that stay tied add leakage only.
 
 Release 2.1 is the first such change (Design Specification, section 13). At
-the chip's boundary nothing changes: the ports, the pins, the outline, the
-partition and the top's LEF keep their release 2.0 shapes, and the timing
-views are written again from the changed top with the same port budgets. The
+the chip's boundary the ports, the pins and the outline keep their release
+2.0 shapes, and the partition's views are those of 2.0. In the top's LEF
+every pin is as in 2.0, supply pins included, and the obstructions differ
+only where new wires of cluster c01 run within 8 um of the south edge. The
+timing views and the SDC are written again from the changed top with the same
+port budgets; the SDC's budgets now name another register at the mean arrival
+of the clock tree (``u_request_xbar.gen_bank[0].request_op[1]`` for ``clk``
+and ``u_control.read_response_valid`` for ``ctl_clk``), since the nine new
+sinks moved that mean by up to 2.6 ps. The
 masks that change are those of the routing metals M1 to M7 and the vias V1
 to V6 between them; every base layer, the fill and the supply layers M8, V8
 and M9 keep their 2.0 shapes. The change uses 103 of the top's 486 spares,

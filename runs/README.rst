@@ -63,6 +63,17 @@ Hold is the worst of the slow and fast corners.
    R13    f8f6a6e   fqr_top    sign-off     +46.1      n/a        +8.4      0          0        69,051 die
    R13    f8f6a6e   fqr_bank   release      +68.6      n/a        +16.1     0          0        12,765 die
    R13    f8f6a6e   fqr_top    release      +46.1      n/a        +8.4      0          0        69,051 die
+   R14    working   fqr_top_e. ECO, routed  -128.3     -1,202     -2.9      0          0        n/a
+   R14    working   fqr_top_e. ECO, routed  -134.8     -3,579     +10.2     0          0        n/a
+   R14    working   fqr_top_e. ECO, routed  +40.9      0          +9.6      0          0        n/a
+   R14    working   fqr_top_e. ECO, routed  -115.6     -189       +10.2     0          0        n/a
+   R14    2a6da6f   fqr_top_e. ECO, routed  +40.9      0          +10.2     0          0        n/a
+   R14    2a6da6f   fqr_bank   sign-off     +68.6      n/a        +16.1     0          0        12,765 die
+   R14    2a6da6f   fqr_top    sign-off     +46.1      n/a        +8.4      0          0        69,051 die
+   R14    2a6da6f   fqr_top_e. sign-off     +43.2      n/a        +8.4      0          0        69,051 die
+   R14    2a6da6f   fqr_bank   release      +68.6      n/a        +16.1     0          0        12,765 die
+   R14    2a6da6f   fqr_top    release      +46.1      n/a        +8.4      0          0        69,051 die
+   R14    2a6da6f   fqr_top_e. release      +43.2      n/a        +8.4      0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -87,3 +98,14 @@ The R13 sign-off rows are the whole runs of ``make signoff`` from a clean
 checkout of commit f8f6a6e on a new machine, and its release rows the runs
 with ``--release`` on the same layouts, whose routed pictures and drop maps
 came out byte for byte equal to those of the first clean run of R12.
+
+In R14, ``fqr_top_e.`` is ``fqr_top_eco2``, the top of release 2.1 after its
+metal-only ECO. Its flow rows are the flow's own timing of the routed ECO:
+four working builds of the same patched RTL whose cone script placed spare
+buffers differently (none, every far tap in name order, the nearest taps
+first, and every patch net over 40 um), and the final rule at commit
+2a6da6f. The ECO routes only the changed nets, with no overflow, and the
+read-back of its spliced layout found no router violation. The sign-off rows
+are the whole runs of ``make signoff`` from a clean checkout of 2a6da6f, and
+its release rows the runs with ``--release`` on the same layouts.
+

@@ -70,3 +70,27 @@ fqr_top_eco1,setup_slack_ns,0.031986
 fqr_top_eco1,synth_cells,16502
 fqr_top_eco1,timed_endpoints,21696
 fqr_top_eco1,wire_length_um,374943
+fqr_top_eco2,bench_capacity_end_ns,15265.7
+fqr_top_eco2,bench_capacity_start_ns,12538.7
+fqr_top_eco2,bench_lookup_capacity_mlps,2597.5
+fqr_top_eco2,bench_lookup_latency_cycles,15
+fqr_top_eco2,bench_lookup_rate_fixed_window_mlps,2200
+fqr_top_eco2,bench_lookup_rate_mlps,2200
+fqr_top_eco2,bench_lookup_rate_no_catch_up_mlps,2195.6
+fqr_top_eco2,bench_lookup_window_edges,6000
+fqr_top_eco2,bench_source_backlog_max,4
+fqr_top_eco2,bench_workload_end_ns,9266.3
+fqr_top_eco2,bench_workload_start_ns,3812.3
+fqr_top_eco2,cell_area_um2,3401.37
+fqr_top_eco2,core_area_um2,68912.8
+fqr_top_eco2,die_area_um2,69050.9
+fqr_top_eco2,excepted_endpoints,16
+fqr_top_eco2,exceptions,8
+fqr_top_eco2,hold_slack_ns,0.008407
+fqr_top_eco2,max_delays_ns,0.909
+fqr_top_eco2,period_ns,0.909
+fqr_top_eco2,power_mw,367.29
+fqr_top_eco2,setup_slack_ns,0.043158
+fqr_top_eco2,synth_cells,16512
+fqr_top_eco2,timed_endpoints,21736
+fqr_top_eco2,wire_length_um,381326
