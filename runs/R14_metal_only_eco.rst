@@ -332,6 +332,12 @@ port budget counts from; the rest was not traced and is taken to be the
 extraction's coupling to new wires beside the path. The ready registers'
 inputs from ``hdrN_valid`` moved by 1.9 ps or less.
 
+The release runs read runs/signoff.csv as the clean run had written it in
+that checkout. The rows of ``fqr_top_eco2`` were committed with this record
+(commit 027d68f), so a checkout of 2a6da6f alone lacks them. The report
+script of ``make eco-paths`` changed after 2a6da6f so that its paths are
+written into its file; no layout stage or check reads it.
+
 Not run
 =======
 
