@@ -563,18 +563,9 @@ def main():
 
     # Random patterns, and then the neighbours of those on which the two netlists'
     # next states differ, the first such pattern of each register: each with one
-    # input of the changed cones flipped. The neighbours hold the cases that tell a full decode from a partial
-    # one, and every match must hold on both sets.
-    generator = random.Random(arguments.seed)
-    drawn = {}
-
-    def stimulus(key):
-        if key in (("port", "scan_en"), ("port", "test_mode")):
-            return 0
-        if key not in drawn:
-            drawn[key] = eco_cones.random_word(generator)
-        return drawn[key]
-
+    # input of the changed cones flipped. The neighbours hold the cases that tell
+    # a full decode from a partial one, and every match must hold on both sets.
+    stimulus, drawn = eco_cones.random_stimulus(random.Random(arguments.seed))
     old.evaluate(stimulus)
     new.evaluate(stimulus)
     random_set = dict(drawn)
@@ -975,7 +966,7 @@ def main():
     for name, key in sorted(register_names.items()):
         item = new.registers[key]
         spare_place = places[choice[name]]
-        partners = [partner.strip("{}") for partner in eco_cones.clock_partners(new, old, item, None).split()]
+        partners = eco_cones.clock_partners(new, old, item)
         partners = sorted((partner for partner in partners if partner in places),
                           key=lambda partner: distance(spare_place, places[partner]))[:PARTNERS]
         lines.append(f"eco_register {choice[name]} {{{key}}} {{{' '.join('{' + partner + '}' for partner in partners)}}}")
@@ -1017,16 +1008,7 @@ def main():
 
 def check_patterns(new, patched, seed):
     """The patched netlist against the new one on patterns not used so far."""
-    generator = random.Random(seed)
-    drawn = {}
-
-    def stimulus(key):
-        if key in (("port", "scan_en"), ("port", "test_mode")):
-            return 0
-        if key not in drawn:
-            drawn[key] = eco_cones.random_word(generator)
-        return drawn[key]
-
+    stimulus, _ = eco_cones.random_stimulus(random.Random(seed))
     kept = new.values
     new.values = {}
     new.evaluate(stimulus)
