@@ -54,6 +54,10 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # An always-enabled gate would otherwise be swept.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
 
+# The metal revision's tie pairs are instantiated in the RTL. Half of them drive
+# nothing, and a bit would otherwise be folded into the read multiplexer.
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ TIE*"]
+
 # ------------------------------------------------------------------ build
 file mkdir $results/stages
 synthesize -stages $results/stages
