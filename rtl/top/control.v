@@ -49,6 +49,8 @@ module control #(
   output [5:0]  bist_target,
   output        ecc_clear_corrected,
   output        ecc_clear_uncorrectable,
+  output        port_enable_write,
+  output [3:0]  port_enable_value,
 
   // answers and status from the core
   input         cmd_done,
@@ -67,7 +69,8 @@ module control #(
   input         scrub_busy,
   input  [2:0]  scrub_jobs,
   input  [15:0] ecc_corrected,
-  input  [15:0] ecc_uncorrectable
+  input  [15:0] ecc_uncorrectable,
+  input  [3:0]  port_enable
 );
 
   // --------------------------------------------------------------------------
@@ -77,6 +80,7 @@ module control #(
   localparam [7:0]  ADDRESS_ID           = 8'h00;
   localparam [7:0]  ADDRESS_STATUS       = 8'h04;
   localparam [7:0]  ADDRESS_ECC_COUNT    = 8'h08;
+  localparam [7:0]  ADDRESS_PORT_ENABLE  = 8'h0C;
   localparam [7:0]  ADDRESS_CMD_KEY_LO   = 8'h10;
   localparam [7:0]  ADDRESS_CMD_KEY_HI   = 8'h14;
   localparam [7:0]  ADDRESS_CMD_CTX      = 8'h18;
@@ -87,9 +91,14 @@ module control #(
   localparam [7:0]  ADDRESS_BIST_CTRL    = 8'h40;
   localparam [7:0]  ADDRESS_BIST_STATUS0 = 8'h44;
   localparam [7:0]  ADDRESS_BIST_STATUS1 = 8'h48;
+  localparam [7:0]  ADDRESS_REVISION     = 8'h4C;
 
   localparam [23:0] IDENTITY             = 24'h465152;
   localparam [7:0]  WAY_COUNT            = WAYS[7:0];
+  // REVISION: base release in [15:8]; the metal revision in [7:0] comes from
+  // the tie pairs of metal_revision, which a metal-only release rewires.
+  localparam [7:0]  BASE_REVISION        = 8'h03;
+  localparam [7:0]  METAL_REVISION       = 8'h00;
 
   // --------------------------------------------------------------------------
   // State
@@ -134,6 +143,9 @@ module control #(
   reg        clear_corrected_request;
   reg        clear_uncorrectable_request;
 
+  reg        port_enable_request;
+  reg [3:0]  port_enable_data;
+
   // --------------------------------------------------------------------------
   // Write decode
   // --------------------------------------------------------------------------
@@ -153,6 +165,7 @@ module control #(
   wire       write_clear_corrected;
   wire       write_clear_uncorrectable;
   wire       write_clear;
+  wire       write_port_enable;
   wire       clear_waiting;
   wire       write_immediate;
   wire       write_refused;
@@ -181,8 +194,10 @@ module control #(
   assign write_clear               = write_clear_corrected | write_clear_uncorrectable;
   assign clear_waiting             = clear_corrected_request | clear_uncorrectable_request;
 
+  assign write_port_enable     = write_accept & (write_address == ADDRESS_PORT_ENABLE) & core_ready;
+
   assign write_immediate       = write_key_low | write_key_high | write_context | write_psn | write_bist |
-                                 (write_ecc_count & ~write_clear);
+                                 (write_ecc_count & ~write_clear) | write_port_enable;
   assign write_refused         = write_accept & ~write_immediate & ~write_command & ~write_migrate & ~write_clear;
 
   // --------------------------------------------------------------------------
@@ -357,9 +372,32 @@ module control #(
     end
   end
 
+  // port enable request, held for one ctl_clk cycle
+  always @(posedge ctl_clk) begin
+    if (ctl_reset) begin
+      port_enable_request <= 1'b0;
+    end else begin
+      port_enable_request <= write_port_enable;
+    end
+  end
+
+  // The data is taken at every edge and used only in the cycle after a write's
+  // handshake, so it needs no enable and no reset.
+  always @(posedge ctl_clk) begin
+    port_enable_data <= cfg_wdata[3:0];
+  end
+
   // --------------------------------------------------------------------------
   // Read channel
   // --------------------------------------------------------------------------
+
+  wire [7:0] metal_revision_value;
+
+  metal_revision #(
+    .VALUE (METAL_REVISION)
+  ) u_metal_revision (
+    .value (metal_revision_value)
+  );
 
   wire [7:0] read_address;
   wire       read_idle;
@@ -379,6 +417,7 @@ module control #(
       ADDRESS_ID:           read_value = {IDENTITY, WAY_COUNT};
       ADDRESS_STATUS:       read_value = {25'd0, scrub_jobs, scrub_busy, migration_pending, bist_busy, core_ready};
       ADDRESS_ECC_COUNT:    read_value = {ecc_uncorrectable, ecc_corrected};
+      ADDRESS_PORT_ENABLE:  read_value = {28'd0, port_enable};
       ADDRESS_CMD_KEY_LO:   read_value = key_low;
       ADDRESS_CMD_KEY_HI:   read_value = {22'd0, key_high};
       ADDRESS_CMD_CTX:      read_value = {12'd0, command_epoch, 4'd0, command_context};
@@ -389,6 +428,7 @@ module control #(
       ADDRESS_BIST_CTRL:    read_value = {14'd0, bist_done, bist_busy, 2'd0, bist_target_field, 6'd0, bist_inject_field, 1'b0};
       ADDRESS_BIST_STATUS0: read_value = bist_fail[31:0];
       ADDRESS_BIST_STATUS1: read_value = {12'd0, bist_fail[51:32]};
+      ADDRESS_REVISION:     read_value = {16'd0, BASE_REVISION, metal_revision_value};
       default:              read_mapped = 1'b0;
     endcase
   end
@@ -434,8 +474,8 @@ module control #(
   // --------------------------------------------------------------------------
 
   // The handshakes and the phase come straight from ctl_clk registers, which the
-  // reset clears before the control clock stops. The starts and clears are also
-  // gated with the early copy of the reset, a clk register that asserts at the
+  // reset clears before the control clock stops. The starts, the clears and the
+  // port enable write are also gated with the early copy of the reset, a clk register that asserts at the
   // first clk edge, so that a power-up value never reaches a core released earlier
   // and no clear acts after that edge.
   assign cfg_awready = write_ready;
@@ -466,5 +506,8 @@ module control #(
 
   assign ecc_clear_corrected     = clear_corrected_request & ~ctl_reset_early;
   assign ecc_clear_uncorrectable = clear_uncorrectable_request & ~ctl_reset_early;
+
+  assign port_enable_write       = port_enable_request & ~ctl_reset_early;
+  assign port_enable_value       = port_enable_data;
 
 endmodule

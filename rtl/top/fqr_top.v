@@ -169,6 +169,9 @@ module fqr_top #(
   wire [15:0]    ecc_uncorrectable;
   wire           ecc_clear_corrected;
   wire           ecc_clear_uncorrectable;
+  wire           port_enable_write;
+  wire [3:0]     port_enable_value;
+  wire [3:0]     port_enable;
 
   control #(
     .WAYS (WAYS)
@@ -209,6 +212,8 @@ module fqr_top #(
     .bist_target             (bist_target),
     .ecc_clear_corrected     (ecc_clear_corrected),
     .ecc_clear_uncorrectable (ecc_clear_uncorrectable),
+    .port_enable_write       (port_enable_write),
+    .port_enable_value       (port_enable_value),
     .cmd_done                (cmd_done),
     .cmd_error               (cmd_error),
     .cmd_found               (cmd_found),
@@ -225,7 +230,8 @@ module fqr_top #(
     .scrub_busy              (scrub_busy),
     .scrub_jobs              (scrub_jobs),
     .ecc_corrected           (ecc_corrected),
-    .ecc_uncorrectable       (ecc_uncorrectable)
+    .ecc_uncorrectable       (ecc_uncorrectable),
+    .port_enable             (port_enable)
   );
 
   // --------------------------------------------------------------------------
@@ -254,13 +260,16 @@ module fqr_top #(
   wire [95:0]    port_psn;
   wire [3:0]     port_grant;
 
-  assign ingress_enable = core_ready & ~bist_busy;
+  wire [3:0]     port_ingress_enable;
+
+  assign ingress_enable      = core_ready & ~bist_busy;
+  assign port_ingress_enable = {4{ingress_enable}} & port_enable;
 
   ingress u_ingress0 (
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .enable        (ingress_enable),
+    .enable        (port_ingress_enable[0]),
     .hdr_valid     (hdr0_valid),
     .hdr_ready     (hdr0_ready),
     .hdr_flow      (hdr0_flow),
@@ -280,7 +289,7 @@ module fqr_top #(
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .enable        (ingress_enable),
+    .enable        (port_ingress_enable[1]),
     .hdr_valid     (hdr1_valid),
     .hdr_ready     (hdr1_ready),
     .hdr_flow      (hdr1_flow),
@@ -300,7 +309,7 @@ module fqr_top #(
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .enable        (ingress_enable),
+    .enable        (port_ingress_enable[2]),
     .hdr_valid     (hdr2_valid),
     .hdr_ready     (hdr2_ready),
     .hdr_flow      (hdr2_flow),
@@ -320,7 +329,7 @@ module fqr_top #(
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
-    .enable        (ingress_enable),
+    .enable        (port_ingress_enable[3]),
     .hdr_valid     (hdr3_valid),
     .hdr_ready     (hdr3_ready),
     .hdr_flow      (hdr3_flow),
@@ -713,6 +722,14 @@ module fqr_top #(
     .clear  (ecc_clear_uncorrectable),
     .events (uncorrectable),
     .count  (ecc_uncorrectable)
+  );
+
+  port_enable u_port_enable (
+    .clk    (clk),
+    .reset  (reset),
+    .write  (port_enable_write),
+    .value  (port_enable_value),
+    .enable (port_enable)
   );
 
   // --------------------------------------------------------------------------
