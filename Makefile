@@ -131,7 +131,12 @@ $(BANK)/stitch.stamp: $(BANK)/global.odb flow/scan_stitch.tcl $(SETTINGS) $(BANK
 $(BANK)/stitch.odb: $(BANK)/stitch.stamp
 	$(call layout,fqr_bank,flow/scan_stitch.tcl,stitch)
 
-$(BANK)/spares.stamp: $(BANK)/stitch.odb flow/spares.tcl $(SETTINGS) $(BANK_SDC) FORCE
+$(BANK)/repair.stamp: $(BANK)/stitch.odb flow/place.tcl $(SETTINGS) $(BANK_SDC) FORCE
+	$(stamp)
+$(BANK)/repair.odb: $(BANK)/repair.stamp
+	$(call layout,fqr_bank,flow/place.tcl,repair,STEP=timing)
+
+$(BANK)/spares.stamp: $(BANK)/repair.odb flow/spares.tcl $(SETTINGS) $(BANK_SDC) FORCE
 	$(stamp)
 $(BANK)/spares.odb: $(BANK)/spares.stamp
 	$(call layout,fqr_bank,flow/spares.tcl,spares)
@@ -240,7 +245,12 @@ $(TOP)/stitch.stamp: $(TOP)/global.odb flow/scan_stitch.tcl $(SETTINGS) $(TOP_SD
 $(TOP)/stitch.odb: $(TOP)/stitch.stamp
 	$(call layout,fqr_top,flow/scan_stitch.tcl,stitch)
 
-$(TOP)/spares.stamp: $(TOP)/stitch.odb flow/spares.tcl $(SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/repair.stamp: $(TOP)/stitch.odb flow/place.tcl $(SETTINGS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/repair.odb: $(TOP)/repair.stamp
+	$(call layout,fqr_top,flow/place.tcl,repair,STEP=timing)
+
+$(TOP)/spares.stamp: $(TOP)/repair.odb flow/spares.tcl $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/spares.odb: $(TOP)/spares.stamp
 	$(call layout,fqr_top,flow/spares.tcl,spares)
@@ -351,19 +361,16 @@ check-floorplan: $(BANK)/placed.odb $(TOP)/placed.odb
 # sign-off early run, the same as continuous integration's
 early: check-early
 
-# Both levels from the RTL to GDS and the release 2.1 ECO on the top, and then
-# sign-off of each, the partition first.
+# Both levels from the RTL to GDS, and then sign-off of each, the partition first.
 # The top's run is made even when the partition's fails, and make fails after it.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-signoff: all power-bank power-top eco-gds eco-masks
+signoff: all power-bank power-top
 	@status=0; \
 	signoff run signoff/fqr_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/fqr_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fqr_top_eco2.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 # Partition through the first placement and scan stitch, with the flow's own checks
@@ -380,7 +387,6 @@ $(BANK)/stitch_functional.v: $(BANK)/stitch.odb flow/netlist.tcl
 clean:
 	rm -rf $(BANK) $(TOP)
 
-include scripts/eco.mk
 include scripts/check.mk
 include scripts/own_checks.mk
 include scripts/handoff.mk

@@ -77,20 +77,6 @@ switch $view {
             }
         }
     }
-    eco {
-        # The spares that a metal-only change uses and the nets that it routed
-        # again, over the placed cells without other wires.
-        gui::set_display_controls "Instances/Physical/*" visible false
-        gui::set_display_controls "Shape Types/Routing/*" visible false
-        gui::set_display_controls "Nets/*" visible false
-        foreach file {used_spares.tsv eco_nets.tsv} group {0 1} type {Inst Net} {
-            set input [open $results/$file]
-            foreach line [lrange [split [string trimright [read $input] \n] \n] 2 end] {
-                select -type $type -name [lindex [split $line \t] 0] -highlight $group
-            }
-            close $input
-        }
-    }
 }
 
 save_image -area $area -resolution $resolution $image

@@ -16,47 +16,55 @@ if {$step eq "global"} {
     exit
 }
 
-load_stage spares
-set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
+# ------------------------------------------------------------------ timing-driven placement and repair
+# The spare stage follows repair, so that it sees the cells that each bin will
+# hold, and detailed placement follows the spare stage.
+if {$step eq "timing"} {
+    load_stage stitch
+    set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
 
-# ------------------------------------------------------------------ ports
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+    # ports
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# A port buffer joins the fence of the registers that alone it serves, which would
-# else keep it out, across the die from both its port and its registers.
-set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-    if {[$port getNet] eq "NULL"} continue
-    foreach term [[$port getNet] getITerms] {
-        set buffer [$term getInst]
-        set groups {}
-        foreach pin [$buffer getITerms] {
-            if {![$pin isInputSignal] && ![$pin isOutputSignal]} continue
-            if {[$pin getNet] eq "NULL" || [$pin getNet] eq [$port getNet]} continue
-            foreach other [[$pin getNet] getITerms] {
-                if {[$other getInst] ne $buffer} {
-                    lappend groups [[$other getInst] getGroup]
+    # A port buffer joins the fence of the registers that alone it serves, which would
+    # else keep it out, across the die from both its port and its registers.
+    set block [ord::get_db_block]
+    foreach port [$block getBTerms] {
+        if {[$port getNet] eq "NULL"} continue
+        foreach term [[$port getNet] getITerms] {
+            set buffer [$term getInst]
+            set groups {}
+            foreach pin [$buffer getITerms] {
+                if {![$pin isInputSignal] && ![$pin isOutputSignal]} continue
+                if {[$pin getNet] eq "NULL" || [$pin getNet] eq [$port getNet]} continue
+                foreach other [[$pin getNet] getITerms] {
+                    if {[$other getInst] ne $buffer} {
+                        lappend groups [[$other getInst] getGroup]
+                    }
                 }
             }
-        }
-        set groups [lsort -unique $groups]
-        if {[llength $groups] == 1 && $groups ne "NULL" && [$buffer getGroup] eq "NULL"} {
-            $groups addInst $buffer
+            set groups [lsort -unique $groups]
+            if {[llength $groups] == 1 && $groups ne "NULL" && [$buffer getGroup] eq "NULL"} {
+                $groups addInst $buffer
+            }
         }
     }
+
+    # timing-driven placement
+    global_placement -incremental -timing_driven -density $place_density
+    save_stage timing
+
+    # repair
+    estimate_parasitics -placement
+    repair_design
+    repair_timing -setup
+    save_stage repair
+    exit
 }
 
-# ------------------------------------------------------------------ timing-driven placement
-global_placement -incremental -timing_driven -density $place_density
-save_stage timing
-
-# ------------------------------------------------------------------ repair
-estimate_parasitics -placement
-repair_design
-repair_timing -setup
-save_stage repair
-
 # ------------------------------------------------------------------ detailed placement
+load_stage spares
+set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
 detailed_placement
 check_placement -verbose
 save_stage placed

@@ -39,6 +39,9 @@ close $output
 
 # ------------------------------------------------------------------ static drop
 set_block_powers
+foreach {layer ohms} $kit_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 foreach net {VDD VSS} {
     if {[catch {check_power_grid -net $net -error_file $results/grid_$net.rpt} message]} {
         puts $summary "$net grid is not connected: $message"

@@ -184,6 +184,11 @@ set spare_step         0.540
 set spare_bin          10.800
 set spare_gain_share   0.90
 
+# The spare stage runs before detailed placement, which moves cells out of a
+# cluster's sites into the bins around it, so a cluster's bins are held under
+# the placement density by this margin.
+set spare_density_limit 0.50
+
 # Least clusters a level, for a spare area of 1.6% of its cell area in R10, a tenth
 # of a point over the specification's 1.5%.
 set spare_clusters_min(fqr_bank) 9
@@ -267,6 +272,14 @@ set extraction_rules   $platform/rcx_patterns.rules
 set power_corner       TT
 set power_volts        0.70
 set input_activity     0.5
+
+# The drop estimate takes the kit's sheet resistance of each layer (ohm a square)
+# and each cut's resistance (ohm), as sign-off does, in place of the values that
+# the platform sets for timing.
+set kit_resistance {
+    M1 1.268  M2 0.832  M3 0.654  M4 0.487  M5 0.463  M6 0.380  M7 0.401  M8 0.401  M9 0.401
+    V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8   V6 8.2    V7 8.2    V8 6.3
+}
 set macro_power(fakeram_256x64)     2.0e-3
 set macro_power(fakeregfile_128x64) 1.6e-3
 set macro_power(fakeram7_64x256)    3.5e-3

@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------------------
-# spares.tcl : spare cell clusters placed after global placement
+# spares.tcl : spare cell clusters placed after repair
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
 
-load_stage stitch
+load_stage repair
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -115,43 +115,59 @@ proc region_of {x0 y0 x1 y1} {
 }
 
 # ------------------------------------------------------------------ placement density
-# Cell area at global placement in bins of spare_bin, over the free row area of
-# each bin. The timing-driven placement that follows holds every bin to the
-# target density, moving cells out of a bin that a cluster fills, so a cluster may
-# take only a bin whose fixed cells, the cluster with them, stay under the target.
-# Among sites that reach nearly as many row sites, the emptier bin is taken.
+# Cell area at global placement over row area, in bins of spare_bin, fixed cells
+# included. The timing-driven placement, repair and the tree add cells after this
+# stage, and the spare report holds every bin that a cluster touches to the
+# placement density after detailed placement, so a cluster goes where its bins,
+# the cluster with them, stay under spare_density_limit, and into a fuller bin
+# only where no such place reaches the row sites.
+set footprint_area [expr {$cluster_area * [$block getDefUnits] * [$block getDefUnits]}]
 set bin [ord::microns_to_dbu $spare_bin]
-set used  [dict create]
-set fixed [dict create]
-set room  [dict create]
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} continue
-    set box [$inst getBBox]
-    set key "[expr {[$box xCenter] / $bin}],[expr {[$box yCenter] / $bin}]"
-    dict incr [expr {[$inst isFixed] ? "fixed" : "used"}] $key [expr {[$master getWidth] * [$master getHeight]}]
-}
-foreach y $row_ys {
-    foreach span [dict get $free $y] {
-        lassign $span s0 s1
-        for {set x $s0} {$x < $s1} {set x [expr {($x / $bin + 1) * $bin}]} {
-            set end [expr {min($s1, ($x / $bin + 1) * $bin)}]
-            dict incr room "[expr {$x / $bin}],[expr {$y / $bin}]" [expr {($end - $x) * $row_height}]
+set cells_in_bin [dict create]
+set row_in_bin   [dict create]
+
+# area of a box in each bin that it overlaps
+proc bin_shares {x0 y0 x1 y1} {
+    global bin
+    set shares {}
+    for {set i [expr {$x0 / $bin}]} {$i * $bin < $x1} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j * $bin < $y1} {incr j} {
+            set w [expr {min($x1, ($i + 1) * $bin) - max($x0, $i * $bin)}]
+            set h [expr {min($y1, ($j + 1) * $bin) - max($y0, $j * $bin)}]
+            if {$w > 0 && $h > 0} {
+                lappend shares "$i,$j" [expr {double($w) * $h}]
+            }
         }
+    }
+    return $shares
+}
+
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach {key area} [bin_shares [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        dict set row_in_bin $key [expr {[dict exists $row_in_bin $key] ? [dict get $row_in_bin $key] + $area : $area}]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach {key area} [bin_shares [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        dict set cells_in_bin $key [expr {[dict exists $cells_in_bin $key] ? [dict get $cells_in_bin $key] + $area : $area}]
     }
 }
 
-# area of one kind of cell over the bin's free row area, fixed cells' area included
-proc bin_density {x y kind extra} {
-    global bin room fixed
-    upvar #0 $kind cells
-    set key "[expr {$x / $bin}],[expr {$y / $bin}]"
-    if {![dict exists $room $key]} {
-        return 1e9
+# highest density of the bins under a cluster's box, the cluster's cells spread
+# over the box
+proc site_density {x0 y0 x1 y1} {
+    global cells_in_bin row_in_bin footprint_area
+    set box_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    set worst 0.0
+    foreach {key area} [bin_shares $x0 $y0 $x1 $y1] {
+        if {![dict exists $row_in_bin $key]} continue
+        set cells [expr {[dict exists $cells_in_bin $key] ? [dict get $cells_in_bin $key] : 0}]
+        set worst [expr {max($worst, ($cells + $footprint_area * $area / $box_area) / [dict get $row_in_bin $key])}]
     }
-    set area  [expr {[dict exists $cells $key] ? [dict get $cells $key] : 0}]
-    set taken [expr {[dict exists $fixed $key] ? [dict get $fixed $key] : 0}]
-    expr {double($area + $extra) / ([dict get $room $key] + $taken)}
+    return $worst
 }
 
 # ------------------------------------------------------------------ candidate sites
@@ -159,7 +175,6 @@ proc bin_density {x y kind extra} {
 # spare_step along the rows and spare_rows rows up.
 set step [ord::microns_to_dbu $spare_step]
 set candidates {}
-set footprint_area [expr {$cluster_area * [$block getDefUnits] * [$block getDefUnits]}]
 for {set index 0} {$index + $spare_rows <= [llength $row_ys]} {incr index $spare_rows} {
     set ys [lrange $row_ys $index [expr {$index + $spare_rows - 1}]]
     if {[lindex $ys end] - [lindex $ys 0] != ($spare_rows - 1) * $row_height} continue
@@ -186,8 +201,7 @@ for {set index 0} {$index + $spare_rows <= [llength $row_ys]} {incr index $spare
             if {$region eq "straddles"} continue
             set cx [expr {($x + $x1) / 2}]
             set cy [expr {([lindex $ys 0] + $y1) / 2}]
-            if {[bin_density $cx $cy fixed $footprint_area] > $place_density} continue
-            lappend candidates [list $x $index $cx $cy $region]
+            lappend candidates [list $x $index $cx $cy $region [site_density $x [lindex $ys 0] $x1 $y1]]
         }
     }
 }
@@ -263,9 +277,18 @@ proc reach_counts {picked} {
     return $counts
 }
 
-# Greedy cover of the row sites: the site that reaches the most sites not yet
-# reached, the emptier bin first on a tie, until every row site is reached. A
-# cluster whose sites all lie within reach of others is then dropped.
+# A site's density, and one more over spare_density_limit, so that such a site
+# is taken only where no other reaches its row sites.
+proc site_cost {candidate} {
+    global spare_density_limit
+    set density [lindex $candidate 5]
+    expr {$density > $spare_density_limit ? $density + 1.0 : $density}
+}
+
+# Greedy cover of the row sites: among the sites under the density limit, the one
+# that reaches the most sites not yet reached, the emptier bin first on a near
+# tie; a site over the limit only for row sites that no other reaches. A cluster
+# whose sites all lie within reach of others is then dropped.
 set reaches {}
 foreach candidate $candidates {
     lappend reaches [covered [lindex $candidate 2] [lindex $candidate 3]]
@@ -276,23 +299,31 @@ set chosen {}
 set picked {}
 while {$left > 0} {
     set gains {}
-    set best_gain 0
+    set top_gain(under) 0
+    set top_gain(any) 0
     for {set c 0} {$c < [llength $candidates]} {incr c} {
         set gain 0
-        foreach index [lindex $reaches $c] {
-            if {![lindex $reached $index]} {
-                incr gain
+        if {![clashes [lindex $candidates $c] $chosen]} {
+            foreach index [lindex $reaches $c] {
+                if {![lindex $reached $index]} {
+                    incr gain
+                }
             }
         }
         lappend gains $gain
-        set best_gain [expr {max($best_gain, $gain)}]
+        set top_gain(any) [expr {max($top_gain(any), $gain)}]
+        if {[lindex $candidates $c 5] <= $spare_density_limit} {
+            set top_gain(under) [expr {max($top_gain(under), $gain)}]
+        }
     }
+    set pool [expr {$top_gain(under) > 0 ? "under" : "any"}]
     set best -1
     set best_density inf
     for {set c 0} {$c < [llength $candidates]} {incr c} {
-        if {[lindex $gains $c] == 0 || [lindex $gains $c] < $spare_gain_share * $best_gain} continue
-        if {[clashes [lindex $candidates $c] $chosen]} continue
-        set density [bin_density [lindex $candidates $c 2] [lindex $candidates $c 3] used 0]
+        set gain [lindex $gains $c]
+        if {$gain == 0 || $gain < $spare_gain_share * $top_gain($pool)} continue
+        if {$pool eq "under" && [lindex $candidates $c 5] > $spare_density_limit} continue
+        set density [lindex $candidates $c 5]
         if {$density < $best_density} {
             set best $c
             set best_density $density
@@ -336,6 +367,7 @@ while 1 {
 # Two clusters whose own row sites one site can reach are merged into it.
 proc merge_pair {} {
     upvar #0 picked picked chosen chosen candidates candidates reaches reaches targets targets reach reach
+    global spare_density_limit
     set counts [reach_counts $picked]
     for {set k 0} {$k < [llength $picked]} {incr k} {
         for {set j [expr {$k + 1}]} {$j < [llength $picked]} {incr j} {
@@ -364,13 +396,14 @@ proc merge_pair {} {
                     }
                 }
                 if {!$reaches_all || [clashes [lindex $candidates $c] $rest]} continue
-                set density [bin_density $cx $cy used 0]
+                set density [site_cost [lindex $candidates $c]]
                 if {$density < $best_density} {
                     set best $c
                     set best_density $density
                 }
             }
-            if {$best >= 0} {
+            set worst_pair [expr {max([site_cost $first], [site_cost $second])}]
+            if {$best >= 0 && $best_density <= max($worst_pair, $spare_density_limit)} {
                 set picked [concat [lreplace [lreplace $picked $j $j] $k $k] $best]
                 set chosen [concat $rest [list [lindex $candidates $best]]]
                 return 1
@@ -386,7 +419,8 @@ puts "spares: [llength $chosen] clusters reach every row site"
 # ------------------------------------------------------------------ least amount
 # Where the reach needs fewer clusters than the least spare area does, the others
 # go where most cells of the function, at global placement, are reached by one
-# cluster alone, so that a fix in the busiest logic finds twice the spares.
+# cluster alone, so that a fix in the busiest logic finds twice the spares, and
+# only where their bins stay under the density limit.
 if {[llength $chosen] < $spare_clusters_min($design)} {
     set cells {}
     foreach inst [$block getInsts] {
@@ -416,7 +450,7 @@ if {[llength $chosen] < $spare_clusters_min($design)} {
     set sample [dict create]
     foreach candidate $candidates {
         set key "[expr {[lindex $candidate 2] / $bin}],[expr {[lindex $candidate 3] / $bin}]"
-        if {![dict exists $sample $key]} {
+        if {![dict exists $sample $key] || [lindex $candidate 5] < [lindex [dict get $sample $key] 5]} {
             dict set sample $key $candidate
         }
     }
@@ -424,7 +458,7 @@ if {[llength $chosen] < $spare_clusters_min($design)} {
         set best {}
         set best_gain -1
         dict for {key candidate} $sample {
-            if {[clashes $candidate $chosen]} continue
+            if {[clashes $candidate $chosen] || [lindex $candidate 5] > $spare_density_limit} continue
             set gain 0
             foreach index [cells_reached [lindex $candidate 2] [lindex $candidate 3]] {
                 if {[lindex $near $index] == 1} {
@@ -436,6 +470,9 @@ if {[llength $chosen] < $spare_clusters_min($design)} {
                 set best_gain $gain
             }
         }
+        if {$best eq ""} {
+            error "spares: no site under the density limit for cluster [expr {[llength $chosen] + 1}]"
+        }
         lappend chosen $best
         foreach index [cells_reached [lindex $best 2] [lindex $best 3]] {
             lset near $index [expr {[lindex $near $index] + 1}]
@@ -443,6 +480,8 @@ if {[llength $chosen] < $spare_clusters_min($design)} {
     }
 }
 puts "spares: [llength $chosen] clusters"
+set over [lmap cluster $chosen {expr {[lindex $cluster 5] > $spare_density_limit ? [lindex $cluster 5] : [continue]}}]
+puts [format "spares: %d clusters over the density limit of %.2f" [llength $over] $spare_density_limit]
 
 # ------------------------------------------------------------------ instances
 # Clusters are named from south-west to north-east. Inputs of the AND-OR family and
@@ -464,7 +503,7 @@ puts $summary "cluster\tx0_um\ty0_um\tx1_um\ty1_um\tregion\tbin_density"
 set number 0
 set spare_count 0
 foreach candidate $chosen {
-    lassign $candidate left index cx cy region
+    lassign $candidate left index cx cy region density
     incr number
     set cluster [format "c%02d" $number]
     set group [expr {$region eq "" ? "NULL" : [$block findGroup $region]}]
@@ -515,7 +554,7 @@ foreach candidate $chosen {
     set y1 [expr {[lindex $row_ys [expr {$index + $spare_rows - 1}]] + $row_height}]
     puts $summary [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%s\t%.3f" $cluster [um $left] [um $y0] \
                        [um [expr {$left + $footprint}]] [um $y1] [expr {$region eq "" ? "-" : $region}] \
-                       [bin_density $cx $cy used $footprint_area]]
+                       $density]
 }
 close $record
 close $summary
@@ -538,8 +577,44 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$inst isFixed] && ![string match spare_* [$inst getName]]} continue
     set cells_area [expr {$cells_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of %.1f um2 of cells at global placement, worst reach %.1f um" \
+puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of %.1f um2 of cells after repair, worst reach %.1f um" \
           [llength $chosen] $spare_count [expr {[llength $chosen] * $cluster_area}] \
           [expr {100.0 * [llength $chosen] * $cluster_area / $cells_area}] $cells_area [um $worst]]
+
+# ------------------------------------------------------------------ metal revision
+# Each bit of the metal revision has a pair of tie cells, of which one drives the
+# read multiplexer and the other nothing. The placer leaves the idle one wherever
+# it fell, so it is put beside its twin, where a metal-only change rewires the bit.
+set pairs 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*u_metal_revision\.g_bit\[\d+\])\.u_high$} [$inst getName] -> bit]} continue
+    set low [$block findInst $bit.u_low]
+    if {$low eq "NULL"} {
+        error "spares: $bit has no low tie"
+    }
+    set used {}
+    set idle {}
+    foreach tie [list $inst $low] {
+        set net NULL
+        foreach term [$tie getITerms] {
+            if {[$term isOutputSignal]} {
+                set net [$term getNet]
+            }
+        }
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend used $tie
+        } else {
+            lappend idle $tie
+        }
+    }
+    if {[llength $used] != 1} {
+        error "spares: $bit has [llength $used] tie cells with a load, not one"
+    }
+    lassign [[lindex $used 0] getLocation] x y
+    [lindex $idle 0] setLocation [expr {$x + [[[lindex $used 0] getMaster] getWidth]}] $y
+    [lindex $idle 0] setPlacementStatus PLACED
+    incr pairs
+}
+puts "spares: $pairs metal revision tie pairs placed together"
 
 save_stage spares

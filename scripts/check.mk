@@ -6,18 +6,17 @@ CHECKS           := $(BUILD)/signoff/check
 EARLY_TOP        := $(BUILD)/fqr_top_early
 FUNCTION_THREADS := 4
 
-.PHONY: check check-function check-function-bank check-function-top check-function-eco check-flow \
+.PHONY: check check-function check-function-bank check-function-top check-flow \
         check-early check-early-bank check-early-top
 
 # The function checks of the two levels and the flow checks run side by side, and
 # each keeps its own output until it ends.
 check:
-	$(MAKE) -j 4 --output-sync=target check-function-bank check-function-top check-function-eco check-flow
+	$(MAKE) -j 3 --output-sync=target check-function-bank check-function-top check-flow
 
 # ------------------------------------------------------------------ function
 # The testbench on the RTL of each level, its mutants, and coverage from RTL freeze on.
-# The ECO's checks run on the patched copy of the sources.
-check-function: check-function-bank check-function-top check-function-eco
+check-function: check-function-bank check-function-top
 
 check-function-bank:
 	signoff run signoff/fqr_bank.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) \
@@ -26,10 +25,6 @@ check-function-bank:
 check-function-top:
 	signoff run signoff/fqr_top.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) \
 	    --out $(CHECKS)/fqr_top
-
-check-function-eco: $(ECO_SOURCE)/applied
-	signoff run signoff/fqr_top_eco2.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_THREADS) \
-	    --out $(CHECKS)/fqr_top_eco2
 
 # ------------------------------------------------------------------ flow
 # The partition through placement with its checks and equivalence proof, then the

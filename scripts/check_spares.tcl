@@ -8,6 +8,7 @@ set layout        $::env(SPARES_DEF)
 set record_file   $::env(SPARES_RECORD)
 set clusters_file $::env(SPARES_CLUSTERS)
 set report_file   $::env(SPARES_REPORT)
+set placed        $::env(SPARES_PLACED)
 set used_file     [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
 set changed       [expr {$used_file ne ""}]
 set notes  {}
@@ -85,8 +86,9 @@ proc read_record {file header numbers} {
 }
 
 # ------------------------------------------------------------------ files
-lappend notes "spare check of $design in $layout" "record $record_file" "clusters $clusters_file"
-set files [list $layout $record_file $clusters_file]
+lappend notes "spare check of $design in $layout" "record $record_file" "clusters $clusters_file" \
+    "bin density after detailed placement in $placed"
+set files [list $layout $placed $record_file $clusters_file]
 if {$changed} {
     lappend notes "used spares $used_file"
     lappend files $used_file
@@ -434,13 +436,114 @@ if {$changed && ![llength $centres] && [llength $function]} {
     }
 }
 
+# ------------------------------------------------------------------ bin density
+# Cell area over row area in the bins of spare_bin that each cluster touches,
+# after detailed placement, in a database of its own. Fill and decap cells are
+# left out, and taps and spares counted. Placement holds a bin to place_density,
+# and no cluster may take a bin above it.
+set placed_db [odb::dbDatabase_create]
+foreach lef [concat [list $tech_lef] $cell_lefs [lmap master $macro_masters($design) {string cat $platform/lef/$master.lef}]] {
+    odb::read_lef $placed_db $lef
+}
+if {$design eq "fqr_top"} {
+    odb::read_lef $placed_db [dict get $partition_views lef]
+}
+if {[catch {odb::read_def [$placed_db getTech] $placed} placed_chip] || $placed_chip eq "NULL"} {
+    fault "$placed could not be read"
+    finish ""
+}
+set placed_block [$placed_chip getBlock]
+
+set bin [ord::microns_to_dbu $spare_bin]
+set row_area  [dict create]
+set bin_cells [dict create]
+
+# area of a box in each bin that it overlaps
+proc bin_shares {x0 y0 x1 y1} {
+    global bin
+    set shares {}
+    for {set i [expr {$x0 / $bin}]} {$i * $bin < $x1} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {$j * $bin < $y1} {incr j} {
+            set w [expr {min($x1, ($i + 1) * $bin) - max($x0, $i * $bin)}]
+            set h [expr {min($y1, ($j + 1) * $bin) - max($y0, $j * $bin)}]
+            if {$w > 0 && $h > 0} {
+                lappend shares "$i,$j" [expr {double($w) * $h}]
+            }
+        }
+    }
+    return $shares
+}
+
+foreach row [$placed_block getRows] {
+    set box [$row getBBox]
+    foreach {key area} [bin_shares [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        dict set row_area $key [expr {[dict exists $row_area $key] ? [dict get $row_area $key] + $area : $area}]
+    }
+}
+foreach inst [$placed_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set box [$inst getBBox]
+    foreach {key area} [bin_shares [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        dict set bin_cells $key [expr {[dict exists $bin_cells $key] ? [dict get $bin_cells $key] + $area : $area}]
+    }
+}
+
+set cluster_boxes [dict create]
+dict for {name member} $members {
+    lassign $member master cluster x y orient
+    set inst [$placed_block findInst $name]
+    if {$inst eq "NULL"} {
+        fault "$name is not in $placed"
+        continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $cluster_boxes $cluster]} {
+        dict set cluster_boxes $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign [dict get $cluster_boxes $cluster] x0 y0 x1 y1
+        dict set cluster_boxes $cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                                             [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+}
+
+set densest 0.0
+set densest_cluster ""
+lappend notes [format "  %-8s %-10s %8s %8s" cluster bin density target]
+dict for {cluster box} $cluster_boxes {
+    set worst -1.0
+    foreach {key area} [bin_shares {*}$box] {
+        if {![dict exists $row_area $key]} continue
+        set density [expr {([dict exists $bin_cells $key] ? [dict get $bin_cells $key] : 0) / [dict get $row_area $key]}]
+        if {$density > $worst} {
+            set worst $density
+            set worst_key $key
+        }
+    }
+    if {$worst < 0} {
+        fault "cluster $cluster lies in no bin with rows"
+        continue
+    }
+    lappend notes [format "  %-8s %-10s %7.1f%% %7.1f%%" $cluster $worst_key [expr {100 * $worst}] [expr {100 * $place_density}]]
+    if {$worst > $place_density} {
+        fault [format "cluster %s lifts bin %s to %.1f%%, over the placement density of %.1f%%" \
+                   $cluster $worst_key [expr {100 * $worst}] [expr {100 * $place_density}]]
+    }
+    if {$worst > $densest} {
+        set densest $worst
+        set densest_cluster $cluster
+    }
+}
+set density_text [format "densest cluster bin %.1f%% (%s), target %.1f%%" [expr {100 * $densest}] \
+                      $densest_cluster [expr {100 * $place_density}]]
+
 # ------------------------------------------------------------------ verdict
 if {$changed} {
     set summary [format "changed level, spares used %d, remaining %d, complete clusters %d, %.2f%% of cell area, %s" \
                      [dict size $used] [expr {[dict size $spares] - [dict size $used]}] [llength $centres] \
                      [expr {100 * $share}] $reach_text]
 } else {
-    set summary [format "%d clusters, %d spares, %.2f%% of cell area, %s" \
-                     [dict size $clusters] [dict size $spares] [expr {100 * $share}] $reach_text]
+    set summary [format "%d clusters, %d spares, %.2f%% of cell area, %s, %s" \
+                     [dict size $clusters] [dict size $spares] [expr {100 * $share}] $reach_text $density_text]
 }
 finish $summary

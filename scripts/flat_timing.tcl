@@ -8,22 +8,36 @@ set design     fqr_top
 if {[info exists ::env(DESIGN)]} {
     set design $::env(DESIGN)
 }
-set corners    {SS FF}
+# Each corner is timed in a session of its own, as at sign-off: the port budgets
+# count from the register nearest the mean clock arrival, and with both corners
+# loaded that register is the one nearest at both at once, which stood up to
+# 17 ps from the mean at SS (record R15).
+set corners    $::env(CORNER)
+if {$corners ni {SS FF}} {
+    fail "CORNER must be SS or FF"
+}
 set partitions [dict get {fqr_top {u_bank0 u_bank1 u_bank2 u_bank3} fqr_bank {}} $design]
+
+# With VIEWS set, the top is timed on the partition's timing views, as its
+# sign-off times it, to set each port path beside its flat timing.
+set views      [expr {[info exists ::env(VIEWS)] ? $::env(VIEWS) : ""}]
+if {$views ne "" && $design ne "fqr_top"} {
+    fail "VIEWS serves the top only"
+}
 set nldm       $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set macros     {fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
 file mkdir $reports
 
 proc fail {message} {
     global mode design
-    puts "FLAT TIMING FAIL: $design, mode $mode, $message"
+    puts "FLAT TIMING FAIL: $design, mode $mode, corner $::env(CORNER), $message"
     exit 1
 }
 
 # ------------------------------------------------------------------ inputs
 # Every file must be there. A missing netlist or SPEF stops the run, since
 # timing without one would read as met.
-set inputs {BANK_NETLIST BANK_SPEF_SS BANK_SPEF_FF}
+set inputs [expr {$views eq "" ? {BANK_NETLIST BANK_SPEF_SS BANK_SPEF_FF} : {}}]
 if {$design eq "fqr_top"} {
     lappend inputs TOP_NETLIST TOP_SPEF_SS TOP_SPEF_FF
 }
@@ -60,10 +74,18 @@ foreach corner $corners {
     foreach macro $macros {
         read_liberty -corner $corner $nldm/$macro.lib
     }
+    if {$views ne ""} {
+        if {![file readable $views/fqr_bank_$corner.lib]} {
+            fail "no timing view $views/fqr_bank_$corner.lib"
+        }
+        read_liberty -corner $corner $views/fqr_bank_$corner.lib
+    }
 }
 
 # ------------------------------------------------------------------ netlists
-read_verilog $::env(BANK_NETLIST)
+if {$views eq ""} {
+    read_verilog $::env(BANK_NETLIST)
+}
 if {$design eq "fqr_top"} {
     read_verilog $::env(TOP_NETLIST)
 }
@@ -82,6 +104,7 @@ foreach partition $partitions {
 set level [dict get {fqr_top TOP fqr_bank BANK} $design]
 foreach corner $corners {
     read_spef -corner $corner $::env(${level}_SPEF_$corner)
+    if {$views ne ""} continue
     foreach partition $partitions {
         read_spef -corner $corner -path $partition $::env(BANK_SPEF_$corner)
     }
@@ -200,8 +223,12 @@ proc worst_paths {side corner count} {
     }
 }
 
-set summary [open $reports/flat_timing_$mode.txt w]
+set kind [expr {$views eq "" ? "flat" : "views"}]
+set summary [open $reports/${kind}_timing_${mode}_$corners.txt w]
 set title [dict get {fqr_top "flat timing of fqr_top with four fqr_bank" fqr_bank "timing of fqr_bank"} $design]
+if {$views ne ""} {
+    set title "timing of fqr_top on the partition's views in $views"
+}
 append title ", mode $mode, $::env(CLOCKS) clocks, [file tail $sdc]"
 puts $summary $title
 puts $summary ""
@@ -266,7 +293,7 @@ proc port_slack {patterns direction side corner} {
 }
 
 puts $summary ""
-set header [format "%-12s %6s %10s %10s" ports count "setup SS" "hold FF"]
+set header [format "%-12s %6s %10s %10s" ports count "setup $corners" "hold $corners"]
 puts $summary $header
 puts $header
 foreach entry $port_groups($design) {
@@ -279,7 +306,8 @@ foreach entry $port_groups($design) {
         fail "no port of the group $label"
     }
     set row [list $label [llength $ports]]
-    foreach side {max min} corner {SS FF} {
+    foreach side {max min} {
+        set corner $corners
         set slack [port_slack $patterns $direction $side $corner]
         lappend row [expr {$slack eq "" ? "-" : [format %.1f $slack]}]
     }
@@ -287,6 +315,29 @@ foreach entry $port_groups($design) {
     puts $summary $line
     puts $line
 }
+
+# ------------------------------------------------------------------ pass-through hold
+# Each pass-through input's hold slack, and the register from which the port
+# budgets count, to compare this timing with the top's on its views.
+set table [open $reports/port_hold_${mode}_${kind}_$corners.tsv w]
+puts $table "# hold slack in ps of each txp_in_ path, mode $mode, $kind, written by scripts/flat_timing.tcl"
+if {$::env(CLOCKS) eq "propagated"} {
+    set reference [dict get [at_mean_arrival clk] -reference_pin]
+    set means [lmap corner $corners {format "%s %.1f" $corner [mean_clock_arrival clk $corner]}]
+    puts $table "# clk budgets count from [get_full_name $reference], registers' mean clock arrival [join $means {, }] ps"
+}
+puts $table "port\t[join $corners \t]"
+if {$design eq "fqr_top"} {
+    foreach port [get_ports txp_in_* -filter "direction == input"] {
+        set row [list [get_full_name $port]]
+        foreach corner $corners {
+            set path [lindex [find_timing_paths -path_delay min -scenes $corner -from $port] 0]
+            lappend row [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+        }
+        puts $table [join $row \t]
+    }
+}
+close $table
 
 puts $summary ""
 puts "worst paths"
@@ -312,4 +363,4 @@ foreach corner $corners {
 if {[llength $missed]} {
     fail "negative slack: [join $missed {, }]"
 }
-puts "FLAT TIMING PASS: $design, mode $mode, setup and hold met at [join $corners { and }]"
+puts "FLAT TIMING PASS: $design, mode $mode, corner $corners, setup and hold met"

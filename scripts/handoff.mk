@@ -2,25 +2,22 @@
 # handoff.mk : views for chip integration, and their read-back
 # ------------------------------------------------------------------------------
 
-# Release 2.1 hands off the top from the metal-only ECO's database and the
-# partition of release 2.0.
 HANDOFF       := $(BUILD)/handoff
 HANDOFF_CHECK := $(VERIFY)/handoff
-HANDOFF_TOP   := $(ECO)
-TOP_FINAL     := $(HANDOFF_TOP)/final
+TOP_FINAL     := $(TOP)/final
 TOP_VIEW_LIBS := $(TOP_FINAL)/fqr_top_SS.lib $(TOP_FINAL)/fqr_top_TT.lib $(TOP_FINAL)/fqr_top_FF.lib
 
 .PHONY: handoff handoff-check handoff-views handoff-link handoff-timing handoff-gds handoff-spares
 
 # ------------------------------------------------------------------ top views
 # The top's LEF and Liberty, one corner a session, on the partition's views.
-$(TOP_FINAL)/views.stamp: $(HANDOFF_TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/views_top.tcl \
+$(TOP_FINAL)/views.stamp: $(TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/views_top.tcl \
                           $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP_FINAL)/fqr_top.lef $(TOP_VIEW_LIBS) &: $(TOP_FINAL)/views.stamp
-	$(call eco_layout,flow/views_top.tcl,views_SS,CORNER=SS VIEWS=$(TOP_FINAL))
-	$(call eco_layout,flow/views_top.tcl,views_TT,CORNER=TT VIEWS=$(TOP_FINAL))
-	$(call eco_layout,flow/views_top.tcl,views_FF,CORNER=FF VIEWS=$(TOP_FINAL))
+	$(call layout,fqr_top,flow/views_top.tcl,views_SS,CORNER=SS VIEWS=$(TOP_FINAL))
+	$(call layout,fqr_top,flow/views_top.tcl,views_TT,CORNER=TT VIEWS=$(TOP_FINAL))
+	$(call layout,fqr_top,flow/views_top.tcl,views_FF,CORNER=FF VIEWS=$(TOP_FINAL))
 
 # ------------------------------------------------------------------ constraints and physical netlists
 $(VIEWS)/handoff.stamp: $(BANK)/final.odb $(VIEWS)/fqr_bank.spef flow/handoff.tcl $(SETTINGS) \
@@ -30,25 +27,21 @@ $(VIEWS)/fqr_bank_func.sdc $(VIEWS)/fqr_bank_shift.sdc $(VIEWS)/fqr_bank_physica
 	$(call layout,fqr_bank,flow/handoff.tcl,handoff_func,MODE=func VIEWS=$(VIEWS))
 	$(call layout,fqr_bank,flow/handoff.tcl,handoff_shift,MODE=shift VIEWS=$(VIEWS))
 
-$(TOP_FINAL)/handoff.stamp: $(HANDOFF_TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/handoff.tcl $(SETTINGS) \
+$(TOP_FINAL)/handoff.stamp: $(TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/handoff.tcl $(SETTINGS) \
                             constraints/fqr_top_func.sdc constraints/fqr_top_shift.sdc FORCE
 	$(stamp)
 $(TOP_FINAL)/fqr_top_func.sdc $(TOP_FINAL)/fqr_top_shift.sdc $(TOP_FINAL)/fqr_top_physical.v &: \
         $(TOP_FINAL)/handoff.stamp
-	$(call eco_layout,flow/handoff.tcl,handoff_func,MODE=func VIEWS=$(TOP_FINAL))
-	$(call eco_layout,flow/handoff.tcl,handoff_shift,MODE=shift VIEWS=$(TOP_FINAL))
+	$(call layout,fqr_top,flow/handoff.tcl,handoff_func,MODE=func VIEWS=$(TOP_FINAL))
+	$(call layout,fqr_top,flow/handoff.tcl,handoff_shift,MODE=shift VIEWS=$(TOP_FINAL))
 
 # ------------------------------------------------------------------ spare tables
 # Instance, master and location of every spare cell, read from the final DEF.
 $(VIEWS)/fqr_bank_spares.tsv: $(BANK)/final.odb scripts/spare_table.py
 	@python3 -B scripts/spare_table.py --level fqr_bank --output $@ $(BANK)/final.def
 
-$(TOP_FINAL)/fqr_top_spares.tsv: $(HANDOFF_TOP)/final.odb scripts/spare_table.py
-	@python3 -B scripts/spare_table.py --level fqr_top --output $@ $(HANDOFF_TOP)/final.def
-
-# The spares that the ECO used, with the function each now has.
-$(TOP_FINAL)/fqr_top_used_spares.tsv: $(HANDOFF_TOP)/final.odb
-	cp $(HANDOFF_TOP)/used_spares.tsv $@
+$(TOP_FINAL)/fqr_top_spares.tsv: $(TOP)/final.odb scripts/spare_table.py
+	@python3 -B scripts/spare_table.py --level fqr_top --output $@ $(TOP)/final.def
 
 # The finishing stage writes the netlists beside the SPEF.
 $(VIEWS)/fqr_bank.v: $(VIEWS)/fqr_bank.spef ;
@@ -68,16 +61,15 @@ $(HANDOFF)/fqr_top/%: $(TOP_FINAL)/%
 	cp $< $@
 
 # The table is written last, once every view has been read back.
-handoff: $(call handoff_files,fqr_bank) $(call handoff_files,fqr_top) $(HANDOFF)/fqr_top/fqr_top_used_spares.tsv \
-         scripts/handoff_table.py
+handoff: $(call handoff_files,fqr_bank) $(call handoff_files,fqr_top) scripts/handoff_table.py
 	@rm -f $(HANDOFF)/fqr_bank/views.rst $(HANDOFF)/fqr_top/views.rst
 	@$(MAKE) --no-print-directory handoff-check
 	@python3 -B scripts/handoff_table.py --level fqr_bank --folder $(HANDOFF)/fqr_bank \
 	    --report $(BUILD)/signoff/fqr_bank/report.json \
 	    --signed $(BANK)/final.def $(VIEWS)/fqr_bank.gds
 	@python3 -B scripts/handoff_table.py --level fqr_top --folder $(HANDOFF)/fqr_top \
-	    --report $(BUILD)/signoff/fqr_top_eco2/report.json \
-	    --signed $(HANDOFF_TOP)/final.def $(TOP_FINAL)/fqr_top.gds $(VIEWS)/fqr_bank.lef $(VIEW_LIBS)
+	    --report $(BUILD)/signoff/fqr_top/report.json \
+	    --signed $(TOP)/final.def $(TOP_FINAL)/fqr_top.gds $(VIEWS)/fqr_bank.lef $(VIEW_LIBS)
 
 # ------------------------------------------------------------------ read-back
 # Each view is read once by the tool that consumes it. The checks read only the
@@ -108,16 +100,18 @@ handoff-link:
 handoff-timing:
 	@mkdir -p $(HANDOFF_CHECK)
 	@for level in fqr_bank fqr_top; do \
-	    for mode in func shift; do \
-	        reports=$(HANDOFF_CHECK)/$$level; log=$$reports/$$mode.log; \
-	        mkdir -p $$reports; rm -f $$reports/flat_timing_$$mode.txt; \
-	        DESIGN=$$level MODE=$$mode REPORTS=$$reports CLOCKS=propagated \
+	    for run in func-SS func-FF shift-SS shift-FF; do \
+	        mode=$${run%-*}; corner=$${run#*-}; \
+	        reports=$(HANDOFF_CHECK)/$$level; log=$$reports/$$run.log; \
+	        mkdir -p $$reports; rm -f $$reports/flat_timing_$${mode}_$$corner.txt; \
+	        DESIGN=$$level MODE=$$mode CORNER=$$corner REPORTS=$$reports CLOCKS=propagated \
 	            SDC=$(HANDOFF)/$$level/$${level}_$$mode.sdc \
 	            BANK_NETLIST=$(HANDOFF)/fqr_bank/fqr_bank.v TOP_NETLIST=$(HANDOFF)/fqr_top/fqr_top.v \
 	            BANK_SPEF_SS=$(HANDOFF)/fqr_bank/fqr_bank.spef BANK_SPEF_FF=$(HANDOFF)/fqr_bank/fqr_bank.spef \
 	            TOP_SPEF_SS=$(HANDOFF)/fqr_top/fqr_top.spef TOP_SPEF_FF=$(HANDOFF)/fqr_top/fqr_top.spef \
 	            $(TIMING) scripts/flat_timing.tcl > $$log 2>&1; \
-	        status=$$?; [ -f $$reports/flat_timing_$$mode.txt ] && sed '/^worst paths/,$$d' $$reports/flat_timing_$$mode.txt; \
+	        status=$$?; [ -f $$reports/flat_timing_$${mode}_$$corner.txt ] && \
+	            sed '/^worst paths/,$$d' $$reports/flat_timing_$${mode}_$$corner.txt; \
 	        (exit $$status); $(call judge,FLAT TIMING,$$log,$(HANDOFF)/$$level); \
 	    done; \
 	done
@@ -128,21 +122,18 @@ handoff-gds:
 	@for level in fqr_bank fqr_top; do \
 	    block=$$([ $$level = fqr_top ] && echo fqr_bank); \
 	    klayout -zz -r scripts/check_gds.py -rd gds=$(HANDOFF)/$$level/$$level.gds -rd top=$$level \
-	        -rd die_def=$$([ $$level = fqr_top ] && echo $(HANDOFF_TOP) || echo $(BANK))/final.def \
-	        -rd block=$$block -rd copies=4 \
+	        -rd die_def=$(BUILD)/$$level/final.def -rd block=$$block -rd copies=4 \
 	        > $(HANDOFF_CHECK)/gds_$$level.log 2>&1; \
 	    $(call judge,GDS,$(HANDOFF_CHECK)/gds_$$level.log,$(HANDOFF)/$$level/$$level.gds); \
 	done
 
 # Each spare table, in place of the layout stage's record, against the final DEF.
-# The top's is read in the mode for a changed level, with the table of used spares.
 handoff-spares:
 	@mkdir -p $(HANDOFF_CHECK)
 	@for level in fqr_bank fqr_top; do \
-	    results=$(BUILD)/$$level; final=$$results; used=; \
-	    if [ $$level = fqr_top ]; then final=$(HANDOFF_TOP); used=$(HANDOFF)/fqr_top/fqr_top_used_spares.tsv; fi; \
-	    DESIGN=$$level RESULTS=$$results PARTITION_VIEWS="$(PARTITION)" SPARES_DEF=$$final/final.def \
-	        SPARES_USED=$$used \
+	    results=$(BUILD)/$$level; \
+	    DESIGN=$$level RESULTS=$$results PARTITION_VIEWS="$(PARTITION)" SPARES_DEF=$$results/final.def \
+	        SPARES_PLACED=$$results/placed.def \
 	        SPARES_RECORD=$(HANDOFF)/$$level/$${level}_spares.tsv SPARES_CLUSTERS=$$results/spare_clusters.tsv \
 	        SPARES_REPORT=$(HANDOFF_CHECK)/spares_$$level.txt \
 	        openroad -exit scripts/check_spares.tcl > $(HANDOFF_CHECK)/spares_$$level.log 2>&1; \

@@ -47,13 +47,8 @@ LEVELS = {
     },
     "fqr_top": {
         "blocks": ", macros and the four fqr_bank merged",
-        "files": {
-            "_used_spares.tsv": ("spares that the release 2.1 change used: instance, master, cluster, what each "
-                                 "now is and the pins that the change connected",
-                                 "make eco-route, flow/eco_spares.tcl"),
-        },
-        "gds_maker": "make eco-gds, flow/stream.py, from the release 2.1 ECO",
-        "route_maker": "make eco-route, flow/eco_spares.tcl to flow/eco_finish.tcl",
+        "gds_maker": "make gds-top, flow/stream.py",
+        "route_maker": "make route-top, flow/finish.tcl",
         "lef_maker": "make handoff, flow/views_top.tcl",
         "lib_maker": "make handoff, flow/views_top.tcl, with the fqr_bank views loaded",
         "spef_blocks": "; the fqr_bank instances take fqr_bank.spef",
@@ -126,7 +121,7 @@ for path in arguments.signed:
 
 # ------------------------------------------------------------------ files
 rows = []
-for suffix, (content, maker) in list(FILES.items()) + list(LEVELS[level].get("files", {}).items()):
+for suffix, (content, maker) in FILES.items():
     name = level + suffix
     path = os.path.join(arguments.folder, name)
     if not os.path.exists(path):

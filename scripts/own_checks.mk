@@ -8,11 +8,11 @@ SLVT_LIMIT    := 32
 
 .PHONY: own-checks scan-shift scan-shift-bank scan-shift-top four-state four-state-rtl \
         four-state-netlist netlist-bist flat-timing flat-timing-func flat-timing-shift \
-        vt-share placed-views spare-report
+        vt-share placed-views spare-report metal-revision
 
 # The floorplan check of continuous integration reads the placed databases of the
 # same build.
-own-checks: scan-shift four-state netlist-bist flat-timing vt-share check-floorplan spare-report
+own-checks: scan-shift four-state netlist-bist flat-timing vt-share check-floorplan spare-report metal-revision
 
 # ------------------------------------------------------------------ netlists
 # The checks read the final netlists and parasitics of both levels. With
@@ -41,10 +41,6 @@ $(error NETLIST_STAGE must be final or placed)
 endif
 
 NETLISTS      := $(BANK_NETLIST) $(TOP_NETLIST)
-
-# RTL of the four-state run and sources of the bench, which an ECO replaces
-FOUR_STATE_RTL ?= $(TOP_RTL)
-BENCH_FILES   ?= tb/fqr_model.sv tb/fqr_tb.sv
 PARASITICS    := $(BANK_SPEF_SS) $(BANK_SPEF_FF) $(TOP_SPEF_SS) $(TOP_SPEF_FF)
 
 # The placed views, which a rule below makes, are always prerequisites. Other
@@ -120,9 +116,9 @@ scan-shift-top: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tests/scan/scan_shift.
 # ------------------------------------------------------------------ four-state
 four-state: four-state-rtl four-state-netlist
 
-four-state-rtl: $(CELL_MODELS) $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv
+four-state-rtl: $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv
 	@mkdir -p $(VERIFY)/fourstate
-	@printf '%s\n' $(CELL_MODELS) $(FOUR_STATE_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv \
+	@printf '%s\n' $(CELL_MODELS) $(TOP_RTL) $(MACRO_MODELS) tests/fourstate/fourstate_tb.sv \
 	    > $(VERIFY)/fourstate/rtl.f
 	@$(call simulate,fourstate_tb,$(VERIFY)/fourstate/rtl.f,,$(VERIFY)/fourstate/rtl.log); \
 	$(call judge,FOUR-STATE,$(VERIFY)/fourstate/rtl.log,RTL)
@@ -137,21 +133,28 @@ four-state-netlist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tests/fourstate/fo
 # ------------------------------------------------------------------ BIST
 # The project bench checks the control outputs from power-up on, as its sign-off
 # run does, so it starts from random values in place of unknowns.
-netlist-bist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) $(BENCH_FILES)
+netlist-bist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tb/fqr_model.sv tb/fqr_tb.sv
 	$(call require,BENCH,$(NETLISTS))
 	@mkdir -p $(VERIFY)/bist
-	@printf '%s\n' $(GATE_MODELS) $(NETLISTS) $(BENCH_FILES) > $(VERIFY)/bist/netlist.f
+	@printf '%s\n' $(GATE_MODELS) $(NETLISTS) tb/fqr_model.sv tb/fqr_tb.sv > $(VERIFY)/bist/netlist.f
 	@$(call simulate,fqr_tb,$(VERIFY)/bist/netlist.f,$(TWO_STATE) +test=bist,$(VERIFY)/bist/netlist.log); \
 	$(call judge,BENCH,$(VERIFY)/bist/netlist.log,+test=bist on $(NETLISTS))
 
 # ------------------------------------------------------------------ flat timing
-flat-timing: flat-timing-func flat-timing-shift
+# One session a mode and corner, as at sign-off.
+FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+.PHONY: $(FLAT_TIMING)
 
-flat-timing-func flat-timing-shift: flat-timing-%: $(call inputs,$(NETLISTS) $(PARASITICS)) \
-                                    scripts/flat_timing.tcl constraints/fqr_top_%.sdc
+flat-timing: $(FLAT_TIMING)
+flat-timing-func: flat-timing-func-SS flat-timing-func-FF
+flat-timing-shift: flat-timing-shift-SS flat-timing-shift-FF
+
+$(FLAT_TIMING): flat-timing-%: $(call inputs,$(NETLISTS) $(PARASITICS)) scripts/flat_timing.tcl \
+                               constraints/fqr_top_func.sdc constraints/fqr_top_shift.sdc
 	@mkdir -p $(VERIFY)/timing
-	@rm -f $(VERIFY)/timing/flat_timing_$*.txt
-	@MODE=$* REPORTS=$(VERIFY)/timing CLOCKS=$(CLOCK_MODEL) \
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	rm -f $(VERIFY)/timing/flat_timing_$*.txt; \
+	MODE=$$mode CORNER=$$corner REPORTS=$(VERIFY)/timing CLOCKS=$(CLOCK_MODEL) \
 	    BANK_NETLIST=$(BANK_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
 	    BANK_SPEF_SS=$(BANK_SPEF_SS) BANK_SPEF_FF=$(BANK_SPEF_FF) \
 	    TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) \
@@ -167,15 +170,24 @@ vt-share: $(call inputs,$(NETLISTS))
 
 # ------------------------------------------------------------------ spare cells
 # Each level's routed spares against the record of the stage that placed them.
-# SPARES_USED is cleared so that a record of used spares meant for a changed level
-# never switches the 2.0 levels out of the all-layer mode.
-spare-report: $(BANK)/final.odb $(TOP)/final.odb scripts/check_spares.tcl
+spare-report: $(BANK)/final.odb $(TOP)/final.odb $(BANK)/placed.odb $(TOP)/placed.odb scripts/check_spares.tcl
 	@mkdir -p $(VERIFY)/spares
 	@for level in fqr_bank fqr_top; do \
 	    results=$(BUILD)/$$level; \
-	    DESIGN=$$level RESULTS=$$results PARTITION_VIEWS="$(PARTITION)" SPARES_USED= SPARES_DEF=$$results/final.def \
+	    DESIGN=$$level RESULTS=$$results PARTITION_VIEWS="$(PARTITION)" SPARES_DEF=$$results/final.def SPARES_PLACED=$$results/placed.def \
 	        SPARES_RECORD=$$results/spares.tsv SPARES_CLUSTERS=$$results/spare_clusters.tsv \
 	        SPARES_REPORT=$(VERIFY)/spares/$$level.txt \
 	        openroad -exit scripts/check_spares.tcl > $(VERIFY)/spares/$$level.log 2>&1; \
 	    $(call judge,SPARES,$(VERIFY)/spares/$$level.log,$$level $$results/final.def); \
 	done
+
+# ------------------------------------------------------------------ metal revision
+# The eight tie pairs of the metal revision in the top's final netlist, each bit
+# from one cell of its pair to its read data register, and each pair together.
+metal-revision: $(call inputs,$(TOP_NETLIST)) $(TOP)/final.odb rtl/top/control.v scripts/metal_revision.py
+	$(call require,METAL REVISION,$(TOP_NETLIST) $(TOP)/final.def)
+	@mkdir -p $(VERIFY)/revision
+	@python3 -B scripts/metal_revision.py --netlist $(TOP_NETLIST) --rtl rtl/top/control.v \
+	    --models "$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v" \
+	    --def $(TOP)/final.def > $(VERIFY)/revision/fqr_top.log 2>&1; \
+	$(call judge,METAL REVISION,$(VERIFY)/revision/fqr_top.log,$(TOP_NETLIST))
