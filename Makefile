@@ -310,9 +310,8 @@ bumps: $(TOP)/grid.odb
 	cp $(TOP)/bumps.toml flow/fqr_top_bumps.toml
 
 # ------------------------------------------------------------------ pictures
-# The placed and routed layouts, the congestion of the global routes, and the drop
-# at the cells' rails.
-pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion drop spares,$(level)/$(image).png))
+# The placed and routed layouts, the congestion of the global routes and the spares.
+pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion spares,$(level)/$(image).png))
 
 # Small copies of the routed layouts and the drop maps of both levels for the
 # documents, drawn from the voltages of each level's last whole sign-off run, and
@@ -342,8 +341,6 @@ $(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/picture.tcl $(SETTINGS)
 $(BUILD)/%/congestion.png: $(BUILD)/%/groute.odb flow/picture.tcl $(SETTINGS)
 	$(call picture,$*,groute,congestion,congestion.png)
 
-$(BUILD)/%/drop.png: $(BUILD)/%/final.odb $(BUILD)/%/power.txt flow/picture.tcl $(SETTINGS)
-	$(call picture,$*,final,drop,drop.png)
 
 $(BUILD)/%/spares.png: $(BUILD)/%/final.odb flow/picture.tcl $(SETTINGS)
 	$(call picture,$*,final,spares,spares.png)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# picture.tcl : layout, congestion and drop pictures from a stage's DEF
+# picture.tcl : layout, congestion and spare pictures from a DEF
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -46,25 +46,6 @@ switch $view {
             set overflow [odb::dbMarkerCategory_fromTR [[ord::get_db] getChip] Overflow $results/congestion.rpt]
             gui::select_marker_category $overflow
         }
-    }
-    drop {
-        # OpenROAD solves the grid again, with the power and sources of the drop stage.
-        set corner $power_corner
-        set ::clock_tree_built 1
-        read_timing
-        read_constraints
-        set_propagated_clock [all_clocks]
-        read_spef $results/final/$design.spef
-        set_power_activity -input -activity $input_activity
-        set_block_powers
-        analyze_power_grid -net VDD -vsrc $results/sources_VDD.txt
-        gui::set_display_controls "Nets/*" visible false
-        gui::set_display_controls "Shape Types/Routing/*" visible false
-        gui::set_display_controls "Heat Maps/IR Drop" visible true
-        gui::set_heatmap IRDrop Net VDD
-        gui::set_heatmap IRDrop Layer M1
-        gui::set_heatmap IRDrop ShowLegend 1
-        gui::set_heatmap IRDrop rebuild
     }
     spares {
         # The spare clusters highlighted among the placed cells, without wires.

@@ -1,10 +1,9 @@
 # ------------------------------------------------------------------------------
-# power.tcl : supply connectivity and static drop of the final layout
+# power.tcl : power of the final layout at the typical corner
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
 
-# Sign-off takes the drop at the typical corner.
 set corner $power_corner
 set ::clock_tree_built 1
 load_stage final
@@ -36,23 +35,4 @@ puts $summary [format "total     %8.2f mW" [expr {$total * 1e3}]]
 set output [open $results/final/${design}_power.txt w]
 puts $output $total
 close $output
-
-# ------------------------------------------------------------------ static drop
-set_block_powers
-foreach {layer ohms} $kit_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net -error_file $results/grid_$net.rpt} message]} {
-        puts $summary "$net grid is not connected: $message"
-        continue
-    }
-    set sources [write_sources $results/sources_$net.txt $net [expr {$net eq "VDD" ? $power_volts : 0.0}]]
-    with_output_to_variable text {
-        analyze_power_grid -net $net -vsrc $results/sources_$net.txt -voltage_file $results/drop_$net.csv
-    }
-    regexp {Worstcase IR drop: ([0-9.eE+-]+)} $text -> drop
-    puts $summary [format "%-4s drop %6.2f mV  %5.2f %%  from %d sources" $net [expr {$drop * 1e3}] \
-                       [expr {100 * $drop / $power_volts}] $sources]
-}
 close $summary

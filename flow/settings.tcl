@@ -270,20 +270,10 @@ set extraction_rules   $platform/rcx_patterns.rules
 # The macros' power at full access rate is the specification's estimate. Random
 # data on the ports toggles half the cycles.
 set power_corner       TT
-set power_volts        0.70
 set input_activity     0.5
-
-# The drop estimate takes the kit's sheet resistance of each layer (ohm a square)
-# and each cut's resistance (ohm), as sign-off does, in place of the values that
-# the platform sets for timing.
-set kit_resistance {
-    M1 1.268  M2 0.832  M3 0.654  M4 0.487  M5 0.463  M6 0.380  M7 0.401  M8 0.401  M9 0.401
-    V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8   V6 8.2    V7 8.2    V8 6.3
-}
 set macro_power(fakeram_256x64)     2.0e-3
 set macro_power(fakeregfile_128x64) 1.6e-3
 set macro_power(fakeram7_64x256)    3.5e-3
-set bump_file          flow/fqr_top_bumps.toml
 set source_step        5.4
 
 # ------------------------------------------------------------------ router options
@@ -354,11 +344,6 @@ proc read_constraints {} {
     set_mode func
     read_sdc constraints/${design}_func.sdc
     source $platform/setRC.tcl
-
-    # The platform gives M8 and M9 no resistance, which stops any drop analysis of the
-    # top's mesh. These are the extraction rules' values.
-    set_layer_rc -layer M8 -resistance 8.4e-3
-    set_layer_rc -layer M9 -resistance 8.9e-3
     set_wire_rc -clock -layer $clock_wire_layer
     set_dont_use $dont_use
 }
@@ -651,36 +636,7 @@ proc timing_summary {file title} {
     close $report
 }
 
-# Supply sources of the drop analysis, a line each of x, y, size and volts. The top
-# is fed at the bumps' points on M9, and the partition along its M7 supply pins.
-proc write_sources {file net volts} {
-    global design bump_file source_step
-    set lines {}
-    if {$design eq "fqr_top"} {
-        set text [read [set input [open $bump_file]]]
-        close $input
-        regexp "sources\\.$net = \\\[(.*?)\\\]\n" $text -> points
-        foreach {-> x y} [regexp -all -inline {"M9", ([0-9.]+), ([0-9.]+)} $points] {
-            lappend lines [format "%.3f, %.3f, 2.0, %.3f" $x $y $volts]
-        }
-    } else {
-        foreach pin [[[ord::get_db_block] findBTerm $net] getBPins] {
-            foreach box [$pin getBoxes] {
-                set x [microns [$box xCenter]]
-                for {set y [expr {[microns [$box yMin]] + $source_step / 2}]} {$y < [microns [$box yMax]]} \
-                    {set y [expr {$y + $source_step}]} {
-                    lappend lines [format "%.3f, %.3f, %.3f, %.3f" $x $y [microns [$box getDX]] $volts]
-                }
-            }
-        }
-    }
-    set output [open $file w]
-    puts $output [join $lines \n]
-    close $output
-    llength $lines
-}
-
-# the partition's power in watts, as its own drop stage found it
+# the partition's power in watts, as its own power stage found it
 proc partition_power {} {
     global partition_views
     set input [open [dict get $partition_views power]]
@@ -689,15 +645,3 @@ proc partition_power {} {
     return $power
 }
 
-# macro and partition powers in place of the computed ones
-proc set_block_powers {} {
-    global macro_power
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        if {[info exists macro_power($master)]} {
-            set_pdnsim_inst_power -inst [$inst getName] -power $macro_power($master)
-        } elseif {$master eq "fqr_bank"} {
-            set_pdnsim_inst_power -inst [$inst getName] -power [partition_power]
-        }
-    }
-}
