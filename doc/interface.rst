@@ -55,8 +55,9 @@ In scan shift mode (``test_mode`` = 1) ``ctl_clk`` is ``clk`` itself.
 
 ``rst_n`` and ``ctl_rst_n`` are active-low and may be asserted at any time.
 Each is synchronized to ``clk`` inside, so both its assertion and its
-release act on the block on a ``clk`` edge. Let edge *k* be the first edge
-at which the reset input is sampled high after a low period.
+release act on the block on a ``clk`` edge. Let edge *c* be the first edge
+at which ``rst_n`` is sampled low, and edge *k* the first edge at which the
+reset input is sampled high after a low period.
 
 .. table:: What each reset does
 
@@ -71,9 +72,8 @@ at which the reset input is sampled high after a low period.
 
 Core reset (``rst_n``):
 
-* From the third edge after the first edge at which ``rst_n`` is sampled
-  low, until initialization ends, every ``hdrN_ready`` is low and no result
-  is produced. Headers
+* From edge *c* + 3 until initialization ends, every ``hdrN_ready`` is low
+  and no result is produced. Headers
   accepted before the reset reached the pipeline may be lost, and no result
   is owed for them.
 * After release every table entry is invalid, every path record and epoch
@@ -258,8 +258,8 @@ returns 0 with SLVERR, which is how software tells the releases apart.
    0x08     ``ECC_COUNT``    RO,   [15:0] responses with a corrected error, [31:16] responses with an
                              W1C   uncorrectable way; both saturate and are cleared by core reset. A
                                    write of 1 with its lane strobe clears a count (1.1, section 4.3)
-   0x0C     ``PORT_ENABLE``  RW    [3:0] bit N enables ingress port N; set to 0xF by the core reset
-                                   and kept through a control reset (2.1, section 4.4)
+   0x0C     ``PORT_ENABLE``  RW    [3:0] bit N enables ingress port N, 0xF after the core reset and
+                                   kept through a control reset (2.1, section 4.4)
    0x10     ``CMD_KEY_LO``   RW    [31:0] key[31:0]
    0x14     ``CMD_KEY_HI``   RW    [9:0] key[41:32]
    0x18     ``CMD_CTX``      RW    [11:0] ctx, [19:16] epoch
@@ -272,7 +272,8 @@ returns 0 with SLVERR, which is how software tells the releases apart.
                                    read: [1] inject, [13:8] target, [16] busy, [17] done
    0x44     ``BIST_STATUS0`` RO    fail bits 31:0
    0x48     ``BIST_STATUS1`` RO    [19:0] fail bits 51:32
-   0x4C     ``REVISION``     RO    [15:8] base release, [7:0] metal revision; 0x0201 (2.1)
+   0x4C     ``REVISION``     RO    [15:8] base release, [7:0] metal revision, 0x0300 in 3.0 (2.1,
+                                   section 4.4)
    ======== ================ ===== ==================================================================
 
 All RW fields but those of ``PORT_ENABLE`` reset to 0. A key is {flow[19:0], entropy[13:0], path[7:0]}:
@@ -370,9 +371,10 @@ edges be counted in ``clk`` edges. The following holds in either phase of
   *A* + 2. A header handshake (``hdrN_valid`` and ``hdrN_ready`` both
   sampled high) can take place at edge *A* + 2 or earlier, and none from
   edge *A* + 3 on until the bit is set again.
-* For a bit that the write sets, ``hdrN_ready`` can rise just after edge
-  *A* + 2, so the first handshake can come at edge *A* + 3, when the FIFO
-  has room, the core is ready and BIST is not running.
+* For a bit that the write sets, ``hdrN_ready`` rises just after edge
+  *A* + 2 when the FIFO has room, the core is ready and BIST is not
+  running. With ``hdrN_valid`` held high the first handshake is therefore
+  at edge *A* + 3, and none comes earlier.
 * A header whose handshake is at edge *A* + 2 or earlier is accepted
   whatever the write, and gets its result. A write that leaves a bit
   unchanged does not disturb that port's ready.
@@ -381,8 +383,29 @@ edges be counted in ``clk`` edges. The following holds in either phase of
 * A write while BIST runs is accepted as at any other time when
   ``STATUS.core_ready`` is 1. Its value is in force from edge *A* + 1, and
   the ports that it enables accept headers again when BIST ends.
-* A core reset alone after the handshake leaves the register at 0xF after
-  the reset, whatever the write asked. The write still completes with OKAY.
+
+The rules below hold when a core reset alone comes near a write, at any
+offset of *c* from *A* and in either phase of ``ctl_phase``. Edge *c* is the
+first edge at which ``rst_n`` is sampled low, and edge *k* the first edge at
+which it is sampled high again (section 2.2).
+
+* The write completes with OKAY when *c* >= *A* - 2. When *c* <= *A* - 3 the
+  core is already in reset at the handshake, and the write completes with
+  SLVERR. Either response is raised at edge *A*.
+* The write takes effect at edge *A* + 1 when *c* >= *A*, and has no effect
+  when *c* <= *A* - 1.
+* A read whose handshake comes at edge *c* + 2 or earlier returns the value
+  that would be in force without the reset, and one at edge *c* + 3 or later
+  returns 0xF.
+* Up to edge *c* + 2 every ``hdrN_ready`` is as it would be without the
+  reset. A port that the write sets is therefore ready from edge *A* + 3 to
+  edge *c* + 2 when *c* >= *A* + 1, and a header accepted there may be lost
+  as section 2.2 allows. From edge *c* + 3 every ``hdrN_ready`` is low, and
+  all four rise together when initialization ends.
+* The first access after release, at the first ``ctl_clk`` edge at or after
+  edge *k*, finds the core initializing. A read returns 0xF, and a write
+  completes with SLVERR and has no effect. The register holds 0xF until it
+  is written once ``STATUS.core_ready`` is 1.
 
 The rules below hold when a control reset alone comes near a write. Edge
 *a* is the first edge at which ``ctl_rst_n`` is sampled low (section 2.2).
@@ -396,8 +419,9 @@ The rules below hold when a control reset alone comes near a write. Edge
   after release, at edge *k* + 10 or later, reads or writes the register as
   at any other time.
 
-``REVISION`` reads 0x0201 in release 2.1. A write to it completes with
-SLVERR and has no effect.
+``REVISION`` reads 0x0300 in release 3.0, with the base release in [15:8]
+and the metal revision, 0, in [7:0]. A metal-only release changes [7:0]
+alone. A write to ``REVISION`` completes with SLVERR and has no effect.
 
 5 Lookups
 =========

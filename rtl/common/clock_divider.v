@@ -7,13 +7,13 @@ module clock_divider (
   input      reset,
   output reg divided_clock,
   output reg domain_reset,
-  output reg domain_reset_early
+  output reg domain_reset_early,
+  output     quiet_edge
 );
 
   reg       stretch;
   reg [3:0] reset_age;
   wire      hold;
-  wire      quiet_edge;
 
   // The divider keeps running for four clk edges into a reset, so the control
   // flops, which have only synchronous reset, are cleared by at least one

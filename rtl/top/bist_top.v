@@ -7,6 +7,7 @@ module bist_top #(
 ) (
   input                 clk,
   input                 reset,
+  input                 quiet_edge,
 
   input                 bist_start,
   input                 bist_inject,
@@ -195,6 +196,7 @@ module bist_top #(
   reg                 start_seen;
   reg                 busy;
   reg                 done;
+  reg                 settled;
   reg                 ready;
   reg  [51:0]         fail;
   reg  [8*WAYS-1:0]   bank_inject;
@@ -206,6 +208,7 @@ module bist_top #(
   wire                drained;
   wire                banks_ready;
   wire                banks_done;
+  wire                settle_done;
 
   assign start_edge  = bist_start & ~start_seen;
   assign drained     = (ingress_empty == 4'hf) & (quiet == QUIET_EDGES) & ~migration_pending & ~scrub_busy & ~command_busy;
@@ -214,6 +217,7 @@ module bist_top #(
   // ready and done still show the previous state for a few edges.
   assign banks_ready = (seen_low == 4'hf) & (bank_ready == 4'hf);
   assign banks_done  = banks_ready & (bank_bist_done == 4'hf);
+  assign settle_done = (state == STATE_SETTLE) & engine_idle & banks_ready;
 
   assign engine_begin   = (state == STATE_INIT) | ((state == STATE_DRAIN) & drained);
   assign engine_element = (state == STATE_INIT) ? ELEMENT_CLEAR : ELEMENT_FIRST;
@@ -224,7 +228,7 @@ module bist_top #(
       start_seen   <= 1'b0;
       busy         <= 1'b0;
       done         <= 1'b0;
-      ready        <= 1'b0;
+      settled      <= 1'b0;
       fail         <= 52'd0;
       bank_inject  <= {8*WAYS{1'b0}};
       bank_start   <= 1'b0;
@@ -259,9 +263,9 @@ module bist_top #(
           state <= STATE_SETTLE;
         end
         STATE_SETTLE: begin
-          if (engine_idle & banks_ready) begin
-            ready <= 1'b1;
-            state <= STATE_IDLE;
+          if (settle_done) begin
+            settled <= 1'b1;
+            state   <= STATE_IDLE;
           end
         end
         STATE_IDLE: begin
@@ -292,6 +296,15 @@ module bist_top #(
           state <= STATE_IDLE;
         end
       endcase
+    end
+  end
+
+  // STATUS.core_ready changes only at clk edges that do not raise ctl_clk, so
+  // that the control registers sample the same value in silicon and in
+  // zero-delay simulation. It takes the value that settled has after the edge.
+  always @(posedge clk) begin
+    if (quiet_edge) begin
+      ready <= ~reset & (settled | settle_done);
     end
   end
 

@@ -98,6 +98,7 @@ module fqr_top #(
   wire           divided_clock;
   wire           domain_reset;
   wire           domain_reset_early;
+  wire           quiet_edge;
   wire           ctl_clk;
   reg            bank_reset_n;
 
@@ -118,7 +119,8 @@ module fqr_top #(
     .reset              (control_reset),
     .divided_clock      (divided_clock),
     .domain_reset       (domain_reset),
-    .domain_reset_early (domain_reset_early)
+    .domain_reset_early (domain_reset_early),
+    .quiet_edge         (quiet_edge)
   );
 
   clock_mux u_clock_mux (
@@ -725,11 +727,12 @@ module fqr_top #(
   );
 
   port_enable u_port_enable (
-    .clk    (clk),
-    .reset  (reset),
-    .write  (port_enable_write),
-    .value  (port_enable_value),
-    .enable (port_enable)
+    .clk        (clk),
+    .reset      (reset),
+    .quiet_edge (quiet_edge),
+    .write      (port_enable_write),
+    .value      (port_enable_value),
+    .enable     (port_enable)
   );
 
   // --------------------------------------------------------------------------
@@ -749,6 +752,7 @@ module fqr_top #(
   ) u_bist_top (
     .clk               (clk),
     .reset             (reset),
+    .quiet_edge        (quiet_edge),
     .bist_start        (bist_start),
     .bist_inject       (bist_inject),
     .bist_target       (bist_target),
