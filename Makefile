@@ -131,17 +131,17 @@ $(BANK)/stitch.stamp: $(BANK)/global.odb flow/scan_stitch.tcl $(SETTINGS) $(BANK
 $(BANK)/stitch.odb: $(BANK)/stitch.stamp
 	$(call layout,fqr_bank,flow/scan_stitch.tcl,stitch)
 
-$(BANK)/repair.stamp: $(BANK)/stitch.odb flow/place.tcl $(SETTINGS) $(BANK_SDC) FORCE
-	$(stamp)
-$(BANK)/repair.odb: $(BANK)/repair.stamp
-	$(call layout,fqr_bank,flow/place.tcl,repair,STEP=timing)
-
-$(BANK)/spares.stamp: $(BANK)/repair.odb flow/spares.tcl $(SETTINGS) $(BANK_SDC) FORCE
+$(BANK)/spares.stamp: $(BANK)/stitch.odb flow/spares.tcl $(SETTINGS) $(BANK_SDC) FORCE
 	$(stamp)
 $(BANK)/spares.odb: $(BANK)/spares.stamp
 	$(call layout,fqr_bank,flow/spares.tcl,spares)
 
-$(BANK)/placed.stamp: $(BANK)/spares.odb flow/place.tcl $(SETTINGS) $(BANK_SDC) FORCE
+$(BANK)/repair.stamp: $(BANK)/spares.odb flow/place.tcl $(SETTINGS) $(BANK_SDC) FORCE
+	$(stamp)
+$(BANK)/repair.odb: $(BANK)/repair.stamp
+	$(call layout,fqr_bank,flow/place.tcl,repair,STEP=timing)
+
+$(BANK)/placed.stamp: $(BANK)/repair.odb flow/place.tcl $(SETTINGS) $(BANK_SDC) FORCE
 	$(stamp)
 $(BANK)/placed.odb: $(BANK)/placed.stamp
 	$(call layout,fqr_bank,flow/place.tcl,placed,STEP=final)
@@ -245,17 +245,17 @@ $(TOP)/stitch.stamp: $(TOP)/global.odb flow/scan_stitch.tcl $(SETTINGS) $(TOP_SD
 $(TOP)/stitch.odb: $(TOP)/stitch.stamp
 	$(call layout,fqr_top,flow/scan_stitch.tcl,stitch)
 
-$(TOP)/repair.stamp: $(TOP)/stitch.odb flow/place.tcl $(SETTINGS) $(TOP_SDC) FORCE
-	$(stamp)
-$(TOP)/repair.odb: $(TOP)/repair.stamp
-	$(call layout,fqr_top,flow/place.tcl,repair,STEP=timing)
-
-$(TOP)/spares.stamp: $(TOP)/repair.odb flow/spares.tcl $(SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/spares.stamp: $(TOP)/stitch.odb flow/spares.tcl $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/spares.odb: $(TOP)/spares.stamp
 	$(call layout,fqr_top,flow/spares.tcl,spares)
 
-$(TOP)/placed.stamp: $(TOP)/spares.odb flow/place.tcl $(SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/repair.stamp: $(TOP)/spares.odb flow/place.tcl $(SETTINGS) $(TOP_SDC) FORCE
+	$(stamp)
+$(TOP)/repair.odb: $(TOP)/repair.stamp
+	$(call layout,fqr_top,flow/place.tcl,repair,STEP=timing)
+
+$(TOP)/placed.stamp: $(TOP)/repair.odb flow/place.tcl $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/placed.odb: $(TOP)/placed.stamp
 	$(call layout,fqr_top,flow/place.tcl,placed,STEP=final)

@@ -17,10 +17,8 @@ if {$step eq "global"} {
 }
 
 # ------------------------------------------------------------------ timing-driven placement and repair
-# The spare stage follows repair, so that it sees the cells that each bin will
-# hold, and detailed placement follows the spare stage.
 if {$step eq "timing"} {
-    load_stage stitch
+    load_stage spares
     set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
 
     # ports
@@ -62,10 +60,64 @@ if {$step eq "timing"} {
     exit
 }
 
-# ------------------------------------------------------------------ detailed placement
-load_stage spares
+load_stage repair
 set_routing_layers -signal $signal_layers($design) -clock $clock_layers($design)
+
+# ------------------------------------------------------------------ metal revision
+# Each bit of the metal revision has a pair of tie cells, of which one drives the
+# read multiplexer and the other nothing. The placer leaves the idle one wherever
+# it fell, so it is put beside its twin, where a metal-only change rewires the bit.
+set block [ord::get_db_block]
+set pairs 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*u_metal_revision\.g_bit\\?\[\d+\\?\])\.u_high$} [$inst getName] -> bit]} continue
+    set low [$block findInst $bit.u_low]
+    if {$low eq "NULL"} {
+        error "place: $bit has no low tie"
+    }
+    set used {}
+    set idle {}
+    foreach tie [list $inst $low] {
+        set net NULL
+        foreach term [$tie getITerms] {
+            if {[$term isOutputSignal]} {
+                set net [$term getNet]
+            }
+        }
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            lappend used $tie
+        } else {
+            lappend idle $tie
+        }
+    }
+    if {[llength $used] != 1} {
+        error "place: $bit has [llength $used] tie cells with a load, not one"
+    }
+    lassign [[lindex $used 0] getLocation] x y
+    [lindex $idle 0] setLocation [expr {$x + [[[lindex $used 0] getMaster] getWidth]}] $y
+    [lindex $idle 0] setPlacementStatus PLACED
+    incr pairs
+}
+puts "place: $pairs metal revision tie pairs placed together"
+
+# ------------------------------------------------------------------ detailed placement
 detailed_placement
+
+# The spare clusters' halos are free from here on, for the tree and repair.
+set input [open $results/spare_halos.tsv]
+set halos [split [string trim [read $input]] \n]
+close $input
+set removed 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    set box [$blockage getBBox]
+    if {[join [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \t] in $halos} {
+        odb::dbBlockage_destroy $blockage
+        incr removed
+    }
+}
+if {$removed != [llength $halos]} {
+    error "place: $removed of [llength $halos] spare halos found"
+}
 check_placement -verbose
 save_stage placed
 

@@ -184,10 +184,13 @@ set spare_step         0.540
 set spare_bin          10.800
 set spare_gain_share   0.90
 
-# The spare stage runs before detailed placement, which moves cells out of a
-# cluster's sites into the bins around it, so a cluster's bins are held under
-# the placement density by this margin.
+# Clusters go where the global placement leaves their bins under this density,
+# and a halo of spare_halo on each side and spare_halo_rows rows above and below
+# stays free of cells until detailed placement, so that the bins stay under the
+# placement density with the cluster in them.
 set spare_density_limit 0.50
+set spare_halo          2.0
+set spare_halo_rows     2
 
 # Least clusters a level, for a spare area of 1.6% of its cell area in R10, a tenth
 # of a point over the specification's 1.5%.

@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------------------
-# spares.tcl : spare cell clusters placed after repair
+# spares.tcl : spare cell clusters placed after global placement
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
 
-load_stage repair
+load_stage stitch
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -287,8 +287,9 @@ proc site_cost {candidate} {
 
 # Greedy cover of the row sites: among the sites under the density limit, the one
 # that reaches the most sites not yet reached, the emptier bin first on a near
-# tie; a site over the limit only for row sites that no other reaches. A cluster
-# whose sites all lie within reach of others is then dropped.
+# tie. Row sites that no such site reaches take the emptiest site that reaches
+# any of them. A cluster whose sites all lie within reach of others is then
+# dropped.
 set reaches {}
 foreach candidate $candidates {
     lappend reaches [covered [lindex $candidate 2] [lindex $candidate 3]]
@@ -321,7 +322,7 @@ while {$left > 0} {
     set best_density inf
     for {set c 0} {$c < [llength $candidates]} {incr c} {
         set gain [lindex $gains $c]
-        if {$gain == 0 || $gain < $spare_gain_share * $top_gain($pool)} continue
+        if {$gain == 0 || ($pool eq "under" && $gain < $spare_gain_share * $top_gain($pool))} continue
         if {$pool eq "under" && [lindex $candidates $c 5] > $spare_density_limit} continue
         set density [lindex $candidates $c 5]
         if {$density < $best_density} {
@@ -500,6 +501,14 @@ puts $record "instance\tmaster\tcluster\tx_um\ty_um\torient"
 set summary [open $results/spare_clusters.tsv w]
 puts $summary "cluster\tx0_um\ty0_um\tx1_um\ty1_um\tregion\tbin_density"
 
+# The timing-driven placement fills each bin to the target density around the
+# fixed cells, so a cluster would lift its bins over it. A hard blockage around
+# each cluster keeps that room free of cells until detailed placement, which
+# removes the blockages that spare_halos.tsv lists.
+set halo_x [ord::microns_to_dbu $spare_halo]
+set halo_y [expr {$spare_halo_rows * $row_height}]
+set halos [open $results/spare_halos.tsv w]
+
 set number 0
 set spare_count 0
 foreach candidate $chosen {
@@ -555,9 +564,17 @@ foreach candidate $chosen {
     puts $summary [format "%s\t%.3f\t%.3f\t%.3f\t%.3f\t%s\t%.3f" $cluster [um $left] [um $y0] \
                        [um [expr {$left + $footprint}]] [um $y1] [expr {$region eq "" ? "-" : $region}] \
                        $density]
+
+    # halo, clipped to the core
+    set core [$block getCoreArea]
+    set halo [list [expr {max([$core xMin], $left - $halo_x)}] [expr {max([$core yMin], $y0 - $halo_y)}] \
+                   [expr {min([$core xMax], $left + $footprint + $halo_x)}] [expr {min([$core yMax], $y1 + $halo_y)}]]
+    odb::dbBlockage_create $block {*}$halo
+    puts $halos [join $halo \t]
 }
 close $record
 close $summary
+close $halos
 global_connect
 
 # ------------------------------------------------------------------ reach
@@ -577,44 +594,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$inst isFixed] && ![string match spare_* [$inst getName]]} continue
     set cells_area [expr {$cells_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of %.1f um2 of cells after repair, worst reach %.1f um" \
+puts [format "spares: %d clusters, %d cells, %.1f um2, %.2f%% of %.1f um2 of cells at global placement, worst reach %.1f um" \
           [llength $chosen] $spare_count [expr {[llength $chosen] * $cluster_area}] \
           [expr {100.0 * [llength $chosen] * $cluster_area / $cells_area}] $cells_area [um $worst]]
-
-# ------------------------------------------------------------------ metal revision
-# Each bit of the metal revision has a pair of tie cells, of which one drives the
-# read multiplexer and the other nothing. The placer leaves the idle one wherever
-# it fell, so it is put beside its twin, where a metal-only change rewires the bit.
-set pairs 0
-foreach inst [$block getInsts] {
-    if {![regexp {^(.*u_metal_revision\.g_bit\[\d+\])\.u_high$} [$inst getName] -> bit]} continue
-    set low [$block findInst $bit.u_low]
-    if {$low eq "NULL"} {
-        error "spares: $bit has no low tie"
-    }
-    set used {}
-    set idle {}
-    foreach tie [list $inst $low] {
-        set net NULL
-        foreach term [$tie getITerms] {
-            if {[$term isOutputSignal]} {
-                set net [$term getNet]
-            }
-        }
-        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
-            lappend used $tie
-        } else {
-            lappend idle $tie
-        }
-    }
-    if {[llength $used] != 1} {
-        error "spares: $bit has [llength $used] tie cells with a load, not one"
-    }
-    lassign [[lindex $used 0] getLocation] x y
-    [lindex $idle 0] setLocation [expr {$x + [[[lindex $used 0] getMaster] getWidth]}] $y
-    [lindex $idle 0] setPlacementStatus PLACED
-    incr pairs
-}
-puts "spares: $pairs metal revision tie pairs placed together"
 
 save_stage spares
