@@ -326,15 +326,22 @@ if {$::env(CLOCKS) eq "propagated"} {
     set means [lmap corner $corners {format "%s %.1f" $corner [mean_clock_arrival clk $corner]}]
     puts $table "# clk budgets count from [get_full_name $reference], registers' mean clock arrival [join $means {, }] ps"
 }
-puts $table "port\t[join $corners \t]"
+puts $table "port\t$corners\tcells"
 if {$design eq "fqr_top"} {
     foreach port [get_ports txp_in_* -filter "direction == input"] {
-        set row [list [get_full_name $port]]
-        foreach corner $corners {
-            set path [lindex [find_timing_paths -path_delay min -scenes $corner -from $port] 0]
-            lappend row [expr {$path eq "" ? "-" : [format %.1f [get_property $path slack]]}]
+        set path [lindex [find_timing_paths -path_delay min -scenes $corners -from $port] 0]
+        if {$path eq ""} {
+            puts $table "[get_full_name $port]\t-\t-"
+            continue
         }
-        puts $table [join $row \t]
+        set cells 0
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+                incr cells
+            }
+        }
+        puts $table [format "%s\t%.1f\t%d" [get_full_name $port] [get_property $path slack] $cells]
     }
 }
 close $table
