@@ -233,7 +233,8 @@ foreach clock [all_clocks] {
 # Inputs have no minimum delay, so the registers that take them straight need the
 # data after their own clock edge. Where a clock gate serves such registers that
 # miss hold, and its enable and registers have setup to spare, the gate moves up
-# the tree to clock them ahead of the mean, by no more than sign-off allows.
+# the tree to clock them ahead of the mean, by no more than sign-off allows, or as
+# far as their setup leaves room for.
 estimate_parasitics -placement
 set gated {}
 foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
@@ -254,9 +255,10 @@ dict for {gate missing} $gated {
     set clock_pins [lmap register $registers {lindex [get_pins -of_objects $register -filter "is_register_clock"] 0}]
     set clock [lindex [get_property [lindex $clock_pins 0] clocks] 0]
     set advance [expr {[registers_arrival $registers] - [clock_mean $clock] + $port_register_advance}]
-    set slack [data_slack [concat $registers [list [get_cells [$gate getName]]]]]
-    if {$advance <= 0 || $slack < $advance + $port_setup_reserve} continue
-    set gain [advance_clock [$gate findITerm CLK] $advance [expr {$advance + $port_register_advance}]]
+    set room [expr {[data_slack [concat $registers [list [get_cells [$gate getName]]]]] - $port_setup_reserve}]
+    if {$advance <= 0 || $room <= 0} continue
+    set gain [advance_clock [$gate findITerm CLK] [expr {min($advance, $room)}] \
+                  [expr {min($advance + $port_register_advance, $room)}]]
     puts [format "gate %s: %d registers moved %.1f ps ahead" [$gate getName] [llength $registers] $gain]
 }
 
@@ -264,7 +266,8 @@ dict for {gate missing} $gated {
 # The tree builder places the buffers under a fenced clock gate outside the fence,
 # and balances the tree with those wires. Once the buffers join the fence the
 # gate's registers come that much ahead of the mean, beyond what sign-off allows at
-# ports (run R05). Such a gate gets a leaf buffer behind it, beside it.
+# ports (run R05). Such a gate gets leaf buffers behind it, beside it, until its
+# registers come within early_tree_limit, or early_tree_buffers of them.
 set clock_mean_arrival [clock_mean [get_clocks clk]]
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -272,17 +275,22 @@ foreach inst [$block getInsts] {
     if {[llength $registers] == 0} continue
     set early [expr {$clock_mean_arrival - [registers_arrival $registers]}]
     if {$early <= $early_tree_limit} continue
-    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
-    set loads [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? [term_pin $term] : [continue]}}]
-    set name [string map {. _ / _} [$inst getName]]_delay
-    insert_buffer -buffer_cell $clock_leaf_buffer -load_pins $loads -buffer_name $name -net_name $name
-    foreach term [[$output getNet] getITerms] {
-        if {[$term isInputSignal]} {
-            [$term getInst] setLocation {*}[$inst getLocation]
-        }
+    set first $early
+    set driver $inst
+    set delays 0
+    while {$early > $early_tree_limit && $delays < $early_tree_buffers} {
+        set output [lindex [lmap term [$driver getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+        set load_terms [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+        set name [string map {. _ / _} [$inst getName]]_delay$delays
+        insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [lmap term $load_terms {term_pin $term}] \
+            -buffer_name $name -net_name $name
+        set driver [[net_driver [[lindex $load_terms 0] getNet]] getInst]
+        $driver setLocation {*}[$inst getLocation]
+        incr delays
+        set early [expr {$clock_mean_arrival - [registers_arrival $registers]}]
     }
-    puts [format "gate %s: %d registers %.1f ps ahead of the mean, delayed by a buffer" \
-              [$inst getName] [llength $registers] $early]
+    puts [format "gate %s: %d registers %.1f ps ahead of the mean, %.1f ps after %d delay buffers" \
+              [$inst getName] [llength $registers] $first $early $delays]
 }
 
 # The port budgets count from the mean that the moves above changed.

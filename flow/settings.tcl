@@ -211,8 +211,10 @@ set port_register_advance 15
 set port_setup_reserve    20
 
 # A gate's registers that come further ahead of the mean than this, with no move to
-# call for it, get a delay buffer behind the gate; sign-off allows 45 ps at ports.
+# call for it, get delay buffers behind the gate, at most early_tree_buffers of
+# them; sign-off allows 45 ps at ports.
 set early_tree_limit      30
+set early_tree_buffers    3
 
 # ------------------------------------------------------------------ timing repair
 # Hold is repaired with a small margin on the global routes and with the full one
