@@ -74,13 +74,8 @@ set_output_delay {*}$core -max 455 [get_ports ctl_phase]
 set_output_delay {*}$core -min 0   [get_ports ctl_phase]
 
 # pass-through bus
-# The inputs reach the first stage's registers through their port buffers alone,
-# and the budgets count from one register's early clock arrival, which moves by
-# up to 17 ps with the register that a timing session picks as nearest the mean
-# (record R15). The minimum delay of -10 ps makes hold repair keep that margin
-# on these paths, at sign-off, in flat timing and in the hand-off constraints.
 set_input_delay  {*}$core -max 500 [get_ports txp_in_*]
-set_input_delay  {*}$core -min -10 [get_ports txp_in_*]
+set_input_delay  {*}$core -min 0   [get_ports txp_in_*]
 set_output_delay {*}$core -max 500 [get_ports txp_out_*]
 set_output_delay {*}$core -min 0   [get_ports txp_out_*]
 

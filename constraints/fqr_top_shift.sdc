@@ -43,11 +43,7 @@ set core [at_mean_arrival clk]
 
 set inputs  [delete_from_list [all_inputs] [get_ports {clk rst_n ctl_rst_n scan_en test_mode}]]
 set outputs [all_outputs]
-set passing [get_ports txp_in_*]
 set_input_delay  {*}$core -max 3000 $inputs
-set_input_delay  {*}$core -min 0    [delete_from_list $inputs $passing]
-
-# The pass-through inputs keep 10 ps of hold over the budget, as in functional mode.
-set_input_delay  {*}$core -min -10  $passing
+set_input_delay  {*}$core -min 0    $inputs
 set_output_delay {*}$core -max 3000 $outputs
 set_output_delay {*}$core -min 0    $outputs

@@ -316,6 +316,29 @@ foreach entry $port_groups($design) {
     puts $line
 }
 
+# ------------------------------------------------------------------ port hold bars
+# The pass-through inputs reach the first stage's registers through their port
+# buffers alone, and those registers are clocked behind their gate, after the
+# mean arrival from which the budgets count, so their hold is held to a bar of
+# its own, 10 ps over the budget, at each corner and mode (record R15).
+set hold_bars(fqr_top)  {{"txp_in_*" input txp_in_* 10.0}}
+set hold_bars(fqr_bank) {}
+
+foreach bar $hold_bars($design) {
+    lassign $bar label direction patterns least
+    set slack [port_slack $patterns $direction min $corners]
+    if {$slack eq ""} {
+        fail "no hold path from the group $label"
+    }
+    set line [format "hold bar %-10s %8.1f ps, least %.1f ps" $label $slack $least]
+    puts $summary ""
+    puts $summary $line
+    puts $line
+    if {$slack < $least} {
+        lappend missed [format "hold of %s %.1f ps under the bar of %.1f ps" $label $slack $least]
+    }
+}
+
 # ------------------------------------------------------------------ pass-through hold
 # Each pass-through input's hold slack, and the register from which the port
 # budgets count, to compare this timing with the top's on its views.
@@ -368,6 +391,6 @@ foreach corner $corners {
 
 # ------------------------------------------------------------------ verdict
 if {[llength $missed]} {
-    fail "negative slack: [join $missed {, }]"
+    fail "slack missed: [join $missed {, }]"
 }
 puts "FLAT TIMING PASS: $design, mode $mode, corner $corners, setup and hold met"
