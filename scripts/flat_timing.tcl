@@ -344,7 +344,8 @@ foreach bar $hold_bars($design) {
 # budgets count, to compare this timing with the top's on its views.
 set table [open $reports/port_hold_${mode}_${kind}_$corners.tsv w]
 puts $table "# hold slack in ps of each txp_in_ path, mode $mode, $kind, written by scripts/flat_timing.tcl"
-if {$::env(CLOCKS) eq "propagated"} {
+# A written SDC names its reference pins itself, without the sign-off procedures.
+if {$::env(CLOCKS) eq "propagated" && [info commands at_mean_arrival] ne ""} {
     set reference [dict get [at_mean_arrival clk] -reference_pin]
     set means [lmap corner $corners {format "%s %.1f" $corner [mean_clock_arrival clk $corner]}]
     puts $table "# clk budgets count from [get_full_name $reference], registers' mean clock arrival [join $means {, }] ps"
