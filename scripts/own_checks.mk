@@ -191,3 +191,19 @@ metal-revision: $(call inputs,$(TOP_NETLIST)) $(TOP)/final.odb rtl/top/control.v
 	    --models "$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v" \
 	    --def $(TOP)/final.def > $(VERIFY)/revision/fqr_top.log 2>&1; \
 	$(call judge,METAL REVISION,$(VERIFY)/revision/fqr_top.log,$(TOP_NETLIST))
+
+# ------------------------------------------------------------------ register paths
+# Worst paths into and out of the ready registers, the port enables and the
+# registers of the enable write, for the records; no verdict.
+REGISTER_PATTERNS := u_ingress*.ready* u_port_enable.enabled* u_control.port_enable_* u_bist_top.ready* \
+                     u_bist_top.settled*
+
+.PHONY: register-paths
+register-paths: $(call inputs,$(TOP_NETLIST) $(TOP_SPEF_SS)) $(VIEW_LIBS) scripts/register_paths.tcl
+	@mkdir -p $(VERIFY)/timing
+	@for corner in SS FF; do \
+	    CORNER=$$corner VIEWS=$(VIEWS) REGISTERS="$(REGISTER_PATTERNS)" TOP_NETLIST=$(TOP_NETLIST) \
+	        TOP_SPEF=$(TOP_SPEF_SS) $(TIMING) scripts/register_paths.tcl \
+	        > $(VERIFY)/timing/register_paths_$$corner.log 2>&1 || { tail -5 $(VERIFY)/timing/register_paths_$$corner.log; exit 1; }; \
+	    sed -n '/^worst paths of named/,$$p' $(VERIFY)/timing/register_paths_$$corner.log; \
+	done
