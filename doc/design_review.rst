@@ -45,6 +45,13 @@ the specifications' sections on resets, the register map, the floorplan and
 the spares, and the RTL of ``control``, ``ingress`` and the top, found M-1 to
 M-3 (section 3.6).
 
+Release 3.0 writes the 2.1 change into the RTL on a new all-layer base. An
+independent review of its plan, from the requirements, the changed plan, the
+review rows of 2.1, the specifications' reset, port enable, timing and spare
+sections, the records of the flat hold miss, the spares and 2.1, the ingress,
+pass-through and top RTL, both top SDCs, and the flat timing and spare
+scripts, found B-1 to B-3 (section 3.7).
+
 The fixes are part of the Design Specification, and the sections cited in the
 table of section 3 are sections of that document.
 
@@ -711,7 +718,7 @@ phases, BIST with a port off, a write while the core initializes, the
        section 13.3).
      - the picture of the used spares and their wires, and the slack of
        each enable path in the record
-     - passed (``fqr_top_eco2.png``; enable paths with 330 to 409 ps of
+     - passed (``fqr_top_eco2.png`` at 42287be; enable paths with 330 to 409 ps of
        setup slack at SS, R14)
    * - M-3
      - With ``PORT_ENABLE`` in the control domain, a control reset alone
@@ -726,6 +733,69 @@ phases, BIST with a port off, a write while the core initializes, the
      - ``+test=port_enable_resets``, control reset alone with a port off in
        both phases, with an access in the first cycle after release
      - passed (sign-off bench and gatesim items of ``fqr_top_eco2``, R14)
+
+3.7 Release 3.0: Port Enable in the RTL
+---------------------------------------
+
+The review also took up a point that it did not count as a fault: at the
+specified offer the workload's rate follows the offer, so the capacity figure
+is the one that measures the block, and both are now computed from the
+period that a run applies (Design Specification, section 14.7).
+
+.. list-table:: Findings on release 3.0
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - B-1
+     - The flat timing check failed only on negative slack, and the
+       sign-off hold figure is the level's single worst path. The released
+       2.1 layout reads +9.9 ps on ``txp_in_`` in shift mode at FF and
+       passed every check, so a layout like it would miss the +10 ps bar on
+       the pass-through inputs unseen.
+     - medium
+     - The flat timing check times each mode and corner in a session of its
+       own, as sign-off does, and fails a ``txp_in_`` path under +10 ps of
+       hold. The difference between the top's sign-off and flat timing lies
+       in the register from which the budgets count, and is measured path by
+       path (Design Specification, section 14.4).
+     - ``make flat-timing``, both modes at SS and FF, on the 3.0 layout and
+       on the released 2.1 layout, where it fails
+     - passed (flat timing of the R15 clean run, ``txp_in_`` +15.1 ps at
+       FF and +29.4 ps at SS in both modes; fails on the 2.1 layout, R15)
+   * - B-2
+     - The density rule of the spares was unmet and unchecked: the spare
+       report measured reach, area and mix but no bin density, and in the
+       2.0 layout clusters took bins to up to 66.8% after detailed
+       placement.
+     - medium
+     - Clusters go to sites whose bins stay under 50% at the first
+       placement, and a halo kept free until detailed placement leaves them
+       room. The spare report gives each cluster's densest bin after
+       detailed placement and fails over the placement density of 60%
+       (Design Specification, section 14.3).
+     - the spare report of both levels in the 3.0 clean run, and its run on
+       the 2.0 layout, where it fails
+     - passed (spare report of the R15 clean run, densest cluster bins
+       58.5% and 57.4%; fails on the 2.0 layout, R15)
+   * - B-3
+     - ``REVISION[7:0]`` written as an RTL constant is folded into the read
+       multiplexer of ``control``, so a metal-only release would need new
+       logic beside the south spine only to report its revision.
+     - medium
+     - Each bit has its own kept pair of tie cells beside the read
+       multiplexer and is wired to one of them (Design Specification,
+       section 14.2).
+     - ``make metal-revision`` on the final netlist and DEF, and the bench's
+       read of ``REVISION`` = 0x0300 on the final netlist
+     - passed (metal revision check and BIST run on the final netlist of
+       the R15 clean run, pairs 0.16 to 0.70 um apart; fails on the 2.1
+       netlist and on one bit rewired, R15)
 
 4 Status
 ========

@@ -178,11 +178,11 @@ Design Specification, section 9.9.
 The views that chip integration receives are listed below. ``make handoff``
 builds them from the signed-off databases of both levels into one folder a
 level, ``build/handoff/fqr_bank/`` and ``build/handoff/fqr_top/``, and none of
-them is committed. The views of release 2.1 come from the metal-only ECO's
-database for the top and from the release 2.0 database for the partition,
-spare tables included, with a table of the spares that the ECO used. Those of
-release 2.0 are built by ``make handoff`` at its commit, f8f6a6e, and those
-of release 1.0 and 1.1 at theirs, a70009b and b5d7800.
+them is committed. The views of release 3.0 come from the 3.0 databases of
+both levels, spare tables included. Those of release 2.1, the top from the
+metal-only ECO with its table of used spares, were built by ``make handoff``
+at commit 2a6da6f (record R14), those of release 2.0 at f8f6a6e, and those of release 1.0
+and 1.1 at a70009b and b5d7800.
 
 .. table:: Hand-off views
 
@@ -198,8 +198,6 @@ of release 1.0 and 1.1 at theirs, a70009b and b5d7800.
    SDC            ``fqr_bank``, ``fqr_top``   constraints of the modes func and shift                built
    Spare table    ``fqr_bank``, ``fqr_top``   instance, master, cluster, location and orientation    built
                                               of every spare cell (release 2.0)
-   Used spares    ``fqr_top``                 instance, master, cluster, function and connected      built
-                                              pins of each spare that release 2.1 used
    ============== =========================== ====================================================== ==========
 
 The kit has one set of extraction rules, so each level is extracted once and
@@ -281,14 +279,16 @@ of the block is an estimate.
 10 Spare Cells and Metal-Only Changes
 =====================================
 
-From release 2.0 each level holds clusters of spare cells for a later fix
-made in metal and via layers only: 17 clusters in each partition and 27 at
-the top, each of 16 cells of 12 masters with a high and a low tie cell of its
-own (Design Specification, section 12). The spare table of each level lists
-every spare, named ``spare_`` with its cluster and master, with its lower-left
-corner in micrometres and its DEF orientation. Every input of a spare is on
-its cluster's tie net and every output is open, and the spares are FIXED in
-the layout.
+Each level holds clusters of spare cells for a later fix made in metal and
+via layers only: 19 clusters in each partition and 27
+at the top in release 3.0, each of 16 cells of 12 masters with a high and a
+low tie cell of its own (Design Specification, sections 12 and 14.3). The
+spare table of each level lists every spare, named ``spare_`` with its
+cluster and master, with its lower-left corner in micrometres and its DEF
+orientation. Every input of a spare is on its cluster's tie net and every
+output is open, and the spares are FIXED in the layout. Every cell of the
+function lies within 25 um of a cluster, and no cluster's placement bin was
+fuller than the placement density of 60% after detailed placement.
 
 A metal-only change picks the spares nearest the logic that it changes, so
 that each new wire stays short. It moves each chosen spare's inputs from the
@@ -301,58 +301,40 @@ release are one bit longer for each register used. An AND or OR gate is made fro
 AND-OR or OR-AND gate with one input left on a tie, and a 2:1 multiplexer
 from the AO32 with its third AND input on the high tie and the cluster's
 inverter on the select. The spares that a change uses leave the spare table,
-which the chip team keeps with the change. The change is then signed off
-with the base layers frozen. Spares that stay tied add leakage only.
+which the chip team keeps with the change, and the change is signed off
+with the base layers frozen, as release 2.1 was (Design Specification,
+section 13). Spares that stay tied add leakage only.
 
-Release 2.1 is the first such change (Design Specification, section 13). At
-the chip's boundary the ports, the pins and the outline keep their release
-2.0 shapes, and the partition's views are those of 2.0. In the top's LEF
-every pin is as in 2.0, supply pins included, and the obstructions differ
-only where new wires of cluster c01 run within 8 um of the south edge. The
-timing views and the SDC are written again from the changed top with the same
-port budgets; the SDC's budgets now name another register at the mean arrival
-of the clock tree (``u_request_xbar.gen_bank[0].request_op[1]`` for ``clk``
-and ``u_control.read_response_valid`` for ``ctl_clk``), since the nine new
-sinks moved that mean by up to 2.6 ps. The
-masks that change are those of the routing metals M1 to M7 and the vias V1
-to V6 between them; every base layer, the fill and the supply layers M8, V8
-and M9 keep their 2.0 shapes. The change uses 103 of the top's 486 spares,
-listed with what each now does in ``fqr_top_used_spares.tsv`` of the
-hand-off, and leaves the inventory below. Chains 0 to 15 of the top hold
-nine more registers in all, one in each chain that a used register joined.
+A metal-only release also changes ``REVISION[7:0]``. Each of its bits comes
+from one cell of a pair of tie cells beside ``control``'s read multiplexer,
+``u_control.u_metal_revision.g_bit[N].u_high`` and ``.u_low``, and the
+change moves that one wire to the other cell of the pair. Release 3.0 reads
+0x0300, every bit on its low cell.
 
-The spare inventory of the top after release 2.1 is listed below, from the
-spare report of the release 2.1 layout (record R14).
+The spares of release 3.0 are listed below by master, from the spare report of
+the clean run of record R15.
 
-.. table:: Spares of the top before and after release 2.1
+.. table:: Spares of release 3.0, each partition and the top
 
-   ==================== ====== ====== =========
-   Master               2.0    used   remaining
-   ==================== ====== ====== =========
-   INVx1                    54     17        37
-   NAND2x1                  54     20        34
-   NOR2x1                   54     18        36
-   AO21x1                   27      6        21
-   AOI21x1                  27      0        27
-   OA21x2                   27     10        17
-   OAI21x1                  27      1        26
-   AO32x1                   27      0        27
-   XOR2x2                   27      1        26
-   BUFx2                    27     11        16
-   BUFx4                    27     10        17
-   SDFHx1                   54      9        45
-   TIEHIx1                  27      0        27
-   TIELOx1                  27      0        27
-   all                     486    103       383
-   ==================== ====== ====== =========
-
-Fifteen of the 27 clusters are still complete: c10, c12, c13, c15, c16 and
-c18 to c27, in the spine centre, the north half of the spine and the
-channels. The change took most of clusters c01 to c09 and c11, c14 and c17,
-so a later change near ``control`` and the south pins finds few spares
-there, and the worst distance from a cell of the function to a complete
-cluster is now 155 um (the spare report gives it as a figure only, since the
-25 um reach is a bar of an all-layer release).
+   ==================== ========== =========
+   Master               fqr_bank   fqr_top
+   ==================== ========== =========
+   INVx1                        38        54
+   NAND2x1                      38        54
+   NOR2x1                       38        54
+   AO21x1                       19        27
+   AOI21x1                      19        27
+   OA21x2                       19        27
+   OAI21x1                      19        27
+   AO32x1                       19        27
+   XOR2x2                       19        27
+   BUFx2                        19        27
+   BUFx4                        19        27
+   SDFHx1                       38        54
+   TIEHIx1                      19        27
+   TIELOx1                      19        27
+   all                         342       486
+   ==================== ========== =========
 
 11 Known Limitations
 ====================
@@ -375,13 +357,11 @@ The block has the limitations below.
   shift clock, where ``ctl_clk`` is ``clk``, and hold between the two domains
   in that state is not signed off.
 * ``WAYS`` is 6 in this build and reads back in ``ID[7:0]``.
-* The top's inputs ``txp_in_data`` reach the pass-through's first-stage
-  registers without hold buffers, so their hold rests on the placement of
-  those registers. They are the top's tightest hold (+10.9 ps at FF in the
-  read-back of section 9), and a layout of release 2.0 that was set aside
-  missed flat hold there (record R12). The hold is met against a minimum
-  input delay of 0 ps from the mean clock arrival at the registers (the
-  constraints of section 8): the chip must not launch these inputs earlier.
+* The top's inputs ``txp_in_`` are held to +10 ps of hold over their
+  minimum input delay of 0 ps from the mean clock arrival at the registers,
+  at SS and FF in both modes, by the project's flat timing check (Design
+  Specification, section 14.4); the chip must not launch these inputs
+  earlier than that budget.
 
 Where requests meet on one address or resource, the Interface Specification
 leaves the order free in the cases below. The chip and its software must
@@ -403,12 +383,14 @@ accept either outcome.
 12 Status
 =========
 
-Release 2.0 is released in record R13, at commit f8f6a6e: both levels laid
-out again from the release 2.0 RTL, which holds the ``ECC_COUNT`` clear, with
-the spare clusters of section 10, signed off in records R12 and R13, and
-its hand-off views built and read back as section 9 gives them. Release 1.1
-was signed off in record R10 and released in record R11, and release 1.0 in
-records R08 and R09. The sizes, budgets and power figures that these notes
-refer to are those of the Design Specification, which gives the measured
-figures with the run that made each, and the run table of the project holds
-every run's figures.
+Release 3.0 is released in record R15, at commit fdfa8ed: both levels
+laid out again from the release 3.0 RTL, which holds ``PORT_ENABLE`` and
+``REVISION``, with the spare clusters of section 10, and its hand-off views
+built and read back as section 9 gives them. The boundary of the block is
+that of release 2.0 and 2.1: ports, pins, outline, supply pins and port
+budgets are unchanged, and ``REVISION`` reads 0x0300. Release 2.1 was
+released in record R14, 2.0 in records R12 and R13, 1.1 in records R10 and
+R11, and 1.0 in records R08 and R09. The sizes, budgets and power figures
+that these notes refer to are those of the Design Specification, which gives
+the measured figures with the run that made each, and the run table of the
+project holds every run's figures.

@@ -1680,6 +1680,10 @@ where a fix is likeliest. The final areas and shares are given in section
 12.4 Flow
 ---------
 
+This section gives the stage of release 2.0. Release 3.0 chooses the sites
+by the density of their bins and keeps a halo around each cluster until
+detailed placement (section 14.3).
+
 ``flow/spares.tcl`` runs after the first global placement and the scan
 stitch, before the timing-driven placement. It finds the free rows by query
 (rows already cut around macros, halos and blockages, less the taps), and
@@ -1887,7 +1891,7 @@ The enables therefore stand in the spine centre, beside the ready registers,
 where the wire-length assignment also put them: their paths to the ready
 registers stay short and off the crowded south end, and the request and data,
 which have a whole ``clk`` period from a ``ctl_clk`` register, travel the 45 um
-north. The picture ``doc/images/fqr_top_eco2.png`` shows the used spares and
+north. The picture ``doc/images/fqr_top_eco2.png`` of commit 42287be shows the used spares and
 the new wires.
 
 13.4 Frozen Design and Goals
@@ -2005,3 +2009,257 @@ flow's timing. The patch holds 94 gates and 9 registers: 73 gates of the
 function, 4 copies of ``cfg_wdata`` into the data registers, 4 hold pads, 3
 buffers at far taps and 10 drivers of long nets. The masks that changed are
 M1 to M7 and V1 to V6.
+
+
+14 Release 3.0: Port Enable in the RTL
+======================================
+
+14.1 Change
+-----------
+
+Release 3.0 is an all-layer base that holds the release 2.1 change in its
+RTL. ``PORT_ENABLE`` and ``REVISION`` behave as the Interface Specification,
+section 4.4, gives. The write decode, the request and data registers and the
+responses are ordinary RTL in ``control``, the enables are the four core
+registers of ``port_enable``, and each port's bit is ANDed on the enable term
+of its ``ready`` register, as in 2.1 (review rows M-1 and M-3). ``REVISION``
+reads 0x0300: the base release in [15:8] and the metal revision in [7:0]
+(section 14.2). Both levels are laid out again from this RTL with the
+outlines, grids, pins and port budgets of release 2.0. The metal-only ECO of
+2.1, its configuration and its scripts are not part of this release.
+
+The 3.0 testbench checks the exact edges of the core reset near a
+``PORT_ENABLE`` write, and found that ``STATUS.core_ready`` and the enables
+raced ``ctl_clk`` in zero-delay simulation. The divided clock comes from a
+register, so at a ``clk`` edge that also raises ``ctl_clk`` the control
+registers saw the new value of a core register that changed at that edge,
+where the layout gives them the old one. With a core reset first sampled at
+edge *c* = *A* - 2 of a write's handshake *A*, the RTL answered SLVERR where
+the layout answers OKAY, and with *c* = *A* a read at *A* + 2 returned 0xF in
+place of the written value. As for the domain reset in release 2.0 (review
+row S-3.a), both now change only at ``clk`` edges that do not raise
+``ctl_clk``: ``clock_divider`` gives that condition as ``quiet_edge``,
+``bist_top``'s ``ready`` takes at such an edge the value that its settled
+state has after it, and ``port_enable`` loads 0xF there. The visible rules of
+section 4.4 are those of the layout before and after the change. The other
+core registers that ``control`` reads change at any edge, and the rules that
+name them leave a window of several edges, so the same race cannot change an
+outcome that the specification fixes.
+
+RTL freeze of release 3.0 was declared at commit a34b4ee.
+
+14.2 Metal Revision
+-------------------
+
+Each bit of ``REVISION[7:0]`` comes from a pair of tie cells of its own, a
+TIEHIx1 and a TIELOx1, instantiated in ``metal_revision`` inside ``control``,
+and is wired to the cell of the pair that gives the RTL's value. Synthesis
+keeps every instantiated tie cell, so neither cell of a pair is removed and the
+bit is not folded into the read multiplexer. The placement stage sets each
+idle tie cell beside its twin after repair, where the placer no longer moves
+it, so that both sit at the multiplexer that the bit enters. A metal-only
+release changes a bit by moving the one wire from one cell of the pair to
+the other at the pair.
+
+``make metal-revision`` reads the top's final netlist and DEF. It finds the
+eight pairs by name and master, checks that exactly one cell of each pair
+drives a load, that its net reaches ``u_control.read_data`` of that bit alone
+through gates, that the cell gives the value of ``METAL_REVISION`` in the RTL,
+and that the two cells stand within 10 um. It failed on the 2.1 netlist, which
+has no pairs, on a copy of the 3.0 netlist with one bit wired to the other
+cell, and on a 3.0 layout whose idle cells the placer had left 85 to 119 um
+away (record R15).
+
+14.3 Spares and Bin Density
+---------------------------
+
+The spares follow the rules of section 12: clusters of 16 cells with their two
+ties, a reach of 25 um from every cell of the function, and 1.5% to 4% of each
+level's cell area. Release 3.0 also keeps the density rule that 2.0 left
+open: no cluster may take a placement bin above the placement density of 60%.
+Section 12.4 took that rule from the global placement before the
+timing-driven one, which then filled each bin to the target around the fixed
+clusters, so that the bins of the 2.0 layout that held clusters reached up
+to 66.8% after detailed placement (record R15).
+
+The spare stage still runs after the first global placement and the scan
+stitch. A cluster goes only where its bins, with the cluster in them, stay
+under 50% at that placement, and where no such site reaches a row site the
+emptiest site that does. Around each cluster a hard placement blockage
+(2 um on each side and two rows above and below) keeps the timing-driven
+placement, repair and detailed placement out of that room. Detailed
+placement removes the blockages, which the stage lists in
+``spare_halos.tsv``, so that the tree and the later repairs may use it. The
+spine strip beside the epoch macros is placed at the target itself, and a
+run without the halos took the two clusters that the reach needs there to
+62.9% (record R15).
+
+The spare report reads the layout after detailed placement
+(``placed.def``) beside the final one, gives every cluster's densest bin of
+10.8 um that it touches, counting taps and spares and leaving out fill, and
+fails a cluster over the placement density. It failed on the 2.0 layout, on
+four clusters of each level.
+
+14.4 Pass-Through Input Hold
+----------------------------
+
+The ``txp_in_`` inputs reach the first stage of the pass-through through their
+port buffers alone. Those registers are clocked behind the stage's clock gate,
+about 50 ps after the mean clock arrival at SS, and the budgets count from a
+register near that mean, so hold on these paths is the tightest at the top's
+ports. Record R12 read +9.7 ps at sign-off and -7.5 ps in the project's flat
+timing on ``txp_in_data[496]`` of a layout that was set aside.
+
+The difference lies in the register from which the budgets count. The
+sign-off command times each corner in a session of its own and takes the
+register nearest the mean clock arrival of the top's own registers at that
+corner. The flat timing check loaded both corners in one session, where the
+register is the one nearest the mean at both at once, which can lie several
+picoseconds from the mean at one of them, and its mean also takes in the
+partitions' registers. The hold check starts the input at that register's
+early clock arrival, so the whole difference moves every ``txp_in_`` path by
+the same amount. On the 2.1 layout it was -5.8 ps at SS and +0.3 ps at FF for
+every one of the 577 paths (within 0.1 ps), and 17 ps at SS in R12. With one
+corner a session it is -5.7 ps at SS and +1.5 ps at FF in func mode, and
+-2.6 ps and +0.9 ps in shift mode, the part that the partitions' registers
+add to the mean.
+
+The flat timing check now times each mode and corner in a session of its
+own, as sign-off does, and holds every ``txp_in_`` path to a hold slack of
+at least +10 ps at SS and FF in both modes. It failed on the released 2.1
+layout in shift mode at FF (+9.9 ps). A minimum input delay of -10 ps in both
+top SDCs was tried first: the flow, which times with both corners in one
+session, counts these budgets from a register about 25 ps early at SS and
+padded the paths far beyond what sign-off needs, and sign-off setup on
+``txp_in_`` fell to +2.1 ps, so the SDCs keep the budgets of release 2.0.
+
+On the 3.0 layout the difference with one corner a session is -11.1 ps at SS
+and -3.5 ps at FF in func mode (-14.4 ps and -2.4 ps in shift mode), the
+same on every path to 0.1 ps: the partitions' registers, which the flat
+mean takes in, are clocked earlier than the top's own, and move that mean
+11.5 ps earlier at SS and 3.1 ps at FF. Flat timing is the tighter of the two,
+and the bar is held there.
+
+The flow pads these paths with hold buffers from its global routes on. Its
+sessions load both corners, so its budgets count from a register about 25 ps
+early at SS, and the first stage sits about 50 ps after the mean there, behind
+its gate, so the flow sees the paths miss hold by some 50 ps at SS and pads
+them well past what sign-off needs. In the final layout each ``txp_in_`` path
+carries 4.5 cells on average, port buffer included, where release 2.0 had one,
+and the bar holds with +15.1 ps at FF and +29.4 ps at SS in flat timing, in
+both modes. The cost is about 2,450 hold buffers of the top's 6,658, 6.6% of
+its cell area over release 2.0, and the top's worst setup at sign-off, now
++18.2 ps on ``txp_in_data`` against +46.1 ps in 2.0 on ``txp_in_valid`` into
+the first gate. Timed on the partition's views at SS, ``txp_in_`` keeps
++19.6 ps against +48.4 ps in 2.0, and ``txp_out_`` +66.8 ps against +48.6 ps.
+Clocking the first stage nearer the mean would save those buffers, but its
+gate's enable from ``txp_in_valid`` has no setup to spare for an earlier
+gate clock, and the stage is left as it is for a later base.
+
+14.5 Drop Estimate
+------------------
+
+The flow's own drop analysis took the layer resistances that the platform sets
+for timing. Calibrated to the kit's sheet and cut resistances, which sign-off
+takes, it still read two and a quarter to two and a half times the sign-off figure on
+every rail of both levels (table below), since it feeds each bump at one
+point and takes the power at an input activity of 0.5, about half the
+workload's. The estimate of commit 6c4f9a2, the last with it, was run on the
+final layouts of record R15 for the table. It is therefore no longer part of the flow, and a change of the
+grid is judged by the sign-off command's drop check alone. The power stage
+keeps the partition's power figure that the top's own flow takes.
+
+.. table:: Drop on each rail, the flow's estimate and sign-off (percent of 0.7 V)
+
+   ============ ====== ======================= ======================= ==================
+   Level        Rail   Flow, timing values     Flow, kit values        Sign-off
+                       (2.0 layout, R12)       (3.0 layout, R15)       (3.0 layout, R15)
+   ============ ====== ======================= ======================= ==================
+   ``fqr_bank`` VDD    0.69                    0.70                    0.31
+   ``fqr_bank`` VSS    0.66                    0.68                    0.31
+   ``fqr_top``  VDD    3.84                    3.89                    1.58
+   ``fqr_top``  VSS    4.49                    4.54                    1.81
+   ============ ====== ======================= ======================= ==================
+
+The kit's resistances changed the estimate by 2% at most, so the layer values
+were not what set it apart. The flow's power was 33.5 mW at the partition and
+188.3 mW at the top, against 81.2 mW and 368.0 mW at sign-off, and it feeds
+each bump at one point where sign-off feeds the straps under the pad.
+
+14.6 Clock Tree
+---------------
+
+The clock tree stage changed in two places. A gated branch that comes more
+than 30 ps ahead of the mean now takes leaf buffers behind its gate until
+its registers are within 30 ps, three at most, where one buffer left the
+header registers of ingress 3 47.8 ps ahead and over the sign-off allowance
+of 45.45 ps at ports. A gate over port registers that miss hold moves up the
+tree by as much as its registers' setup leaves room for, when the full move
+does not fit.
+
+14.7 Verification
+-----------------
+
+The 2.1 cases are part of the twelve sign-off runs of the testbench, each
+also runnable alone: ``protocol`` runs the port enable and its edges,
+``core_reset`` the port enable near resets and ``commands`` the revision. The
+first handshake after a write that sets a bit is checked at exactly edge
+*A* + 3, and a core reset near a write at every offset from *A* - 3 to
+*A* + 4 in both ``ctl_clk`` phases, with the first access at the first
+``ctl_clk`` edge after release. The workload's rate figures are computed from
+the period that the run applies: at 0.909 ns the lookup rate reads 2200.2 M
+lookups/s and the capacity 2597.7, and at 1.25 ns, 1600.0 and 1868.8.
+
+The function checks of continuous integration at commit a34b4ee give, at the
+top, lines 99.78% (910 of 912) and branches 99.74% (382 of 383), the missed
+branch being the default arm of ``bist_top``'s state case as in section 10.1,
+and 28 of 30 mutants caught over all modules and 16 of 20 in control logic; at
+the partition, lines and branches 100% and mutants 30 of 30 and 19 of 20. The
+survivors are those of section 10.1 and release 2.1 (1, 29, 95, 96 and 109 at
+the top, 108 at the partition), and mutant 99 at the top (``banks_ready``
+held at 1 where ``bist_top`` forms ``banks_done``), whose equivalence proof
+passed in release 2.1 and now ended at its time limit undecided. It is
+listed as a survivor. A stale ``done`` could show only in the two edges after
+a start, while the epoch macros' own test still runs, so no test of the
+ports can catch it.
+
+14.8 Results
+------------
+
+The clean-checkout sign-off of record R15 (commit df157f5) gives the figures
+below, beside those of release 2.0 (record R12) and of the 2.1 top (record
+R14), whose partition is that of 2.0.
+
+.. table:: Figures of releases 2.0, 2.1 and 3.0
+
+   ============================== ================ ================ ================
+   Figure                         2.0 (R12)        2.1 (R14)        3.0 (R15)
+   ============================== ================ ================ ================
+   Setup, worst, SS, partition    +68.6 ps         +68.6 ps         +73.1 ps
+   Hold, worst, FF, partition     +16.1 ps         +16.1 ps         +14.7 ps
+   Setup, worst, SS, top          +46.1 ps         +43.2 ps         +18.2 ps
+   Hold, worst, FF, top           +8.4 ps          +8.4 ps          +9.2 ps
+   Drop, worst rail, partition    0.340%           0.340%           0.313%
+   Drop, worst rail, top          1.702%           1.702%           1.808%
+   Power at peak, partition       81.2 mW          81.2 mW          81.2 mW
+   Power at peak, top             367.2 mW         367.3 mW         368.0 mW
+   SLVT share, partition, top     1.8%, 4.2%       1.8%, 4.2%       0.9%, 2.9%
+   Synthesized cells, top         16,528           16,512           16,652
+   Placed cell area, partition    1,188.3 um2      1,188.3 um2      1,202.9 um2
+   Placed cell area, top          3,401.4 um2      3,401.4 um2      3,626.6 um2
+   Wire length, partition         88,457 um        88,457 um        88,734 um
+   Wire length, top               377,867 um       381,326 um       380,274 um
+   Die, partition and top         12,765, 69,051   12,765, 69,051   12,765, 69,051
+                                  um2              um2              um2
+   ============================== ================ ================ ================
+
+The top's setup fell by 27.9 ps and its cell area rose by 6.6%, both from the
+hold buffers on the pass-through inputs (section 14.4); its worst path is now
+``txp_in_data`` into the first stage. The partition's setup rose by 4.5 ps
+and its hold fell by 1.4 ps, within 5 ps, with two clusters more (19 against
+17) and a placement that the halos changed. The top's drop rose by 6% of its
+figure on VSS, and its worst node moved from the spine east of the epoch
+macros (154.9, 162.8 um) to a clock leaf buffer at the east end of the
+ingress fence (46.1, 137.4 um); the cause was not traced further. The top
+has 124 synthesized cells more, for the port enable, the 16 tie cells of
+the revision and the register that ``STATUS.core_ready`` now follows.

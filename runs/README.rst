@@ -74,6 +74,16 @@ Hold is the worst of the slow and fast corners.
    R14    2a6da6f   fqr_bank   release      +68.6      n/a        +16.1     0          0        12,765 die
    R14    2a6da6f   fqr_top    release      +46.1      n/a        +8.4      0          0        69,051 die
    R14    2a6da6f   fqr_top_e. release      +43.2      n/a        +8.4      0          0        69,051 die
+   R15    42287be   fqr_top_e. release      +43.2      n/a        +8.4      0          0        69,051 die
+   R15    005cf03   fqr_top    routed       +29.4      0          +10.0     0          0        n/a
+   R15    working   fqr_top    routed       +31.6      0          +10.4     0          0        n/a
+   R15    working   fqr_top    sign-off     +6.9       n/a        +11.9     0          0        69,051 die
+   R15    working   fqr_top    sign-off     +2.1       n/a        +9.7      0          0        69,051 die
+   R15    working   fqr_top    routed       +37.1      0          +10.4     0          0        n/a
+   R15    df157f5   fqr_bank   sign-off     +73.1      n/a        +14.7     0          0        12,765 die
+   R15    df157f5   fqr_top    sign-off     +18.2      n/a        +9.2      0          0        69,051 die
+   R15    fdfa8ed   fqr_bank   release      +73.1      n/a        +14.7     0          0        12,765 die
+   R15    fdfa8ed   fqr_top    release      +18.2      n/a        +9.2      0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -109,3 +119,12 @@ read-back of its spliced layout found no router violation. The sign-off rows
 are the whole runs of ``make signoff`` from a clean checkout of 2a6da6f, and
 its release rows the runs with ``--release`` on the same layouts.
 
+In R15 the first row is the release run of ``fqr_top_eco2`` at 42287be on
+the build of the R14 clean run. The routed rows are the flow's own timing of
+the 3.0 top: the first clean attempt with the spares after repair, working
+build B, and working build E, whose layout the clean run repeated. The
+working sign-off rows are runs of the top alone with the -10 ps minimum delay
+on ``txp_in_``: working build C, which failed its port skew and record
+checks, and working build D (``--only clocks,slack``). The sign-off rows of
+df157f5 are the whole runs of ``make signoff`` from a clean checkout, and the
+release rows the runs with ``--release`` on the same layouts.
