@@ -210,7 +210,10 @@ sign-off setup fell to +2.1 ps on ``txp_in_data[440]`` (working D). With the
 budgets of 2.0 (working E, the clean run) the top has 223 hold buffers fewer,
 4.5 cells a path, and +18.2 ps of setup at sign-off. The hold buffers
 of the top are 6,658 against 4,206 in 2.0, most of the difference on these
-inputs. Advancing the first stage's gate, which the clock tree stage does for
+inputs, and its placed cell area is 3,626.6 against 3,401.4 um2. Timed on
+the partition's views at SS in func mode, ``txp_in_`` keeps +19.6 ps of setup
+against +48.4 ps on the 2.0 layout, and ``txp_out_`` +66.8 ps against
++48.6 ps. Advancing the first stage's gate, which the clock tree stage does for
 port registers that miss hold, found no room: its enable from
 ``txp_in_valid`` missed setup by 5 ps at that stage.
 
