@@ -54,7 +54,6 @@ def expected_value(rtl):
 # instance locations in um from the COMPONENTS of a DEF
 def locations(path):
     placed = {}
-    units = None
     with open(path) as source:
         text = source.read()
     found = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -73,15 +72,13 @@ def outputs_of(outputs, cell):
 
 
 def check(top, outputs, value, placed):
-    drivers = {}
     loads = {}
     for item in top.instances:
         for pin, bits in item.pins.items():
+            if pin in outputs_of(outputs, item.cell):
+                continue
             for bit in bits:
-                if pin in outputs_of(outputs, item.cell):
-                    drivers[bit] = item
-                else:
-                    loads.setdefault(bit, []).append(item)
+                loads.setdefault(bit, []).append(item)
     for left, right in top.assigns:
         loads.setdefault(right, []).append(None)
     by_name = {item.name: item for item in top.instances}
