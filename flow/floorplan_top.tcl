@@ -237,7 +237,7 @@ set south_top  [expr {$low + $step + $epoch_height + $channel_halo}]
 set north_foot [expr {$high - $step - $channel_halo}]
 set stage_room [expr {($north_foot - $south_top) / 2}]
 foreach stage {one two} ports {txp_in_* txp_out_*} {
-    set cells [cells_matching [list u_passthrough.stage_${stage}_* u_passthrough.u_gate_${stage}.*]]
+    set cells [cells_matching [list u_passthrough.stage_${stage}_* u_passthrough.*u_gate_${stage}.*]]
     set depth [expr {min($stage_room, [fence_area $cells [ports_matching $ports]] / $bus_density / ($bus_high - $bus_low))}]
     if {$stage eq "one"} {
         set box [list $bus_low $south_top $bus_high [expr {$south_top + $depth}]]

@@ -11,31 +11,42 @@ module passthrough (
   output [575:0] out_data
 );
 
-  reg          stage_one_valid;
-  reg  [575:0] stage_one_data;
-  reg          stage_two_valid;
-  reg  [575:0] stage_two_data;
-  wire         stage_one_clock;
-  wire         stage_two_clock;
+  // Stage one is clocked by one gate for each group of registers, so that each
+  // gate drives a short tree and the stage can be clocked ahead of the mean arrival
+  // with setup left on the gates' enable (record R16).
+  localparam GROUPS      = 16;
+  localparam GROUP_WIDTH = 576 / GROUPS;
+
+  reg                 stage_one_valid;
+  reg  [575:0]        stage_one_data;
+  reg                 stage_two_valid;
+  reg  [575:0]        stage_two_data;
+  wire [GROUPS - 1:0] stage_one_clock;
+  wire                stage_two_clock;
 
   // Neither stage has a reset, so beats keep their two-cycle latency through
   // both resets of the block.
 
   // stage one
-  clock_gate u_gate_one (
-    .clk         (clk),
-    .enable      (in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (stage_one_clock)
-  );
-
   always @(posedge clk) begin
     stage_one_valid <= in_valid;
   end
 
-  always @(posedge stage_one_clock) begin
-    stage_one_data <= in_data;
-  end
+  genvar group;
+  generate
+    for (group = 0; group < GROUPS; group = group + 1) begin : gen_stage_one
+      clock_gate u_gate_one (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage_one_clock[group])
+      );
+
+      always @(posedge stage_one_clock[group]) begin
+        stage_one_data[group * GROUP_WIDTH +: GROUP_WIDTH] <= in_data[group * GROUP_WIDTH +: GROUP_WIDTH];
+      end
+    end
+  endgenerate
 
   // stage two
   clock_gate u_gate_two (
