@@ -70,6 +70,16 @@ define layout
 	    || { tail -30 $(RESULTS_$(1))/$(3).log; exit 1; }
 endef
 
+# Routed parasitics of a stage's DEF, by OpenROAD's extractor as at sign-off, since
+# the router's own read the top's pass-through hold 13 ps short (record R16).
+define extraction
+	@echo "extraction $(1): $(2)"
+	@DESIGN=$(1) RESULTS=$(RESULTS_$(1)) PARTITION_VIEWS="$(PARTITION)" LAYOUT_HOOKS= \
+	    LAYOUT_DEF=$(RESULTS_$(1))/$(2).def SPEF=$(3) \
+	    openroad -exit flow/extract.tcl > $(RESULTS_$(1))/extract_$(2).log 2>&1 \
+	    || { tail -30 $(RESULTS_$(1))/extract_$(2).log; exit 1; }
+endef
+
 # synthesis run
 define synthesis
 	@echo "synthesis $(1)"
@@ -164,15 +174,18 @@ $(BANK)/routed.stamp: $(BANK)/groute.odb flow/detail_route.tcl $(SETTINGS) $(BAN
 $(BANK)/routed.odb: $(BANK)/routed.stamp
 	$(call layout,fqr_bank,flow/detail_route.tcl,route)
 
-$(BANK)/eco.stamp: $(BANK)/routed.odb flow/eco.tcl $(SETTINGS) $(BANK_SDC) FORCE
+$(BANK)/eco.stamp: $(BANK)/routed.odb flow/extract.tcl flow/eco.tcl $(SETTINGS) $(BANK_SDC) FORCE
 	$(stamp)
 $(BANK)/eco.odb: $(BANK)/eco.stamp
+	$(call extraction,fqr_bank,routed,$(BANK)/routed.spef)
 	$(call layout,fqr_bank,flow/eco.tcl,eco)
 
-$(BANK)/final.stamp: $(BANK)/eco.odb flow/finish.tcl $(SETTINGS) $(BANK_SDC) FORCE
+$(BANK)/final.stamp: $(BANK)/eco.odb flow/finish.tcl flow/extract.tcl flow/report.tcl $(SETTINGS) $(BANK_SDC) FORCE
 	$(stamp)
 $(BANK)/final.odb $(VIEWS)/fqr_bank.spef &: $(BANK)/final.stamp
 	$(call layout,fqr_bank,flow/finish.tcl,finish)
+	$(call extraction,fqr_bank,final,$(VIEWS)/fqr_bank.spef)
+	$(call layout,fqr_bank,flow/report.tcl,report)
 
 # ------------------------------------------------------------------ fqr_bank views
 # Views of the placed partition serve early work on the top. Those of the routed
@@ -278,15 +291,18 @@ $(TOP)/routed.stamp: $(TOP)/groute.odb flow/detail_route.tcl $(SETTINGS) $(TOP_S
 $(TOP)/routed.odb: $(TOP)/routed.stamp
 	$(call layout,fqr_top,flow/detail_route.tcl,route)
 
-$(TOP)/eco.stamp: $(TOP)/routed.odb flow/eco.tcl $(SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/routed.odb flow/extract.tcl flow/eco.tcl $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
+	$(call extraction,fqr_top,routed,$(TOP)/routed.spef)
 	$(call layout,fqr_top,flow/eco.tcl,eco)
 
-$(TOP)/final.stamp: $(TOP)/eco.odb flow/finish.tcl $(SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/final.stamp: $(TOP)/eco.odb flow/finish.tcl flow/extract.tcl flow/report.tcl $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/final.odb $(TOP)/final/fqr_top.spef &: $(TOP)/final.stamp
 	$(call layout,fqr_top,flow/finish.tcl,finish)
+	$(call extraction,fqr_top,final,$(TOP)/final/fqr_top.spef)
+	$(call layout,fqr_top,flow/report.tcl,report)
 
 # The partition's own GDS goes into the top's.
 gds-top: $(TOP)/final/fqr_top.gds

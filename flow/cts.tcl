@@ -19,15 +19,6 @@ proc slow_arrival {pin} {
     expr {($early + $late) / 2}
 }
 
-proc net_driver {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return $term
-        }
-    }
-    return {}
-}
-
 # the connected inputs of a cell
 proc cell_inputs {inst} {
     set inputs {}
@@ -156,6 +147,244 @@ proc clock_mean {clock} {
     mean [lsearch -all -inline -not $times {}]
 }
 
+# Moves a clock input up the tree, as far as the setup room allows, and then puts
+# delay buffers before it, each of the cell that comes closest, until the registers
+# below it arrive within the tolerance of the target at the slow corner. A delay
+# buffer that brings them no closer is taken out again. Returns the arrival before
+# and after, the advance and the delay buffers added.
+proc clock_registers_at {registers term target room} {
+    global clock_tolerance clock_overshoot clock_delays clock_delay_cells
+    set before [registers_arrival $registers]
+    set need [expr {$before - $target}]
+    set gain 0.0
+    if {$need > $clock_tolerance && $room > 0} {
+        set gain [advance_clock $term [expr {min($need, $room)}] [expr {min($need, $room) + $clock_overshoot}]]
+        estimate_parasitics -placement
+    }
+    set delays 0
+    set place [[$term getInst] getLocation]
+    regsub -all {[^A-Za-z0-9]+} [[$term getInst] getName] _ base
+    while {[registers_arrival $registers] < $target - $clock_tolerance && $delays < $clock_delays} {
+        set error [expr {abs([registers_arrival $registers] - $target)}]
+        set name ${base}_delay[incr delays]
+        insert_buffer -buffer_cell [lindex $clock_delay_cells 0] -load_pins [list [term_pin $term]] \
+            -buffer_name $name -net_name $name
+        set buffer [[net_driver [$term getNet]] getInst]
+        $buffer setLocation {*}$place
+        set best {}
+        foreach cell $clock_delay_cells {
+            $buffer swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set miss [expr {abs([registers_arrival $registers] - $target)}]
+            if {$best eq "" || $miss < [lindex $best 1]} {
+                set best [list $cell $miss]
+            }
+        }
+        $buffer swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        estimate_parasitics -placement
+        if {[lindex $best 1] >= $error} {
+            take_out_buffer $buffer
+            incr delays -1
+            estimate_parasitics -placement
+            break
+        }
+    }
+    list $before [registers_arrival $registers] $gain $delays
+}
+
+# Takes a buffer out again, its loads back on its input's net.
+proc take_out_buffer {buffer} {
+    set input [[lindex [cell_inputs $buffer] 0] getNet]
+    set output [[lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+    odb::dbInst_destroy $buffer
+    foreach term [$output getITerms] {
+        $term disconnect
+        $term connect $input
+    }
+    odb::dbNet_destroy $output
+}
+
+# A gate that serves port registers drives a buffer among each group of up to
+# gate_leaf_loads of them, sorted along the rows, and each buffer drives its group
+# alone, so that the registers' clock arrives within a few picoseconds and soon
+# after the gate's clock pin, which leaves the gate's enable setup for an early
+# clock. The tree builder's buffers below the gate are replaced, and the gate
+# stands among its buffers.
+proc gate_leaves {gate} {
+    global gate_leaf_cell gate_leaf_loads
+    set output [$gate findITerm GCLK]
+    set nets [list [$output getNet]]
+    set buffers {}
+    set clock_terms {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend clock_terms $term
+            } else {
+                lappend buffers $inst
+                lappend nets [[lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
+            }
+        }
+    }
+    foreach term $clock_terms {
+        $term disconnect
+        $term connect [$output getNet]
+    }
+    foreach buffer $buffers {
+        set net [[lindex [lmap out [$buffer getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
+        odb::dbInst_destroy $buffer
+        if {[llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+
+    set groups [expr {int(ceil([llength $clock_terms] / double($gate_leaf_loads)))}]
+    set size [expr {int(ceil([llength $clock_terms] / double($groups)))}]
+    set sorted [lsort -integer -index 0 [lmap term $clock_terms {list [lindex [[$term getInst] getLocation] 0] $term}]]
+    regsub -all {[^A-Za-z0-9]+} [$gate getName] _ base
+    set places {}
+    for {set group 0} {$group < $groups} {incr group} {
+        set terms [lmap entry [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 1}]
+        insert_buffer -buffer_cell $gate_leaf_cell -load_pins [lmap term $terms {term_pin $term}] \
+            -buffer_name ${base}_leaf$group -net_name ${base}_leaf$group
+        set leaf [[net_driver [[lindex $terms 0] getNet]] getInst]
+        set x [expr {round([mean [lmap term $terms {lindex [[$term getInst] getLocation] 0}]])}]
+        set y [expr {round([mean [lmap term $terms {lindex [[$term getInst] getLocation] 1}]])}]
+        $leaf setLocation $x $y
+        lappend places [list $x $y]
+    }
+    $gate setLocation [expr {round([mean [lmap place $places {lindex $place 0}]])}] \
+        [expr {round([mean [lmap place $places {lindex $place 1}]])}]
+    list [llength $buffers] $groups
+}
+
+# The gates' enable comes from the port buffer of txp_in_valid through two buffers
+# of its own, each among half of the gates, so that its edges at the gates are
+# sharp. These buffers and their nets are kept from repair, since hold repair for
+# the stage's valid register, which shares the port, padded the enable too (a hold
+# buffer before the gates took 31 ps of their setup, record R16). The valid
+# register gets a buffer of its own for that repair.
+proc stage_one_enable {stage_gates} {
+    global block stage_one_enable_cell port_buffer
+    set port_net [[$block findBTerm txp_in_valid] getNet]
+    set loads [lmap term [$port_net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] != 1} {
+        error "txp_in_valid has no port buffer of its own"
+    }
+    set port_cell [[lindex $loads 0] getInst]
+    set source [[lindex [lmap term [$port_cell getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+
+    # every load below the port buffer, through the buffers that repair added
+    set nets [list $source]
+    set buffers {}
+    set ends {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match BUF* $master] && [llength [cell_inputs $inst]] == 1} {
+                lappend buffers $inst
+                lappend nets [[lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
+            } else {
+                lappend ends $term
+            }
+        }
+    }
+    foreach term $ends {
+        $term disconnect
+        $term connect $source
+    }
+    foreach buffer $buffers {
+        set net [[lindex [lmap out [$buffer getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
+        odb::dbInst_destroy $buffer
+        if {[llength [$net getITerms]] == 0} {
+            odb::dbNet_destroy $net
+        }
+    }
+
+    # two halves of the gates, west and east
+    set sorted [lmap entry [lsort -integer -index 0 [lmap gate $stage_gates {list [lindex [$gate getLocation] 0] $gate}]] {
+        lindex $entry 1
+    }]
+    set half [expr {[llength $sorted] / 2}]
+    set kept {}
+    foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] side {west east} {
+        insert_buffer -buffer_cell $stage_one_enable_cell -load_pins [lmap gate $part {term_pin [$gate findITerm ENA]}] \
+            -buffer_name stage_one_enable_$side -net_name stage_one_enable_$side
+        set enable [[net_driver [[[lindex $part 0] findITerm ENA] getNet]] getInst]
+        $enable setLocation [expr {round([mean [lmap gate $part {lindex [$gate getLocation] 0}]])}] \
+            [expr {round([mean [lmap gate $part {lindex [$gate getLocation] 1}]])}]
+        lappend kept $enable
+        set_dont_touch [get_cells [$enable getName]]
+        set_dont_touch [get_nets [[[[lindex $part 0] findITerm ENA] getNet] getName]]
+    }
+
+    set others [lmap term $ends {expr {[[$term getMTerm] getName] eq "ENA" ? [continue] : [term_pin $term]}}]
+    if {[llength $others]} {
+        insert_buffer -buffer_cell $port_buffer -load_pins $others -buffer_name stage_one_valid_input \
+            -net_name stage_one_valid_input
+    }
+    set_dont_touch [get_nets [$source getName]]
+    puts "stage one: enable through [join [lmap enable $kept {$enable getName}] { and }], [llength $buffers] buffers replaced, [llength $others] other loads"
+}
+
+# The stage's gates hang on one net of their own, driven by one buffer among them,
+# so that its registers share one arrival. The buffer's input moves up the tree, or
+# delay buffers go before it, until the registers come stage_one_advance ahead of
+# the mean at SS, as far as the gates' enable keeps the reserve of setup.
+proc stage_one_clock {stage_gates} {
+    global block stage_one_driver stage_one_advance stage_one_setup_reserve
+    set stage_clocks [lmap gate $stage_gates {$gate findITerm CLK}]
+    set stage_registers [concat {*}[lmap gate $stage_gates {gate_registers $gate}]]
+
+    # lowest tree net above every gate
+    set common {}
+    foreach ancestor [tree_ancestors [lindex $stage_clocks 0]] {
+        set net [lindex $ancestor 0]
+        set above 1
+        foreach term [lrange $stage_clocks 1 end] {
+            if {$net ni [lmap entry [tree_ancestors $term] {lindex $entry 0}] && [$term getNet] ne $net} {
+                set above 0
+                break
+            }
+        }
+        if {$above} {
+            set common $net
+            break
+        }
+    }
+    if {$common eq ""} {
+        error "the first stage's gates share no tree net"
+    }
+    foreach term $stage_clocks {
+        $term disconnect
+        $term connect $common
+    }
+    insert_buffer -buffer_cell $stage_one_driver -load_pins [lmap term $stage_clocks {term_pin $term}] \
+        -buffer_name stage_one_clock_driver -net_name stage_one_clock
+    set driver [[net_driver [[lindex $stage_clocks 0] getNet]] getInst]
+    set x [mean [lmap gate $stage_gates {lindex [$gate getLocation] 0}]]
+    set y [mean [lmap gate $stage_gates {lindex [$gate getLocation] 1}]]
+    $driver setLocation [expr {round($x)}] [expr {round($y)}]
+    set driver_input [lindex [cell_inputs $driver] 0]
+    estimate_parasitics -placement
+
+    set room [expr {[data_slack [lmap gate $stage_gates {get_cells [$gate getName]}]] - $stage_one_setup_reserve}]
+    for {set pass 1} {$pass <= 2} {incr pass} {
+        set target [expr {[clock_mean [get_clocks clk]] - $stage_one_advance}]
+        lassign [clock_registers_at $stage_registers $driver_input $target $room] before after gain delays
+        set room [expr {$room - $gain}]
+        puts [format "stage one, pass %d: %d registers from %.1f to %.1f ps, target %.1f, moved %.1f ps, %d delay buffers" \
+                  $pass [llength $stage_registers] $before $after $target $gain $delays]
+    }
+    puts [format "stage one: enable setup %.1f ps" [data_slack [lmap gate $stage_gates {get_cells [$gate getName]}]]]
+}
+
 # ------------------------------------------------------------------ fences
 # Tree, repair and hold buffers join no group, and an exclusive fence keeps them
 # out, so the registers in a fence would be clocked and padded from outside it,
@@ -172,15 +401,30 @@ repair_with_scan_enable {estimate_parasitics -placement}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 report_cts -out_file $results/cts_tree.txt
 
+# ------------------------------------------------------------------ pass-through gates
+set stage_gates {}
+if {$design eq "fqr_top"} {
+    set stage_gates [lmap cell [get_cells $stage_one_gates] {$block findInst [get_full_name $cell]}]
+    if {![llength $stage_gates]} {
+        error "no gates of the first stage match $stage_one_gates"
+    }
+    set replaced 0
+    foreach gate $stage_gates {
+        incr replaced [lindex [gate_leaves $gate] 0]
+        $gate swapMaster [[ord::get_db] findMaster $stage_one_gate_cell]
+    }
+    puts "stage one: [llength $stage_gates] gates drive their registers through buffers of their own, $replaced tree buffers replaced"
+    stage_one_enable $stage_gates
+}
+
+
 # Tree and scan enable buffers of fenced registers go into their fences before any
 # latency is read, since the legalizer would else keep them outside.
 join_fences
 detailed_placement
 
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+load_parasitics {estimate_parasitics -placement}
 
 # ------------------------------------------------------------------ divided clocks
 # The tree builder clocks a divider as one more register, so the divided clock's
@@ -229,6 +473,11 @@ foreach clock [all_clocks] {
     }
 }
 
+# ------------------------------------------------------------------ pass-through first stage
+if {$design eq "fqr_top"} {
+    stage_one_clock $stage_gates
+}
+
 # ------------------------------------------------------------------ port registers
 # Inputs have no minimum delay, so the registers that take them straight need the
 # data after their own clock edge. Where a clock gate serves such registers that
@@ -249,17 +498,19 @@ foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -en
 
 # A gate moves only where most of its registers are such port registers.
 dict for {gate missing} $gated {
+    if {[string match $stage_one_gates $gate]} continue
     set gate [$block findInst $gate]
     set registers [gate_registers $gate]
     if {[llength [lsort -unique $missing]] < 0.75 * [llength $registers]} continue
+    lassign [gate_leaves $gate] replaced leaves
+    estimate_parasitics -placement
     set clock_pins [lmap register $registers {lindex [get_pins -of_objects $register -filter "is_register_clock"] 0}]
     set clock [lindex [get_property [lindex $clock_pins 0] clocks] 0]
-    set advance [expr {[registers_arrival $registers] - [clock_mean $clock] + $port_register_advance}]
+    set target [expr {[clock_mean $clock] - $port_register_advance}]
     set room [expr {[data_slack [concat $registers [list [get_cells [$gate getName]]]]] - $port_setup_reserve}]
-    if {$advance <= 0 || $room <= 0} continue
-    set gain [advance_clock [$gate findITerm CLK] [expr {min($advance, $room)}] \
-                  [expr {min($advance + $port_register_advance, $room)}]]
-    puts [format "gate %s: %d registers moved %.1f ps ahead" [$gate getName] [llength $registers] $gain]
+    lassign [clock_registers_at $registers [$gate findITerm CLK] $target $room] before after gain delays
+    puts [format "gate %s: %d registers on %d buffers in place of %d, from %.1f to %.1f ps, target %.1f, moved %.1f ps, %d delay buffers" \
+              [$gate getName] [llength $registers] $leaves $replaced $before $after $target $gain $delays]
 }
 
 # ------------------------------------------------------------------ early gated trees
@@ -270,7 +521,7 @@ dict for {gate missing} $gated {
 # registers come within early_tree_limit, or early_tree_buffers of them.
 set clock_mean_arrival [clock_mean [get_clocks clk]]
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match $stage_one_gates [$inst getName]]} continue
     set registers [gate_registers $inst]
     if {[llength $registers] == 0} continue
     set early [expr {$clock_mean_arrival - [registers_arrival $registers]}]
@@ -294,15 +545,14 @@ foreach inst [$block getInsts] {
 }
 
 # The port budgets count from the mean that the moves above changed.
-read_constraints
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+load_parasitics {estimate_parasitics -placement}
+log_reference cts
 
 # ------------------------------------------------------------------ repair
 # Hold waits for the global routes, since padding on placement wires overshoots and
 # the ports' narrow windows then miss setup.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin($design)
 detailed_placement
 check_placement -verbose
 

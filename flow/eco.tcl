@@ -13,10 +13,8 @@ lassign [split $signal_layers($design) -] bottom_layer top_layer
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------ routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options
-write_spef $results/eco_before.spef
-read_spef $results/eco_before.spef
+load_parasitics [list read_corner_spef $results/routed.spef]
+log_reference eco
 timing_summary $results/eco_before_timing.txt "routed, extracted parasitics, before the ECO"
 
 # ------------------------------------------------------------------ setup and hold repair
@@ -32,10 +30,49 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin($design)
+
+# The pass-through inputs are padded by their own rule below, to their bar at each
+# corner, and are kept out of the general repair, which padded them to its margin
+# at both corners at once.
+set held {}
+foreach port [get_ports -quiet txp_in_data* -filter "direction == input"] {
+    lappend held [get_nets -of_objects $port]
+}
+foreach pin [get_pins -quiet u_passthrough.stage_one_data*/D] {
+    lappend held [get_nets -of_objects $pin]
+}
+if {[llength $held]} {
+    set_dont_touch $held
+}
 repair_timing -hold -hold_margin $eco_hold_margin
+if {[llength $held]} {
+    unset_dont_touch $held
+}
+
+# ------------------------------------------------------------------ pass-through hold
+# A pass-through input whose hold slack still lies under the flat check's bar plus
+# the difference that flat timing reads there gets a hold buffer before its register.
+set padded 0
+foreach port [get_ports -quiet txp_in_data* -filter "direction == input"] {
+    for {set count 0} {$count < $pass_through_hold_buffers} {incr count} {
+        set short {}
+        foreach {corner difference} $flat_hold_difference {
+            set path [lindex [find_timing_paths -path_delay min -scenes $corner -from $port] 0]
+            if {$path ne "" && [get_property $path slack] < $pass_through_hold_bar + $difference} {
+                set short [get_property $path endpoint]
+            }
+        }
+        if {$short eq ""} break
+        set register [$block findInst [get_full_name [get_cells -of_objects $short]]]
+        insert_buffer -buffer_cell $pass_through_hold_cell -load_pins [list $short] \
+            -buffer_name hold_pass[incr padded] -net_name hold_pass$padded
+        [[net_driver [[$block findITerm [get_full_name $short]] getNet]] getInst] setLocation {*}[$register getLocation]
+    }
+}
+puts "eco: $padded hold buffers on the pass-through inputs"
 
 # The scan enable's slew is repaired again on its extracted wires.
-repair_with_scan_enable [list read_spef $results/eco_before.spef]
+repair_with_scan_enable [list read_corner_spef $results/routed.spef]
 
 join_fences
 detailed_placement

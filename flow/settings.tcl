@@ -205,16 +205,42 @@ set clock_root_buffer  BUFx12f_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set clock_leaf_buffer  BUFx4_ASAP7_75t_R
 
-# Registers at inputs that miss hold are clocked ahead of the mean by up to this
-# advance, where their setup keeps the reserve.
-set port_register_advance 15
+# Registers at inputs that miss hold are clocked this far ahead of the mean at SS,
+# where their setup keeps the reserve. Their gate drives a buffer of its own for
+# each group of up to gate_leaf_loads of them.
+set port_register_advance 20
 set port_setup_reserve    20
+set gate_leaf_cell        BUFx16f_ASAP7_75t_R
+set gate_leaf_loads       36
+
+# A clock input moves up the tree to bring its registers to their target, and may
+# pass it by about a delay buffer's delay, which up to clock_delays buffers, each
+# of the cell of the list that comes closest, then take back to within the
+# tolerance.
+set clock_tolerance       5
+set clock_overshoot       20
+set clock_delays          3
+set clock_delay_cells     {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
+                           BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 # A gate's registers that come further ahead of the mean than this, with no move to
 # call for it, get delay buffers behind the gate, at most early_tree_buffers of
 # them; sign-off allows 45 ps at ports.
 set early_tree_limit      30
 set early_tree_buffers    3
+
+# The pass-through's first stage takes its inputs through the port buffers alone.
+# Each of its gates drives one buffer among its registers, and the gates share one
+# clock driver, whose input is brought, as above, to where the stage's registers
+# come stage_one_advance ahead of the mean at SS, as far as the gates' enable keeps
+# the reserve of setup. The advance is derived in the Design Specification,
+# section 15.
+set stage_one_gates          u_passthrough.*u_gate_one.u_cell
+set stage_one_gate_cell      ICGx2_ASAP7_75t_R
+set stage_one_driver         BUFx24_ASAP7_75t_R
+set stage_one_enable_cell    BUFx12f_ASAP7_75t_R
+set stage_one_advance        20
+set stage_one_setup_reserve  10
 
 # ------------------------------------------------------------------ timing repair
 # Hold is repaired with a small margin on the global routes and with the full one
@@ -223,16 +249,32 @@ set early_tree_buffers    3
 # out 4 to 6 ps worse inside the partition, and at 4 ps the top read only +5.8 ps
 # at sign-off (run R07). At 10 ps on the global routes the top's repair ran out of
 # buffers and its fences out of room (run R07).
-set setup_margin       0
 set hold_margin        4
+
+# The top keeps at least 40 ps of setup at sign-off (release 3.0.1), so its repairs
+# aim at 45. With no margin, sizing for area left the pass-through outputs at
+# +19 ps (record R16).
+set setup_margin(fqr_bank) 0
+set setup_margin(fqr_top)  45
 set eco_hold_margin    10
 
+# The flat check holds the pass-through inputs to a hold bar of 10 ps. Flat timing
+# reads them this much under the top's own timing at each corner, in the worse of
+# the two modes, since its mean arrival takes in the partitions' registers (record
+# R16), so the ECO pads a path that still misses the sum, at most
+# pass_through_hold_buffers a path.
+set pass_through_hold_bar     10.0
+set flat_hold_difference      {SS 14.5 FF 5.0}
+set pass_through_hold_buffers 3
+set pass_through_hold_cell    BUFx2_ASAP7_75t_R
+
 # The ECO's setup repair keeps a margin for the wires that its own hold buffers
-# and reroutes change. In the partition it also holds the margin of release 1.0,
+# and reroutes change, at the top the one above. In the partition it also holds
+# the margin of release 1.0,
 # since detailed routing can take 15 to 25 ps from the write data of the path
 # macros, which the repair then wins back with a few swaps (run R12).
 set eco_setup_margin(fqr_bank) 60
-set eco_setup_margin(fqr_top)  10
+set eco_setup_margin(fqr_top)  45
 
 # The scan enable's tree is repaired on placement wires, and routing added up to 16%
 # to the slew at its pins (run R04).
@@ -270,6 +312,15 @@ foreach vt {R L SL} {
     }
 }
 set extraction_rules   $platform/rcx_patterns.rules
+
+# Routed wires are extracted by OpenROAD's extractor, as at sign-off, from each
+# stage's DEF. The installed router's own extraction read the top's pass-through
+# hold 13 ps under sign-off's at FF on the same layout (record R16). The technology
+# LEF gives the cut layers no resistance, so each cut takes the platform's via
+# resistance (ohm), as sign-off's extraction does.
+set cut_resistance {
+    V1 17.2   V2 17.2   V3 17.2   V4 11.8   V5 11.8   V6 8.2    V7 8.2    V8 6.3
+}
 
 # ------------------------------------------------------------------ power
 # The macros' power at full access rate is the specification's estimate. Random
@@ -344,6 +395,14 @@ proc read_corners {} {
     }
 }
 
+# The kit has one set of extraction rules, so both corners read the same file.
+proc read_corner_spef {spef} {
+    global timing_corners
+    foreach corner $timing_corners {
+        read_spef -corner $corner $spef
+    }
+}
+
 proc read_constraints {} {
     global design platform dont_use clock_wire_layer
     set_mode func
@@ -351,6 +410,17 @@ proc read_constraints {} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer $clock_wire_layer
     set_dont_use $dont_use
+}
+
+# Parasitics first, then the constraints, whose port budgets count from the register
+# nearest the mean clock arrival on those wires, then the parasitics again for the
+# port loads that the constraints set. Read before any wires, the budgets counted
+# from a register 16 ps ahead of the mean at SS on the routed 3.0 top (record R16).
+proc load_parasitics {parasitics} {
+    {*}$parasitics
+    read_constraints
+    set_propagated_clock [all_clocks]
+    {*}$parasitics
 }
 
 # The shift mode at both corners, beside the functional scenes, so that hold repair
@@ -442,6 +512,15 @@ proc save_stage {stage} {
     global results
     write_db  $results/$stage.odb
     write_def $results/$stage.def
+}
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return {}
 }
 
 proc instances_of {master_name} {
@@ -622,14 +701,7 @@ proc timing_summary {file title} {
     puts $report "corner  clock   registers  latency min   mean    max   spread"
     foreach corner $timing_corners {
         foreach clock [all_clocks] {
-            set times {}
-            foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
-                if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-                with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-                if {[regexp "\\([get_name $clock] \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-                    lappend times [expr {($early + $late) / 2}]
-                }
-            }
+            set times [dict values [register_arrivals $clock $corner]]
             if {![llength $times]} continue
             set low  [tcl::mathfunc::min {*}$times]
             set high [tcl::mathfunc::max {*}$times]
@@ -639,6 +711,54 @@ proc timing_summary {file title} {
         }
     }
     close $report
+}
+
+# clock pin and arrival, midway between early and late, of each rising-edge register
+proc register_arrivals {clock corner} {
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
+        if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        if {[regexp "\\([get_name $clock] \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+            dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+        }
+    }
+    return $arrivals
+}
+
+# The register from which the constraints count each clock's port budgets, and the
+# mean, at each corner, beside the register nearest the mean at that corner alone,
+# which sign-off takes with one corner a session. The constraints keep the words of
+# each reference in a variable of their own.
+proc log_reference {stage} {
+    global results timing_corners
+    set log [open $results/${stage}_reference.txt w]
+    puts $log "$stage: port budget reference of each clock, arrivals in ps"
+    puts $log ""
+    puts $log [format "%-8s %-7s %-52s %8s %8s  %-52s %8s" clock corner reference arrival mean \
+                   "nearest at this corner" arrival]
+    foreach {clock variable} {clk core ctl_clk control} {
+        if {![info exists ::$variable]} continue
+        set words [set ::$variable]
+        set at [lsearch $words -reference_pin]
+        if {$at < 0} {
+            error "log_reference: the constraints give $clock no reference pin"
+        }
+        set reference [get_full_name [lindex $words [expr {$at + 1}]]]
+        foreach corner $timing_corners {
+            set arrivals [register_arrivals [get_clocks $clock] $corner]
+            if {![dict exists $arrivals $reference]} {
+                error "log_reference: $reference is no register of $clock at $corner"
+            }
+            set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+            set nearest [lindex [lsort -real -index 1 [lmap {pin time} $arrivals {
+                list $pin [expr {abs($time - $mean)}]
+            }]] 0 0]
+            puts $log [format "%-8s %-7s %-52s %8.1f %8.1f  %-52s %8.1f" $clock $corner $reference \
+                           [dict get $arrivals $reference] $mean $nearest [dict get $arrivals $nearest]]
+        }
+    }
+    close $log
 }
 
 # the partition's power in watts, as its own power stage found it

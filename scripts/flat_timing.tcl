@@ -370,6 +370,52 @@ if {$design eq "fqr_top"} {
 }
 close $table
 
+# ------------------------------------------------------------------ first stage clock
+# The pass-through's first stage against the mean from which its budgets count: the
+# least and most clock arrival of its registers and of its gates' clock pins, midway
+# between early and late, and the setup slack of the gates' enable.
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+        fail "no rising clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc arrival_range {pins corner} {
+    set times [lmap pin $pins {clock_arrival $pin $corner}]
+    format "%.1f to %.1f" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+if {$design eq "fqr_top" && $::env(CLOCKS) eq "propagated"} {
+    set stage_pins [get_pins u_passthrough.stage_one_data*/CLK]
+    set gate_pins  [get_pins u_passthrough.*u_gate_one.u_cell/CLK]
+    if {[llength $stage_pins] != 576 || ![llength $gate_pins]} {
+        fail "[llength $stage_pins] first stage registers and [llength $gate_pins] gates found"
+    }
+    set reference [dict get [at_mean_arrival clk] -reference_pin]
+    set enable [lindex [find_timing_paths -path_delay max -scenes $corners -from [get_ports txp_in_valid] \
+                            -to [get_cells u_passthrough.*u_gate_one.u_cell] -sort_by_slack] 0]
+    if {$enable ne ""} {
+        set enable [format "%.1f ps" [get_property $enable slack]]
+    } elseif {$mode eq "shift"} {
+        set enable "none, the scan enable holds the gates open"
+    } else {
+        fail "no setup path from txp_in_valid into the first stage's gates"
+    }
+    set lines [list \
+        [format "first stage %s: registers %s, mean %.1f, reference %.1f (%s)" $corners \
+             [arrival_range $stage_pins $corners] [mean_clock_arrival clk $corners] \
+             [clock_arrival $reference $corners] [get_full_name $reference]] \
+        [format "first stage %s: %d gates' clock pins %s, enable setup %s" $corners \
+             [llength $gate_pins] [arrival_range $gate_pins $corners] $enable]]
+    puts $summary ""
+    foreach line $lines {
+        puts $summary $line
+        puts $line
+    }
+}
+
 puts $summary ""
 puts "worst paths"
 puts $summary "worst paths"
