@@ -14,8 +14,3 @@ set tree_options {-max_skew 20}
 proc router_setup {} {
     set_signoff_parts -noise_cures 0
 }
-
-# ------------------------------------------------------------------ extraction
-# The top's route keeps shorts at its crowded pin edges. laypnr's extraction then
-# keeps its result, with each fault warned, so that the timing can still be read.
-set extraction_options {-allow_connection_faults}
