@@ -336,7 +336,6 @@ set source_step        5.4
 # Options and settings that only the installed router takes come from its hook
 # file, given by the make include of the tools, and stay empty for plain OpenROAD.
 set tree_options       {}
-set extraction_options {}
 proc router_setup {} {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)

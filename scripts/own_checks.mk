@@ -207,3 +207,21 @@ register-paths: $(call inputs,$(TOP_NETLIST) $(TOP_SPEF_SS)) $(VIEW_LIBS) script
 	        > $(VERIFY)/timing/register_paths_$$corner.log 2>&1 || { tail -5 $(VERIFY)/timing/register_paths_$$corner.log; exit 1; }; \
 	    sed -n '/^worst paths of named/,$$p' $(VERIFY)/timing/register_paths_$$corner.log; \
 	done
+
+# ------------------------------------------------------------------ port reference and hold buffers
+# For the records, no verdict: the flow's reading of each pass-through and header
+# input's hold beside sign-off's on the final top, one session a corner, and the
+# top's hold buffers by path group.
+.PHONY: port-reference hold-buffers
+port-reference: $(TOP)/final.odb $(TOP_SPEF_SS) $(VIEW_LIBS) scripts/port_reference.tcl scripts/port_reference_table.py
+	@mkdir -p $(VERIFY)/timing
+	@run() { DESIGN=fqr_top RESULTS=$(TOP) PARTITION_VIEWS="$(PARTITION)" DATABASE=$(TOP)/final.odb \
+	        SPEF=$(TOP_SPEF_SS) SESSION=$$1 CORNER=$$2 OUTPUT=$(VERIFY)/timing/port_reference_$$1$$2.tsv \
+	        $(TIMING) scripts/port_reference.tcl > $(VERIFY)/timing/port_reference_$$1$$2.log 2>&1 \
+	        || { tail -5 $(VERIFY)/timing/port_reference_$$1$$2.log; exit 1; }; }; \
+	run flow "" && run signoff SS && run signoff FF && \
+	python3 -B scripts/port_reference_table.py --label final $(VERIFY)/timing/port_reference_flow.tsv \
+	    $(VERIFY)/timing/port_reference_signoffSS.tsv $(VERIFY)/timing/port_reference_signoffFF.tsv
+
+hold-buffers: $(TOP)/final.odb scripts/hold_buffers.tcl
+	@set -o pipefail; DATABASE=$(TOP)/final.odb $(TIMING) scripts/hold_buffers.tcl 2>&1 | sed -n '/^hold buffers of/,$$p'
