@@ -338,7 +338,7 @@ proc stage_one_enable {stage_gates} {
 # delay buffers go before it, until the registers come stage_one_advance ahead of
 # the mean at SS, as far as the gates' enable keeps the reserve of setup.
 proc stage_one_clock {stage_gates} {
-    global block stage_one_driver stage_one_advance stage_one_setup_reserve
+    global block stage_one_driver stage_one_advance stage_one_setup_reserve stage_one_tap_reach stage_one_taps
     set stage_clocks [lmap gate $stage_gates {$gate findITerm CLK}]
     set stage_registers [concat {*}[lmap gate $stage_gates {gate_registers $gate}]]
 
@@ -373,6 +373,40 @@ proc stage_one_clock {stage_gates} {
     $driver setLocation [expr {round($x)}] [expr {round($y)}]
     set driver_input [lindex [cell_inputs $driver] 0]
     estimate_parasitics -placement
+
+    # The driver takes its clock from the net of the core clock's tree, among those
+    # driven within stage_one_tap_reach of it, that brings the registers nearest the
+    # target, trying the stage_one_taps nets whose arrival fits best. The passes
+    # below move or delay it only by what is left.
+    set target [expr {[clock_mean [get_clocks clk]] - $stage_one_advance}]
+    set wanted [expr {$target - ([registers_arrival $stage_registers] - [slow_arrival [term_pin $driver_input]])}]
+    set here [$driver getLocation]
+    set reach [expr {$stage_one_tap_reach * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+    set candidates {}
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_*_clk [$inst getName]] || [string match *_ctl_clk [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        if {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1]) > $reach} continue
+        set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+        set arrival [slow_arrival [term_pin $output]]
+        if {$arrival ne ""} {
+            lappend candidates [list [expr {abs($arrival - $wanted)}] [$output getNet]]
+        }
+    }
+    set best [list [expr {abs([registers_arrival $stage_registers] - $target)}] [$driver_input getNet]]
+    foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$stage_one_taps - 1}]] {
+        $driver_input disconnect
+        $driver_input connect [lindex $candidate 1]
+        estimate_parasitics -placement
+        set miss [expr {abs([registers_arrival $stage_registers] - $target)}]
+        if {$miss < [lindex $best 0]} {
+            set best [list $miss [lindex $candidate 1]]
+        }
+    }
+    $driver_input disconnect
+    $driver_input connect [lindex $best 1]
+    estimate_parasitics -placement
+    puts [format "stage one: clock from %s, %.1f ps from the target" [[lindex $best 1] getName] [lindex $best 0]]
 
     set room [expr {[data_slack [lmap gate $stage_gates {get_cells [$gate getName]}]] - $stage_one_setup_reserve}]
     for {set pass 1} {$pass <= 2} {incr pass} {
@@ -502,11 +536,15 @@ dict for {gate missing} $gated {
     set gate [$block findInst $gate]
     set registers [gate_registers $gate]
     if {[llength [lsort -unique $missing]] < 0.75 * [llength $registers]} continue
-    lassign [gate_leaves $gate] replaced leaves
-    estimate_parasitics -placement
+    set replaced 0
+    set leaves 0
+    if {$port_register_leaves($design)} {
+        lassign [gate_leaves $gate] replaced leaves
+        estimate_parasitics -placement
+    }
     set clock_pins [lmap register $registers {lindex [get_pins -of_objects $register -filter "is_register_clock"] 0}]
     set clock [lindex [get_property [lindex $clock_pins 0] clocks] 0]
-    set target [expr {[clock_mean $clock] - $port_register_advance}]
+    set target [expr {[clock_mean $clock] - $port_register_advance($design)}]
     set room [expr {[data_slack [concat $registers [list [get_cells [$gate getName]]]]] - $port_setup_reserve}]
     lassign [clock_registers_at $registers [$gate findITerm CLK] $target $room] before after gain delays
     puts [format "gate %s: %d registers on %d buffers in place of %d, from %.1f to %.1f ps, target %.1f, moved %.1f ps, %d delay buffers" \

@@ -44,7 +44,9 @@ foreach pin [get_pins -quiet u_passthrough.stage_one_data*/D] {
 if {[llength $held]} {
     set_dont_touch $held
 }
+free_hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin
+set_dont_use $dont_use
 if {[llength $held]} {
     unset_dont_touch $held
 }

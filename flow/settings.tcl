@@ -206,9 +206,14 @@ set clock_buffers      {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R B
 set clock_leaf_buffer  BUFx4_ASAP7_75t_R
 
 # Registers at inputs that miss hold are clocked this far ahead of the mean at SS,
-# where their setup keeps the reserve. Their gate drives a buffer of its own for
-# each group of up to gate_leaf_loads of them.
-set port_register_advance 20
+# where their setup keeps the reserve. At the top their gate drives a buffer of its
+# own for each group of up to gate_leaf_loads of them. The partition's request
+# registers keep the tree builder's buffers and the advance of release 3.0, since
+# with buffers of their own the partition lost 12.7 ps of setup (record R16).
+set port_register_advance(fqr_bank) 15
+set port_register_advance(fqr_top)  20
+set port_register_leaves(fqr_bank)  0
+set port_register_leaves(fqr_top)   1
 set port_setup_reserve    20
 set gate_leaf_cell        BUFx16f_ASAP7_75t_R
 set gate_leaf_loads       36
@@ -231,7 +236,8 @@ set early_tree_buffers    3
 
 # The pass-through's first stage takes its inputs through the port buffers alone.
 # Each of its gates drives one buffer among its registers, and the gates share one
-# clock driver, whose input is brought, as above, to where the stage's registers
+# clock driver, whose input takes the tree net within stage_one_tap_reach that
+# comes nearest, and is then brought, as above, to where the stage's registers
 # come stage_one_advance ahead of the mean at SS, as far as the gates' enable keeps
 # the reserve of setup. The advance is derived in the Design Specification,
 # section 15.
@@ -239,8 +245,10 @@ set stage_one_gates          u_passthrough.*u_gate_one.u_cell
 set stage_one_gate_cell      ICGx2_ASAP7_75t_R
 set stage_one_driver         BUFx24_ASAP7_75t_R
 set stage_one_enable_cell    BUFx12f_ASAP7_75t_R
-set stage_one_advance        20
+set stage_one_advance        25
 set stage_one_setup_reserve  10
+set stage_one_tap_reach      60.0
+set stage_one_taps           5
 
 # ------------------------------------------------------------------ timing repair
 # Hold is repaired with a small margin on the global routes and with the full one
@@ -250,6 +258,13 @@ set stage_one_setup_reserve  10
 # at sign-off (run R07). At 10 ps on the global routes the top's repair ran out of
 # buffers and its fences out of room (run R07).
 set hold_margin        4
+
+# The top's hold repair may take the kit's delay cells, which the platform's ban on
+# fractional drives keeps from every other step. At FF the largest gives 1.6 times
+# a BUFx2's delay for its area (record R16). The partition keeps the buffers of
+# release 3.0.
+set hold_cells(fqr_bank) {}
+set hold_cells(fqr_top)  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # The top keeps at least 40 ps of setup at sign-off (release 3.0.1), so its repairs
 # aim at 45. With no margin, sizing for area left the pass-through outputs at
@@ -266,7 +281,7 @@ set eco_hold_margin    10
 set pass_through_hold_bar     10.0
 set flat_hold_difference      {SS 14.5 FF 5.0}
 set pass_through_hold_buffers 3
-set pass_through_hold_cell    BUFx2_ASAP7_75t_R
+set pass_through_hold_cell    HB2xp67_ASAP7_75t_R
 
 # The ECO's setup repair keeps a margin for the wires that its own hold buffers
 # and reroutes change, at the top the one above. In the partition it also holds
@@ -409,6 +424,13 @@ proc read_constraints {} {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer $clock_wire_layer
     set_dont_use $dont_use
+}
+
+proc free_hold_cells {} {
+    global hold_cells design
+    if {[llength $hold_cells($design)]} {
+        unset_dont_use [get_lib_cells $hold_cells($design)]
+    }
 }
 
 # Parasitics first, then the constraints, whose port budgets count from the register
