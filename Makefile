@@ -33,8 +33,10 @@ SETTINGS    := flow/settings.tcl
 VIEWS       := $(BANK)/final
 TOP_VIEWS   ?= $(VIEWS)
 VIEW_LIBS   := $(VIEWS)/fqr_bank_SS.lib $(VIEWS)/fqr_bank_TT.lib $(VIEWS)/fqr_bank_FF.lib
+VIEW_LATENCY := $(VIEWS)/fqr_bank_latency_SS.txt $(VIEWS)/fqr_bank_latency_FF.txt
 PARTITION   := lef $(TOP_VIEWS)/fqr_bank.lef SS $(TOP_VIEWS)/fqr_bank_SS.lib \
-               TT $(TOP_VIEWS)/fqr_bank_TT.lib FF $(TOP_VIEWS)/fqr_bank_FF.lib power $(TOP_VIEWS)/fqr_bank_power.txt
+               TT $(TOP_VIEWS)/fqr_bank_TT.lib FF $(TOP_VIEWS)/fqr_bank_FF.lib power $(TOP_VIEWS)/fqr_bank_power.txt \
+               latency_SS $(TOP_VIEWS)/fqr_bank_latency_SS.txt latency_FF $(TOP_VIEWS)/fqr_bank_latency_FF.txt
 
 # cell views of the GDS merge
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
@@ -203,7 +205,7 @@ views-bank: $(VIEWS)/fqr_bank.lef $(VIEW_LIBS)
 
 $(VIEWS)/views.stamp: $(BANK)/final.odb $(VIEWS)/fqr_bank.spef flow/abstract.tcl $(SETTINGS) $(BANK_SDC) FORCE
 	$(stamp)
-$(VIEWS)/fqr_bank.lef $(VIEW_LIBS) &: $(VIEWS)/views.stamp
+$(VIEWS)/fqr_bank.lef $(VIEW_LIBS) $(VIEW_LATENCY) &: $(VIEWS)/views.stamp
 	$(call layout,fqr_bank,flow/abstract.tcl,views_SS,CORNER=SS STAGE=final VIEWS=$(VIEWS))
 	$(call layout,fqr_bank,flow/abstract.tcl,views_TT,CORNER=TT STAGE=final VIEWS=$(VIEWS))
 	$(call layout,fqr_bank,flow/abstract.tcl,views_FF,CORNER=FF STAGE=final VIEWS=$(VIEWS))
@@ -291,7 +293,7 @@ $(TOP)/routed.stamp: $(TOP)/groute.odb flow/detail_route.tcl $(SETTINGS) $(TOP_S
 $(TOP)/routed.odb: $(TOP)/routed.stamp
 	$(call layout,fqr_top,flow/detail_route.tcl,route)
 
-$(TOP)/eco.stamp: $(TOP)/routed.odb flow/extract.tcl flow/eco.tcl $(SETTINGS) $(TOP_SDC) FORCE
+$(TOP)/eco.stamp: $(TOP)/routed.odb $(VIEW_LATENCY) flow/extract.tcl flow/eco.tcl $(SETTINGS) $(TOP_SDC) FORCE
 	$(stamp)
 $(TOP)/eco.odb: $(TOP)/eco.stamp
 	$(call extraction,fqr_top,routed,$(TOP)/routed.spef)

@@ -28,6 +28,15 @@ if {$stage eq "placed"} {
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 
+# Mean clock arrival of the registers from the clock pin, and their count, with
+# which the top's ECO reckons the mean that flat timing takes.
+set registers [lsearch -all -inline -not [lmap pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    expr {[get_property [get_cells -of_objects $pin] is_macro] ? "" : $pin}
+}] {}]
+set output [open $views/${design}_latency_$corner.txt w]
+puts $output [format "%.3f %d" [mean_clock_arrival clk] [llength $registers]]
+close $output
+
 if {$corner eq "SS"} {
     write_abstract_lef $views/$design.lef
 }

@@ -52,15 +52,42 @@ if {[llength $held]} {
 }
 
 # ------------------------------------------------------------------ pass-through hold
-# A pass-through input whose hold slack still lies under the flat check's bar plus
-# the difference that flat timing reads there gets a hold buffer before its register.
+# Flat timing counts the budgets from the mean of the top's registers and the
+# partitions' together, each partition's at its clock pin plus its own mean
+# latency, so it reads the pass-through inputs' hold lower by the difference of
+# the two means, and by up to flat_hold_margin more from the early arrival of its
+# reference register (record R16). A path whose hold slack lies under the flat
+# check's bar plus that difference gets a hold buffer before its register.
+set bars {}
+foreach corner [expr {$design eq "fqr_top" ? $timing_corners : {}}] {
+    set arrivals [dict values [register_arrivals [get_clocks clk] $corner]]
+    set top_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set sum [tcl::mathop::+ {*}$arrivals]
+    set count [llength $arrivals]
+    set input [open [dict get $partition_views latency_$corner]]
+    lassign [read $input] latency registers
+    close $input
+    foreach partition [get_cells -filter "ref_name == fqr_bank"] {
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins [get_full_name $partition]/clk]}
+        if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+            error "no clock arrival at [get_full_name $partition]/clk"
+        }
+        set sum [expr {$sum + $registers * ($latency + ($early + $late) / 2)}]
+        incr count $registers
+    }
+    set difference [expr {$top_mean - $sum / $count}]
+    dict set bars $corner [expr {$pass_through_hold_bar + max(0.0, $difference) + $flat_hold_margin}]
+    puts [format "eco: %s, top mean %.1f ps, flat mean %.1f ps, pass-through hold padded to %.1f ps" \
+              $corner $top_mean [expr {$sum / $count}] [dict get $bars $corner]]
+}
+
 set padded 0
 foreach port [get_ports -quiet txp_in_data* -filter "direction == input"] {
     for {set count 0} {$count < $pass_through_hold_buffers} {incr count} {
         set short {}
-        foreach {corner difference} $flat_hold_difference {
+        dict for {corner bar} $bars {
             set path [lindex [find_timing_paths -path_delay min -scenes $corner -from $port] 0]
-            if {$path ne "" && [get_property $path slack] < $pass_through_hold_bar + $difference} {
+            if {$path ne "" && [get_property $path slack] < $bar} {
                 set short [get_property $path endpoint]
             }
         }

@@ -245,7 +245,7 @@ set stage_one_gates          u_passthrough.*u_gate_one.u_cell
 set stage_one_gate_cell      ICGx2_ASAP7_75t_R
 set stage_one_driver         BUFx24_ASAP7_75t_R
 set stage_one_enable_cell    BUFx12f_ASAP7_75t_R
-set stage_one_advance        25
+set stage_one_advance        30
 set stage_one_setup_reserve  10
 set stage_one_tap_reach      60.0
 set stage_one_taps           5
@@ -274,12 +274,13 @@ set setup_margin(fqr_top)  45
 set eco_hold_margin    10
 
 # The flat check holds the pass-through inputs to a hold bar of 10 ps. Flat timing
-# reads them this much under the top's own timing at each corner, in the worse of
-# the two modes, since its mean arrival takes in the partitions' registers (record
-# R16), so the ECO pads a path that still misses the sum, at most
+# reads them under the top's own timing by the difference between its mean, which
+# takes in the partitions' registers, and the top's, and by up to 2.9 ps more from
+# its reference register's early arrival on the layouts of record R16. The ECO
+# pads a path that misses the sum with this margin, at most
 # pass_through_hold_buffers a path.
 set pass_through_hold_bar     10.0
-set flat_hold_difference      {SS 14.5 FF 5.0}
+set flat_hold_margin          3.0
 set pass_through_hold_buffers 3
 set pass_through_hold_cell    HB2xp67_ASAP7_75t_R
 
