@@ -346,7 +346,13 @@ set table [open $reports/port_hold_${mode}_${kind}_$corners.tsv w]
 puts $table "# hold slack in ps of each txp_in_ path, mode $mode, $kind, written by scripts/flat_timing.tcl"
 # A written SDC names its reference pins itself, without the sign-off procedures.
 if {$::env(CLOCKS) eq "propagated" && [info commands at_mean_arrival] ne ""} {
-    set reference [dict get [at_mean_arrival clk] -reference_pin]
+    # A written SDC names its reference pins itself, without the sign-off procedures.
+    set mean "the written constraints' reference"
+    if {[info commands at_mean_arrival] ne ""} {
+        set reference [dict get [at_mean_arrival clk] -reference_pin]
+        set mean [format "mean %.1f, reference %.1f (%s)" [mean_clock_arrival clk $corners] \
+                      [clock_arrival $reference $corners] [get_full_name $reference]]
+    }
     set means [lmap corner $corners {format "%s %.1f" $corner [mean_clock_arrival clk $corner]}]
     puts $table "# clk budgets count from [get_full_name $reference], registers' mean clock arrival [join $means {, }] ps"
 }
@@ -393,7 +399,13 @@ if {$design eq "fqr_top" && $::env(CLOCKS) eq "propagated"} {
     if {[llength $stage_pins] != 576 || ![llength $gate_pins]} {
         fail "[llength $stage_pins] first stage registers and [llength $gate_pins] gates found"
     }
-    set reference [dict get [at_mean_arrival clk] -reference_pin]
+    # A written SDC names its reference pins itself, without the sign-off procedures.
+    set mean "the written constraints' reference"
+    if {[info commands at_mean_arrival] ne ""} {
+        set reference [dict get [at_mean_arrival clk] -reference_pin]
+        set mean [format "mean %.1f, reference %.1f (%s)" [mean_clock_arrival clk $corners] \
+                      [clock_arrival $reference $corners] [get_full_name $reference]]
+    }
     set enable [lindex [find_timing_paths -path_delay max -scenes $corners -from [get_ports txp_in_valid] \
                             -to [get_cells u_passthrough.*u_gate_one.u_cell] -sort_by_slack] 0]
     if {$enable ne ""} {
@@ -404,9 +416,7 @@ if {$design eq "fqr_top" && $::env(CLOCKS) eq "propagated"} {
         fail "no setup path from txp_in_valid into the first stage's gates"
     }
     set lines [list \
-        [format "first stage %s: registers %s, mean %.1f, reference %.1f (%s)" $corners \
-             [arrival_range $stage_pins $corners] [mean_clock_arrival clk $corners] \
-             [clock_arrival $reference $corners] [get_full_name $reference]] \
+        [format "first stage %s: registers %s, %s" $corners [arrival_range $stage_pins $corners] $mean] \
         [format "first stage %s: %d gates' clock pins %s, enable setup %s" $corners \
              [llength $gate_pins] [arrival_range $gate_pins $corners] $enable]]
     puts $summary ""
