@@ -52,6 +52,15 @@ sections, the records of the flat hold miss, the spares and 2.1, the ingress,
 pass-through and top RTL, both top SDCs, and the flat timing and spare
 scripts, found B-1 to B-3 (section 3.7).
 
+Release 3.0.1 lays out both levels again with the function of 3.0, to recover
+the top's setup margin and area that 3.0 spent on the pass-through inputs' hold.
+An independent review of its plan, from the requirements, the changed plan,
+the review rows of 3.0, the 3.0 record and worst paths, the specification's
+pass-through hold and clock tree sections, the pass-through RTL, both top
+SDCs, the flow's settings, clock tree, global route, ECO and final stages, the
+flat timing script and the sign-off command's timing help, found H-1 to H-4
+(section 3.8).
+
 The fixes are part of the Design Specification, and the sections cited in the
 table of section 3 are sections of that document.
 
@@ -796,6 +805,90 @@ period that a run applies (Design Specification, section 14.7).
      - passed (metal revision check and BIST run on the final netlist of
        the R15 clean run, pairs 0.16 to 0.70 um apart; fails on the 2.1
        netlist and on one bit rewired, R15)
+
+3.8 Release 3.0.1: Hold and Area Recovery
+-----------------------------------------
+
+The review also took up four lesser points: the five hold buffers of
+``txp_in_data[21]`` took 215 ps at SS from a path with about 234 ps of setup
+slack, the first stage has 576 gated registers with ``stage_one_valid`` on the
+free clock, scan paths into later registers lose hold and are counted in a
+group of their own, and a failing run of the locked testbench would block the
+release.
+
+.. list-table:: Findings on release 3.0.1
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - H-1
+     - A hold-buffer target could not be met even with no buffer on the
+       pass-through inputs. 3.0 had about 2,020 of them there, which leaves
+       about 4,640 elsewhere, already over 2.0's whole count, and one buffer
+       on each of the 577 paths put the area over its own bound.
+     - serious
+     - The targets are the top's setup, hold and placed cell area, and at
+       most 1.25 cells a ``txp_in_`` path. The hold buffers are counted by
+       path group beside 2.0 and 3.0, with the cause of each group that grew
+       by more than 5% (Design Specification, section 15.6).
+     - ``make hold-buffers`` on the final layouts of 2.0, 3.0 and the 3.0.1
+       clean run, and the spare report's placed cell area
+     - passed (R16 clean run: setup +63.0 ps, hold +10.2 ps and +11.4 ps,
+       3,286.7 um2, 1.07 cells a ``txp_in_`` path, 3,596 hold buffers
+       against 4,206 in 2.0; two groups over 5%, with their causes)
+   * - H-2
+     - The named cause did not match the record: on the 2.1 layout both
+       corners in one session moved the flat ``txp_in_`` hold by 1.2 ps at
+       most, against a flow error of about 25 ps, while every flow session
+       read its constraints, and with them its reference register, before
+       any parasitics, and the ECO and final stages read one SPEF for both
+       corners.
+     - serious
+     - Each session reads parasitics, then the constraints, then the
+       parasitics again, each corner's SPEF, with routed parasitics extracted
+       as sign-off extracts them, and each repair stage and the final report
+       log the reference register and mean at each corner beside sign-off's.
+       Both corners stay in the repair sessions (Design Specification,
+       section 15.2).
+     - ``make port-reference`` and the table of the flow against sign-off on
+       the 3.0 and 3.0.1 layouts, at the ECO stage and on the final layout
+     - passed (3.0 flow 15.8 to 26.5 ps under sign-off on ``txp_in_`` on
+       average; fixed flow within +0.8 to +0.9 ps on the 3.0.1 layout and
+       3.7 ps at SS on the 3.0 final layout, R16)
+   * - H-3
+     - The stage's offset was to be chosen at FF against sign-off, while the
+       bar is held in flat timing, which reads 2 to 15 ps lower, and the
+       clock tree's early-branch and port-register rules would have moved a
+       stage clocked ahead of the mean.
+     - medium
+     - The offset, 30 ps at SS, is derived from the flat reference at both
+       corners and modes, within sign-off's 45.45 ps window with 15 ps to
+       spare and after the mean's own move, on a stage of 16 gates with one
+       clock driver that both rules leave alone. A path still under the bar
+       is padded to 10 ps plus the flat difference reckoned at each corner
+       (Design Specification, sections 15.3 and 15.4).
+     - ``make flat-timing``, both modes at SS and FF, with the +10 ps bar on
+       ``txp_in_``, and the stage's clock table of the 3.0.1 clean run
+     - passed (flat ``txp_in_`` +13.6 ps at FF and +27.1 ps at SS in func,
+       +14.3 and +27.1 ps in shift; stage 22.8 to 28.4 ps ahead at SS,
+       enable +63.0 ps; fails at +6.9 ps with the fixed bars of 3.0, R16)
+   * - H-4
+     - Two all-layer bases would read the same ``REVISION``: 3.0 is handed
+       off, a new layout of every layer still reads 0x0300, and the locked
+       testbench fixes that value.
+     - medium
+     - The new layout is release 3.0.1 and the 3.0 hand-off is withdrawn, so
+       only one base 3 goes to silicon, and its first metal-only change will
+       be 3.1, reading 0x0301 (Integration Notes, section 12).
+     - the testbench's read of ``REVISION`` on the final netlist, and the
+       release table of the README and the integration notes
+     - passed (bench ``REVISION`` read on the final netlists in the BIST
+       run, sign-off gatesim items, and the release table, R16)
 
 4 Status
 ========

@@ -281,7 +281,7 @@ of the block is an estimate.
 
 Each level holds clusters of spare cells for a later fix made in metal and
 via layers only: 19 clusters in each partition and 27
-at the top in release 3.0, each of 16 cells of 12 masters with a high and a
+at the top in release 3.0.1, each of 16 cells of 12 masters with a high and a
 low tie cell of its own (Design Specification, sections 12 and 14.3). The
 spare table of each level lists every spare, named ``spare_`` with its
 cluster and master, with its lower-left corner in micrometres and its DEF
@@ -308,13 +308,13 @@ section 13). Spares that stay tied add leakage only.
 A metal-only release also changes ``REVISION[7:0]``. Each of its bits comes
 from one cell of a pair of tie cells beside ``control``'s read multiplexer,
 ``u_control.u_metal_revision.g_bit[N].u_high`` and ``.u_low``, and the
-change moves that one wire to the other cell of the pair. Release 3.0 reads
+change moves that one wire to the other cell of the pair. Release 3.0.1 reads
 0x0300, every bit on its low cell.
 
-The spares of release 3.0 are listed below by master, from the spare report of
-the clean run of record R15.
+The spares of release 3.0.1 are listed below by master, from the spare report
+of the clean run of record R16, the same as in 3.0.
 
-.. table:: Spares of release 3.0, each partition and the top
+.. table:: Spares of release 3.0.1, each partition and the top
 
    ==================== ========== =========
    Master               fqr_bank   fqr_top
@@ -360,8 +360,8 @@ The block has the limitations below.
 * The top's inputs ``txp_in_`` are held to +10 ps of hold over their
   minimum input delay of 0 ps from the mean clock arrival at the registers,
   at SS and FF in both modes, by the project's flat timing check (Design
-  Specification, section 14.4); the chip must not launch these inputs
-  earlier than that budget.
+  Specification, sections 14.4 and 15.4); the chip must not launch these
+  inputs earlier than that budget.
 
 Where requests meet on one address or resource, the Interface Specification
 leaves the order free in the cases below. The chip and its software must
@@ -383,14 +383,26 @@ accept either outcome.
 12 Status
 =========
 
-Release 3.0 is released in record R15, at commit fdfa8ed: both levels
-laid out again from the release 3.0 RTL, which holds ``PORT_ENABLE`` and
-``REVISION``, with the spare clusters of section 10, and its hand-off views
-built and read back as section 9 gives them. The boundary of the block is
-that of release 2.0 and 2.1: ports, pins, outline, supply pins and port
-budgets are unchanged, and ``REVISION`` reads 0x0300. Release 2.1 was
-released in record R14, 2.0 in records R12 and R13, 1.1 in records R10 and
-R11, and 1.0 in records R08 and R09. The sizes, budgets and power figures
-that these notes refer to are those of the Design Specification, which gives
-the measured figures with the run that made each, and the run table of the
-project holds every run's figures.
+Release 3.0.1 is released in record R16, at commit 0bcca93: both levels
+laid out again, every layer, with the function of release 3.0, the spare
+clusters of section 10 and the hand-off views of section 9. It replaces the
+3.0 hand-off, which is withdrawn, because 3.0 gave up the top's setup margin
+and cell area to the pass-through inputs' hold (+18.2 ps and 3,626.6 um2,
+against +63.0 ps and 3,286.7 um2 in 3.0.1). Only 3.0.1 may go to silicon.
+Both read ``REVISION`` = 0x0300 (base 3, metal revision 0), and the first
+metal-only change of 3.0.1 will be release 3.1, reading 0x0301, so that one
+base 3 exists on silicon and each revision names one layout.
+
+The boundary of 3.0.1 is that of release 3.0, 2.1 and 2.0: ports, pins,
+outline, supply pins and port budgets are unchanged, and the hand-off views
+have the same names and kinds. Only the views' contents differ, since both
+levels were laid out again. The pass-through's first stage is clocked about
+25 ps ahead of the mean clock arrival at the registers at SS, inside the
+45.45 ps that sign-off allows at ports, which the chip need not know beyond
+the budgets of section 8.
+
+Release 3.0 was released in record R15, 2.1 in record R14, 2.0 in records
+R12 and R13, 1.1 in records R10 and R11, and 1.0 in records R08 and R09. The
+sizes, budgets and power figures that these notes refer to are those of the
+Design Specification, which gives the measured figures with the run that made
+each, and the run table of the project holds every run's figures.

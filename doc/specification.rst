@@ -2263,3 +2263,289 @@ macros (154.9, 162.8 um) to a clock leaf buffer at the east end of the
 ingress fence (46.1, 137.4 um); the cause was not traced further. The top
 has 124 synthesized cells more, for the port enable, the 16 tie cells of
 the revision and the register that ``STATUS.core_ready`` now follows.
+
+15 Release 3.0.1: Hold and Area Recovery
+========================================
+
+15.1 Change
+-----------
+
+Release 3.0.1 is a new layout of every layer with the function of 3.0. It
+replaces the 3.0 hand-off, which is withdrawn, so ``REVISION`` still reads
+0x0300 and the first metal-only change of 3.0.1 will read 0x0301 as release
+3.1. The only RTL change is in ``passthrough``: its first stage is clocked by
+16 gates of 36 registers each in place of one gate for all 576, with the same
+enable and test enable, so the stage loads exactly the beats that it loaded
+before. The clock, the port budgets, the outlines, pins and grids and every
+other target stay as in release 2.0. Release 3.0 paid for its +10 ps hold bar
+on the pass-through inputs with the top's margin (setup +18.2 ps, 6,658 hold
+buffers, 3,626.6 um2 of placed cells), and 3.0.1 recovers it.
+
+15.2 Cause
+----------
+
+The flow read these inputs' hold far lower than sign-off does, for two
+reasons. First, each of its sessions read the constraints before any
+parasitics, so ``at_mean_arrival`` chose its reference register on clock
+nets without wires. On the routed 3.0 top that register was clocked 16.2 ps
+ahead of the mean at SS and 9.0 ps at FF once the wires were read. Second,
+the router's own extraction gave the long wires of these inputs less
+capacitance than the extraction of the sign-off command, which is OpenROAD's
+with the platform's via resistances: on the final 3.0 top, ``txp_in_data[21]``
+read +66.1 ps of hold at FF with the router's parasitics and +79.2 ps with
+sign-off's, both from sign-off's reference register. Together the flow read
+the ``txp_in_`` paths 15.8 to 17.5 ps under sign-off at FF on average, and up
+to 28.8 ps, and padded them.
+
+The flow now extracts routed wires as sign-off does, with OpenROAD from each
+stage's DEF, and every session reads parasitics, then the constraints, then
+the parasitics again for the port loads. The SPEF is read for each corner,
+and both corners stay in the repair sessions, so that hold repair sees SS
+setup. The clock tree, global route, ECO and final stages log the reference
+register and the mean of each clock at each corner beside the register
+nearest the mean at that corner alone, which sign-off takes. With one
+register for both corners the flow's reference still differs from sign-off's
+in its early arrival, by 0.4 to 3.7 ps on the 3.0 layouts and 0.8 to 0.9 ps
+on the 3.0.1 layout, the same on every path (record R16).
+
+The table below sets the flow's hold on every ``txp_in_`` and ``hdr*_`` path
+beside sign-off's reading of the same database, in func mode, with the
+difference of the path that differs most and the mean over each group.
+
+.. table:: Flow minus sign-off hold on the port paths (ps)
+
+   ================================= ====== ============ ============ ============
+   Flow and database                 Corner Reference    ``txp_in_``  ``hdr*_``
+                                            from mean    worst, mean  worst, mean
+   ================================= ====== ============ ============ ============
+   3.0 flow, 3.0 ECO stage           SS     -16.2        -35.0, -23.6 -24.2, -7.2
+   3.0 flow, 3.0 ECO stage           FF     -9.0         -27.8, -15.8 -13.1, -1.9
+   3.0 flow, 3.0 final               SS     -16.1        -38.2, -26.5 -27.4, -10.4
+   3.0 flow, 3.0 final               FF     -8.9         -28.8, -17.5 -15.1, -3.8
+   3.0.1 flow, 3.0 ECO stage         SS     -0.4         -0.4, -0.4   -0.4, -0.4
+   3.0.1 flow, 3.0 ECO stage         FF     +0.4         +1.6, +1.5   +1.6, +1.5
+   3.0.1 flow, 3.0 final             SS     -0.4         -3.7, -3.7   -3.7, -3.7
+   3.0.1 flow, 3.0 final             FF     +0.4         -0.5, -0.4   -0.5, -0.4
+   3.0.1 flow, 3.0.1 ECO stage       SS     -0.1         +0.8, +0.8   +0.8, +0.8
+   3.0.1 flow, 3.0.1 ECO stage       FF     +0.3         +0.8, +0.8   +0.8, +0.8
+   3.0.1 flow, 3.0.1 final           SS     -0.2         +0.9, +0.9   +0.9, +0.9
+   3.0.1 flow, 3.0.1 final           FF     +0.4         +0.8, +0.8   +0.8, +0.8
+   ================================= ====== ============ ============ ============
+
+The 3.0 flow's sign-off readings of the 3.0 ECO stage take that stage's DEF
+extracted as sign-off extracts it. On the 3.0 final layout the 3.0.1 flow
+misses 3 ps at SS by 0.7 ps, from its one reference register for both
+corners, in the direction that pads more; no pass-through path comes near
+the bar at SS.
+
+15.3 First Stage Clock
+----------------------
+
+Each of the 16 gates drives one BUFx16f among its 36 registers, and that
+buffer drives them alone, so that the gate's clock pin lies about 70 ps ahead
+of its registers at SS, where one gate over a tree of five levels lay about
+175 ps ahead in 3.0. The gates take the ICGx2 cell, and share one BUFx24
+clock driver at the centre of the stage. Their enable comes from the port
+buffer of ``txp_in_valid`` through two BUFx12f buffers, one among each half
+of the gates, which repair leaves alone with their nets: hold repair for
+``stage_one_valid``, which shares the port, had put a hold buffer on the
+enable's trunk and taken 31 ps of its setup. The valid register has an input
+buffer of its own for that repair.
+
+The stage's target is 30 ps ahead of the top's mean clock arrival at SS. It
+follows from three bounds, with figures of record R16.
+
+* Hold. With the port buffer alone, a path's hold slack grows by each
+  picosecond that the stage comes earlier. Flat timing, where the bar is
+  held, reads these paths lower than sign-off by the difference of its mean,
+  which takes in the partitions' registers, and the top's (2.7 to 3.0 ps at
+  FF and 9.2 to 9.6 ps at SS on the 3.0.1 layout), so the stage must come
+  early enough that the port-buffer paths read about 10 ps plus that
+  difference at sign-off. FF binds, and the stage's clock moves about twice
+  as far at SS as at FF, so 30 ps at SS puts it 9.3 to 14.1 ps ahead at FF.
+  There the 576 data paths, 32 of them with one delay cell, read at least
+  +15.9 ps at sign-off and +13.6 ps in flat timing.
+* Enable setup. The gates come the same distance earlier, which the enable
+  from ``txp_in_valid``, budgeted at 500 ps from the mean, must still meet.
+  With the gates 95 to 97 ps ahead of the mean at SS, the enable keeps
+  +63.0 ps at sign-off, the top's worst setup path.
+* Port window. Sign-off holds registers on port paths to 45.45 ps of the
+  mean. 30 ps leaves 15 ps for routing, and the stage ended 22.8 to 28.4 ps
+  ahead at SS.
+
+The stage holds 576 of the top's 4,148 registers, so its move takes the mean
+about a seventh of the way with it, about 4 ps here. The flow therefore sets
+the stage twice, against the mean before and after the first move. The
+driver takes its clock from the tree net within 60 um whose arrival brings
+the stage nearest its target, and delay buffers at its input, each of the
+cell that comes closest, take up the rest, three at most. The clock tree
+stage's port-register and early-branch rules leave these gates alone.
+
+The table below gives the stage's clock at each corner and mode, the least
+and most arrival over its 576 registers, midway between early and late, and
+that of its gates' clock pins, against the mean of the top on the
+partition's views, as sign-off times it, and of flat timing, and the
+enable's setup slack on the views. All come from scripts/flat_timing.tcl, one
+session a mode and corner, on the final parasitics (for 3.0 those of its
+sign-off run). Sign-off itself reads the enable at +63.0 ps on 3.0.1.
+
+.. table:: First stage clock (ps)
+
+   ======= ========= ============= ============= ========== ========== ============
+   Layout  Mode      Registers     Gates' clock  Mean,      Mean,      Enable setup,
+                                   pins          sign-off   flat       sign-off
+   ======= ========= ============= ============= ========== ========== ============
+   3.0     func SS   412.7..430.9  247.9         410.7      398.6      +47.8
+   3.0     func FF   215.6..228.5  132.7         219.6      216.2      +211.6
+   3.0     shift SS  412.7..430.9  247.9         410.6      398.8      n/a
+   3.0     shift FF  215.6..228.5  132.7         219.6      216.3      n/a
+   3.0.1   func SS   381.4..387.0  312.8..315.3  409.8      400.6      +61.7
+   3.0.1   func FF   204.8..209.6  169.4..171.9  218.9      216.2      +215.3
+   3.0.1   shift SS  381.4..387.0  312.8..315.3  410.8      401.2      n/a
+   3.0.1   shift FF  204.8..209.6  169.4..171.9  219.4      216.4      n/a
+   ======= ========= ============= ============= ========== ========== ============
+
+The shift mode holds the gates open with the scan enable, so their enable has
+no setup there.
+
+15.4 Pass-Through Padding
+-------------------------
+
+A pass-through path that still lies under the bar is padded by the ECO, on
+its extracted wires, with an HB2xp67 delay cell before its register, three at
+most. Its bar at each corner is 10 ps plus the difference of the top's mean
+and the flat mean, which the ECO reckons from the partition's views (the mean
+clock arrival of the partition's 1,282 registers from its clock pin, and
+their count) and the clock arrival at each partition's pin, plus 3 ps for
+the early arrival of flat timing's reference register, which read up to
+2.9 ps below its mean on the layouts of record R16. On the 3.0.1 layout the
+bars were 26.5 ps at SS and 16.7 ps at FF, and 32 of the 576 data paths got
+one cell. Hold repair on the global routes and the ECO's general hold repair
+leave these paths alone, since on the global routes' estimate they read about
+10 ps under their extracted hold, and the general repair padded them to its
+margin at both corners at once. The ``txp_in_`` paths carry 1.07 cells each
+on average, port buffer included.
+
+15.5 Header Registers and Hold Cells
+------------------------------------
+
+The port-register rule of the clock tree stage now treats the four ingress
+header gates as the first stage's: each drives a BUFx16f among each group of
+up to 36 of its registers, and its clock pin is brought to 20 ps ahead of the
+mean at SS by a move up the tree and delay buffers, as far as its enable
+keeps 20 ps of setup. In the partition, the request registers keep the tree
+builder's buffers and the 15 ps advance of 3.0, since with buffers of their
+own the partition's setup fell from +72.4 to +60.4 ps in the flow.
+
+The top's hold repair may take the kit's HB delay cells, which the
+platform's ban on fractional drives keeps from every other step. At FF the
+HB4xp67 gives 36 ps for 0.102 um2, 1.6 times a BUFx2's delay for its area.
+The top's setup repairs now aim at 45 ps, since sizing for area had left the
+pass-through outputs at +19 ps on one working layout.
+
+15.6 Hold Buffers by Group
+--------------------------
+
+The hold buffers of the top are counted by the start of their path with
+``make hold-buffers``: a pass-through or header input, another input, a
+path into a scan input, or another path between registers. The counts of
+release 2.0 and 3.0 come from their final layouts.
+
+.. table:: Hold buffers of the top by path group
+
+   ================== ========= ========= ========= ==============
+   Group              2.0       3.0       3.0.1     3.0.1 over 2.0
+   ================== ========= ========= ========= ==============
+   ``txp_in_``        698       2,012     37        -95%
+   ``hdr*_``          1,063     1,554     631       -41%
+   other inputs       4         7         38        +34 buffers
+   scan paths         1,557     2,002     1,589     +2%
+   internal paths     884       1,083     1,301     +47%
+   all                4,206     6,658     3,596     -15%
+   ================== ========= ========= ========= ==============
+
+Release 2.0 had 698 hold buffers on the pass-through inputs, 1.2 a path, and
+not the port buffer alone as section 14.4 said. Two groups grew by more than
+5% over 2.0, for these reasons.
+
+* Internal paths. The first stage now launches about 25 ps ahead of the
+  mean, so its paths into the second stage, which stays near the mean, took
+  174 buffers that 2.0 did not need. Paths from the partitions into
+  ``response_xbar`` took 327 against 120 (263 in 3.0), and paths into
+  ``bist_top`` and ``control`` 154 against 30; these two were not traced
+  further.
+* Other inputs. ``cfg_wdata`` into ``control``'s ``ctl_clk`` registers took
+  37 buffers against 4. The worst of those paths keeps +46.6 ps of hold at FF
+  on the final layout, so they were padded on earlier estimates that the
+  final wires do not bear out; this was not traced further.
+
+Clocking the second stage ahead as well would take back most of the first
+group's 174 buffers, and is left for a later base.
+
+In release 3.0 the groups other than ``txp_in_`` held 4,646 buffers, 440 over
+all of 2.0's. The header and scan groups took most of that (+491 and +445 over
+2.0). Three of the four ingress header gates clocked their registers 5 to
+10 ps later than in 2.0 at FF (2.0: 2.7 to 13.1 ps ahead of the mean, 3.0: up
+to 5.9 ps after it), and the 3.0 flow read hold 9 ps low at FF on every port
+path from its reference register, and lower still on long wires from the
+router's extraction, so it padded those paths and the scan hops out of the
+header registers past what sign-off needed. In 3.0.1 the header gates drive
+buffers of their own and are brought 20 ps ahead of the mean at SS, and the
+hold repair takes delay cells.
+
+15.7 Drop
+---------
+
+The top's worst drop of release 3.0, 1.81% on VSS at the east end of the
+ingress fence (46.1, 137.4 um), sat under three leaf buffers of the ingress
+header gates' trees, which the tree builder had stacked where the fence's
+rows end, and which switch every cycle. In 3.0.1 each header gate drives
+buffers of its own among its registers, and that node reads 1.27%. The
+worst node is now at the east end of the rows beside the north epoch macros
+(155.0, 162.3 um), where release 2.0 had its worst (1.70%), among 76 output
+buffers of ``txp_out_`` and the second stage's registers: it reads 1.84% on
+VSS, within the top's 2.0% share. The setup repair at its 45 ps margin took
+427 of the top's port buffers to SLVT, against 71 in 3.0, and left
+``txp_out_`` at +100.1 ps of setup, which raises that area's current. The
+grid stays as sized, since the cause does not lie in it.
+
+15.8 Results
+------------
+
+The clean-checkout sign-off of record R16 (commit 565e4c0) gives the
+figures below, beside those of release 2.0 (record R12) and 3.0 (record
+R15).
+
+.. table:: Figures of releases 2.0, 3.0 and 3.0.1
+
+   ============================== ================ ================ ================
+   Figure                         2.0 (R12)        3.0 (R15)        3.0.1 (R16)
+   ============================== ================ ================ ================
+   Setup, worst, SS, partition    +68.6 ps         +73.1 ps         +73.2 ps
+   Hold, worst, FF, partition     +16.1 ps         +14.7 ps         +17.0 ps
+   Setup, worst, SS, top          +46.1 ps         +18.2 ps         +63.0 ps
+   Hold, worst, FF, top           +8.4 ps          +9.2 ps          +10.2 ps
+   Hold, worst, FF, top, shift    n/a              n/a              +11.4 ps
+   ``txp_in_`` cells a path       2.2              4.5              1.07
+   ``txp_out_`` setup, SS         +48.6 ps (views) +66.8 ps (views) +100.1 ps
+   Hold buffers, top              4,206            6,658            3,596
+   Drop, worst rail, partition    0.340%           0.313%           0.313%
+   Drop, worst rail, top          1.702%           1.808%           1.844%
+   Power at peak, top             367.2 mW         368.0 mW         366.6 mW
+   SLVT share, partition, top     1.8%, 4.2%       0.9%, 2.9%       0.9%, 10.0%
+   Synthesized cells, top         16,528           16,652           16,589
+   Placed cell area, partition    1,188.3 um2      1,202.9 um2      1,212.1 um2
+   Placed cell area, top          3,401.4 um2      3,626.6 um2      3,286.7 um2
+   Wire length, partition         88,457 um        88,734 um        88,862 um
+   Wire length, top               377,867 um       380,274 um       372,050 um
+   ============================== ================ ================ ================
+
+Against the targets of release 3.0.1 the top's worst setup is +63.0 ps (at
+least +40), its worst hold +10.2 ps in func mode and +11.4 ps in shift mode
+(at least +8), its placed cell area 3,286.7 um2 (at most 3,470), the
+``txp_in_`` paths carry 1.07 cells each (at most 1.25), flat timing holds
+them to +13.6 ps at FF and +27.1 ps at SS in func mode and +14.3 ps and
++27.1 ps in shift mode (at least +10), and ``txp_out_`` has +100.1 ps of
+setup. The partition keeps its 3.0 figures within 2.3 ps and 0.8% of cell
+area. The worst setup path of the top is ``txp_in_valid`` into the enable of
+the seventh first-stage gate.

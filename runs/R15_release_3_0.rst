@@ -47,7 +47,8 @@ released layouts, read again with the new checks.
                                    pass, but sign-off setup +2.1 ps on ``txp_in_``
    working E             (none)    minimum input delay 0 as in 2.0: 223 hold buffers fewer,
                                    flat ``txp_in_`` hold +15.1 ps at FF and +29.4 ps at SS
-   clean run             df157f5   df157f5OUTCOME
+   clean run             df157f5   ``SIGNOFF PASS`` at both levels, every own check passing;
+                                   the release runs at fdfa8ed passed (Results, below)
    ===================== ========= ============================================================
 
 The RTL was frozen at a34b4ee. Its bench (the twelve sign-off runs, Verilator)
@@ -286,7 +287,8 @@ ingress fence, a clock leaf buffer, which was not traced further. Worst paths
 of both levels and of each ready and enable register are in
 R15_worst_paths.txt. ``make handoff`` built and read back the 3.0 views
 (R15_handoff_readback.txt). The pictures in doc/images were drawn from this
-build by ``make doc-images``.
+build by ``make doc-images``, and stand at fdfa8ed; from release 3.0.1 on they
+are those of record R16.
 
 Release
 =======

@@ -84,7 +84,14 @@ Hold is the worst of the slow and fast corners.
    R15    df157f5   fqr_top    sign-off     +18.2      n/a        +9.2      0          0        69,051 die
    R15    fdfa8ed   fqr_bank   release      +73.1      n/a        +14.7     0          0        12,765 die
    R15    fdfa8ed   fqr_top    release      +18.2      n/a        +9.2      0          0        69,051 die
-   ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
+   R16    working   fqr_top    routed       +62.9      0          +9.9      0          0        3,441 cells
+   R16    7f1ecda   fqr_bank   routed       +60.4      0          +15.8     0          0        1,220 cells
+   R16    7f1ecda   fqr_top    routed       +60.1      0          +10.4     0          0        3,529 cells
+   R16    working   fqr_top    routed       +46.6      0          +11.0     0          0        3,296 cells
+   R16    working   fqr_top    routed       +61.9      0          +11.5     0          0        3,335 cells
+   R16    565e4c0   fqr_bank   sign-off     +73.2      n/a        +17.0     0          0        12,765 die
+   R16    565e4c0   fqr_top    sign-off     +63.0      n/a        +10.2     0          0        69,051 die
+@RELROWS   ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
 flow's rows is the placed cell and macro area; sign-off rows give the die.
@@ -128,3 +135,11 @@ on ``txp_in_``: working build C, which failed its port skew and record
 checks, and working build D (``--only clocks,slack``). The sign-off rows of
 df157f5 are the whole runs of ``make signoff`` from a clean checkout, and the
 release rows the runs with ``--release`` on the same layouts.
+
+The R16 flow rows are the flow's final reports, whose extraction is now
+sign-off's, and give the placed cell area in place of the rows' area: the
+working layouts D, F and G of record R16 and the build of commit 7f1ecda
+(working E). The partition's row of 7f1ecda had buffers of its own under its
+request gate, which the release leaves out. The sign-off rows are the whole
+runs of ``make signoff`` from a clean checkout of 565e4c0, and the release
+rows the runs with ``--release`` at the release commit on the same layouts.
