@@ -196,7 +196,22 @@ the project's SDCs. The figures beside 2.0 and 3.0 are in the Design
 Specification, section 15.8, and the worst paths of both levels, and those
 through the first stage, its gates and the ready and enable registers, in
 R16_worst_paths.txt. The pictures in doc/images were drawn from this build.
-@RELEASE
+
+Release
+=======
+
+The recorded figures were committed at 0bcca93 with the pictures. From a
+fresh clone of that commit, with build/ linked to the clean run's build,
+``signoff run --release`` passed on both configurations, the record check
+comparing the figures with runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF PASS fqr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fqr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Continuous integration (``.ci/run``, a clean clone of 0bcca93 with an empty
+home folder) passed in 562 s.
 
 Not run
 =======

@@ -91,7 +91,9 @@ Hold is the worst of the slow and fast corners.
    R16    working   fqr_top    routed       +61.9      0          +11.5     0          0        3,335 cells
    R16    565e4c0   fqr_bank   sign-off     +73.2      n/a        +17.0     0          0        12,765 die
    R16    565e4c0   fqr_top    sign-off     +63.0      n/a        +10.2     0          0        69,051 die
-@RELROWS   ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
+   R16    0bcca93   fqr_bank   release      +73.2      n/a        +17.0     0          0        12,765 die
+   R16    0bcca93   fqr_top    release      +63.0      n/a        +10.2     0          0        69,051 die
+   ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
 flow's rows is the placed cell and macro area; sign-off rows give the die.
