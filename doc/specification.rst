@@ -2429,11 +2429,15 @@ on average, port buffer included.
 15.5 Header Registers and Hold Cells
 ------------------------------------
 
-The port-register rule of the clock tree stage now treats the four ingress
-header gates as the first stage's: each drives a BUFx16f among each group of
-up to 36 of its registers, and its clock pin is brought to 20 ps ahead of the
-mean at SS by a move up the tree and delay buffers, as far as its enable
-keeps 20 ps of setup. In the partition, the request registers keep the tree
+The port-register rule of the clock tree stage now treats the ingress header
+gates whose registers miss hold like the first stage's: each drives a
+BUFx16f among each group of up to 36 of its registers, and its clock pin is
+brought toward 20 ps ahead of the mean at SS by a move up the tree and delay
+buffers, as far as its enable keeps 20 ps of setup. In the clean run of
+record R16 the registers of ingress 0 and 1 came 13 to 19 ps ahead at SS.
+Ingress 2's gate found no earlier tree net within the move's limit and its
+registers stayed 5 to 7 ps after the mean, and those of ingress 3, which the
+rule did not take, came 7 to 18 ps ahead through the early-branch rule. In the partition, the request registers keep the tree
 builder's buffers and the 15 ps advance of 3.0, since with buffers of their
 own the partition's setup fell from +72.4 to +60.4 ps in the flow.
 
@@ -2489,9 +2493,9 @@ all of 2.0's. The header and scan groups took most of that (+491 and +445 over
 to 5.9 ps after it), and the 3.0 flow read hold 9 ps low at FF on every port
 path from its reference register, and lower still on long wires from the
 router's extraction, so it padded those paths and the scan hops out of the
-header registers past what sign-off needed. In 3.0.1 the header gates drive
-buffers of their own and are brought 20 ps ahead of the mean at SS, and the
-hold repair takes delay cells.
+header registers past what sign-off needed. In 3.0.1 the flow reads hold as
+sign-off does, three of the header gates clock their registers ahead of the
+mean (section 15.5), and the hold repair takes delay cells.
 
 15.7 Drop
 ---------
