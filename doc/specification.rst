@@ -2141,20 +2141,22 @@ mean takes in, are clocked earlier than the top's own, and move that mean
 and the bar is held there.
 
 The flow pads these paths with hold buffers from its global routes on. Its
-sessions load both corners, so its budgets count from a register about 25 ps
-early at SS, and the first stage sits about 50 ps after the mean there, behind
-its gate, so the flow sees the paths miss hold by some 50 ps at SS and pads
-them well past what sign-off needs. In the final layout each ``txp_in_`` path
-carries 4.5 cells on average, port buffer included, where release 2.0 had one,
-and the bar holds with +15.1 ps at FF and +29.4 ps at SS in flat timing, in
-both modes. The cost is about 2,450 hold buffers of the top's 6,658, 6.6% of
-its cell area over release 2.0, and the top's worst setup at sign-off, now
-+18.2 ps on ``txp_in_data`` against +46.1 ps in 2.0 on ``txp_in_valid`` into
-the first gate. Timed on the partition's views at SS, ``txp_in_`` keeps
-+19.6 ps against +48.4 ps in 2.0, and ``txp_out_`` +66.8 ps against +48.6 ps.
-Clocking the first stage nearer the mean would save those buffers, but its
-gate's enable from ``txp_in_valid`` has no setup to spare for an earlier
-gate clock, and the stage is left as it is for a later base.
+budgets counted from a register about 16 ps early at SS, which release 3.0.1
+traced to the constraints read before any wires and to the router's extraction
+rather than to both corners in one session (section 15.2), and the first stage
+sits about 50 ps after the mean there, behind its gate, so the flow sees the
+paths miss hold by some 50 ps at SS and pads them well past what sign-off
+needs. In the final layout each ``txp_in_`` path carries 4.5 cells on average,
+port buffer included, where release 2.0 had 2.2 (section 15.6), and the bar
+holds with +15.1 ps at FF and +29.4 ps at SS in flat timing, in both modes.
+The cost is about 2,450 hold buffers of the top's 6,658, 6.6% of its cell area
+over release 2.0, and the top's worst setup at sign-off, now +18.2 ps on
+``txp_in_data`` against +46.1 ps in 2.0 on ``txp_in_valid`` into the first
+gate. Timed on the partition's views at SS, ``txp_in_`` keeps +19.6 ps against
++48.4 ps in 2.0, and ``txp_out_`` +66.8 ps against +48.6 ps. Clocking the
+first stage nearer the mean would save those buffers, but its gate's enable
+from ``txp_in_valid`` has no setup to spare for an earlier gate clock, and the
+stage is left as it is for a later base.
 
 14.5 Drop Estimate
 ------------------
