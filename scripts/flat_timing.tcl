@@ -346,13 +346,7 @@ set table [open $reports/port_hold_${mode}_${kind}_$corners.tsv w]
 puts $table "# hold slack in ps of each txp_in_ path, mode $mode, $kind, written by scripts/flat_timing.tcl"
 # A written SDC names its reference pins itself, without the sign-off procedures.
 if {$::env(CLOCKS) eq "propagated" && [info commands at_mean_arrival] ne ""} {
-    # A written SDC names its reference pins itself, without the sign-off procedures.
-    set mean "the written constraints' reference"
-    if {[info commands at_mean_arrival] ne ""} {
-        set reference [dict get [at_mean_arrival clk] -reference_pin]
-        set mean [format "mean %.1f, reference %.1f (%s)" [mean_clock_arrival clk $corners] \
-                      [clock_arrival $reference $corners] [get_full_name $reference]]
-    }
+    set reference [dict get [at_mean_arrival clk] -reference_pin]
     set means [lmap corner $corners {format "%s %.1f" $corner [mean_clock_arrival clk $corner]}]
     puts $table "# clk budgets count from [get_full_name $reference], registers' mean clock arrival [join $means {, }] ps"
 }
