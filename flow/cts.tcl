@@ -30,6 +30,57 @@ proc cell_inputs {inst} {
     return $inputs
 }
 
+# the output of a cell
+proc cell_output {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return {}
+}
+
+# Takes out the buffers below a net, as far as the given test calls a load a
+# buffer, puts every other load on the net itself, and returns those loads.
+proc strip_buffers {net is_buffer} {
+    set nets [list $net]
+    set buffers {}
+    set ends {}
+    while {[llength $nets]} {
+        set nets [lassign $nets below]
+        foreach term [$below getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            if {[{*}$is_buffer $inst]} {
+                lappend buffers $inst
+                lappend nets [[cell_output $inst] getNet]
+            } else {
+                lappend ends $term
+            }
+        }
+    }
+    foreach term $ends {
+        $term disconnect
+        $term connect $net
+    }
+    foreach buffer $buffers {
+        set output [[cell_output $buffer] getNet]
+        odb::dbInst_destroy $buffer
+        if {[llength [$output getITerms]] == 0} {
+            odb::dbNet_destroy $output
+        }
+    }
+    list $ends [llength $buffers]
+}
+
+proc not_register {inst} {
+    expr {![[$inst getMaster] isSequential]}
+}
+
+proc single_buffer {inst} {
+    expr {[string match BUF* [[$inst getMaster] getName]] && [llength [cell_inputs $inst]] == 1}
+}
+
 proc term_pin {term} {
     get_pins [[$term getInst] getName]/[[$term getMTerm] getName]
 }
@@ -195,7 +246,7 @@ proc clock_registers_at {registers term target room} {
 # Takes a buffer out again, its loads back on its input's net.
 proc take_out_buffer {buffer} {
     set input [[lindex [cell_inputs $buffer] 0] getNet]
-    set output [[lindex [lmap term [$buffer getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+    set output [[cell_output $buffer] getNet]
     odb::dbInst_destroy $buffer
     foreach term [$output getITerms] {
         $term disconnect
@@ -212,34 +263,7 @@ proc take_out_buffer {buffer} {
 # stands among its buffers.
 proc gate_leaves {gate} {
     global gate_leaf_cell gate_leaf_loads
-    set output [$gate findITerm GCLK]
-    set nets [list [$output getNet]]
-    set buffers {}
-    set clock_terms {}
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
-            set inst [$term getInst]
-            if {[[$inst getMaster] isSequential]} {
-                lappend clock_terms $term
-            } else {
-                lappend buffers $inst
-                lappend nets [[lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
-            }
-        }
-    }
-    foreach term $clock_terms {
-        $term disconnect
-        $term connect [$output getNet]
-    }
-    foreach buffer $buffers {
-        set net [[lindex [lmap out [$buffer getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
-        odb::dbInst_destroy $buffer
-        if {[llength [$net getITerms]] == 0} {
-            odb::dbNet_destroy $net
-        }
-    }
+    lassign [strip_buffers [[$gate findITerm GCLK] getNet] not_register] clock_terms removed
 
     set groups [expr {int(ceil([llength $clock_terms] / double($gate_leaf_loads)))}]
     set size [expr {int(ceil([llength $clock_terms] / double($groups)))}]
@@ -258,7 +282,7 @@ proc gate_leaves {gate} {
     }
     $gate setLocation [expr {round([mean [lmap place $places {lindex $place 0}]])}] \
         [expr {round([mean [lmap place $places {lindex $place 1}]])}]
-    list [llength $buffers] $groups
+    list $removed $groups
 }
 
 # The gates' enable comes from the port buffer of txp_in_valid through two buffers
@@ -275,37 +299,10 @@ proc stage_one_enable {stage_gates} {
         error "txp_in_valid has no port buffer of its own"
     }
     set port_cell [[lindex $loads 0] getInst]
-    set source [[lindex [lmap term [$port_cell getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+    set source [[cell_output $port_cell] getNet]
 
     # every load below the port buffer, through the buffers that repair added
-    set nets [list $source]
-    set buffers {}
-    set ends {}
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} continue
-            set inst [$term getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] && [llength [cell_inputs $inst]] == 1} {
-                lappend buffers $inst
-                lappend nets [[lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
-            } else {
-                lappend ends $term
-            }
-        }
-    }
-    foreach term $ends {
-        $term disconnect
-        $term connect $source
-    }
-    foreach buffer $buffers {
-        set net [[lindex [lmap out [$buffer getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0] getNet]
-        odb::dbInst_destroy $buffer
-        if {[llength [$net getITerms]] == 0} {
-            odb::dbNet_destroy $net
-        }
-    }
+    lassign [strip_buffers $source single_buffer] ends removed
 
     # two halves of the gates, west and east
     set sorted [lmap entry [lsort -integer -index 0 [lmap gate $stage_gates {list [lindex [$gate getLocation] 0] $gate}]] {
@@ -330,7 +327,7 @@ proc stage_one_enable {stage_gates} {
             -net_name stage_one_valid_input
     }
     set_dont_touch [get_nets [$source getName]]
-    puts "stage one: enable through [join [lmap enable $kept {$enable getName}] { and }], [llength $buffers] buffers replaced, [llength $others] other loads"
+    puts "stage one: enable through [join [lmap enable $kept {$enable getName}] { and }], $removed buffers replaced, [llength $others] other loads"
 }
 
 # The stage's gates hang on one net of their own, driven by one buffer among them,
@@ -387,7 +384,7 @@ proc stage_one_clock {stage_gates} {
         if {![string match clkbuf_*_clk [$inst getName]] || [string match *_ctl_clk [$inst getName]]} continue
         lassign [$inst getLocation] x y
         if {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1]) > $reach} continue
-        set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+        set output [cell_output $inst]
         set arrival [slow_arrival [term_pin $output]]
         if {$arrival ne ""} {
             lappend candidates [list [expr {abs($arrival - $wanted)}] [$output getNet]]
@@ -568,7 +565,7 @@ foreach inst [$block getInsts] {
     set driver $inst
     set delays 0
     while {$early > $early_tree_limit && $delays < $early_tree_buffers} {
-        set output [lindex [lmap term [$driver getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+        set output [cell_output $driver]
         set load_terms [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
         set name [string map {. _ / _} [$inst getName]]_delay$delays
         insert_buffer -buffer_cell $clock_leaf_buffer -load_pins [lmap term $load_terms {term_pin $term}] \

@@ -30,26 +30,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin($design)
-
-# The pass-through inputs are padded by their own rule below, to their bar at each
-# corner, and are kept out of the general repair, which padded them to its margin
-# at both corners at once.
-set held {}
-foreach port [get_ports -quiet txp_in_data* -filter "direction == input"] {
-    lappend held [get_nets -of_objects $port]
-}
-foreach pin [get_pins -quiet u_passthrough.stage_one_data*/D] {
-    lappend held [get_nets -of_objects $pin]
-}
-if {[llength $held]} {
-    set_dont_touch $held
-}
-free_hold_cells
-repair_timing -hold -hold_margin $eco_hold_margin
-set_dont_use $dont_use
-if {[llength $held]} {
-    unset_dont_touch $held
-}
+repair_hold $eco_hold_margin
 
 # ------------------------------------------------------------------ pass-through hold
 # Flat timing counts the budgets from the mean of the top's registers and the
@@ -68,11 +49,11 @@ foreach corner [expr {$design eq "fqr_top" ? $timing_corners : {}}] {
     lassign [read $input] latency registers
     close $input
     foreach partition [get_cells -filter "ref_name == fqr_bank"] {
-        with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins [get_full_name $partition]/clk]}
-        if {![regexp {\(clk \^\) r (\S+):(\S+)} $text -> early late]} {
+        set arrival [midway_arrival [get_pins [get_full_name $partition]/clk] [get_clocks clk] $corner]
+        if {$arrival eq ""} {
             error "no clock arrival at [get_full_name $partition]/clk"
         }
-        set sum [expr {$sum + $registers * ($latency + ($early + $late) / 2)}]
+        set sum [expr {$sum + $registers * ($latency + $arrival)}]
         incr count $registers
     }
     set difference [expr {$top_mean - $sum / $count}]

@@ -27,26 +27,7 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin($design)
 read_shift_mode
 estimate_parasitics -global_routing
-
-# The pass-through inputs' long wires over the macros read about 10 ps less hold on
-# the global routes' estimate than on their extracted wires (record R16), so their
-# hold is left to the ECO, which pads them on the extracted wires.
-set held {}
-foreach port [get_ports -quiet txp_in_data* -filter "direction == input"] {
-    lappend held [get_nets -of_objects $port]
-}
-foreach pin [get_pins -quiet u_passthrough.stage_one_data*/D] {
-    lappend held [get_nets -of_objects $pin]
-}
-if {[llength $held]} {
-    set_dont_touch $held
-}
-free_hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $dont_use
-if {[llength $held]} {
-    unset_dont_touch $held
-}
+repair_hold $hold_margin
 join_fences
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/congestion.rpt {*}$overflow

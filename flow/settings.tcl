@@ -427,10 +427,30 @@ proc read_constraints {} {
     set_dont_use $dont_use
 }
 
-proc free_hold_cells {} {
-    global hold_cells design
+# Hold repair to the given margin, with the level's delay cells. The pass-through
+# inputs' nets are kept out: on the global routes' estimate they read about 10 ps
+# under their extracted hold, and on the extracted wires the ECO pads them by a
+# rule of its own to their bar at each corner, where the general repair padded
+# them to its margin at both corners at once (record R16).
+proc repair_hold {margin} {
+    global hold_cells design dont_use
+    set held {}
+    foreach port [get_ports -quiet txp_in_data* -filter "direction == input"] {
+        lappend held [get_nets -of_objects $port]
+    }
+    foreach pin [get_pins -quiet u_passthrough.stage_one_data*/D] {
+        lappend held [get_nets -of_objects $pin]
+    }
+    if {[llength $held]} {
+        set_dont_touch $held
+    }
     if {[llength $hold_cells($design)]} {
         unset_dont_use [get_lib_cells $hold_cells($design)]
+    }
+    repair_timing -hold -hold_margin $margin
+    set_dont_use $dont_use
+    if {[llength $held]} {
+        unset_dont_touch $held
     }
 }
 
@@ -735,14 +755,23 @@ proc timing_summary {file title} {
     close $report
 }
 
-# clock pin and arrival, midway between early and late, of each rising-edge register
+# a clock's rising arrival at a pin, midway between early and late, or nothing
+proc midway_arrival {pin clock corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+    if {[regexp "\\([get_name $clock] \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return {}
+}
+
+# clock pin and arrival of each rising-edge register
 proc register_arrivals {clock corner} {
     set arrivals {}
     foreach pin [all_registers -rise_clock $clock -clock_pins -edge_triggered] {
         if {[get_property [get_cells -of_objects $pin] is_macro]} continue
-        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-        if {[regexp "\\([get_name $clock] \\^\\) r (\\S+):(\\S+)" $text -> early late]} {
-            dict set arrivals [get_full_name $pin] [expr {($early + $late) / 2}]
+        set arrival [midway_arrival $pin $clock $corner]
+        if {$arrival ne ""} {
+            dict set arrivals [get_full_name $pin] $arrival
         }
     }
     return $arrivals
