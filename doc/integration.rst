@@ -383,7 +383,7 @@ accept either outcome.
 12 Status
 =========
 
-Release 3.0.1 is released in record R16, at commit 0bcca93: both levels
+Release 3.0.1 is released in record R16, at commit c76b908: both levels
 laid out again, every layer, with the function of release 3.0, the spare
 clusters of section 10 and the hand-off views of section 9. It replaces the
 3.0 hand-off, which is withdrawn, because 3.0 gave up the top's setup margin

@@ -213,6 +213,28 @@ comparing the figures with runs/signoff.csv:
 Continuous integration (``.ci/run``, a clean clone of 0bcca93 with an empty
 home folder) passed in 562 s.
 
+A review of the change afterwards found that commit 4e96a4f, the fix of the
+hand-off read-back, had also written its block into the flat timing script's
+pass-through hold table, where it called the first-stage arrival procedure
+before its definition: every flat timing check under the project's SDCs
+stopped there, at 0bcca93 too, while the clean run's own checks had run the
+script of 565e4c0 before it. Commit 1776474 takes that block out again, and
+c76b908 puts the hold repair of the global route and the ECO, and the
+buffer walks of the clock tree stage, into shared procedures. A rebuild of
+both levels with the flow of c76b908 in a new build folder gave final DEFs,
+netlists, views, latency files and SDC byte for byte equal to the clean
+run's, and SPEF equal but for the date line; the four flat timing checks,
+the spare report, the metal revision check and the hand-off read-back's flat
+timing pass on it. The release runs were repeated at c76b908, which is
+release 3.0.1:
+
+.. code-block:: text
+
+   SIGNOFF PASS fqr_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS fqr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Continuous integration passed at c76b908 in 630 s.
+
 Not run
 =======
 

@@ -93,6 +93,8 @@ Hold is the worst of the slow and fast corners.
    R16    565e4c0   fqr_top    sign-off     +63.0      n/a        +10.2     0          0        69,051 die
    R16    0bcca93   fqr_bank   release      +73.2      n/a        +17.0     0          0        12,765 die
    R16    0bcca93   fqr_top    release      +63.0      n/a        +10.2     0          0        69,051 die
+   R16    c76b908   fqr_bank   release      +73.2      n/a        +17.0     0          0        12,765 die
+   R16    c76b908   fqr_top    release      +63.0      n/a        +10.2     0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -144,4 +146,5 @@ working layouts D, F and G of record R16 and the build of commit 7f1ecda
 (working E). The partition's row of 7f1ecda had buffers of its own under its
 request gate, which the release leaves out. The sign-off rows are the whole
 runs of ``make signoff`` from a clean checkout of 565e4c0, and the release
-rows the runs with ``--release`` at the release commit on the same layouts.
+rows the runs with ``--release`` on the same layouts, first at 0bcca93 and
+then at c76b908, the release, after the fix of the flat timing script.
