@@ -10,6 +10,11 @@ TOP       := $(BUILD)/fqr_top
 
 export FLOW_HOME
 export THREADS
+
+# The flow closes both levels at the 1.2 GHz grade's period, and the same layouts
+# are signed off at 1.1 GHz as well. The constraints take the period in ps.
+CLK_PERIOD_PS ?= 833
+export CLK_PERIOD_PS
 $(if $(FLOW_HOME),,$(error FLOW_HOME must name the folder of the OpenROAD flow scripts))
 
 # doc-images writes into doc/images, whose pictures are committed.
@@ -376,15 +381,17 @@ check-floorplan: $(BANK)/placed.odb $(TOP)/placed.odb
 # sign-off early run, the same as continuous integration's
 early: check-early
 
-# Both levels from the RTL to GDS, and then sign-off of each, the partition first.
-# The top's run is made even when the partition's fails, and make fails after it.
+# Both levels from the RTL to GDS, and then sign-off of each at both speed grades,
+# the partition first. Every run is made even when an earlier one fails, and make
+# fails after them.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
 signoff: all power-bank power-top
 	@status=0; \
-	signoff run signoff/fqr_bank.toml $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/fqr_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	for config in fqr_bank fqr_bank_1200 fqr_top fqr_top_1200; do \
+	    signoff run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -2,8 +2,14 @@
 # fqr_bank_func.sdc : hash bank partition, functional mode
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------ speed grade
+# One file serves both speed grades. The core period in ps comes from the sign-off
+# mode or the flow (909 at 1.1 GHz, 833 at 1.2 GHz), and every budget is a share of
+# its clock's period.
+set period $::env(CLK_PERIOD_PS)
+
 # ------------------------------------------------------------------ clock clk
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -39,10 +45,11 @@ set_output_delay {*}$core -max 300 $responses
 set_output_delay {*}$core -min 0   $responses
 
 # Requests, control, BIST and scan ports are registered on both sides and share the
-# cycle equally.
+# cycle equally, rounded up as at the top.
+set half_cycle [expr {0.50056 * $period}]
 set control_inputs  [get_ports {req_* rst_n bist_start bist_inject[*] scan_in[*]}]
 set control_outputs [get_ports {ready bist_done bist_fail[*] scan_out[*]}]
-set_input_delay  {*}$core -max 455 $control_inputs
+set_input_delay  {*}$core -max $half_cycle $control_inputs
 set_input_delay  {*}$core -min 0   $control_inputs
-set_output_delay {*}$core -max 455 $control_outputs
+set_output_delay {*}$core -max $half_cycle $control_outputs
 set_output_delay {*}$core -min 0   $control_outputs

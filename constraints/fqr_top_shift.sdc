@@ -2,6 +2,10 @@
 # fqr_top_shift.sdc : resolver top level, scan shift mode
 # ------------------------------------------------------------------------------
 
+# ------------------------------------------------------------------ speed grade
+# The core period in ps of the speed grade, which bounds the reset inputs here.
+set period $::env(CLK_PERIOD_PS)
+
 # ------------------------------------------------------------------ clock clk
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -32,7 +36,7 @@ set_load 4 [all_outputs]
 # Both resets are asynchronous and enter through synchronizers, so the wire to the
 # synchronizers is bounded instead of timed against a clock edge.
 set resets [get_ports {rst_n ctl_rst_n}]
-set_max_delay 909 -ignore_clock_latency -from $resets
+set_max_delay $period -ignore_clock_latency -from $resets
 
 # An asynchronous reset has no hold requirement against clk.
 set_false_path -hold -from $resets

@@ -4,6 +4,7 @@
 
 set mode       $::env(MODE)
 set reports    $::env(REPORTS)
+set period     $::env(CLK_PERIOD_PS)
 set design     fqr_top
 if {[info exists ::env(DESIGN)]} {
     set design $::env(DESIGN)
@@ -30,7 +31,7 @@ file mkdir $reports
 
 proc fail {message} {
     global mode design
-    puts "FLAT TIMING FAIL: $design, mode $mode, corner $::env(CORNER), $message"
+    puts "FLAT TIMING FAIL: $design, mode $mode, corner $::env(CORNER), $::env(CLK_PERIOD_PS) ps, $message"
     exit 1
 }
 
@@ -224,12 +225,12 @@ proc worst_paths {side corner count} {
 }
 
 set kind [expr {$views eq "" ? "flat" : "views"}]
-set summary [open $reports/${kind}_timing_${mode}_$corners.txt w]
+set summary [open $reports/${kind}_timing_${mode}_${corners}_$period.txt w]
 set title [dict get {fqr_top "flat timing of fqr_top with four fqr_bank" fqr_bank "timing of fqr_bank"} $design]
 if {$views ne ""} {
     set title "timing of fqr_top on the partition's views in $views"
 }
-append title ", mode $mode, $::env(CLOCKS) clocks, [file tail $sdc]"
+append title ", mode $mode, $::env(CLOCKS) clocks, [file tail $sdc] at $period ps"
 puts $summary $title
 puts $summary ""
 set header [format "%-6s %10s %11s %6s %10s %11s %6s" corner "setup wns" "setup tns" ends \
@@ -342,7 +343,7 @@ foreach bar $hold_bars($design) {
 # ------------------------------------------------------------------ pass-through hold
 # Each pass-through input's hold slack, and the register from which the port
 # budgets count, to compare this timing with the top's on its views.
-set table [open $reports/port_hold_${mode}_${kind}_$corners.tsv w]
+set table [open $reports/port_hold_${mode}_${kind}_${corners}_$period.tsv w]
 puts $table "# hold slack in ps of each txp_in_ path, mode $mode, $kind, written by scripts/flat_timing.tcl"
 # A written SDC names its reference pins itself, without the sign-off procedures.
 if {$::env(CLOCKS) eq "propagated" && [info commands at_mean_arrival] ne ""} {
@@ -435,13 +436,13 @@ close $summary
 
 foreach corner $corners {
     report_checks -path_delay max -scenes $corner -group_path_count 10 -fields {fanout capacitance slew} \
-        -digits 1 > $reports/flat_paths_${mode}_${corner}_setup.txt
+        -digits 1 > $reports/flat_paths_${mode}_${corner}_${period}_setup.txt
     report_checks -path_delay min -scenes $corner -group_path_count 10 -fields {fanout capacitance slew} \
-        -digits 1 > $reports/flat_paths_${mode}_${corner}_hold.txt
+        -digits 1 > $reports/flat_paths_${mode}_${corner}_${period}_hold.txt
 }
 
 # ------------------------------------------------------------------ verdict
 if {[llength $missed]} {
     fail "slack missed: [join $missed {, }]"
 }
-puts "FLAT TIMING PASS: $design, mode $mode, corner $corners, setup and hold met"
+puts "FLAT TIMING PASS: $design, mode $mode, corner $corners, $period ps, setup and hold met"

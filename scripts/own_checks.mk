@@ -141,26 +141,28 @@ netlist-bist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tb/fqr_model.sv tb/fqr_t
 	$(call judge,BENCH,$(VERIFY)/bist/netlist.log,+test=bist on $(NETLISTS))
 
 # ------------------------------------------------------------------ flat timing
-# One session a mode and corner, as at sign-off.
-FLAT_TIMING := $(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+# One session a mode, corner and speed grade, as at sign-off. The grade is given
+# by its core period in ps.
+PERIODS     := 909 833
+FLAT_TIMING := $(foreach period,$(PERIODS),$(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)-$(period))))
 .PHONY: $(FLAT_TIMING)
 
 flat-timing: $(FLAT_TIMING)
-flat-timing-func: flat-timing-func-SS flat-timing-func-FF
-flat-timing-shift: flat-timing-shift-SS flat-timing-shift-FF
+flat-timing-func: $(filter flat-timing-func-%,$(FLAT_TIMING))
+flat-timing-shift: $(filter flat-timing-shift-%,$(FLAT_TIMING))
 
 $(FLAT_TIMING): flat-timing-%: $(call inputs,$(NETLISTS) $(PARASITICS)) scripts/flat_timing.tcl \
                                constraints/fqr_top_func.sdc constraints/fqr_top_shift.sdc
 	@mkdir -p $(VERIFY)/timing
-	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
-	rm -f $(VERIFY)/timing/flat_timing_$*.txt; \
-	MODE=$$mode CORNER=$$corner REPORTS=$(VERIFY)/timing CLOCKS=$(CLOCK_MODEL) \
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); period=$(word 3,$(subst -, ,$*)); \
+	rm -f $(VERIFY)/timing/flat_timing_$(subst -,_,$*).txt; \
+	MODE=$$mode CORNER=$$corner CLK_PERIOD_PS=$$period REPORTS=$(VERIFY)/timing CLOCKS=$(CLOCK_MODEL) \
 	    BANK_NETLIST=$(BANK_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
 	    BANK_SPEF_SS=$(BANK_SPEF_SS) BANK_SPEF_FF=$(BANK_SPEF_FF) \
 	    TOP_SPEF_SS=$(TOP_SPEF_SS) TOP_SPEF_FF=$(TOP_SPEF_FF) \
 	    $(TIMING) scripts/flat_timing.tcl > $(VERIFY)/timing/$*.log 2>&1; \
-	status=$$?; [ -f $(VERIFY)/timing/flat_timing_$*.txt ] && cat $(VERIFY)/timing/flat_timing_$*.txt; \
-	(exit $$status); $(call judge,FLAT TIMING,$(VERIFY)/timing/$*.log,$(CLOCK_MODEL) clocks)
+	status=$$?; [ -f $(VERIFY)/timing/flat_timing_$(subst -,_,$*).txt ] && cat $(VERIFY)/timing/flat_timing_$(subst -,_,$*).txt; \
+	(exit $$status); $(call judge,FLAT TIMING,$(VERIFY)/timing/$*.log,$(CLOCK_MODEL) clocks at $$period ps)
 
 # ------------------------------------------------------------------ threshold flavours
 vt-share: $(call inputs,$(NETLISTS))
