@@ -266,11 +266,11 @@ set hold_margin        4
 set hold_cells(fqr_bank) {}
 set hold_cells(fqr_top)  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
-# The top keeps at least 40 ps of setup at sign-off (release 3.0.1), so its repairs
-# aim at 45. With no margin, sizing for area left the pass-through outputs at
-# +19 ps (record R16).
-set setup_margin(fqr_bank) 0
-set setup_margin(fqr_top)  45
+# Both levels keep at least 10 ps of setup at 833 ps at sign-off, which read the
+# flow's routed slack within 1 ps (record R16). The repairs aim 5 ps over that at
+# the partition and 10 ps at the top, whose ECO adds more hold buffers.
+set setup_margin(fqr_bank) 15
+set setup_margin(fqr_top)  20
 set eco_hold_margin    10
 
 # The flat check holds the pass-through inputs to a hold bar of 10 ps. Flat timing
@@ -284,13 +284,10 @@ set flat_hold_margin          3.0
 set pass_through_hold_buffers 3
 set pass_through_hold_cell    HB2xp67_ASAP7_75t_R
 
-# The ECO's setup repair keeps a margin for the wires that its own hold buffers
-# and reroutes change, at the top the one above. In the partition it also holds
-# the margin of release 1.0,
-# since detailed routing can take 15 to 25 ps from the write data of the path
-# macros, which the repair then wins back with a few swaps (run R12).
-set eco_setup_margin(fqr_bank) 60
-set eco_setup_margin(fqr_top)  45
+# The ECO's setup repair keeps the same margins for the wires that its own hold
+# buffers and reroutes change.
+set eco_setup_margin(fqr_bank) 15
+set eco_setup_margin(fqr_top)  20
 
 # The scan enable's tree is repaired on placement wires, and routing added up to 16%
 # to the slew at its pins (run R04).
@@ -777,6 +774,20 @@ proc register_arrivals {clock corner} {
     return $arrivals
 }
 
+# A reference register's arrival at a corner, the mean of the clock's registers, and
+# the register nearest that mean with its arrival.
+proc reference_arrival {clock corner reference} {
+    set arrivals [register_arrivals [get_clocks $clock] $corner]
+    if {![dict exists $arrivals $reference]} {
+        error "reference_arrival: $reference is no register of $clock at $corner"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set nearest [lindex [lsort -real -index 1 [lmap {pin time} $arrivals {
+        list $pin [expr {abs($time - $mean)}]
+    }]] 0 0]
+    list [dict get $arrivals $reference] $mean $nearest [dict get $arrivals $nearest]
+}
+
 # The register from which the constraints count each clock's port budgets, and the
 # mean, at each corner, beside the register nearest the mean at that corner alone,
 # which sign-off takes with one corner a session. The constraints keep the words of
@@ -797,16 +808,9 @@ proc log_reference {stage} {
         }
         set reference [get_full_name [lindex $words [expr {$at + 1}]]]
         foreach corner $timing_corners {
-            set arrivals [register_arrivals [get_clocks $clock] $corner]
-            if {![dict exists $arrivals $reference]} {
-                error "log_reference: $reference is no register of $clock at $corner"
-            }
-            set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-            set nearest [lindex [lsort -real -index 1 [lmap {pin time} $arrivals {
-                list $pin [expr {abs($time - $mean)}]
-            }]] 0 0]
+            lassign [reference_arrival $clock $corner $reference] taken mean nearest arrival
             puts $log [format "%-8s %-7s %-52s %8.1f %8.1f  %-52s %8.1f" $clock $corner $reference \
-                           [dict get $arrivals $reference] $mean $nearest [dict get $arrivals $nearest]]
+                           $taken $mean $nearest $arrival]
         }
     }
     close $log

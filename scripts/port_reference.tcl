@@ -83,25 +83,13 @@ set reference [lindex $::core [expr {[lsearch $::core -reference_pin] + 1}]]
 set report [open $output w]
 puts $report "# port budget reference and port hold, session $session, mode func, written by scripts/port_reference.tcl"
 puts $report "# database $database, parasitics $spef"
-set sinks [::clock_arrival::sinks clk]
 foreach corner $corners {
-    if {![dict exists $sinks $corner]} {
-        fail "no register arrivals of clk at $corner"
+    if {[catch {reference_arrival clk $corner [get_full_name $reference]} found]} {
+        fail $found
     }
-    set pins  [dict get $sinks $corner]
-    set mean  [::clock_arrival::mean $pins]
-    set taken {}
-    dict for {pin time} $pins {
-        if {[get_full_name $pin] eq [get_full_name $reference]} {
-            set taken $time
-        }
-    }
-    if {$taken eq ""} {
-        fail "the reference [get_full_name $reference] is no register of clk at $corner"
-    }
-    set nearest [lindex [lsort -real -index 1 [lmap {pin time} $pins {list $pin [expr {abs($time - $mean)}]}]] 0 0]
+    lassign $found taken mean nearest arrival
     puts $report [format "reference\t%s\t%s\t%.1f\tmean\t%.1f\tnearest\t%s\t%.1f" $corner \
-                      [get_full_name $reference] $taken $mean [get_full_name $nearest] [dict get $pins $nearest]]
+                      [get_full_name $reference] $taken $mean $nearest $arrival]
 }
 
 # ------------------------------------------------------------------ port hold
