@@ -1,10 +1,11 @@
 # ------------------------------------------------------------------------------
-# handoff.tcl : constraints of one mode and the physical netlist
+# handoff.tcl : constraints of one mode and grade, and the physical netlist
 # ------------------------------------------------------------------------------
 
 source flow/settings.tcl
 
 set mode  $::env(MODE)
+set grade $::env(GRADE)
 set views $::env(VIEWS)
 file mkdir $views
 
@@ -18,9 +19,9 @@ read_spef $results/final/$design.spef
 set ::clock_tree_built 1
 read_sdc constraints/${design}_$mode.sdc
 set_propagated_clock [all_clocks]
-write_sdc $views/${design}_$mode.sdc
+write_sdc $views/${design}_${mode}_$grade.sdc
 
 # netlist with taps and fill
-if {$mode eq "func"} {
+if {$mode eq "func" && $grade eq "1200"} {
     write_verilog $views/${design}_physical.v
 }

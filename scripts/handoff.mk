@@ -9,6 +9,17 @@ TOP_VIEW_LIBS := $(TOP_FINAL)/fqr_top_SS.lib $(TOP_FINAL)/fqr_top_TT.lib $(TOP_F
 
 .PHONY: handoff handoff-check handoff-views handoff-link handoff-timing handoff-gds handoff-spares
 
+# Speed grades of the hand-off constraints, in MHz, each with its core period in ps.
+GRADES        := 1100 1200
+PERIOD_1100   := 909
+PERIOD_1200   := 833
+GRADE_SDC     := $(foreach mode,func shift,$(foreach grade,$(GRADES),_$(mode)_$(grade).sdc))
+
+# constraints of one level, mode and grade: design, views folder, mode, grade
+define handoff_sdc
+	$(call layout,$(1),flow/handoff.tcl,handoff_$(3)_$(4),MODE=$(3) GRADE=$(4) CLK_PERIOD_PS=$(PERIOD_$(4)) VIEWS=$(2))
+endef
+
 # ------------------------------------------------------------------ top views
 # The top's LEF and Liberty, one corner a session, on the partition's views.
 $(TOP_FINAL)/views.stamp: $(TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/views_top.tcl \
@@ -23,17 +34,20 @@ $(TOP_FINAL)/fqr_top.lef $(TOP_VIEW_LIBS) &: $(TOP_FINAL)/views.stamp
 $(VIEWS)/handoff.stamp: $(BANK)/final.odb $(VIEWS)/fqr_bank.spef flow/handoff.tcl $(SETTINGS) \
                         constraints/fqr_bank_func.sdc constraints/fqr_bank_shift.sdc FORCE
 	$(stamp)
-$(VIEWS)/fqr_bank_func.sdc $(VIEWS)/fqr_bank_shift.sdc $(VIEWS)/fqr_bank_physical.v &: $(VIEWS)/handoff.stamp
-	$(call layout,fqr_bank,flow/handoff.tcl,handoff_func,MODE=func VIEWS=$(VIEWS))
-	$(call layout,fqr_bank,flow/handoff.tcl,handoff_shift,MODE=shift VIEWS=$(VIEWS))
+$(addprefix $(VIEWS)/fqr_bank,$(GRADE_SDC)) $(VIEWS)/fqr_bank_physical.v &: $(VIEWS)/handoff.stamp
+	$(call handoff_sdc,fqr_bank,$(VIEWS),func,1100)
+	$(call handoff_sdc,fqr_bank,$(VIEWS),func,1200)
+	$(call handoff_sdc,fqr_bank,$(VIEWS),shift,1100)
+	$(call handoff_sdc,fqr_bank,$(VIEWS),shift,1200)
 
 $(TOP_FINAL)/handoff.stamp: $(TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/handoff.tcl $(SETTINGS) \
                             constraints/fqr_top_func.sdc constraints/fqr_top_shift.sdc FORCE
 	$(stamp)
-$(TOP_FINAL)/fqr_top_func.sdc $(TOP_FINAL)/fqr_top_shift.sdc $(TOP_FINAL)/fqr_top_physical.v &: \
-        $(TOP_FINAL)/handoff.stamp
-	$(call layout,fqr_top,flow/handoff.tcl,handoff_func,MODE=func VIEWS=$(TOP_FINAL))
-	$(call layout,fqr_top,flow/handoff.tcl,handoff_shift,MODE=shift VIEWS=$(TOP_FINAL))
+$(addprefix $(TOP_FINAL)/fqr_top,$(GRADE_SDC)) $(TOP_FINAL)/fqr_top_physical.v &: $(TOP_FINAL)/handoff.stamp
+	$(call handoff_sdc,fqr_top,$(TOP_FINAL),func,1100)
+	$(call handoff_sdc,fqr_top,$(TOP_FINAL),func,1200)
+	$(call handoff_sdc,fqr_top,$(TOP_FINAL),shift,1100)
+	$(call handoff_sdc,fqr_top,$(TOP_FINAL),shift,1200)
 
 # ------------------------------------------------------------------ spare tables
 # Instance, master and location of every spare cell, read from the final DEF.
@@ -50,7 +64,7 @@ $(TOP_FINAL)/fqr_top.v: $(TOP_FINAL)/fqr_top.spef ;
 # ------------------------------------------------------------------ hand-off folders
 # Both folders hold the same views by name, each from its level's final folder.
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v _physical.v .spef \
-                    _func.sdc _shift.sdc _spares.tsv)
+                    $(GRADE_SDC) _spares.tsv)
 
 $(HANDOFF)/fqr_bank/%: $(VIEWS)/%
 	@mkdir -p $(@D)
@@ -60,15 +74,16 @@ $(HANDOFF)/fqr_top/%: $(TOP_FINAL)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The table is written last, once every view has been read back.
+# The table is written last, once every view has been read back, and names the
+# sign-off runs of both grades.
 handoff: $(call handoff_files,fqr_bank) $(call handoff_files,fqr_top) scripts/handoff_table.py
 	@rm -f $(HANDOFF)/fqr_bank/views.rst $(HANDOFF)/fqr_top/views.rst
 	@$(MAKE) --no-print-directory handoff-check
 	@python3 -B scripts/handoff_table.py --level fqr_bank --folder $(HANDOFF)/fqr_bank \
-	    --report $(BUILD)/signoff/fqr_bank/report.json \
+	    --report $(BUILD)/signoff/fqr_bank/report.json $(BUILD)/signoff/fqr_bank_1200/report.json \
 	    --signed $(BANK)/final.def $(VIEWS)/fqr_bank.gds
 	@python3 -B scripts/handoff_table.py --level fqr_top --folder $(HANDOFF)/fqr_top \
-	    --report $(BUILD)/signoff/fqr_top/report.json \
+	    --report $(BUILD)/signoff/fqr_top/report.json $(BUILD)/signoff/fqr_top_1200/report.json \
 	    --signed $(TOP)/final.def $(TOP_FINAL)/fqr_top.gds $(VIEWS)/fqr_bank.lef $(VIEW_LIBS)
 
 # ------------------------------------------------------------------ read-back
@@ -95,23 +110,24 @@ handoff-link:
 	status=$$?; [ -f $(HANDOFF_CHECK)/link.txt ] && cat $(HANDOFF_CHECK)/link.txt; \
 	(exit $$status); $(call judge,LINK,$(HANDOFF_CHECK)/link.log,$(HANDOFF)/fqr_top/fqr_top.v)
 
-# Netlist, SPEF and constraints of each level and mode in the timer, the top flat
-# with each partition's SPEF read under its instance.
+# Netlist, SPEF and constraints of each level, mode and grade in the timer, the top
+# flat with each partition's SPEF read under its instance.
 handoff-timing:
 	@mkdir -p $(HANDOFF_CHECK)
 	@for level in fqr_bank fqr_top; do \
-	    for run in func-SS func-FF shift-SS shift-FF; do \
-	        mode=$${run%-*}; corner=$${run#*-}; \
+	    for run in $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,SS FF,$(mode)-$(corner)-$(grade)-$(PERIOD_$(grade))))); do \
+	        mode=$$(echo $$run | cut -d- -f1); corner=$$(echo $$run | cut -d- -f2); \
+	        grade=$$(echo $$run | cut -d- -f3); period=$$(echo $$run | cut -d- -f4); \
 	        reports=$(HANDOFF_CHECK)/$$level; log=$$reports/$$run.log; \
-	        mkdir -p $$reports; rm -f $$reports/flat_timing_$${mode}_$$corner.txt; \
-	        DESIGN=$$level MODE=$$mode CORNER=$$corner REPORTS=$$reports CLOCKS=propagated \
-	            SDC=$(HANDOFF)/$$level/$${level}_$$mode.sdc \
+	        mkdir -p $$reports; rm -f $$reports/flat_timing_$${mode}_$${corner}_$$period.txt; \
+	        DESIGN=$$level MODE=$$mode CORNER=$$corner CLK_PERIOD_PS=$$period REPORTS=$$reports CLOCKS=propagated \
+	            SDC=$(HANDOFF)/$$level/$${level}_$${mode}_$$grade.sdc \
 	            BANK_NETLIST=$(HANDOFF)/fqr_bank/fqr_bank.v TOP_NETLIST=$(HANDOFF)/fqr_top/fqr_top.v \
 	            BANK_SPEF_SS=$(HANDOFF)/fqr_bank/fqr_bank.spef BANK_SPEF_FF=$(HANDOFF)/fqr_bank/fqr_bank.spef \
 	            TOP_SPEF_SS=$(HANDOFF)/fqr_top/fqr_top.spef TOP_SPEF_FF=$(HANDOFF)/fqr_top/fqr_top.spef \
 	            $(TIMING) scripts/flat_timing.tcl > $$log 2>&1; \
-	        status=$$?; [ -f $$reports/flat_timing_$${mode}_$$corner.txt ] && \
-	            sed '/^worst paths/,$$d' $$reports/flat_timing_$${mode}_$$corner.txt; \
+	        status=$$?; [ -f $$reports/flat_timing_$${mode}_$${corner}_$$period.txt ] && \
+	            sed '/^worst paths/,$$d' $$reports/flat_timing_$${mode}_$${corner}_$$period.txt; \
 	        (exit $$status); $(call judge,FLAT TIMING,$$log,$(HANDOFF)/$$level); \
 	    done; \
 	done

@@ -26,11 +26,17 @@ FILES = {
     ".spef": ("parasitics of the one extraction corner: the kit has one set of RC rules, so this "
               "file serves SS, TT and FF{spef_blocks}",
               "{route_maker}"),
-    "_func.sdc": ("constraints of mode func as signed off, from constraints/{level}_func.sdc; the port budgets name "
-                  "the register at the routed tree's mean arrival",
-                  "make handoff, flow/handoff.tcl"),
-    "_shift.sdc": ("constraints of mode shift as signed off, from constraints/{level}_shift.sdc, likewise",
-                   "make handoff, flow/handoff.tcl"),
+    "_func_1100.sdc": ("constraints of mode func at 1.1 GHz (909 ps) as signed off, from "
+                       "constraints/{level}_func.sdc; the port budgets name the register at the routed tree's "
+                       "mean arrival",
+                       "make handoff, flow/handoff.tcl"),
+    "_func_1200.sdc": ("constraints of mode func at 1.2 GHz (833 ps) as signed off, likewise",
+                       "make handoff, flow/handoff.tcl"),
+    "_shift_1100.sdc": ("constraints of mode shift with the reset bound of 1.1 GHz, from "
+                        "constraints/{level}_shift.sdc, likewise",
+                        "make handoff, flow/handoff.tcl"),
+    "_shift_1200.sdc": ("constraints of mode shift with the reset bound of 1.2 GHz, likewise",
+                        "make handoff, flow/handoff.tcl"),
     "_spares.tsv": ("spare cells for metal-only changes: instance, master, cluster, lower-left corner in um "
                     "and DEF orientation, from the final DEF",
                     "make handoff, scripts/spare_table.py"),
@@ -91,7 +97,8 @@ def table(header, rows):
 parser = argparse.ArgumentParser()
 parser.add_argument("--level", required=True, choices=sorted(LEVELS))
 parser.add_argument("--folder", required=True)
-parser.add_argument("--report", required=True, help="report.json of the level's sign-off run")
+parser.add_argument("--report", nargs="+", required=True,
+                    help="report.json of the level's sign-off run at each speed grade")
 parser.add_argument("--signed", nargs="+", required=True,
                     help="layout files of the build that the sign-off run must have read")
 arguments = parser.parse_args()
@@ -104,20 +111,23 @@ def fail(message):
     sys.exit(1)
 
 
-# ------------------------------------------------------------------ sign-off run
-try:
-    with open(arguments.report) as handle:
-        report = json.load(handle)
-except (OSError, ValueError) as error:
-    fail("no sign-off report: %s" % error)
-if report.get("verdict") != "PASS" or report.get("top") != level:
-    fail("sign-off run %s of %s says %s" % (arguments.report, report.get("top"), report.get("verdict")))
-for path in arguments.signed:
-    signed = report.get("inputs", {}).get(path)
-    if signed is None:
-        fail("the sign-off run read no %s" % path)
-    if not os.path.exists(path) or sha256(path) != signed:
-        fail("%s is not the file that was signed off" % path)
+# ------------------------------------------------------------------ sign-off runs
+reports = []
+for name in arguments.report:
+    try:
+        with open(name) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        fail("no sign-off report: %s" % error)
+    if report.get("verdict") != "PASS" or report.get("top") != level:
+        fail("sign-off run %s of %s says %s" % (name, report.get("top"), report.get("verdict")))
+    for path in arguments.signed:
+        signed = report.get("inputs", {}).get(path)
+        if signed is None:
+            fail("the sign-off run %s read no %s" % (name, path))
+        if not os.path.exists(path) or sha256(path) != signed:
+            fail("%s is not the file that %s signed off" % (path, name))
+    reports.append((name, report))
 
 # ------------------------------------------------------------------ files
 rows = []
@@ -142,9 +152,11 @@ lines = [
     "",
     "* Written by ``make handoff`` from commit %s%s."
     % (commit, " with uncommitted changes" if changes else ""),
+] + [
     "* Layout databases of sign-off run %s, verdict %s (signoff %s)."
-    % (os.path.dirname(arguments.report), report["verdict"], report.get("version", "unknown")),
-    "* The hashes that run recorded match the build's %s." % ", ".join(arguments.signed),
+    % (os.path.dirname(name), report["verdict"], report.get("version", "unknown")) for name, report in reports
+] + [
+    "* The hashes that each run recorded match the build's %s." % ", ".join(arguments.signed),
     "* Every file but this table was read back by ``make handoff-check`` before the table was written.",
     "",
     ".. table:: Files",
@@ -155,4 +167,4 @@ lines += ["   " + line for line in table(["File", "Bytes", "SHA-256", "Content",
 with open(os.path.join(arguments.folder, "views.rst"), "w") as handle:
     handle.write("\n".join(lines) + "\n")
 print("handoff %s: %d files in %s, commit %s, sign-off %s"
-      % (level, len(rows), arguments.folder, commit[:7], report["verdict"]))
+      % (level, len(rows), arguments.folder, commit[:7], ", ".join(report["verdict"] for _, report in reports)))
