@@ -14,3 +14,8 @@ set tree_options {-max_skew 20}
 proc router_setup {} {
     set_signoff_parts -noise_cures 0
 }
+
+# laypnr's hold repair also pads ends that meet the margin already, to keep some in
+# hand. On the routed wires of the top that added 1,042 buffers, every one on an end
+# 13 ps or more over the ECO's margin, so the ECO pads only the ends that miss.
+set eco_hold_options {-hold_missed_only}
