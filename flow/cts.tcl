@@ -579,6 +579,90 @@ foreach inst [$block getInsts] {
               [$inst getName] [llength $registers] $first $early $delays]
 }
 
+# ------------------------------------------------------------------ late leaves
+# Registers on port paths must come within 41.65 ps of the mean at 833 ps. The
+# tree's deepest branch, over the spine, clocked its registers 37 to 46 ps after it
+# on the routed layout, through one BUFx8 driving 13 leaf buffers 85 ps downstream,
+# and read 10 to 13 ps less on placement wires (record R17). A buffer whose leaves
+# come later than late_tree_limit takes the late_tree_driver cell, and a leaf still
+# late then moves up the tree by as much, but not to where its registers come ahead
+# of the mean by more than late_tree_overshoot. Trees behind clock gates are left
+# alone, since a larger buffer there slows the gate that drives it. The leaves come
+# late only once the rules above have moved their registers, so this comes last.
+proc leaf_lateness {inst clock_means} {
+    set output [cell_output $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+        return {}
+    }
+    set clock_pins {}
+    foreach term [[$output getNet] getITerms] {
+        if {![$term isInputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+        set pin [term_pin $term]
+        if {[get_property $pin is_register_clock]} {
+            lappend clock_pins $pin
+        }
+    }
+    if {![llength $clock_pins] || [tree_gate [get_cells -of_objects [lindex $clock_pins 0]]] ne ""} {
+        return {}
+    }
+    set clock [lindex [get_property [lindex $clock_pins 0] clocks] 0]
+    if {$clock eq ""} {
+        return {}
+    }
+    set arrivals [lsearch -all -inline -not [lmap pin $clock_pins {slow_arrival $pin}] {}]
+    if {![llength $arrivals]} {
+        return {}
+    }
+    expr {[mean $arrivals] - [dict get $clock_means [get_name $clock]]}
+}
+
+estimate_parasitics -placement
+set clock_means {}
+foreach clock [all_clocks] {
+    dict set clock_means [get_name $clock] [clock_mean $clock]
+}
+set late_leaves {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCoreAutoPlaceable] || [llength [cell_inputs $inst]] != 1} continue
+    set late [leaf_lateness $inst $clock_means]
+    if {$late ne "" && $late > $late_tree_limit} {
+        lappend late_leaves $inst
+    }
+}
+
+set driver_master [[ord::get_db] findMaster $late_tree_driver]
+set resized {}
+foreach inst $late_leaves {
+    set driver [net_driver [[lindex [cell_inputs $inst] 0] getNet]]
+    if {$driver eq ""} continue
+    set parent [$driver getInst]
+    if {[llength [cell_inputs $parent]] != 1 || [[$parent getMaster] getName] eq $late_tree_driver} continue
+    if {[$parent getName] in $resized} continue
+    puts "late leaves: [$parent getName] from [[$parent getMaster] getName] to $late_tree_driver"
+    $parent swapMaster $driver_master
+    lappend resized [$parent getName]
+}
+estimate_parasitics -placement
+foreach clock [all_clocks] {
+    dict set clock_means [get_name $clock] [clock_mean $clock]
+}
+
+set moved 0
+foreach inst $late_leaves {
+    set late [leaf_lateness $inst $clock_means]
+    if {$late eq "" || $late <= $late_tree_limit} {
+        puts [format "leaf %s: %s ps after the mean once its driver is larger" [$inst getName] \
+                  [expr {$late eq "" ? "-" : [format %.1f $late]}]]
+        continue
+    }
+    set gain [advance_clock [lindex [cell_inputs $inst] 0] $late [expr {$late + $late_tree_overshoot}]]
+    puts [format "leaf %s: %.1f ps after the mean, moved %.1f ps up the tree" [$inst getName] $late $gain]
+    if {$gain > 0} {
+        incr moved
+    }
+}
+puts "late leaves: [llength $late_leaves] late, [llength $resized] drivers resized, $moved moved"
+
 # The port budgets count from the mean that the moves above changed.
 load_parasitics {estimate_parasitics -placement}
 log_reference cts

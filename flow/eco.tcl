@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin($design)
-repair_hold $eco_hold_margin
+repair_hold $eco_hold_margin $eco_hold_options
 
 # ------------------------------------------------------------------ pass-through hold
 # Flat timing counts the budgets from the mean of the top's registers and the

@@ -230,9 +230,16 @@ set clock_delay_cells     {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R
 
 # A gate's registers that come further ahead of the mean than this, with no move to
 # call for it, get delay buffers behind the gate, at most early_tree_buffers of
-# them; sign-off allows 45 ps at ports.
+# them; sign-off allows 41.65 ps at ports at 833 ps.
 set early_tree_limit      30
 set early_tree_buffers    3
+
+# Leaf buffers whose registers come later than this after the mean on placement
+# wires get a larger driver, and then move up the tree, which may bring them at
+# most the overshoot ahead of it.
+set late_tree_limit       20
+set late_tree_overshoot   15
+set late_tree_driver      BUFx24_ASAP7_75t_R
 
 # The pass-through's first stage takes its inputs through the port buffers alone.
 # Each of its gates drives one buffer among its registers, and the gates share one
@@ -336,19 +343,21 @@ set cut_resistance {
 }
 
 # ------------------------------------------------------------------ power
-# The macros' power at full access rate is the specification's estimate. Random
-# data on the ports toggles half the cycles.
+# The macros' power at full access rate is the specification's estimate at the
+# 1.2 GHz grade, 909/833 of the 1.1 GHz figures. Random data on the ports toggles
+# half the cycles.
 set power_corner       TT
 set input_activity     0.5
-set macro_power(fakeram_256x64)     2.0e-3
-set macro_power(fakeregfile_128x64) 1.6e-3
-set macro_power(fakeram7_64x256)    3.5e-3
+set macro_power(fakeram_256x64)     2.2e-3
+set macro_power(fakeregfile_128x64) 1.75e-3
+set macro_power(fakeram7_64x256)    3.85e-3
 set source_step        5.4
 
 # ------------------------------------------------------------------ router options
 # Options and settings that only the installed router takes come from its hook
 # file, given by the make include of the tools, and stay empty for plain OpenROAD.
 set tree_options       {}
+set eco_hold_options   {}
 proc router_setup {} {}
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)
@@ -429,7 +438,7 @@ proc read_constraints {} {
 # under their extracted hold, and on the extracted wires the ECO pads them by a
 # rule of its own to their bar at each corner, where the general repair padded
 # them to its margin at both corners at once (record R16).
-proc repair_hold {margin} {
+proc repair_hold {margin {options {}}} {
     global hold_cells design dont_use
     set held {}
     foreach port [get_ports -quiet txp_in_data* -filter "direction == input"] {
@@ -444,7 +453,7 @@ proc repair_hold {margin} {
     if {[llength $hold_cells($design)]} {
         unset_dont_use [get_lib_cells $hold_cells($design)]
     }
-    repair_timing -hold -hold_margin $margin
+    repair_timing -hold -hold_margin $margin {*}$options
     set_dont_use $dont_use
     if {[llength $held]} {
         unset_dont_touch $held
