@@ -61,6 +61,13 @@ SDCs, the flow's settings, clock tree, global route, ECO and final stages, the
 flat timing script and the sign-off command's timing help, found H-1 to H-4
 (section 3.8).
 
+Release 3.0.2 adds a 1.2 GHz grade, signed off on the same layout as the
+1.1 GHz grade. An independent review of its plan, from the requirements, the
+whole plan, the limits of both grades, the locked testbench, the SRAM timing
+views and the sign-off command's timing, levels, project and function help,
+found G-1 to G-4 (section 3.9). One part of G-2, a phase output timed on
+``ctl_clk``, did not arise, since ``ctl_phase`` is a ``clk`` output.
+
 The fixes are part of the Design Specification, and the sections cited in the
 table of section 3 are sections of that document.
 
@@ -889,6 +896,82 @@ release.
        release table of the README and the integration notes
      - passed (bench ``REVISION`` read on the final netlists in the BIST
        run, sign-off gatesim items, and the release table, R16)
+
+3.9 Release 3.0.2: The 1.2 GHz Grade
+------------------------------------
+
+The review took the plan of a second speed grade, with ``clk`` at 833 ps and
+``ctl_clk`` at 1,666 ps, signed off on the same layout as the 1.1 GHz grade.
+It worked the new limits' SRAM power, the reset bound, the control paths, the
+release numbering and the rounding of the port shares through the plan.
+
+.. list-table:: Findings on release 3.0.2
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G-1
+     - The SRAMs' power estimates are at full access rate, which rises by
+       909/833 at the faster clock, but the first 1.2 GHz limits kept the
+       1.1 GHz figures. The drop check would have counted about 391 mW
+       against a true peak near 400 mW, and passed a grid that the plan put
+       at about 2.01% against the top's 2.0% share.
+     - serious
+     - The 1.2 GHz limits give 2.2, 1.75 and 3.85 mW, and the top's 1.2 GHz
+       configuration takes each partition's power from the partition's own
+       1.2 GHz run. The grid and the current at the top's worst node are
+       designed for the 1.2 GHz peak, aiming at 1.9% (Design Specification,
+       section 16.6).
+     - the drop of ``fqr_top_1200`` and ``fqr_bank_1200`` at sign-off, with
+       the voltages before and after in record R17
+     - @G1@
+   * - G-2
+     - The reset inputs were bounded at 909 ps, over the 833 ps that the
+       1.2 GHz limits allow, and the plan's forecast of the loss on input
+       paths did not hold for the control port, whose paths lose 84 ps, nor
+       for internal ``ctl_clk`` paths, which lose 152 ps.
+     - medium
+     - The reset bound is one period of the grade, from the same variable as
+       the clock. The gap table gives the control port, internal ``ctl_clk``
+       paths and the paths between the two clocks as groups of their own.
+       ``ctl_phase`` stays a ``clk`` output with the results' share (Design
+       Specification, sections 16.2 and 16.3).
+     - the sdc check of ``fqr_top_1200``, and the gap table of the 3.0.1
+       layouts at 833 ps
+     - @G2@
+   * - G-3
+     - The draft let 3.0.2 supersede 3.0.1 without withdrawing it, so two
+       bases would read 0x0300 and each have a "3.1", the case of H-4. It
+       also let 3.0.2 replace 3.0.1 when the 1.2 GHz grade was missed, and the
+       release table would claim passes that today's lock refuses, since the
+       lock now holds files that older release commits lack.
+     - medium
+     - 3.0.2 is made only when all four configurations pass. 3.0.1 is then
+       withdrawn for silicon as 3.0 was, and 3.1, reading 0x0301, belongs to
+       3.0.2. If the grade is missed, 3.0.1 stays the base. The release table
+       says that each older release passed against the lock as it stood then
+       (Integration Notes, section 12).
+     - the release table of the README and the integration notes, and the
+       testbench's read of ``REVISION`` on the final netlist
+     - @G3@
+   * - G-4
+     - Shares written as whole percents fail one grade or the other by a
+       fraction of a picosecond: 40% of 909 ps is 363.6 ps, under the 364 ps
+       of the 1.1 GHz limits, and 818 of 1,818 ps is 44.994%, so the same
+       fraction of 1,666 ps is 749.6 ps, under the 749.7 ps of the 1.2 GHz
+       limits.
+     - low
+     - Each share is the larger of the 1.1 GHz figure over its period and the
+       1.2 GHz limit's whole percent, rounded up: 40.045%, 50.056%, 45% and
+       55.006% (Design Specification, section 16.2; Interface Specification,
+       section 3.3).
+     - the sdc check of all four configurations
+     - @G4@
 
 4 Status
 ========

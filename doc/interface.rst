@@ -30,16 +30,17 @@ at which both are sampled high.
 2.1 Clocks
 ----------
 
-The block has one clock input. The control clock is made inside.
+The block has one clock input. The control clock is made inside. One layout
+serves two speed grades, which differ only in the period of ``clk``.
 
 .. table:: Clocks
 
-   =========== =================================== ============ =====================================
-   Clock       Source                              Period       Domain
-   =========== =================================== ============ =====================================
-   ``clk``     port ``clk``                        909 ps       everything but the control port
-   ``ctl_clk`` ``clk`` divided by two inside       1,818 ps     AXI4-Lite port and its registers
-   =========== =================================== ============ =====================================
+   =========== =============================== ========== ========== =====================================
+   Clock       Source                          1.1 GHz    1.2 GHz    Domain
+   =========== =============================== ========== ========== =====================================
+   ``clk``     port ``clk``                    909 ps     833 ps     everything but the control port
+   ``ctl_clk`` ``clk`` divided by two inside   1,818 ps   1,666 ps   AXI4-Lite port and its registers
+   =========== =============================== ========== ========== =====================================
 
 Every rising edge of ``ctl_clk`` coincides with a rising edge of ``clk``.
 The chip finds which ones from ``ctl_phase``, a ``ctl_clk`` register that is
@@ -133,7 +134,7 @@ the ``cfg_`` port, which belongs to ``ctl_clk``. ``N`` is 0 to 3.
    ================================== ====== ======= =====================================================
    Port                               Dir    Width   Function
    ================================== ====== ======= =====================================================
-   ``clk``                            in     1       core clock, 1.1 GHz
+   ``clk``                            in     1       core clock, 1.1 or 1.2 GHz (see 3.3)
    ``rst_n``                          in     1       core reset, active low, asynchronous
    ``ctl_rst_n``                      in     1       control reset, active low, asynchronous
    ``hdrN_valid``                     in     1       header descriptor valid
@@ -218,6 +219,46 @@ accepts one operation at every edge.
    ``scan_in``            in     4          scan chain inputs
    ``scan_out``           out    4          scan chain outputs
    ====================== ====== ========== ========================================================
+
+3.3 Port Timing
+---------------
+
+Each budget below is the share of its clock's period that the logic outside
+the block may take: for an input, from the clock edge to the pin, and for an
+output, from the pin to the next edge. It counts from the mean clock arrival
+at the block's own registers, at each corner. The minimum delay is 0 for
+every port. The shares are the same at both grades, so the budgets follow the
+period.
+
+.. table:: Port budgets of fqr_top in functional mode
+
+   ====================================================== ======= ======= ======== ========
+   Ports                                                  Clock   Share   1.1 GHz  1.2 GHz
+   ====================================================== ======= ======= ======== ========
+   ``hdrN_`` inputs, ``scan_in``                          clk     40.045% 364.0 ps 333.6 ps
+   ``hdrN_ready``, ``resN_``, ``ctl_phase``, ``scan_out`` clk     50.056% 455.0 ps 417.0 ps
+   ``cfg_`` inputs and outputs                            ctl_clk 45%     818.1 ps 749.7 ps
+   ``txp_in_`` and ``txp_out_``                           clk     55.006% 500.0 ps 458.2 ps
+   ====================================================== ======= ======= ======== ========
+
+``rst_n`` and ``ctl_rst_n`` are asynchronous. The wire from each pin to its
+synchronizer is bounded by one ``clk`` period (909 ps or 833 ps), and has no
+hold requirement. In scan shift mode every input and output has 3,000 ps of
+a 10 ns ``clk``, at both grades.
+
+The partition's inputs and outputs are registered on both sides and share the
+cycle, except for the responses. The top's response crossbar takes about
+240 ps after the ``rsp_`` pins, with its setup, so they keep a fixed budget.
+
+.. table:: Port budgets of fqr_bank in functional mode
+
+   ================================================================= ===== ======= ======== ========
+   Ports                                                             Clock Share   1.1 GHz  1.2 GHz
+   ================================================================= ===== ======= ======== ========
+   ``req_``, ``rst_n``, ``bist_start``, ``bist_inject``, ``scan_in`` clk   50.056% 455.0 ps 417.0 ps
+   ``ready``, ``bist_done``, ``bist_fail``, ``scan_out``             clk   50.056% 455.0 ps 417.0 ps
+   ``rsp_``                                                          clk   fixed   300 ps   300 ps
+   ================================================================= ===== ======= ======== ========
 
 4 Control Port
 ==============

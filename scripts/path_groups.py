@@ -33,6 +33,7 @@ TOP_UNITS = [
     (r"^u_passthrough", "pass-through"),
     (r"^u_bist_top|^u_bank\d+/bist", "BIST"),
     (r"^u_scrub|^u_migration", "scrub and migration"),
+    (r"^u_clock_divider|^u_reset_sync", "clock divider and resets"),
 ]
 
 BANK_PORTS = [
@@ -126,7 +127,7 @@ def main():
     columns = [(mode, corner, side) for mode, corner in runs for side in ("max", "min")]
     with open(args.output, "w") as out:
         out.write(f"# {args.title or args.level}: worst slack in ps / failing endpoints, "
-                  f"from {root}, written by scripts/path_groups.py\n")
+                  f"written by scripts/path_groups.py\n")
         header = ["group"] + [f"{mode} {corner} {'setup' if side == 'max' else 'hold'}" for mode, corner, side in columns]
         out.write("\t".join(header) + "\n")
         for group in groups:
