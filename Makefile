@@ -337,8 +337,9 @@ bumps: $(TOP)/grid.odb
 pictures: $(foreach level,$(BANK) $(TOP),$(foreach image,placed final congestion spares,$(level)/$(image).png))
 
 # Small copies of the routed layouts and the drop maps of both levels for the
-# documents, drawn from the voltages of each level's last whole sign-off run, and
-# the spare clusters among the placed cells of each level.
+# documents, drawn from the voltages of each level's last whole sign-off run at
+# 1.2 GHz, the higher peak, and the spare clusters among the placed cells of each
+# level.
 
 doc-images: $(BANK)/final.odb $(TOP)/final.odb
 	@mkdir -p doc/images
@@ -349,7 +350,7 @@ doc-images: $(BANK)/final.odb $(TOP)/final.odb
 	@for level in fqr_bank fqr_top; do \
 	    for net in VDD VSS; do \
 	        supply=$$([ $$net = VDD ] && echo 0.70 || echo 0.0); \
-	        python3 -B scripts/drop_map.py $(BUILD)/signoff/$$level/ir/$$net.voltage.csv \
+	        python3 -B scripts/drop_map.py $(BUILD)/signoff/$${level}_1200/ir/$$net.voltage.csv \
 	            doc/images/$${level}_drop_$$net.png --supply $$supply --def $(BUILD)/$$level/final.def \
 	            || exit 1; \
 	    done; \

@@ -929,7 +929,7 @@ release numbering and the rounding of the port shares through the plan.
        section 16.6).
      - the drop of ``fqr_top_1200`` and ``fqr_bank_1200`` at sign-off, with
        the voltages before and after in record R17
-     - @G1@
+     - passed (R17 clean run: ``fqr_top_1200`` 1.778% VSS and 1.718% VDD at 400.0 mW, against 2.013% and 1.979% for the 3.0.1 layout; ``fqr_bank_1200`` 0.299%)
    * - G-2
      - The reset inputs were bounded at 909 ps, over the 833 ps that the
        1.2 GHz limits allow, and the plan's forecast of the loss on input
@@ -943,7 +943,7 @@ release numbering and the rounding of the port shares through the plan.
        Specification, sections 16.2 and 16.3).
      - the sdc check of ``fqr_top_1200``, and the gap table of the 3.0.1
        layouts at 833 ps
-     - @G2@
+     - passed (R17 clean run: sdc and the 833 ps reset bound of ``fqr_top_1200``; gap table of the 3.0.1 layouts, control port +347.4 ps, internal ``ctl_clk`` +134.7 ps)
    * - G-3
      - The draft let 3.0.2 supersede 3.0.1 without withdrawing it, so two
        bases would read 0x0300 and each have a "3.1", the case of H-4. It
@@ -958,7 +958,7 @@ release numbering and the rounding of the port shares through the plan.
        (Integration Notes, section 12).
      - the release table of the README and the integration notes, and the
        testbench's read of ``REVISION`` on the final netlist
-     - @G3@
+     - passed (README release table and Integration Notes, section 12; ``REVISION`` read on the final netlists in the BIST run, R17)
    * - G-4
      - Shares written as whole percents fail one grade or the other by a
        fraction of a picosecond: 40% of 909 ps is 363.6 ps, under the 364 ps
@@ -971,7 +971,7 @@ release numbering and the rounding of the port shares through the plan.
        55.006% (Design Specification, section 16.2; Interface Specification,
        section 3.3).
      - the sdc check of all four configurations
-     - @G4@
+     - passed (R17 clean run: the sdc check of all four configurations)
 
 4 Status
 ========

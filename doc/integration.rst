@@ -25,6 +25,13 @@ in each mode is given in the Design Specification, section 2.1, and the clock
 uncertainty that the block allows for jitter in section 2.2. The chip provides
 no second clock, because ``ctl_clk`` is divided from ``clk`` inside.
 
+From release 3.0.2 one layout is signed off at two speed grades: 1.1 GHz
+(``clk`` at 909 ps) and 1.2 GHz (833 ps), with ``ctl_clk`` at half the rate
+in both. The chip selects the grade by the clock that it provides, and nothing
+in the block changes with it. The port budgets are the same shares of the
+period at both grades (Interface Specification, section 3.3), and the
+hand-off holds the constraints of each grade (section 9).
+
 The port budgets of the Design Specification, section 2.5, are counted from
 the mean clock arrival at the registers of the block, not from the ``clk``
 pin. The chip times its paths to and from the block with the timing views of
@@ -165,8 +172,11 @@ constrained as below.
             ``test_mode`` = 1            as ``ctl_clk``                          Specification, section 2.5
    ======== ============================ ======================================= ======================================
 
-Both modes use the uncertainty and derates of the Design Specification,
-section 2.2. ``clk`` and ``ctl_clk`` are timed together, since they are
+Each file serves both speed grades. It reads the period of ``clk`` in ps from
+the variable ``CLK_PERIOD_PS`` (909 or 833), and derives the clock, the reset
+bound and every port budget from it, as shares of the period (Design
+Specification, section 16.2). Both modes use the uncertainty and derates of
+the Design Specification, section 2.2. ``clk`` and ``ctl_clk`` are timed together, since they are
 synchronous, and no path between them is false. The reset inputs carry a
 maximum delay and no hold check, because they are asynchronous. The partition
 has a separate constraint set, whose port budgets are the shares of the
@@ -195,7 +205,7 @@ and 1.1 at a70009b and b5d7800.
    Netlist        ``fqr_bank``, ``fqr_top``   final Verilog netlist with scan, without taps and fill built
    Netlist, full  ``fqr_bank``, ``fqr_top``   the same with taps, fill and decaps                    built
    SPEF           ``fqr_bank``, ``fqr_top``   parasitics of the one extraction corner                built
-   SDC            ``fqr_bank``, ``fqr_top``   constraints of the modes func and shift                built
+   SDC            ``fqr_bank``, ``fqr_top``   constraints of the modes func and shift at each grade  built
    Spare table    ``fqr_bank``, ``fqr_top``   instance, master, cluster, location and orientation    built
                                               of every spare cell (release 2.0)
    ============== =========================== ====================================================== ==========
@@ -203,16 +213,20 @@ and 1.1 at a70009b and b5d7800.
 The kit has one set of extraction rules, so each level is extracted once and
 its SPEF serves all three corners. In the top's SPEF the partitions are
 blocks: a flat reading takes the partition's SPEF under each instance. The SDC
-of each mode is the one that sign-off read, from ``constraints/``, written
-out on the final database. Each port budget then names the register nearest
+of each mode and grade is the one that sign-off read, from ``constraints/``,
+written out on the final database: ``LEVEL_func_1100.sdc`` and
+``LEVEL_shift_1100.sdc`` for 1.1 GHz, ``LEVEL_func_1200.sdc`` and
+``LEVEL_shift_1200.sdc`` for 1.2 GHz. The LEF, Liberty, netlist and SPEF
+views serve both grades. Each port budget then names the register nearest
 the mean arrival of the routed clock tree, so the file reads without the
 sign-off command's SDC procedures. The driving cells stay in it, as sign-off had
 them.
 
 Each folder holds a table, ``views.rst``, that gives each file's size and
 SHA-256, what it holds and which make target and script made it, with the
-commit of the checkout and the sign-off run, whose verdict must be PASS and
-whose recorded hashes of the final DEF and GDS must match the build.
+commit of the checkout and the sign-off run of each grade, whose verdict must
+be PASS and whose recorded hashes of the final DEF and GDS must match the
+build.
 ``make handoff`` writes the table only after every view has been read back
 once by the tool that consumes it (``make handoff-check``):
 
@@ -220,9 +234,9 @@ once by the tool that consumes it (``make handoff-check``):
   files from the hand-off folder and links the top's netlist: all four
   ``fqr_bank`` instances, every connected pin in the LEF and in each
   Liberty view, and arcs through ``rsp_valid`` at each corner.
-* The timer reads each level's netlist, SPEF and SDC of each mode, the top
-  flat with the partition's, and reports setup at SS and hold at FF for the
-  level and for each port group. A line of an SDC that names nothing, or an
+* The timer reads each level's netlist, SPEF and SDC of each mode and grade,
+  the top flat with the partition's, and reports setup at SS and hold at FF
+  for the level and for each port group. A line of an SDC that names nothing, or an
   unconstrained endpoint, fails it.
 * KLayout reads each GDS, which must have one top cell named after the level,
   the die of the final DEF as its outline, and at the top four placements of
@@ -383,24 +397,25 @@ accept either outcome.
 12 Status
 =========
 
-Release 3.0.1 is released in record R16, at commit c76b908: both levels
-laid out again, every layer, with the function of release 3.0, the spare
-clusters of section 10 and the hand-off views of section 9. It replaces the
-3.0 hand-off, which is withdrawn, because 3.0 gave up the top's setup margin
-and cell area to the pass-through inputs' hold (+18.2 ps and 3,626.6 um2,
-against +63.0 ps and 3,286.7 um2 in 3.0.1). Only 3.0.1 may go to silicon.
-Both read ``REVISION`` = 0x0300 (base 3, metal revision 0), and the first
-metal-only change of 3.0.1 will be release 3.1, reading 0x0301, so that one
-base 3 exists on silicon and each revision names one layout.
+Release 3.0.2 is released in record R17: both levels laid out again, every
+layer, with the function of release 3.0, closed at 833 ps and signed off
+at 1.1 GHz and at 1.2 GHz on the same GDS, netlists and views. It replaces the 3.0.1 hand-off, which is withdrawn for silicon as 3.0 was, so
+that one base 3 goes to silicon: 3.0, 3.0.1 and 3.0.2 all read ``REVISION`` =
+0x0300 (base 3, metal revision 0), and the first metal-only change of 3.0.2
+will be release 3.1, reading 0x0301. Release 3.0.1 stays buildable at commit
+c76b908.
 
-The boundary of 3.0.1 is that of release 3.0, 2.1 and 2.0: ports, pins,
-outline, supply pins and port budgets are unchanged, and the hand-off views
-have the same names and kinds. Only the views' contents differ, since both
-levels were laid out again. The pass-through's first stage is clocked about
-25 ps ahead of the mean clock arrival at the registers at SS, inside the
-45.45 ps that sign-off allows at ports, which the chip need not know beyond
-the budgets of section 8.
+The boundary of 3.0.2 is that of releases 3.0.1 to 2.0: ports, pins,
+outline, supply pins and the 1.1 GHz port budgets are unchanged. The
+constraints now hold both grades, as shares of the period (section 8), and the
+hand-off carries the SDC of each grade (section 9). The other views have the
+same names and kinds, and their contents differ because both levels were laid
+out again. The pass-through's first stage is clocked 29.6 to 34.8 ps ahead of
+the mean clock arrival at the registers at SS, inside the 41.65 ps that
+sign-off allows at ports at 833 ps, which the chip need not know beyond the
+budgets of section 8.
 
+Release 3.0.1 was released in record R16, at commit c76b908.
 Release 3.0 was released in record R15, 2.1 in record R14, 2.0 in records
 R12 and R13, 1.1 in records R10 and R11, and 1.0 in records R08 and R09. The
 sizes, budgets and power figures that these notes refer to are those of the

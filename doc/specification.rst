@@ -132,6 +132,10 @@ Both clocks are listed below.
                through ``clock_mux``                                              registers, in the top only
    =========== ============================================ ========== ========== ==================================
 
+The periods are those of the 1.1 GHz grade. From release 3.0.2 the same
+layout also serves a 1.2 GHz grade, with ``clk`` at 833 ps and ``ctl_clk`` at
+1,666 ps (section 16).
+
 ``ctl_clk`` is a generated clock of ``clk``, defined at the output of
 ``clock_mux``. Transfers between the two domains are therefore synchronous and
 timed, and no synchronizer stands between them. The divider is a register
@@ -267,6 +271,10 @@ a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. The budgets are listed below.
    other ports                      ``clk``     shift    3 ns     3 ns
    ``rst_n``, ``ctl_rst_n``         none        both     909 ps            maximum delay, no hold check
    ================================ =========== ======== ======== ======== ==============================
+
+These are the budgets of the 1.1 GHz grade. The constraints write each as a
+share of its clock's period, which gives the 1.2 GHz grade's budgets from the
+same file (section 16.2).
 
 ``scan_en`` and ``test_mode`` are held constant in each mode by case analysis.
 The reset inputs are asynchronous and reach only their synchronizers. Their
@@ -2555,3 +2563,296 @@ them to +13.6 ps at FF and +27.1 ps at SS in func mode and +14.3 ps and
 setup. The partition keeps its 3.0 figures within 2.3 ps and 0.8% of cell
 area. The worst setup path of the top is ``txp_in_valid`` into the enable of
 the seventh first-stage gate.
+
+16 Release 3.0.2: The 1.2 GHz Grade
+===================================
+
+16.1 Grades
+-----------
+
+Release 3.0.2 adds a faster speed grade of the same function: ``clk`` at
+833 ps (1.2 GHz), ``ctl_clk`` divided from it at 1,666 ps and scan shift at
+10 ns. Setup and hold uncertainty (27 and 8 ps) and the 5% derates are not
+scaled with the period. One layout serves both grades. The flow closes both
+levels at 833 ps, and the same GDS, netlists and views are signed off at
+1.1 GHz under ``fqr_bank`` and ``fqr_top`` and at 1.2 GHz under
+``fqr_bank_1200`` and ``fqr_top_1200``. Each configuration gives the period
+to the constraints as the variable ``CLK_PERIOD_PS`` of its modes, and the
+testbench of the 1.2 GHz configurations runs at 833 ps from a design
+description of that grade. The RTL, the testbench and ``REVISION`` (0x0300)
+are those of release 3.0.1.
+
+The SRAM power estimates are at full access rate, so at 833 ps they are
+909/833 of the 1.1 GHz figures, rounded up: 2.2 mW for a way macro, 1.75 mW
+for a path macro and 3.85 mW for an epoch copy. The top's 1.2 GHz
+configuration counts each partition with the power of the partition's own
+1.2 GHz run.
+
+16.2 Shares and Budgets
+-----------------------
+
+One SDC for each level and mode serves both grades. The clock, the reset
+bound and every port budget are derived from the period. Each share is the
+larger of the 1.1 GHz budget over 909 ps and the 1.2 GHz limit's whole
+percent, rounded up, so that the file meets the budgets of both grades: 364
+of 909 ps is 40.045%, above 40%, while 818 of 1,818 ps is 44.994%, under 45%.
+
+.. table:: Shares of the top's port budgets
+
+   ============================================================= ======= ======= ======== ========
+   Ports                                                         Clock   Share   909 ps   833 ps
+   ============================================================= ======= ======= ======== ========
+   ``hdrN_`` inputs, ``scan_in`` (func)                          clk     40.045% 364.0 ps 333.6 ps
+   ``hdrN_ready``, ``resN_``, ``ctl_phase``, ``scan_out`` (func) clk     50.056% 455.0 ps 417.0 ps
+   ``cfg_`` inputs and outputs                                   ctl_clk 45%     818.1 ps 749.7 ps
+   ``txp_in_``, ``txp_out_``                                     clk     55.006% 500.0 ps 458.2 ps
+   ``rst_n``, ``ctl_rst_n``, maximum delay                       none    100%    909 ps   833 ps
+   ============================================================= ======= ======= ======== ========
+
+``ctl_phase`` stays a ``clk`` output under the results' share. Scan shift
+keeps 3 ns on every port at both grades. The partition's budgets are derived
+again for 833 ps. Its requests, control, BIST and scan ports are registered
+on both sides and keep half the cycle (50.056%, 417.0 ps at 833 ps). The
+responses keep 300 ps, because the part of the path that the top needs, its
+four-way select into the response crossbar register with setup, takes about
+240 ps at either period, and the partition's own part, from its edge
+registers to the pins, has 533 ps at 833 ps.
+
+Registers on port paths must lie within 5% of the period of the mean clock
+arrival at every corner: 41.65 ps at 833 ps, against 45.45 ps at 909 ps. The
+flow's port and clock rules are held to the smaller window (section 16.5).
+
+16.3 Gap
+--------
+
+Before any change, the routed 3.0.1 databases were timed at 833 ps by the
+sign-off command in both modes at SS and FF, and the endpoints were grouped
+by ``scripts/path_groups.py`` (runs/R17_gap_table.txt). The table gives the
+worst setup at SS and hold at FF in mode func, with the failing endpoints.
+
+.. table:: The 3.0.1 layouts at 833 ps, mode func
+
+   ============================== ================= ===========
+   Group                          Setup, SS         Hold, FF
+   ============================== ================= ===========
+   partition, path-table update   -2.8 ps, 7 fail   +17.0 ps
+   partition, way read and ECC    +0.3 ps           +26.1 ps
+   partition, key compare         +14.5 ps          +18.0 ps
+   partition, BIST                +5.7 ps           +19.1 ps
+   partition, ports               +73.4 ps          +21.0 ps
+   top, clock divider             -1.4 ps, 1 fail   +17.6 ps
+   top, request crossbar          +4.8 ps           +15.9 ps
+   top, pass-through              +28.8 ps          +11.7 ps
+   top, ingress                   +48.0 ps          +10.2 ps
+   top, response crossbar         +54.0 ps          +16.0 ps
+   top, epoch check               +57.1 ps          +13.8 ps
+   top, results                   +145.4 ps         +53.7 ps
+   top, control port              +347.4 ps         +68.6 ps
+   top, internal ``ctl_clk``      +134.7 ps         +16.4 ps
+   top, ``clk`` to ``ctl_clk``    +180.9 ps         +25.0 ps
+   top, ``ctl_clk`` to ``clk``    +58.7 ps          +62.8 ps
+   top, scan shift (shift mode)   +9,165.6 ps       +11.7 ps
+   ============================== ================= ===========
+
+Only two groups failed. The partition's path-table update loop missed by
+2.8 ps on seven write-data inputs of the path macros, and the top's clock
+divider by 1.4 ps on one path. The top also failed ``min_period`` on the
+partitions' clock pins by 3.6 ps, the partition's own update loop as its view
+carries it. The control port and the internal ``ctl_clk`` paths lost 84 and
+76.0 ps, from +431.1 ps and +210.7 ps on the same layouts at 1.1 GHz, and
+kept +347.4 ps and +134.7 ps. Hold does not depend on the period and stood as in
+3.0.1.
+
+16.4 Fixes by Cause
+-------------------
+
+The gap called for no RTL change. The path-table update stays in one cycle
+and the way read keeps its 218 ps of access.
+
+* Path-table update loop. The loop launches from the registers of stage 9,
+  behind a clock gate and two buffer levels, 36 ps after the path macros'
+  write clock. Synthesis and repair at 833 ps map the loop for the shorter
+  cycle, and it closes at +45.5 ps. The late launch is kept: clocking
+  stage 9 earlier would take the same time from the hold of the path macros'
+  write data, whose pins need about 50 ps at every corner, and would add hold
+  buffers on 64 bits of each of six macros for a loop that meets its setup.
+* Clock divider. The path from the divider's register to the early reset of
+  the control domain closes with synthesis and repair at 833 ps.
+* Port registers. At 833 ps the tree's deepest branch over the spine clocked
+  about 250 registers of the request crossbar, the epoch checks and
+  ``bist_top`` 37 to 46 ps after the mean, outside the 41.65 ps window; two of
+  the request crossbar's registers on the partitions' request pins failed
+  sign-off's port skew at 43.7 ps (working layout A of record R17). One BUFx8
+  drove 13 leaf buffers over the spine, 85 ps from its input to theirs. The
+  clock tree stage now gives a buffer whose ungated leaves come more than
+  20 ps after the mean on placement wires a BUFx24, and moves a leaf that is
+  still late up the tree (section 16.5). The latest registers now come
+  34.8 ps after the mean at SS.
+* Sizing and threshold. The repairs reach their margins above the +10 ps
+  setup target (section 16.5) with 1.8% of SLVT cells at the partition
+  and 11.5% at the top, against 0.9% and 10.0% in 3.0.1.
+
+16.5 Margins
+------------
+
+The flow's margins are derived again for 833 ps.
+
+.. table:: Flow margins at 833 ps
+
+   ================================ ========= ========= ===============================================
+   Margin                           3.0.1     3.0.2     Reason
+   ================================ ========= ========= ===============================================
+   setup repair, partition          0 ps      15 ps     +10 ps target, sign-off reads the flow's routed
+                                                        slack within 1 ps, 5 ps for the ECO
+   setup repair, top                45 ps     20 ps     +10 ps target, 10 ps for the ECO's buffers
+   ECO setup, partition, top        60, 45 ps 15, 20 ps as the repair
+   hold repair (global route, ECO)  4, 10 ps  4, 10 ps  independent of the period
+   port register advance            15, 20 ps 15, 20 ps inside 41.65 ps with 21.65 ps to spare
+   early gated tree limit           30 ps     30 ps     11.65 ps of the window left for the wires
+   late leaf limit (new)            none      20 ps     routing added 10 to 13 ps to the spine's
+                                                        leaves, which leaves 8 ps of the window
+   first stage, ahead of the mean   30 ps     30 ps     11.65 ps of the window left at SS
+   ================================ ========= ========= ===============================================
+
+The first stage's offset comes from hold and not from the period (section
+15.3). At 833 ps it is aimed at 30 ps ahead of the mean at SS, 11.65 ps inside
+the window. On the final layout it lies 29.6 to 34.8 ps ahead at SS and
+13.8 to 18.0 ps at FF, and the ``txp_in_`` flat hold bar of +10 ps holds at both
+periods (section 16.8).
+
+The ECO's hold repair pads only the ends that miss its margin. Without that
+option the router's repair also padded ends that met it, to keep something in
+hand: on the first 833 ps layout it added 1,042 buffers, every one on an end
+13 ps or more over the 10 ps margin.
+
+16.6 Drop and Grid
+------------------
+
+At the 1.2 GHz peak, 400.1 mW, the 3.0.1 layout reads 2.013% on VSS, over
+the top's 2.0% share, and 1.979% on VDD. Both worst nodes lie at the east end
+of the rows beside the north epoch macros, at (155.0, 162.3) and
+(154.9, 163.6) um, among the second stage's registers and the port buffers of
+``txp_out_``. The drop map is even along the spine's straps and peaks only
+there, so the cause is the current of the cells in those rows and not the
+grid. The 3.0.2 layout, closed at 833 ps, puts fewer cells there: a 20 um
+square about the node holds 730 cells against 808, with 56 hold buffers
+against 88 and 164 of the second stage's registers against 179, though more
+of them are SLVT (264 against 88). At the same peak,
+400.0 mW, its worst rail reads 1.778% on VSS at (154.4, 162.3) um and 1.718%
+on VDD at the pins of ``u_bank0``, within the 1.9% aim.
+
+.. table:: Worst drop of the top at the 1.2 GHz peak
+
+   ================================ ========== ========== ======= ================================
+   Layout                           VDD        VSS        Power   Worst VSS node
+   ================================ ========== ========== ======= ================================
+   3.0.1 (record R16)               1.979%     2.013%     400.1   (155.0, 162.3) um, output buffer
+   3.0.2 (record R17, clean run)    1.718%     1.778%     400.0   (154.4, 162.3) um, output buffer
+   ================================ ========== ========== ======= ================================
+
+The grid is as sized in release 2.0. M8 and M9 are at full width, and denser
+straps or more via stacks on the spine's lower layers, where the crossbars
+and the pass-through bus need the tracks, were not tried, since the layout
+met the aim without them. At 1.1 GHz the same layout reads 1.717% (VDD) and
+1.643% (VSS). The partition reads 0.299% of its 0.4% share at the 1.2 GHz
+peak and 0.275% at 1.1 GHz.
+
+16.7 Hold Buffers by Group
+--------------------------
+
+The top's hold buffers are counted as in section 15.6, on the final layout
+of each release.
+
+.. table:: Hold buffers of the top by path group
+
+   ================== ========= ========= ========= ============
+   Group              2.0       3.0.1     3.0.2     3.0.2 over 2.0
+   ================== ========= ========= ========= ============
+   ``txp_in_``        698       37        284       -59%
+   ``hdr*_``          1,063     631       716       -33%
+   other inputs       4         38        13        +9 buffers
+   scan paths         1,557     1,589     955       -39%
+   internal paths     884       1,301     683       -23%
+   all                4,206     3,596     2,651     -37%
+   ================== ========= ========= ========= ============
+
+The internal paths' buffers of 3.0.1 were traced on the first 833 ps layout,
+which had 956 of them.
+
+* Partition responses into ``response_xbar`` (415). The partitions' clock
+  pins sit near the tree's root, and the crossbar's registers come up to
+  20 ps after the mean at FF. Most ends met the 4 ps margin of the global
+  route's repair before it padded them, and the final paths kept at least
+  55.8 ps. Without the buffers about 17 of the 136 ends would miss hold.
+* Partition ready and BIST outputs into ``bist_top`` (65), and paths between
+  ``control`` and the ``clk`` units (100). These are same-edge paths. The
+  ``ctl_clk`` tree starts after the divider and the select cell, about 25 ps
+  after ``clk``'s mean at FF, which helps hold on them, and none or almost
+  none of these buffers were needed.
+* ``cfg_wdata`` into ``control`` (36). The input's minimum delay counts from
+  the ``ctl_clk`` reference register, whose early arrival is set against the
+  capture register's late arrival with no credit for their shared tree, so a
+  path needs about 49 ps at FF. The global route's repair padded them to its
+  margin, and the final paths keep 23 to 46 ps. The flow's reference is
+  sign-off's within 0.5 ps.
+
+In each case the cause is the same: the router's hold repair pads ends that
+already meet its margin. The ECO's repair now pads only ends that miss
+(section 16.5). The first 833 ps layout (working layout A of record R17) had
+3,576 hold buffers, and the released layout, with that option and the
+late-leaf rule, has 2,651. The global route's repair keeps its behaviour,
+because it also turns the pass-through inputs' port buffers into delay cells,
+and without it the ECO's pass-through rule took 346 buffers in place of 77.
+The first stage's paths into the second took none on the 833 ps layouts.
+
+Two groups grew over 3.0.1. The ECO pads each pass-through input to the flat
+bar plus the difference between the top's mean clock arrival and the flat
+design's, and that difference is 20.3 ps at SS and 5.7 ps at FF on the 3.0.2
+layout, against 9.2 ps and 2.7 ps in 3.0.1, so these inputs took 284
+buffers (1.49 cells a path, 3.0.1: 1.07). The header inputs took 716 against 631 in
+the global route's repair, which still pads ends over its margin.
+
+16.8 Results
+------------
+
+The clean-checkout sign-off of record R17 (commit 81df897, and ``fqr_top``
+again at ecd2440 on the same layouts) gives the figures below at both grades,
+beside those of release 3.0.1 (record R16) at 1.1 GHz.
+
+.. table:: Figures of releases 3.0.1 and 3.0.2
+
+   ============================== ================ ================ ================
+   Figure                         3.0.1, 1.1 GHz   3.0.2, 1.1 GHz   3.0.2, 1.2 GHz
+   ============================== ================ ================ ================
+   Setup, worst, SS, partition    +73.2 ps         +105.6 ps        +45.5 ps
+   Hold, worst, FF, partition     +17.0 ps         +10.6 ps         +10.6 ps
+   Setup, worst, SS, top          +63.0 ps         +56.7 ps         +22.5 ps
+   Hold, worst, FF, top, func     +10.2 ps         +10.0 ps         +10.0 ps
+   Hold, worst, FF, top, shift    +11.4 ps         +10.0 ps         +10.0 ps
+   ``txp_out_`` setup, SS         +100.1 ps        +115.6 ps        +81.4 ps
+   ``txp_in_`` flat, func, FF/SS  +13.6/+27.1 ps   +14.5/+16.0 ps   +14.5/+16.0 ps
+   ``txp_in_`` flat, shift, FF/SS +14.3/+27.1 ps   +14.6/+16.3 ps   +14.6/+16.3 ps
+   ``txp_in_`` cells a path       1.07             1.49             1.49
+   Port registers from the mean   28.3 ps          34.8 ps          34.8 ps
+   Hold buffers, top              3,596            2,651            2,651
+   Drop, worst rail, partition    0.313%           0.275%           0.299%
+   Drop, worst rail, top          1.844%           1.629%           1.778%
+   Power at peak, partition       81.2 mW          81.2 mW          88.5 mW
+   Power at peak, top             366.6 mW         366.5 mW         400.0 mW
+   SLVT share, partition, top     0.9%, 10.0%      1.8%, 11.5%      1.8%, 11.5%
+   Synthesized cells, top         16,589           16,610           16,610
+   Placed cell area, partition    1,212.1 um2      1,192.2 um2      1,192.2 um2
+   Placed cell area, top          3,286.7 um2      3,229.3 um2      3,229.3 um2
+   Wire length, partition         88,862 um        89,927 um        89,927 um
+   Wire length, top               372,050 um       376,304 um       376,304 um
+   Lookup rate, workload          2,200.2 M/s      2,200.2 M/s      2,401.0 M/s
+   ============================== ================ ================ ================
+
+Against the targets of release 3.0.2, at 833 ps the partition has +45.5 ps
+and the top +22.5 ps of setup (at least +10), and both hold at least
++10.0 ps in both modes (at least +8). The placed cell areas, 1,192.2 um2 and
+3,229.3 um2, lie under 3.0.1's, and so under the 1,333 and 3,615 um2 that
+allowed 10% more: the repairs at 833 ps cost area that the ECO's fewer hold
+buffers gave back. The workload runs at 2,401.0 M lookups/s at 833 ps with
+15 cycles of latency, and the top's worst path at both grades is
+``txp_in_valid`` into the enable of the seventh first-stage gate.

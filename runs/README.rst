@@ -95,6 +95,15 @@ Hold is the worst of the slow and fast corners.
    R16    0bcca93   fqr_top    release      +63.0      n/a        +10.2     0          0        69,051 die
    R16    c76b908   fqr_bank   release      +73.2      n/a        +17.0     0          0        12,765 die
    R16    c76b908   fqr_top    release      +63.0      n/a        +10.2     0          0        69,051 die
+   R17    4f615b3   fqr_bank   sign-off 833 -2.8       n/a        +17.0     0          0        12,765 die
+   R17    4f615b3   fqr_top    sign-off 833 -1.4       n/a        +10.2     0          0        69,051 die
+   R17    07bddeb   fqr_bank   sign-off 833 +45.3      n/a        +17.7     0          0        1,213 cells
+   R17    07bddeb   fqr_top    sign-off 833 +21.1      n/a        +10.6     0          0        69,051 die
+   R17    21dcf14   fqr_top    sign-off 833 +22.5      n/a        +10.0     0          0        69,051 die
+   R17    81df897   fqr_bank   sign-off 909 +105.6     n/a        +10.6     0          0        12,765 die
+   R17    81df897   fqr_bank   sign-off 833 +45.5      n/a        +10.6     0          0        12,765 die
+   R17    ecd2440   fqr_top    sign-off 909 +56.7      n/a        +10.0     0          0        69,051 die
+   R17    81df897   fqr_top    sign-off 833 +22.5      n/a        +10.0     0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -148,3 +157,13 @@ request gate, which the release leaves out. The sign-off rows are the whole
 runs of ``make signoff`` from a clean checkout of 565e4c0, and the release
 rows the runs with ``--release`` on the same layouts, first at 0bcca93 and
 then at c76b908, the release, after the fix of the flat timing script.
+
+The first R17 rows are the 3.0.1 layouts of R16 timed at 833 ps by the
+sign-off command with the constraints of both grades (``--only timing``),
+before any change. The working rows are sign-off timing runs of the first
+layout closed at 833 ps (07bddeb), whose top failed port skew, and of the
+layout with the late-leaf rule (21dcf14); the partition's area there is its
+placed cell area. The sign-off rows of 81df897 are the whole runs of ``make
+signoff`` from a clean checkout at both grades, and the top's 1.1 GHz row is
+its run again at ecd2440 on the same layouts, with the partition's power of
+its own grade. In R17 the stage column gives the period of the run in ps.

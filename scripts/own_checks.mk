@@ -214,7 +214,7 @@ register-paths: $(call inputs,$(TOP_NETLIST) $(TOP_SPEF_SS)) $(VIEW_LIBS) script
 # For the records, no verdict: the flow's reading of each pass-through and header
 # input's hold beside sign-off's on the final top, one session a corner, and the
 # top's hold buffers by path group.
-.PHONY: port-reference hold-buffers
+.PHONY: port-reference hold-buffers path-groups
 port-reference: $(TOP)/final.odb $(TOP_SPEF_SS) $(VIEW_LIBS) scripts/port_reference.tcl scripts/port_reference_table.py
 	@mkdir -p $(VERIFY)/timing
 	@run() { DESIGN=fqr_top RESULTS=$(TOP) PARTITION_VIEWS="$(PARTITION)" DATABASE=$(TOP)/final.odb \
@@ -227,3 +227,13 @@ port-reference: $(TOP)/final.odb $(TOP_SPEF_SS) $(VIEW_LIBS) scripts/port_refere
 
 hold-buffers: $(TOP)/final.odb scripts/hold_buffers.tcl
 	@set -o pipefail; DATABASE=$(TOP)/final.odb $(TIMING) scripts/hold_buffers.tcl 2>&1 | sed -n '/^hold buffers of/,$$p'
+
+# Worst slack and failing ends by path group of the last sign-off run of each
+# configuration. A configuration without a timing folder fails.
+path-groups: scripts/path_groups.py
+	@mkdir -p $(VERIFY)/timing
+	@for config in fqr_bank fqr_bank_1200 fqr_top fqr_top_1200; do \
+	    level=$${config%_1200}; \
+	    python3 -B scripts/path_groups.py --level $$level --title "$$config" \
+	        --output $(VERIFY)/timing/path_groups_$$config.tsv $(BUILD)/signoff/$$config/timing || exit 1; \
+	done
