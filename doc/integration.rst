@@ -397,9 +397,10 @@ accept either outcome.
 12 Status
 =========
 
-Release 3.0.2 is released in record R17: both levels laid out again, every
-layer, with the function of release 3.0, closed at 833 ps and signed off
-at 1.1 GHz and at 1.2 GHz on the same GDS, netlists and views. It replaces the 3.0.1 hand-off, which is withdrawn for silicon as 3.0 was, so
+Release 3.0.2 is released in record R17, at commit d4ba435: both levels laid
+out again, every layer, with the function of release 3.0, closed at 833 ps and
+signed off at 1.1 GHz and at 1.2 GHz on the same GDS, netlists and views. It
+replaces the 3.0.1 hand-off, which is withdrawn for silicon as 3.0 was, so
 that one base 3 goes to silicon: 3.0, 3.0.1 and 3.0.2 all read ``REVISION`` =
 0x0300 (base 3, metal revision 0), and the first metal-only change of 3.0.2
 will be release 3.1, reading 0x0301. Release 3.0.1 stays buildable at commit
@@ -415,9 +416,9 @@ the mean clock arrival at the registers at SS, inside the 41.65 ps that
 sign-off allows at ports at 833 ps, which the chip need not know beyond the
 budgets of section 8.
 
-Release 3.0.1 was released in record R16, at commit c76b908.
-Release 3.0 was released in record R15, 2.1 in record R14, 2.0 in records
-R12 and R13, 1.1 in records R10 and R11, and 1.0 in records R08 and R09. The
-sizes, budgets and power figures that these notes refer to are those of the
-Design Specification, which gives the measured figures with the run that made
-each, and the run table of the project holds every run's figures.
+Release 3.0.1 was released in record R16, at commit c76b908, release 3.0 in
+record R15, 2.1 in record R14, 2.0 in records R12 and R13, 1.1 in records R10
+and R11, and 1.0 in records R08 and R09. The sizes, budgets and power figures
+that these notes refer to are those of the Design Specification, which gives
+the measured figures with the run that made each, and the run table of the
+project holds every run's figures.

@@ -2658,10 +2658,10 @@ Only two groups failed. The partition's path-table update loop missed by
 2.8 ps on seven write-data inputs of the path macros, and the top's clock
 divider by 1.4 ps on one path. The top also failed ``min_period`` on the
 partitions' clock pins by 3.6 ps, the partition's own update loop as its view
-carries it. The control port and the internal ``ctl_clk`` paths lost 84 and
-76.0 ps, from +431.1 ps and +210.7 ps on the same layouts at 1.1 GHz, and
-kept +347.4 ps and +134.7 ps. Hold does not depend on the period and stood as in
-3.0.1.
+carries it. The control port and the internal ``ctl_clk`` paths lost 83.7
+and 76.0 ps, from +431.1 ps and +210.7 ps on the same layouts at 1.1 GHz,
+and kept +347.4 ps and +134.7 ps. Hold does not depend on the period and
+stood as in 3.0.1.
 
 16.4 Fixes by Cause
 -------------------
@@ -2716,9 +2716,9 @@ The flow's margins are derived again for 833 ps.
 
 The first stage's offset comes from hold and not from the period (section
 15.3). At 833 ps it is aimed at 30 ps ahead of the mean at SS, 11.65 ps inside
-the window. On the final layout it lies 29.6 to 34.8 ps ahead at SS and
-13.8 to 18.0 ps at FF, and the ``txp_in_`` flat hold bar of +10 ps holds at both
-periods (section 16.8).
+the window. On the final layout it lies 29.6 to 34.8 ps ahead at SS, its
+earliest register 6.85 ps inside the window, and 13.8 to 18.0 ps at FF, and
+the ``txp_in_`` flat hold bar of +10 ps holds at both periods (section 16.8).
 
 The ECO's hold repair pads only the ends that miss its margin. Without that
 option the router's repair also padded ends that met it, to keep something in

@@ -51,6 +51,9 @@ one working folder, each from the commit or change named.
                                    their 1.2 GHz power
    top again             ecd2440   ``fqr_top`` on the clean run's layouts with the partition
                                    run of its own grade named: ``SIGNOFF PASS``, 366.5 mW
+   release runs          d4ba435   ``signoff run --release`` on the four configurations from
+                                   a clean checkout, build/ linked to the clean run's build:
+                                   ``SIGNOFF PASS`` at all four
    ===================== ========= ============================================================
 
 Gap
@@ -216,8 +219,18 @@ both modes at SS and FF at 909 and 833 ps (16 sessions), GDS and spare
 tables, and each file table names the sign-off runs of both grades
 (R17_handoff_readback.txt).
 
+The recorded figures were committed at d4ba435, and ``signoff run
+--release`` passed there for ``fqr_bank`` and ``fqr_bank_1200`` (29 checks
+each) and ``fqr_top`` and ``fqr_top_1200`` (30 each), from a clean checkout
+with build/ linked to the clean run's build (R17_release_excerpts.txt).
+Release 3.0.2 is commit d4ba435.
+
+``make port-reference`` on the final top reads the flow's hold on every
+``txp_in_`` and ``hdr*_`` input 2.1 to 2.2 ps over sign-off's at SS and
+0.5 ps over it at FF. The flow's reference register lies 0.6 ps after the
+mean at SS and 0.2 ps before it at FF.
+
 Not run: a denser lower grid in the spine (the layout met the drop aim
-without it), the port-reference table of the flow against sign-off on the
-3.0.2 layout, and clocking the partition's stage 9 ahead of the path macros.
+without it), and clocking the partition's stage 9 ahead of the path macros.
 The hold repair option was tried in the global route's repair as well, on
 copies of the flow only, and left out (section Hold Buffers).

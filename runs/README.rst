@@ -104,6 +104,10 @@ Hold is the worst of the slow and fast corners.
    R17    81df897   fqr_bank   sign-off 833 +45.5      n/a        +10.6     0          0        12,765 die
    R17    ecd2440   fqr_top    sign-off 909 +56.7      n/a        +10.0     0          0        69,051 die
    R17    81df897   fqr_top    sign-off 833 +22.5      n/a        +10.0     0          0        69,051 die
+   R17    d4ba435   fqr_bank   release 909  +105.6     n/a        +10.6     0          0        12,765 die
+   R17    d4ba435   fqr_bank   release 833  +45.5      n/a        +10.6     0          0        12,765 die
+   R17    d4ba435   fqr_top    release 909  +56.7      n/a        +10.0     0          0        69,051 die
+   R17    d4ba435   fqr_top    release 833  +22.5      n/a        +10.0     0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -166,4 +170,6 @@ layout with the late-leaf rule (21dcf14); the partition's area there is its
 placed cell area. The sign-off rows of 81df897 are the whole runs of ``make
 signoff`` from a clean checkout at both grades, and the top's 1.1 GHz row is
 its run again at ecd2440 on the same layouts, with the partition's power of
-its own grade. In R17 the stage column gives the period of the run in ps.
+its own grade. The release rows are the runs with ``--release`` at d4ba435
+on the same layouts. In R17 the stage column gives the period of the run in
+ps.
