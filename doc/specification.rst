@@ -2687,7 +2687,9 @@ and the way read keeps its 218 ps of access.
   clock tree stage now gives a buffer whose ungated leaves come more than
   20 ps after the mean on placement wires a BUFx24, and moves a leaf that is
   still late up the tree (section 16.5). The latest registers now come
-  34.8 ps after the mean at SS.
+  34.8 ps after the mean at SS. On the released top the rule moved every leaf
+  of the two drivers that it had resized, which are left with no load
+  (0.87 um2); a driver whose leaves all move should be taken out.
 * Sizing and threshold. The repairs reach their margins above the +10 ps
   setup target (section 16.5) with 1.8% of SLVT cells at the partition
   and 11.5% at the top, against 0.9% and 10.0% in 3.0.1.

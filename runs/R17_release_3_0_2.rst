@@ -230,6 +230,13 @@ Release 3.0.2 is commit d4ba435.
 0.5 ps over it at FF. The flow's reference register lies 0.6 ps after the
 mean at SS and 0.2 ps before it at FF.
 
+A reading of the released top after its release runs found that the two
+drivers resized by the late-leaf rule, ``clkbuf_7_0__f_clk`` and
+``clkbuf_7_1__f_clk`` (BUFx24), drive no load, since all 17 of their leaves
+moved up the tree. They pass every check and cost 0.87 um2 and the power of
+two clock buffers that switch with no load; the rule should take out such a
+driver, which is left for the next layout.
+
 Not run: a denser lower grid in the spine (the layout met the drop aim
 without it), and clocking the partition's stage 9 ahead of the path macros.
 The hold repair option was tried in the global route's repair as well, on
