@@ -7,22 +7,23 @@ module clock_divider (
   input      reset,
   output reg divided_clock,
   output reg domain_reset,
+  output reg ready_reset,
   output reg domain_reset_early,
   output     quiet_edge
 );
 
   reg       stretch;
-  reg [3:0] reset_age;
+  reg [5:0] reset_age;
   wire      hold;
 
-  // The divider keeps running for four clk edges into a reset, so the control
+  // The divider keeps running for six clk edges into a reset, so the control
   // flops, which have only synchronous reset, are cleared by at least one
   // divided edge before the clock stops. The release is not delayed.
   always @(posedge clk) begin
-    reset_age <= {reset_age[2:0], reset};
+    reset_age <= {reset_age[4:0], reset};
   end
 
-  assign hold = reset & reset_age[3];
+  assign hold = reset & reset_age[5];
 
   // divide by two
   always @(posedge clk) begin
@@ -41,14 +42,22 @@ module clock_divider (
   // It changes only at quiet edges, so it never races the control flops, in
   // silicon or in zero-delay simulation. At a divided edge the flops see the same
   // value as they would of a reset that changed at any clk edge.
+  //
+  // The ready registers of the port load one divided edge ahead of a handshake,
+  // so they take the reset one divided edge ahead of the other control flops:
+  // the domain reset asserts at the quiet edge after the ready reset, and both
+  // release together. A ready is then low at every divided edge at which the
+  // control flops take the reset.
   always @(posedge clk) begin
     if (reset) begin
       stretch <= 1'b1;
       if (quiet_edge) begin
-        domain_reset <= 1'b1;
+        ready_reset  <= 1'b1;
+        domain_reset <= ready_reset;
       end
     end else if (divided_clock) begin
       stretch      <= 1'b0;
+      ready_reset  <= stretch;
       domain_reset <= stretch;
     end
   end

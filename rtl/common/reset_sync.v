@@ -2,10 +2,13 @@
 // reset_sync.v : reset synchronizer with retimed assertion
 // ----------------------------------------------------------------------------
 
-module reset_sync (
+module reset_sync #(
+  parameter COPY = 0
+) (
   input  clk,
   input  reset_n,
-  output reset
+  output reset,
+  output reset_copy
 );
 
   reg [1:0] synchronizer;
@@ -27,5 +30,21 @@ module reset_sync (
   end
 
   assign reset = retime[1];
+
+  // With COPY set, a register of its own repeats the second retiming flop, for
+  // loads that must see the reset at the same edge without its buffer tree.
+  generate
+    if (COPY) begin : gen_copy
+      reg copy;
+
+      always @(posedge clk) begin
+        copy <= retime[0];
+      end
+
+      assign reset_copy = copy;
+    end else begin : gen_no_copy
+      assign reset_copy = 1'b0;
+    end
+  endgenerate
 
 endmodule

@@ -7,6 +7,7 @@ module control #(
 ) (
   input         ctl_clk,
   input         ctl_reset,
+  input         ctl_ready_reset,
   input         ctl_reset_early,
 
   input         cfg_awvalid,
@@ -230,7 +231,7 @@ module control #(
 
   // address and data handshake
   always @(posedge ctl_clk) begin
-    if (ctl_reset) begin
+    if (ctl_ready_reset) begin
       write_ready <= 1'b0;
     end else begin
       write_ready <= write_idle & cfg_awvalid & cfg_wvalid;
@@ -435,7 +436,7 @@ module control #(
 
   // address handshake
   always @(posedge ctl_clk) begin
-    if (ctl_reset) begin
+    if (ctl_ready_reset) begin
       read_ready <= 1'b0;
     end else begin
       read_ready <= read_idle & cfg_arvalid;
@@ -474,7 +475,9 @@ module control #(
   // --------------------------------------------------------------------------
 
   // The handshakes and the phase come straight from ctl_clk registers, which the
-  // reset clears before the control clock stops. The starts, the clears and the
+  // reset clears before the control clock stops. The ready registers take the
+  // reset one ctl_clk edge ahead of the others, since they load one edge ahead of
+  // a handshake, so no handshake comes at an edge at which the others reset. The starts, the clears and the
   // port enable write are also gated with the early copy of the reset, a clk register that asserts at the
   // first clk edge, so that a power-up value never reaches a core released earlier
   // and no clear acts after that edge.

@@ -94,24 +94,32 @@ module fqr_top #(
   // --------------------------------------------------------------------------
 
   wire           reset;
+  wire           port_reset;
   wire           control_reset;
   wire           divided_clock;
   wire           domain_reset;
+  wire           ready_reset;
   wire           domain_reset_early;
   wire           quiet_edge;
   wire           ctl_clk;
   reg            bank_reset_n;
 
-  reset_sync u_reset_sync_core (
-    .clk     (clk),
-    .reset_n (rst_n),
-    .reset   (reset)
+  // The copy of the core reset holds every hdrN_ready low from the edge at which
+  // the ingress logic takes the reset.
+  reset_sync #(
+    .COPY (1)
+  ) u_reset_sync_core (
+    .clk        (clk),
+    .reset_n    (rst_n),
+    .reset      (reset),
+    .reset_copy (port_reset)
   );
 
   reset_sync u_reset_sync_control (
-    .clk     (clk),
-    .reset_n (ctl_rst_n),
-    .reset   (control_reset)
+    .clk        (clk),
+    .reset_n    (ctl_rst_n),
+    .reset      (control_reset),
+    .reset_copy ()
   );
 
   clock_divider u_clock_divider (
@@ -119,6 +127,7 @@ module fqr_top #(
     .reset              (control_reset),
     .divided_clock      (divided_clock),
     .domain_reset       (domain_reset),
+    .ready_reset        (ready_reset),
     .domain_reset_early (domain_reset_early),
     .quiet_edge         (quiet_edge)
   );
@@ -180,6 +189,7 @@ module fqr_top #(
   ) u_control (
     .ctl_clk                 (ctl_clk),
     .ctl_reset               (domain_reset),
+    .ctl_ready_reset         (ready_reset),
     .ctl_reset_early         (domain_reset_early),
     .cfg_awvalid             (cfg_awvalid),
     .cfg_awready             (cfg_awready),
@@ -270,6 +280,7 @@ module fqr_top #(
   ingress u_ingress0 (
     .clk           (clk),
     .reset         (reset),
+    .port_reset    (port_reset),
     .scan_en       (scan_en),
     .enable        (port_ingress_enable[0]),
     .hdr_valid     (hdr0_valid),
@@ -290,6 +301,7 @@ module fqr_top #(
   ingress u_ingress1 (
     .clk           (clk),
     .reset         (reset),
+    .port_reset    (port_reset),
     .scan_en       (scan_en),
     .enable        (port_ingress_enable[1]),
     .hdr_valid     (hdr1_valid),
@@ -310,6 +322,7 @@ module fqr_top #(
   ingress u_ingress2 (
     .clk           (clk),
     .reset         (reset),
+    .port_reset    (port_reset),
     .scan_en       (scan_en),
     .enable        (port_ingress_enable[2]),
     .hdr_valid     (hdr2_valid),
@@ -330,6 +343,7 @@ module fqr_top #(
   ingress u_ingress3 (
     .clk           (clk),
     .reset         (reset),
+    .port_reset    (port_reset),
     .scan_en       (scan_en),
     .enable        (port_ingress_enable[3]),
     .hdr_valid     (hdr3_valid),

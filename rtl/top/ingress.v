@@ -5,6 +5,7 @@
 module ingress (
   input         clk,
   input         reset,
+  input         port_reset,
   input         scan_en,
   input         enable,
   input         hdr_valid,
@@ -199,7 +200,11 @@ module ingress (
   // --------------------------------------------------------------------------
 
   // Ready is a register, so it is raised only when the port can still take a
-  // header after the next edge even if the hash stage is not granted.
+  // header after the next edge even if the hash stage is not granted. The
+  // register loads one edge ahead of a handshake and takes the reset with the
+  // logic behind it, so the output is also held low by port_reset, a copy of the
+  // reset that rises at the same edge: no header is taken at an edge at which
+  // the header register and the FIFO take the reset.
   wire [2:0]  occupancy;
   wire [2:0]  occupancy_next;
 
@@ -214,7 +219,7 @@ module ingress (
     end
   end
 
-  assign hdr_ready = ready;
+  assign hdr_ready = ready & ~port_reset;
   assign empty     = ~header_valid & ~head_valid & (entry_count == 2'd0) & ~stage_valid;
 
 endmodule
