@@ -181,9 +181,11 @@ module control #(
   assign write_context         = write_accept & (write_address == ADDRESS_CMD_CTX);
   assign write_psn             = write_accept & (write_address == ADDRESS_CMD_PSN);
 
-  // commands need a ready core
+  // A command needs a ready core and no BIST draining or running. The control port
+  // refuses it otherwise, so that it changes no register.
   assign write_operation_valid = cfg_wdata[0] ^ cfg_wdata[1];
-  assign write_command         = write_accept & (write_address == ADDRESS_CMD_OP) & write_operation_valid & core_ready;
+  assign write_command         = write_accept & (write_address == ADDRESS_CMD_OP) & write_operation_valid & core_ready &
+                                 ~bist_busy;
   assign write_migrate         = write_accept & (write_address == ADDRESS_MIGRATE) & core_ready;
   assign write_bist            = write_accept & (write_address == ADDRESS_BIST_CTRL) & core_ready & ~bist_busy;
 
