@@ -10,6 +10,8 @@ import sys
 import netlist
 
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(R|L|SL)$")
+STORAGE   = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
+CLEARED   = re.compile(r"^DFFASRHQN\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER    = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER  = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
 
@@ -112,6 +114,15 @@ class Level:
         return sorted(item.name for item in self.module.instances
                       if SCAN_FLOP.match(item.cell) and item.name not in self.linked)
 
+    def plain(self):
+        """Flops and latches of the module that are not scan flops, by kind."""
+        kept = []
+        cleared = []
+        for item in self.module.instances:
+            if STORAGE.match(item.cell) and not SCAN_FLOP.match(item.cell):
+                (cleared if CLEARED.match(item.cell) else kept).append(f"{item.name} ({item.cell})")
+        return sorted(kept), sorted(cleared)
+
 
 def describe(stop):
     kind, target, _ = stop
@@ -148,14 +159,21 @@ def main():
         chains = [level.trace(index) for index in range(count)]
 
         # Spare registers have every input tied and stay outside the chains, to be
-        # wired into the function by a metal change. Any other flop left out fails.
+        # wired into the function by a metal change. The kit's scan flop has no
+        # asynchronous clear, so the flops that have one stay plain. Any other flop
+        # or latch that is not a scan flop in a chain fails.
         spares = {}
+        cleared = {}
         for name in sorted(name for name in levels if name == arguments.top or levels[name].linked):
             unlinked = levels[name].unlinked()
             outside = [flop for flop in unlinked if not flop.startswith("spare_")]
             if outside:
                 raise ChainError(f"{name}: {len(outside)} scan flops outside every chain, "
                                  f"{', '.join(outside[:5])}")
+            kept, cleared[name] = levels[name].plain()
+            if kept:
+                raise ChainError(f"{name}: {len(kept)} flops or latches that are not scan flops, "
+                                 f"{', '.join(kept[:5])}")
             spares[name] = len(unlinked)
     except (netlist.NetlistError, ChainError, OSError) as error:
         print(f"SCAN CHAINS FAIL: {error}")
@@ -167,8 +185,11 @@ def main():
             print(f"chain {index:2d}: {flops:5d} flops, {inversions:5d} inversions")
     for name, number in spares.items():
         print(f"{name}: {number} spare registers excluded from the chains, inputs tied")
+        for flop in cleared[name]:
+            print(f"{name}: kept plain, asynchronous clear: {flop}")
     print(f"SCAN CHAINS PASS: {arguments.top}, {count} chains, {sum(f for f, _ in chains)} flops, "
-          f"spare registers excluded: {', '.join(f'{n} {name}' for name, n in spares.items())}")
+          f"spare registers excluded: {', '.join(f'{n} {name}' for name, n in spares.items())}, "
+          f"asynchronous-clear flops kept plain: {', '.join(f'{len(c)} {name}' for name, c in cleared.items())}")
     return 0
 
 
