@@ -14,14 +14,16 @@ set block [ord::get_db_block]
 
 # ------------------------------------------------------------------ routed parasitics
 load_parasitics [list read_corner_spef $results/routed.spef]
+read_test_modes
+read_corner_spef $results/routed.spef
 log_reference eco
 timing_summary $results/eco_before_timing.txt "routed, extracted parasitics, before the ECO"
 
 # ------------------------------------------------------------------ setup and hold repair
-# Setup and then hold are repaired in the functional mode on the extracted wires,
-# which also mends the shift mode's misses at the same ports. Routing took up to
-# 21 ps from output paths that carry hold buffers for the shift mode (run R07), so
-# setup comes first. Cells that the repair adds or moves lose the wires of their
+# Setup and then hold are repaired on the extracted wires, hold in the test modes
+# too, whose scan and capture paths the functional mode leaves untimed. Routing
+# took up to 21 ps from output paths that carry hold buffers for the shift mode
+# (run R07), so setup comes first. Cells that the repair adds or moves lose the wires of their
 # nets, and only those nets are routed again.
 set places [dict create]
 foreach inst [$block getInsts] {

@@ -471,16 +471,24 @@ proc load_parasitics {parasitics} {
     {*}$parasitics
 }
 
-# The shift mode at both corners, beside the functional scenes, so that hold repair
-# also pads the scan paths, which the functional mode's case analysis turns off.
-proc read_shift_mode {} {
-    global design timing_corners
-    read_sdc -mode shift constraints/${design}_shift.sdc
-    foreach corner $timing_corners {
-        define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+# The test modes at both corners, beside the functional scenes, so that hold repair
+# also pads the scan paths, which the functional mode's case analysis turns off, and
+# the capture paths between the control domain and clk, which test mode clocks
+# alike. The partition has one clock, so its capture hold is its functional hold and
+# it has no capture constraints.
+set test_modes(fqr_bank) {shift}
+set test_modes(fqr_top)  {shift capture}
+
+proc read_test_modes {} {
+    global design timing_corners test_modes
+    foreach mode $test_modes($design) {
+        read_sdc -mode $mode constraints/${design}_$mode.sdc
+        foreach corner $timing_corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+        }
+        set_mode $mode
+        set_propagated_clock [all_clocks]
     }
-    set_mode shift
-    set_propagated_clock [all_clocks]
     set_mode func
 }
 

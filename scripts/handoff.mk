@@ -13,7 +13,10 @@ TOP_VIEW_LIBS := $(TOP_FINAL)/fqr_top_SS.lib $(TOP_FINAL)/fqr_top_TT.lib $(TOP_F
 GRADES        := 1100 1200
 PERIOD_1100   := 909
 PERIOD_1200   := 833
-GRADE_SDC     := $(foreach mode,func shift,$(foreach grade,$(GRADES),_$(mode)_$(grade).sdc))
+# The partition has one clock, so it has no capture mode of its own.
+MODES_fqr_bank := func shift
+MODES_fqr_top  := func shift capture
+grade_sdc      = $(foreach mode,$(MODES_$(1)),$(foreach grade,$(GRADES),_$(mode)_$(grade).sdc))
 
 # constraints of one level, mode and grade: design, views folder, mode, grade
 define handoff_sdc
@@ -34,20 +37,23 @@ $(TOP_FINAL)/fqr_top.lef $(TOP_VIEW_LIBS) &: $(TOP_FINAL)/views.stamp
 $(VIEWS)/handoff.stamp: $(BANK)/final.odb $(VIEWS)/fqr_bank.spef flow/handoff.tcl $(SETTINGS) \
                         constraints/fqr_bank_func.sdc constraints/fqr_bank_shift.sdc FORCE
 	$(stamp)
-$(addprefix $(VIEWS)/fqr_bank,$(GRADE_SDC)) $(VIEWS)/fqr_bank_physical.v &: $(VIEWS)/handoff.stamp
+$(addprefix $(VIEWS)/fqr_bank,$(call grade_sdc,fqr_bank)) $(VIEWS)/fqr_bank_physical.v &: $(VIEWS)/handoff.stamp
 	$(call handoff_sdc,fqr_bank,$(VIEWS),func,1100)
 	$(call handoff_sdc,fqr_bank,$(VIEWS),func,1200)
 	$(call handoff_sdc,fqr_bank,$(VIEWS),shift,1100)
 	$(call handoff_sdc,fqr_bank,$(VIEWS),shift,1200)
 
 $(TOP_FINAL)/handoff.stamp: $(TOP)/final.odb $(TOP_FINAL)/fqr_top.spef $(VIEW_LIBS) flow/handoff.tcl $(SETTINGS) \
-                            constraints/fqr_top_func.sdc constraints/fqr_top_shift.sdc FORCE
+                            constraints/fqr_top_func.sdc constraints/fqr_top_shift.sdc \
+                            constraints/fqr_top_capture.sdc FORCE
 	$(stamp)
-$(addprefix $(TOP_FINAL)/fqr_top,$(GRADE_SDC)) $(TOP_FINAL)/fqr_top_physical.v &: $(TOP_FINAL)/handoff.stamp
+$(addprefix $(TOP_FINAL)/fqr_top,$(call grade_sdc,fqr_top)) $(TOP_FINAL)/fqr_top_physical.v &: $(TOP_FINAL)/handoff.stamp
 	$(call handoff_sdc,fqr_top,$(TOP_FINAL),func,1100)
 	$(call handoff_sdc,fqr_top,$(TOP_FINAL),func,1200)
 	$(call handoff_sdc,fqr_top,$(TOP_FINAL),shift,1100)
 	$(call handoff_sdc,fqr_top,$(TOP_FINAL),shift,1200)
+	$(call handoff_sdc,fqr_top,$(TOP_FINAL),capture,1100)
+	$(call handoff_sdc,fqr_top,$(TOP_FINAL),capture,1200)
 
 # ------------------------------------------------------------------ spare tables
 # Instance, master and location of every spare cell, read from the final DEF.
@@ -64,7 +70,7 @@ $(TOP_FINAL)/fqr_top.v: $(TOP_FINAL)/fqr_top.spef ;
 # ------------------------------------------------------------------ hand-off folders
 # Both folders hold the same views by name, each from its level's final folder.
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v _physical.v .spef \
-                    $(GRADE_SDC) _spares.tsv)
+                    $(call grade_sdc,$(1)) _spares.tsv)
 
 $(HANDOFF)/fqr_bank/%: $(VIEWS)/%
 	@mkdir -p $(@D)
@@ -115,10 +121,12 @@ handoff-link:
 handoff-timing:
 	@mkdir -p $(HANDOFF_CHECK)
 	@for level in fqr_bank fqr_top; do \
-	    for run in $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,SS FF,$(mode)-$(corner)-$(grade)-$(PERIOD_$(grade))))); do \
-	        mode=$$(echo $$run | cut -d- -f1); corner=$$(echo $$run | cut -d- -f2); \
-	        grade=$$(echo $$run | cut -d- -f3); period=$$(echo $$run | cut -d- -f4); \
-	        reports=$(HANDOFF_CHECK)/$$level; log=$$reports/$$run.log; \
+	    modes="$(MODES_fqr_bank)"; [ $$level = fqr_top ] && modes="$(MODES_fqr_top)"; \
+	    for run in $(foreach grade,$(GRADES),$(foreach corner,SS FF,MODE-$(corner)-$(grade)-$(PERIOD_$(grade)))); do \
+	      for mode in $$modes; do \
+	        job=$${run/MODE/$$mode}; corner=$$(echo $$job | cut -d- -f2); \
+	        grade=$$(echo $$job | cut -d- -f3); period=$$(echo $$job | cut -d- -f4); \
+	        reports=$(HANDOFF_CHECK)/$$level; log=$$reports/$$job.log; \
 	        mkdir -p $$reports; rm -f $$reports/flat_timing_$${mode}_$${corner}_$$period.txt; \
 	        DESIGN=$$level MODE=$$mode CORNER=$$corner CLK_PERIOD_PS=$$period REPORTS=$$reports CLOCKS=propagated \
 	            SDC=$(HANDOFF)/$$level/$${level}_$${mode}_$$grade.sdc \
@@ -129,6 +137,7 @@ handoff-timing:
 	        status=$$?; [ -f $$reports/flat_timing_$${mode}_$${corner}_$$period.txt ] && \
 	            sed '/^worst paths/,$$d' $$reports/flat_timing_$${mode}_$${corner}_$$period.txt; \
 	        (exit $$status); $(call judge,FLAT TIMING,$$log,$(HANDOFF)/$$level); \
+	      done; \
 	    done; \
 	done
 

@@ -37,6 +37,11 @@ FILES = {
                         "make handoff, flow/handoff.tcl"),
     "_shift_1200.sdc": ("constraints of mode shift with the reset bound of 1.2 GHz, likewise",
                         "make handoff, flow/handoff.tcl"),
+    "_capture_1100.sdc": ("constraints of mode capture with the reset bound of 1.1 GHz, from "
+                          "constraints/{level}_capture.sdc, likewise",
+                          "make handoff, flow/handoff.tcl"),
+    "_capture_1200.sdc": ("constraints of mode capture with the reset bound of 1.2 GHz, likewise",
+                          "make handoff, flow/handoff.tcl"),
     "_spares.tsv": ("spare cells for metal-only changes: instance, master, cluster, lower-left corner in um "
                     "and DEF orientation, from the final DEF",
                     "make handoff, scripts/spare_table.py"),
@@ -50,6 +55,7 @@ LEVELS = {
         "lef_maker": "make views-bank, flow/abstract.tcl",
         "lib_maker": "make views-bank, flow/abstract.tcl",
         "spef_blocks": "",
+        "modes": ("func", "shift"),
     },
     "fqr_top": {
         "blocks": ", macros and the four fqr_bank merged",
@@ -58,6 +64,7 @@ LEVELS = {
         "lef_maker": "make handoff, flow/views_top.tcl",
         "lib_maker": "make handoff, flow/views_top.tcl, with the fqr_bank views loaded",
         "spef_blocks": "; the fqr_bank instances take fqr_bank.spef",
+        "modes": ("func", "shift", "capture"),
     },
 }
 
@@ -132,6 +139,8 @@ for name in arguments.report:
 # ------------------------------------------------------------------ files
 rows = []
 for suffix, (content, maker) in FILES.items():
+    if suffix.endswith(".sdc") and suffix.split("_")[1] not in facts["modes"]:
+        continue
     name = level + suffix
     path = os.path.join(arguments.folder, name)
     if not os.path.exists(path):

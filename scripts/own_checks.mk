@@ -7,7 +7,7 @@ SEED          ?= 1
 SLVT_LIMIT    := 32
 
 .PHONY: own-checks scan-shift scan-shift-bank scan-shift-top four-state four-state-rtl \
-        four-state-netlist netlist-bist flat-timing flat-timing-func flat-timing-shift \
+        four-state-netlist netlist-bist flat-timing flat-timing-func flat-timing-shift flat-timing-capture \
         vt-share placed-views spare-report metal-revision
 
 # The floorplan check of continuous integration reads the placed databases of the
@@ -144,15 +144,16 @@ netlist-bist: $(GATE_MODELS) $(call inputs,$(NETLISTS)) tb/fqr_model.sv tb/fqr_t
 # One session a mode, corner and speed grade, as at sign-off. The grade is given
 # by its core period in ps.
 PERIODS     := 909 833
-FLAT_TIMING := $(foreach period,$(PERIODS),$(foreach mode,func shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)-$(period))))
+FLAT_TIMING := $(foreach period,$(PERIODS),$(foreach mode,func shift capture,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)-$(period))))
 .PHONY: $(FLAT_TIMING)
 
 flat-timing: $(FLAT_TIMING)
 flat-timing-func: $(filter flat-timing-func-%,$(FLAT_TIMING))
 flat-timing-shift: $(filter flat-timing-shift-%,$(FLAT_TIMING))
+flat-timing-capture: $(filter flat-timing-capture-%,$(FLAT_TIMING))
 
 $(FLAT_TIMING): flat-timing-%: $(call inputs,$(NETLISTS) $(PARASITICS)) scripts/flat_timing.tcl \
-                               constraints/fqr_top_func.sdc constraints/fqr_top_shift.sdc
+                               constraints/fqr_top_func.sdc constraints/fqr_top_shift.sdc constraints/fqr_top_capture.sdc
 	@mkdir -p $(VERIFY)/timing
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); period=$(word 3,$(subst -, ,$*)); \
 	rm -f $(VERIFY)/timing/flat_timing_$(subst -,_,$*).txt; \

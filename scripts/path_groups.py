@@ -105,9 +105,13 @@ def main():
     parser.add_argument("timing", help="sign-off timing folder, holding MODE/CORNER/sta.tsv")
     args = parser.parse_args()
 
+    # In capture test mode clocks the control domain with clk itself, so its
+    # registers keep the clock that the functional run gives them.
     root = Path(args.timing)
-    runs = [(mode, corner) for mode in ("func", "shift") for corner in ("SS", "FF")]
+    modes = ("func", "shift", "capture") if args.level == "fqr_top" else ("func", "shift")
+    runs = [(mode, corner) for mode in modes for corner in ("SS", "FF")]
     table = {}
+    functional = {}
     for mode, corner in runs:
         path = root / mode / corner / "sta.tsv"
         if not path.is_file():
@@ -115,6 +119,10 @@ def main():
         slacks, clocks = read_run(path)
         if not slacks:
             sys.exit(f"path_groups: no slack in {path}")
+        if mode == "func":
+            functional[corner] = clocks
+        elif mode == "capture":
+            clocks = functional[corner]
         for side, check, slack, end, start in slacks:
             group = "scan shift" if mode == "shift" and not end.startswith(("cfg", "res", "hdr", "txp")) \
                 and "/" in end and "/" in start else classify(args.level, end, start, clocks)

@@ -37,7 +37,10 @@ def main():
     for entry in arguments.runs:
         level, folder = entry.split("=", 1)
         run = folder.rstrip("/").split("/")[-1]
-        for kind, mode, corner in (("setup", "func", "SS"), ("hold", "func", "FF"), ("hold", "shift", "FF")):
+        checks = [("setup", "func", "SS"), ("hold", "func", "FF"), ("hold", "shift", "FF")]
+        if level.startswith("fqr_top"):
+            checks.append(("hold", "capture", "FF"))
+        for kind, mode, corner in checks:
             lines.append(f"---- {level}, worst {kind}, mode {mode}, corner {corner} (sign-off run {run})")
             lines.append("")
             lines.append(worst_path(f"{folder}/timing/{mode}/{corner}/{kind}.rpt"))

@@ -24,3 +24,8 @@ vars = { CLK_PERIOD_PS = "833" }
 name = "shift"
 sdc  = ["constraints/fqr_top_shift.sdc"]
 vars = { CLK_PERIOD_PS = "833" }
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/fqr_top_capture.sdc"]
+vars = { CLK_PERIOD_PS = "833" }
