@@ -125,7 +125,7 @@ Scan test follows the sequence below.
 2. Set ``test_mode`` = 1 and ``scan_en`` = 1, and run ``clk`` at no more than
    100 MHz. ``ctl_clk`` is then ``clk`` itself.
 3. Shift the 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Each
-   chain is a top segment followed by one partition chain (Design
+   chain is one partition chain followed by a top segment (Design
    Specification, section 7.1).
 4. Capture with ``scan_en`` = 0 while ``test_mode`` stays 1.
 5. To leave test, set ``test_mode`` = 0 and ``scan_en`` = 0, apply and release

@@ -443,9 +443,9 @@ which it is sampled high again (section 2.2).
   edge *c* + 2 when *c* >= *A* + 1, and a header accepted there may be lost
   as section 2.2 allows. From edge *c* + 3 every ``hdrN_ready`` is low, and
   all four rise together when initialization ends.
-* The first access after release, at the first ``ctl_clk`` edge at or after
-  edge *k*, finds the core initializing. A read returns 0xF, and a write
-  completes with SLVERR and has no effect. The register holds 0xF until it
+* The first access at or after edge *k*, and at edge *c* + 3 or later, finds
+  the core initializing. A read returns 0xF, and a write completes with
+  SLVERR and has no effect. The register holds 0xF until it
   is written once ``STATUS.core_ready`` is 1.
 
 The rules below hold when a control reset alone comes near a write. Edge

@@ -454,7 +454,8 @@ apply in this order.
    interlock).
 3. Maintenance has the lowest priority, but while it waits it gets at least
    one grant in 16 cycles of each bank. Scrub issues at most one operation per
-   bank every four cycles.
+   bank every five cycles, because the fourth cycle after its grant is the
+   slot that the grant reserved (rule 1).
 4. While a migration's epoch update is pending on a port's copy, that port
    gets no grant in up to two cycles, so that the copy has the two idle
    cycles that its read-modify-write needs.
@@ -542,7 +543,7 @@ epoch never wraps over unscrubbed entries. Accepting a migration of a context
 rewrites the epoch of each queued or running job of that context to the new
 value, so that an older job never deletes entries of the newer epoch. A job
 starts once the register of its migration is released. It visits all 256
-sets of each bank, with at most one operation per bank every four cycles, and
+sets of each bank, with at most one operation per bank every five cycles, and
 the banks are walked in parallel.
 
 5.4 Control Port
@@ -961,10 +962,11 @@ maintenance share.
 A running scrub job takes part of that margin. Apart from its guaranteed
 grant in 16 cycles, its operations are granted in slots that no port
 requested, but the way write that each one reserves can take a slot from the
-ports, up to one in four cycles of a bank. Scaling the
-saturation by the remaining three quarters of the bank would give about 0.49.
-That scaling overstates the loss, since the reads use idle slots and a
-reserved slot falls where a port requests the bank only part of the time.
+ports, up to one in five cycles of a bank. Scaling the saturation by the
+remaining four fifths of the bank would give about 0.52, little above the
+0.5 needed. That scaling overstates the loss, since the reads use idle slots
+and a reserved slot falls where a port requests the bank only part of the
+time.
 The argument alone does not settle the rate with a scrub running, so the
 workload run, which keeps a scrub job running, measures the figure that
 counts (``lookup_rate_mlps``, at least 2,200).
@@ -1031,8 +1033,8 @@ from the rules of sections 4.6 and 5, as the table below derives.
                                    clearing cycles                                         cycles
    =============================== ============================================ ========== ===========
 
-A scrub job on an idle block takes 256 x 4 = 1,024 cycles, at one operation
-per bank every four cycles.
+A scrub job on an idle block takes 256 x 5 = 1,280 cycles, at one operation
+per bank every five cycles.
 
 9.7 Power
 ---------
