@@ -73,10 +73,11 @@ reset input is sampled high after a low period.
 
 Core reset (``rst_n``):
 
-* From edge *c* + 3 until initialization ends, every ``hdrN_ready`` is low
-  and no result is produced. Headers
-  accepted before the reset reached the pipeline may be lost, and no result
-  is owed for them.
+* Up to edge *c* + 1 every ``hdrN_ready`` is as it would be without the
+  reset. From edge *c* + 2, the edge at which the ingress logic takes the
+  reset, until initialization ends, every ``hdrN_ready`` is low and no result
+  is produced. Headers accepted before the reset reached the pipeline may be
+  lost, and no result is owed for them.
 * After release every table entry is invalid, every path record and epoch
   is zero, and the error counters are zero. Initialization clears the banks
   (256 cycles) and the epoch copies. ``hdrN_ready`` rises no later than
@@ -96,13 +97,18 @@ Core reset (``rst_n``):
 Control reset (``ctl_rst_n``):
 
 * ``ctl_rst_n`` must be held low for at least eight ``clk`` cycles.
-* ``ctl_clk`` runs on for four more ``clk`` edges after the reset has been
+* ``ctl_clk`` runs on for six more ``clk`` edges after the reset has been
   synchronized, so that the control registers are cleared by a ``ctl_clk``
-  edge, and then stops. From the fifth edge after the first edge *a* at
-  which ``ctl_rst_n`` is sampled low, until the control domain has left
-  reset, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
-  ``cfg_rvalid`` and ``ctl_phase`` are low. A transfer at a ``ctl_clk`` edge
-  up to edge *a* + 4 may still take place and is then abandoned.
+  edge, and then stops. Let edge *a* be the first edge at which
+  ``ctl_rst_n`` is sampled low. From edge *a* + 5 until the control domain
+  has left reset, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are
+  low, and from edge *a* + 7 ``cfg_bvalid``, ``cfg_rvalid`` and
+  ``ctl_phase`` are low as well.
+* A transfer whose handshake comes at a ``ctl_clk`` edge up to *a* + 4 meets
+  live registers. A response raised at the handshake, that of a read or of a
+  write that needs no answer from the core, can be taken at a ``ctl_clk``
+  edge up to *a* + 6. A ``CMD_OP``, ``MIGRATE`` or clear of ``ECC_COUNT``
+  whose response waits on the core may be abandoned with no response.
 * The first rising edge of ``ctl_clk`` after release is at edge *k* + 4.
   The control registers are held in reset for that ``ctl_clk`` edge and the
   next one, so the first ``ctl_clk`` edge at which they can change is edge
@@ -112,12 +118,9 @@ Control reset (``ctl_rst_n``):
 * After power-up the control outputs are defined from edge *k* + 8 on.
 * Every control register returns to its reset value, except
   ``PORT_ENABLE`` (2.1), which belongs to the core domain and keeps its
-  value. A write or read in
-  progress on the port is abandoned with no response. A command already
-  passed to the core completes there, and its response is dropped. A clear
-  of ``ECC_COUNT`` acts or has no effect as section 4.3 states. Its
-  response comes before edge *a* + 5 or not at all, and no clear waits
-  through the reset.
+  value. A command already passed to the core completes there, and its
+  response may be dropped. A clear of ``ECC_COUNT`` acts or has no effect as
+  section 4.3 states, and no clear waits through the reset.
 * Lookups, migrations, scrub jobs and BIST continue undisturbed.
 
 3 Ports
@@ -376,10 +379,10 @@ Edge *a* is the first edge at which ``ctl_rst_n`` is sampled low (section
 
 * The clear acts at edge *A* + 1 when *A* <= *a* + 1, and has no effect
   when *A* >= *a* + 2.
-* Its response is raised at edge *A* + 2 only when *A* <= *a*. A response
-  raised then is subject to the control reset like any other: it may be
-  taken at a ``ctl_clk`` edge up to *a* + 4, and ``cfg_bvalid`` is low from
-  edge *a* + 5.
+* Its response is raised at edge *A* + 2 only when *A* <= *a* + 2, so a
+  clear whose handshake comes at edge *a* + 2 completes with OKAY and has no
+  effect. A response raised then is subject to the control reset like any
+  other (section 2.2).
 * No clear acts more than once, no clear waits through the reset, and no
   response from before the reset is given after it. The first write after
   the release, at edge *k* + 10 or later, is answered on its own.
@@ -438,11 +441,11 @@ which it is sampled high again (section 2.2).
 * A read whose handshake comes at edge *c* + 2 or earlier returns the value
   that would be in force without the reset, and one at edge *c* + 3 or later
   returns 0xF.
-* Up to edge *c* + 2 every ``hdrN_ready`` is as it would be without the
-  reset. A port that the write sets is therefore ready from edge *A* + 3 to
-  edge *c* + 2 when *c* >= *A* + 1, and a header accepted there may be lost
-  as section 2.2 allows. From edge *c* + 3 every ``hdrN_ready`` is low, and
-  all four rise together when initialization ends.
+* A port that the write sets is ready from edge *A* + 3 to edge *c* + 1
+  when *c* >= *A* + 2, since the reset leaves every ``hdrN_ready`` as it is
+  up to edge *c* + 1 (section 2.2). A header accepted there may be lost as
+  section 2.2 allows. All four ``hdrN_ready`` rise together when
+  initialization ends.
 * The first access at or after edge *k*, and at edge *c* + 3 or later, finds
   the core initializing. A read returns 0xF, and a write completes with
   SLVERR and has no effect. The register holds 0xF until it
@@ -453,8 +456,9 @@ The rules below hold when a control reset alone comes near a write. Edge
 
 * The write takes effect at edge *A* + 1 when *A* <= *a* + 1, and has no
   effect when *A* >= *a* + 2.
-* Its response is raised at edge *A*. It may be taken at a ``ctl_clk`` edge
-  up to *a* + 4, and ``cfg_bvalid`` is low from edge *a* + 5.
+* Its response is raised at edge *A* and is subject to the control reset as
+  section 2.2 states, so a write whose handshake comes at edge *a* + 2 to
+  *a* + 4 can complete with OKAY and have no effect.
 * Whatever the write, the register keeps its value through the reset, and
   every port whose bit is 0 keeps ``hdrN_ready`` low. The first access
   after release, at edge *k* + 10 or later, reads or writes the register as

@@ -179,8 +179,13 @@ them. The second drives all synchronous resets of its domain, and in the
 control domain it also drives the divider. Assertion therefore acts on a
 ``clk`` edge just as release does, and no flop beside running logic sees an
 asynchronous reset. If the input is first sampled high at edge *k*, the
-retimed reset falls just after edge *k* + 3. The edges at which each reset
-acts at the ports are given in the Interface Specification, section 2.2.
+retimed reset falls just after edge *k* + 3. In the core wrapper a third
+plain flop repeats the second, and each ``hdrN_ready`` is the port's ready
+register gated by that copy. The ready register loads one edge ahead of a
+handshake, so without the gate a header could be taken at the edge at which
+the header register and the FIFO take the reset. The edges at which each
+reset acts at the ports are given in the Interface Specification, section
+2.2.
 
 A reset of one domain alone leaves the other domain running. The table below
 lists what each reset holds.
@@ -207,21 +212,27 @@ through either reset.
 
 The control flops use a synchronous reset, which needs ``ctl_clk`` edges,
 and the divider stops ``ctl_clk`` during a control reset. The divider
-therefore runs on for four ``clk`` edges after the retimed control reset
+therefore runs on for six ``clk`` edges after the retimed control reset
 reaches it, so that every control flop is cleared by a divided edge before
 the clock stops. For this the control reset must be held low for at least
 eight ``clk`` cycles. The AXI ready and valid outputs and ``ctl_phase`` come
 straight from ``ctl_clk`` registers, which those edges clear, so no ``clk``
 register gates them.
 
-At release the divider starts at once. ``domain_reset``, a ``clk`` register
-of ``clock_divider``, stays high until just after edge *k* + 7, so that the
-control flops are held in reset at the ``ctl_clk`` edges *k* + 4 and
-*k* + 6. It changes, on assertion as on release, only at ``clk`` edges that
-do not raise ``ctl_clk``, so it never races the control flops. A reset
-seen at an edge that raises ``ctl_clk`` therefore reaches the register one
-edge later, and the control flops see at every divided edge the value that
-they would see in silicon of a register set at once. A second register,
+Two ``clk`` registers of ``clock_divider`` reset the control flops.
+``ready_reset`` resets the AXI ready registers and is set at the first
+``clk`` edge that sees the reset and does not raise ``ctl_clk``.
+``domain_reset`` resets every other control flop and is set at the next such
+edge, one divided edge later. The ready registers load one divided edge
+ahead of a handshake, so no handshake comes at a divided edge at which the
+other control flops take the reset. Both registers change, on assertion as
+on release, only at ``clk`` edges that do not raise ``ctl_clk``, so they
+never race the control flops. A reset seen at an edge that raises
+``ctl_clk`` therefore reaches them one edge later, and the control flops see
+at every divided edge the value that they would see in silicon of a register
+set at once. At release the divider starts at once, and both registers stay
+high until just after edge *k* + 7, so that the control flops are held in
+reset at the ``ctl_clk`` edges *k* + 4 and *k* + 6. A third register,
 ``domain_reset_early``, is set at the first edge that sees the reset and
 gates the starts and clears that the control domain sends into the core.
 Up to release 1.1 one register did both, and in zero-delay simulation the
@@ -501,7 +512,7 @@ The top holds the units below, one module per file.
    ``control``        1       AXI4-Lite slave and register file on ``ctl_clk``
    ``bist_top``       1       drain, March C- on the epoch macros, status of all macros
    ``passthrough``    1       two stages of the payload bus
-   ``clock_divider``  1       divide-by-2 register, ``domain_reset`` and its early copy
+   ``clock_divider``  1       divide-by-2 register, ``ready_reset``, ``domain_reset``, early copy
    ``clock_mux``      1       one kit cell selecting ``ctl_clk``
    ``reset_sync``     2       core and control reset synchronizers
    ================== ======= =====================================================================
