@@ -78,20 +78,26 @@ Core reset (``rst_n``):
   reset, until initialization ends, every ``hdrN_ready`` is low and no result
   is produced. Headers accepted before the reset reached the pipeline may be
   lost, and no result is owed for them.
+* The control port sees the core in reset from edge *c* + 3. A write whose
+  handshake comes at *c* + 3 or later finds ``STATUS.core_ready`` = 0, and a
+  read of a status field handshaken at *c* + 2 or earlier may return its
+  value from before the reset. Reads of the control registers complete
+  normally.
+* While ``STATUS.core_ready`` is 0, a command (``CMD_OP``, ``MIGRATE``,
+  ``BIST_CTRL``) completes with SLVERR and no effect. A ``CMD_OP`` or
+  ``MIGRATE`` whose response is raised at edge *c* + 2 or earlier completes
+  as usual, and one still waiting at *c* + 3 completes with SLVERR. A write
+  to ``ECC_COUNT`` whose handshake comes while ``STATUS.core_ready`` is 0
+  completes with SLVERR and no effect, and a clear accepted while it was 1
+  completes with OKAY (section 4.3). A write to ``PORT_ENABLE`` (2.1) whose
+  handshake comes while ``STATUS.core_ready`` is 0 completes with SLVERR and
+  has no effect, and the register reads 0xF.
 * After release every table entry is invalid, every path record and epoch
   is zero, and the error counters are zero. Initialization clears the banks
   (256 cycles) and the epoch copies. ``hdrN_ready`` rises no later than
-  edge *k* + 300.
-* While the core is in reset or initializing, a command (``CMD_OP``,
-  ``MIGRATE``, ``BIST_CTRL``) completes with SLVERR and no effect. A command
-  that was in flight in the core when the reset came completes with SLVERR.
-  A write to ``ECC_COUNT`` whose handshake comes while ``STATUS.core_ready``
-  is 0 completes with SLVERR and no effect, and a clear accepted while it was
-  1 completes with OKAY (section 4.3). A write to ``PORT_ENABLE`` (2.1)
-  whose handshake comes while ``STATUS.core_ready`` is 0 completes with
-  SLVERR and has no effect, and the register reads 0xF.
-  Reads of the control registers complete normally. ``STATUS.core_ready``
-  is 0.
+  edge *k* + 300. If it is first sampled high again at edge *r*, an access
+  whose handshake comes at edge *r* - 1 or later finds
+  ``STATUS.core_ready`` = 1, and one that comes earlier finds it 0.
 * The pass-through bus keeps its two-cycle latency through the reset.
 
 Control reset (``ctl_rst_n``):
@@ -118,9 +124,11 @@ Control reset (``ctl_rst_n``):
 * After power-up the control outputs are defined from edge *k* + 8 on.
 * Every control register returns to its reset value, except
   ``PORT_ENABLE`` (2.1), which belongs to the core domain and keeps its
-  value. A command already passed to the core completes there, and its
-  response may be dropped. A clear of ``ECC_COUNT`` acts or has no effect as
-  section 4.3 states, and no clear waits through the reset.
+  value. A ``CMD_OP`` or ``MIGRATE`` whose handshake comes at edge *a* + 1
+  or earlier is carried out, and one at *a* + 2 or later has no effect. A
+  command carried out completes in the core, and its response may be
+  dropped. A clear of ``ECC_COUNT`` acts or has no effect as section 4.3
+  states, and no clear waits through the reset.
 * Lookups, migrations, scrub jobs and BIST continue undisturbed.
 
 3 Ports
@@ -631,8 +639,9 @@ has passed its set.
 =============
 
 A write to ``BIST_CTRL`` with bit 0 set starts the memory BIST. The write
-completes with OKAY at once, or with SLVERR while the core is not ready or
-BIST is already running. Then:
+completes with OKAY at once, or with SLVERR while the core is not ready.
+While BIST runs, every write to ``BIST_CTRL`` completes with SLVERR and has
+no effect. After the start:
 
 1. Every ``hdrN_ready`` falls within four cycles of the address handshake
    of the write, possibly before its response, and commands complete with
@@ -644,9 +653,17 @@ BIST is already running. Then:
    ``BIST_CTRL.busy`` are 1 from the write until the end.
 4. Every table entry, path record and epoch is cleared, ``BIST_CTRL.done``
    rises, the fail bits are valid and ``hdrN_ready`` rises again. Steps 3
-   and 4 take less than 4,000 cycles.
+   and 4 take less than 4,000 cycles. Let edge *r* be the first edge at
+   which ``hdrN_ready`` is sampled high again. A read, ``CMD_OP`` or
+   ``BIST_CTRL`` write whose handshake comes at *r* or later finds BIST
+   ended (``BIST_CTRL.busy`` = 0, ``done`` = 1), one at *r* - 3 or earlier
+   finds it running, and one at *r* - 2 or *r* - 1 may find either. The core
+   decides a ``MIGRATE`` after its handshake, so one handshaken at *r* - 2
+   or later is accepted, and one at *r* - 3 may be. A command accepted then
+   acts on the cleared tables.
 
-A fail bit is 1 for a macro that failed. With ``BIST_CTRL.inject`` = 1 the
+A fail bit is 1 for a macro that failed. ``done`` and the fail bits read 0
+from a core reset until a BIST ends. With ``BIST_CTRL.inject`` = 1 the
 compare of the macro whose fail bit is ``BIST_CTRL.target`` is inverted, so
 that this macro, and only it, fails.
 
