@@ -306,7 +306,8 @@ returns 0 with SLVERR, which is how software tells the releases apart.
    ======== ================ ===== ==================================================================
    0x00     ``ID``           RO    [31:8] 0x465152, [7:0] ``WAYS``
    0x04     ``STATUS``       RO    [0] core_ready, [1] bist_busy, [2] migration_pending,
-                                   [3] scrub_busy, [6:4] scrub_jobs (0 to 4)
+                                   [3] scrub_busy (a scrub job is queued or running),
+                                   [6:4] scrub_jobs (0 to 4)
    0x08     ``ECC_COUNT``    RO,   [15:0] responses with a corrected error, [31:16] responses with an
                              W1C   uncorrectable way; both saturate and are cleared by core reset. A
                                    write of 1 with its lane strobe clears a count (1.1, section 4.3)
@@ -574,9 +575,10 @@ done the operation. ``CMD_RESULT`` then holds the outcome with done = 1.
   If there is none, nothing changes and ``full`` is 1. A written way's path
   record is set to expected PSN = ``CMD_PSN``, epoch = ``CMD_CTX.epoch``,
   state 0. ``CMD_OP[5:4]`` = 1 stores the entry with one bit flipped, and 2
-  with two bits flipped, for tests of the ECC.
+  with two bits flipped, for tests of the ECC. 3 acts as 2.
 * Delete: a valid way that holds the key is invalidated and ``found`` is 1.
-  Otherwise nothing changes.
+  Otherwise nothing changes. A delete or a scrub writes the way as the
+  all-zero word, so it keeps no stored error.
 * ``CMD_OP`` with op 0 or 3 completes with SLVERR and no effect.
 
 A write that the control port refuses before the core sees it (op 0 or 3,
@@ -615,9 +617,13 @@ waits, with its response withheld, until it is released. On acceptance:
   a new job (C, epoch) is queued. The write then completes with OKAY.
 
 Results that leave after the write response use the new epoch. Results
-that leave before it may use either epoch. A migration that is waiting when
-a control reset comes is still carried out, and its response is dropped.
-Software finds its outcome in ``STATUS`` and in the results.
+that leave before it may use either epoch. A migration that a core reset
+ends completes with SLVERR, and ``MIGRATE`` keeps the value written. A
+migration that is waiting when a control reset comes is still carried out,
+and its response is dropped. Software that loses a ``MIGRATE`` response to
+a control reset writes the same value to ``MIGRATE`` again. A migration to
+the epoch that the context already has changes no result and queues one
+more scrub job.
 
 6.3 Scrub
 ---------
@@ -626,9 +632,11 @@ The scrub engine runs one job at a time, in the order the jobs were
 queued, starting each once its migration's pending register is released.
 A job (C, e) visits every set of every bank once and invalidates each way
 that holds context C with a path epoch other than e, and each way that
-reads uncorrectable. A job completes within 5,000 cycles of its start,
-whatever the header traffic. Scrub and commands wait behind headers but get
-at least one bank slot in 16 while they wait.
+reads uncorrectable. A visit writes no way that it keeps, so a corrected
+single-bit error stays. A job completes within 5,000 cycles of its start,
+whatever the header traffic. Scrub and commands share one bank slot in 16,
+commands first. The bound holds when no command is issued during the job,
+and each command adds up to 16 cycles.
 
 While a job runs, a header whose entry the job removes may hit or miss.
 Once ``STATUS.scrub_busy`` is 0 every entry that the jobs removed misses.
