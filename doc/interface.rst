@@ -498,7 +498,8 @@ Every accepted header gets exactly one result on the result port of the
 same number, and each port's results come in the order in which its
 headers were accepted. A header accepted at edge *a* with no other traffic
 in the block gives ``resN_valid`` sampled high at edge *a* + 15. Under
-contention results come later, never earlier.
+contention results come later, never earlier, and no later than edge
+*a* + 98.
 
 Headers of one key that arrive on different ports update its path record
 in the order in which the banks take them, which is free for headers
@@ -567,7 +568,10 @@ Partition responses, per operation:
 Software writes ``CMD_KEY_LO``, ``CMD_KEY_HI``, ``CMD_CTX`` and ``CMD_PSN``,
 then ``CMD_OP``. The write to ``CMD_OP`` clears ``CMD_RESULT.done`` and
 starts the command, and its write response is withheld until the bank has
-done the operation. ``CMD_RESULT`` then holds the outcome with done = 1.
+done the operation. Under any traffic the response is raised no later than
+edge *A* + 28, where *A* is the edge of the handshake, or *A* + 38 for the
+first ``CMD_OP`` after a control reset, which may wait for a command that
+the reset cut off. ``CMD_RESULT`` then holds the outcome with done = 1.
 
 * Insert: if a valid way of the key's set holds the key, that way is
   overwritten with the new context and ``found`` is 1. Otherwise the
