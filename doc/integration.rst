@@ -51,8 +51,9 @@ synchronously. ``clk`` must therefore run while a reset is asserted and after
 it is released. Either reset may be applied alone. A core reset leaves the
 control port, ``ctl_clk`` and ``ctl_phase`` running, and commands complete with
 SLVERR until the core is ready again. A control reset leaves the lookups
-running. The edges at which each reset acts are given in the Interface
-Specification, section 2.2.
+running. ``ctl_rst_n`` is the reset of the AXI4-Lite interface, and the master
+and interconnect of the control port are reset with it. The edges at which
+each reset acts are given in the Interface Specification, section 2.2.
 
 After a core reset the chip waits for ``hdrN_ready`` or for
 ``STATUS.core_ready`` before it relies on the lookups. The release of an
@@ -365,8 +366,9 @@ The block has the limitations below.
   (Design Specification, section 9.4).
 * A control reset while a ``CMD_OP`` or ``MIGRATE`` response is withheld drops
   the response, and the command still completes in the core. ``CMD_RESULT``
-  returns to its reset value, so software learns the outcome from ``STATUS`` or repeats an
-  insert, which overwrites the entry.
+  returns to its reset value, so software repeats the command. A repeated
+  insert or delete leaves the table as a single one would, and a migration
+  is repeated as the Interface Specification, section 6.2, gives.
 * No capture mode is constrained. Capture runs with ``test_mode`` = 1 at the
   shift clock, where ``ctl_clk`` is ``clk``, and hold between the two domains
   in that state is not signed off.
