@@ -111,10 +111,12 @@ Control reset (``ctl_rst_n``):
   low, and from edge *a* + 7 ``cfg_bvalid``, ``cfg_rvalid`` and
   ``ctl_phase`` are low as well.
 * A transfer whose handshake comes at a ``ctl_clk`` edge up to *a* + 4 meets
-  live registers. A response raised at the handshake, that of a read or of a
-  write that needs no answer from the core, can be taken at a ``ctl_clk``
-  edge up to *a* + 6. A ``CMD_OP``, ``MIGRATE`` or clear of ``ECC_COUNT``
-  whose response waits on the core may be abandoned with no response.
+  live registers. A read, or a write that needs no answer from the core,
+  raises its response at the handshake. A response raised up to edge
+  *a* + 4 can be taken at a ``ctl_clk`` edge up to *a* + 6, and none is
+  raised after that until the control domain has left reset. A ``CMD_OP``,
+  ``MIGRATE`` or clear of ``ECC_COUNT`` whose response waits on the core may
+  therefore be abandoned with no response.
 * The first rising edge of ``ctl_clk`` after release is at edge *k* + 4.
   The control registers are held in reset for that ``ctl_clk`` edge and the
   next one, so the first ``ctl_clk`` edge at which they can change is edge
