@@ -974,7 +974,7 @@ A running scrub job takes part of that margin. Apart from its guaranteed
 grant in 16 cycles, its operations are granted in slots that no port
 requested, but the way write that each one reserves can take a slot from the
 ports, up to one in five cycles of a bank. Scaling the saturation by the
-remaining four fifths of the bank would give about 0.52, little above the
+remaining four fifths of the bank would give about 0.52, just above the
 0.5 needed. That scaling overstates the loss, since the reads use idle slots
 and a reserved slot falls where a port requests the bank only part of the
 time.
