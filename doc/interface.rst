@@ -73,36 +73,50 @@ reset input is sampled high after a low period.
 
 Core reset (``rst_n``):
 
-* From edge *c* + 3 until initialization ends, every ``hdrN_ready`` is low
-  and no result is produced. Headers
-  accepted before the reset reached the pipeline may be lost, and no result
-  is owed for them.
+* Up to edge *c* + 1 every ``hdrN_ready`` is as it would be without the
+  reset. From edge *c* + 2, the edge at which the ingress logic takes the
+  reset, until initialization ends, every ``hdrN_ready`` is low and no result
+  is produced. Headers accepted before the reset reached the pipeline may be
+  lost, and no result is owed for them.
+* The control port sees the core in reset from edge *c* + 3. A write whose
+  handshake comes at *c* + 3 or later finds ``STATUS.core_ready`` = 0, and a
+  read of a status field handshaken at *c* + 2 or earlier may return its
+  value from before the reset. Reads of the control registers complete
+  normally.
+* While ``STATUS.core_ready`` is 0, a command (``CMD_OP``, ``MIGRATE``,
+  ``BIST_CTRL``) completes with SLVERR and no effect. A ``CMD_OP`` or
+  ``MIGRATE`` whose response is raised at edge *c* + 2 or earlier completes
+  as usual, and one still waiting at *c* + 3 completes with SLVERR. A write
+  to ``ECC_COUNT`` whose handshake comes while ``STATUS.core_ready`` is 0
+  completes with SLVERR and no effect, and a clear accepted while it was 1
+  completes with OKAY (section 4.3). A write to ``PORT_ENABLE`` (2.1) whose
+  handshake comes while ``STATUS.core_ready`` is 0 completes with SLVERR and
+  has no effect, and the register reads 0xF.
 * After release every table entry is invalid, every path record and epoch
   is zero, and the error counters are zero. Initialization clears the banks
   (256 cycles) and the epoch copies. ``hdrN_ready`` rises no later than
-  edge *k* + 300.
-* While the core is in reset or initializing, a command (``CMD_OP``,
-  ``MIGRATE``, ``BIST_CTRL``) completes with SLVERR and no effect. A command
-  that was in flight in the core when the reset came completes with SLVERR.
-  A write to ``ECC_COUNT`` whose handshake comes while ``STATUS.core_ready``
-  is 0 completes with SLVERR and no effect, and a clear accepted while it was
-  1 completes with OKAY (section 4.3). A write to ``PORT_ENABLE`` (2.1)
-  whose handshake comes while ``STATUS.core_ready`` is 0 completes with
-  SLVERR and has no effect, and the register reads 0xF.
-  Reads of the control registers complete normally. ``STATUS.core_ready``
-  is 0.
+  edge *k* + 300. If it is first sampled high again at edge *r*, an access
+  whose handshake comes at edge *r* - 1 or later finds
+  ``STATUS.core_ready`` = 1, and one that comes earlier finds it 0.
 * The pass-through bus keeps its two-cycle latency through the reset.
 
 Control reset (``ctl_rst_n``):
 
 * ``ctl_rst_n`` must be held low for at least eight ``clk`` cycles.
-* ``ctl_clk`` runs on for four more ``clk`` edges after the reset has been
+* ``ctl_clk`` runs on for six more ``clk`` edges after the reset has been
   synchronized, so that the control registers are cleared by a ``ctl_clk``
-  edge, and then stops. From the fifth edge after the first edge *a* at
-  which ``ctl_rst_n`` is sampled low, until the control domain has left
-  reset, ``cfg_awready``, ``cfg_wready``, ``cfg_arready``, ``cfg_bvalid``,
-  ``cfg_rvalid`` and ``ctl_phase`` are low. A transfer at a ``ctl_clk`` edge
-  up to edge *a* + 4 may still take place and is then abandoned.
+  edge, and then stops. Let edge *a* be the first edge at which
+  ``ctl_rst_n`` is sampled low. From edge *a* + 5 until the control domain
+  has left reset, ``cfg_awready``, ``cfg_wready`` and ``cfg_arready`` are
+  low, and from edge *a* + 7 ``cfg_bvalid``, ``cfg_rvalid`` and
+  ``ctl_phase`` are low as well.
+* A transfer whose handshake comes at a ``ctl_clk`` edge up to *a* + 4 meets
+  live registers. A read, or a write that needs no answer from the core,
+  raises its response at the handshake. A response raised up to edge
+  *a* + 4 can be taken at a ``ctl_clk`` edge up to *a* + 6, and none is
+  raised after that until the control domain has left reset. A ``CMD_OP``,
+  ``MIGRATE`` or clear of ``ECC_COUNT`` whose response waits on the core may
+  therefore be abandoned with no response.
 * The first rising edge of ``ctl_clk`` after release is at edge *k* + 4.
   The control registers are held in reset for that ``ctl_clk`` edge and the
   next one, so the first ``ctl_clk`` edge at which they can change is edge
@@ -112,12 +126,11 @@ Control reset (``ctl_rst_n``):
 * After power-up the control outputs are defined from edge *k* + 8 on.
 * Every control register returns to its reset value, except
   ``PORT_ENABLE`` (2.1), which belongs to the core domain and keeps its
-  value. A write or read in
-  progress on the port is abandoned with no response. A command already
-  passed to the core completes there, and its response is dropped. A clear
-  of ``ECC_COUNT`` acts or has no effect as section 4.3 states. Its
-  response comes before edge *a* + 5 or not at all, and no clear waits
-  through the reset.
+  value. A ``CMD_OP`` or ``MIGRATE`` whose handshake comes at edge *a* + 1
+  or earlier is carried out, and one at *a* + 2 or later has no effect. A
+  command carried out completes in the core, and its response may be
+  dropped. A clear of ``ECC_COUNT`` acts or has no effect as section 4.3
+  states, and no clear waits through the reset.
 * Lookups, migrations, scrub jobs and BIST continue undisturbed.
 
 3 Ports
@@ -295,7 +308,8 @@ returns 0 with SLVERR, which is how software tells the releases apart.
    ======== ================ ===== ==================================================================
    0x00     ``ID``           RO    [31:8] 0x465152, [7:0] ``WAYS``
    0x04     ``STATUS``       RO    [0] core_ready, [1] bist_busy, [2] migration_pending,
-                                   [3] scrub_busy, [6:4] scrub_jobs (0 to 4)
+                                   [3] scrub_busy (a scrub job is queued or running),
+                                   [6:4] scrub_jobs (0 to 4)
    0x08     ``ECC_COUNT``    RO,   [15:0] responses with a corrected error, [31:16] responses with an
                              W1C   uncorrectable way; both saturate and are cleared by core reset. A
                                    write of 1 with its lane strobe clears a count (1.1, section 4.3)
@@ -376,10 +390,10 @@ Edge *a* is the first edge at which ``ctl_rst_n`` is sampled low (section
 
 * The clear acts at edge *A* + 1 when *A* <= *a* + 1, and has no effect
   when *A* >= *a* + 2.
-* Its response is raised at edge *A* + 2 only when *A* <= *a*. A response
-  raised then is subject to the control reset like any other: it may be
-  taken at a ``ctl_clk`` edge up to *a* + 4, and ``cfg_bvalid`` is low from
-  edge *a* + 5.
+* Its response is raised at edge *A* + 2 only when *A* <= *a* + 2, so a
+  clear whose handshake comes at edge *a* + 2 completes with OKAY and has no
+  effect. A response raised then is subject to the control reset like any
+  other (section 2.2).
 * No clear acts more than once, no clear waits through the reset, and no
   response from before the reset is given after it. The first write after
   the release, at edge *k* + 10 or later, is answered on its own.
@@ -438,14 +452,14 @@ which it is sampled high again (section 2.2).
 * A read whose handshake comes at edge *c* + 2 or earlier returns the value
   that would be in force without the reset, and one at edge *c* + 3 or later
   returns 0xF.
-* Up to edge *c* + 2 every ``hdrN_ready`` is as it would be without the
-  reset. A port that the write sets is therefore ready from edge *A* + 3 to
-  edge *c* + 2 when *c* >= *A* + 1, and a header accepted there may be lost
-  as section 2.2 allows. From edge *c* + 3 every ``hdrN_ready`` is low, and
-  all four rise together when initialization ends.
-* The first access after release, at the first ``ctl_clk`` edge at or after
-  edge *k*, finds the core initializing. A read returns 0xF, and a write
-  completes with SLVERR and has no effect. The register holds 0xF until it
+* A port that the write sets is ready from edge *A* + 3 to edge *c* + 1
+  when *c* >= *A* + 2, since the reset leaves every ``hdrN_ready`` as it is
+  up to edge *c* + 1 (section 2.2). A header accepted there may be lost as
+  section 2.2 allows. All four ``hdrN_ready`` rise together when
+  initialization ends.
+* The first access at or after edge *k*, and at edge *c* + 3 or later, finds
+  the core initializing. A read returns 0xF, and a write completes with
+  SLVERR and has no effect. The register holds 0xF until it
   is written once ``STATUS.core_ready`` is 1.
 
 The rules below hold when a control reset alone comes near a write. Edge
@@ -453,8 +467,9 @@ The rules below hold when a control reset alone comes near a write. Edge
 
 * The write takes effect at edge *A* + 1 when *A* <= *a* + 1, and has no
   effect when *A* >= *a* + 2.
-* Its response is raised at edge *A*. It may be taken at a ``ctl_clk`` edge
-  up to *a* + 4, and ``cfg_bvalid`` is low from edge *a* + 5.
+* Its response is raised at edge *A* and is subject to the control reset as
+  section 2.2 states, so a write whose handshake comes at edge *a* + 2 to
+  *a* + 4 can complete with OKAY and have no effect.
 * Whatever the write, the register keeps its value through the reset, and
   every port whose bit is 0 keeps ``hdrN_ready`` low. The first access
   after release, at edge *k* + 10 or later, reads or writes the register as
@@ -485,7 +500,8 @@ Every accepted header gets exactly one result on the result port of the
 same number, and each port's results come in the order in which its
 headers were accepted. A header accepted at edge *a* with no other traffic
 in the block gives ``resN_valid`` sampled high at edge *a* + 15. Under
-contention results come later, never earlier.
+contention results come later, never earlier, and no later than edge
+*a* + 98.
 
 Headers of one key that arrive on different ports update its path record
 in the order in which the banks take them, which is free for headers
@@ -554,7 +570,10 @@ Partition responses, per operation:
 Software writes ``CMD_KEY_LO``, ``CMD_KEY_HI``, ``CMD_CTX`` and ``CMD_PSN``,
 then ``CMD_OP``. The write to ``CMD_OP`` clears ``CMD_RESULT.done`` and
 starts the command, and its write response is withheld until the bank has
-done the operation. ``CMD_RESULT`` then holds the outcome with done = 1.
+done the operation. Under any traffic the response is raised no later than
+edge *A* + 28, where *A* is the edge of the handshake, or *A* + 38 for the
+first ``CMD_OP`` after a control reset, which may wait for a command that
+the reset cut off. ``CMD_RESULT`` then holds the outcome with done = 1.
 
 * Insert: if a valid way of the key's set holds the key, that way is
   overwritten with the new context and ``found`` is 1. Otherwise the
@@ -562,9 +581,10 @@ done the operation. ``CMD_RESULT`` then holds the outcome with done = 1.
   If there is none, nothing changes and ``full`` is 1. A written way's path
   record is set to expected PSN = ``CMD_PSN``, epoch = ``CMD_CTX.epoch``,
   state 0. ``CMD_OP[5:4]`` = 1 stores the entry with one bit flipped, and 2
-  with two bits flipped, for tests of the ECC.
+  with two bits flipped, for tests of the ECC. 3 acts as 2.
 * Delete: a valid way that holds the key is invalidated and ``found`` is 1.
-  Otherwise nothing changes.
+  Otherwise nothing changes. A delete or a scrub writes the way as the
+  all-zero word, so it keeps no stored error.
 * ``CMD_OP`` with op 0 or 3 completes with SLVERR and no effect.
 
 A write that the control port refuses before the core sees it (op 0 or 3,
@@ -603,9 +623,13 @@ waits, with its response withheld, until it is released. On acceptance:
   a new job (C, epoch) is queued. The write then completes with OKAY.
 
 Results that leave after the write response use the new epoch. Results
-that leave before it may use either epoch. A migration that is waiting when
-a control reset comes is still carried out, and its response is dropped.
-Software finds its outcome in ``STATUS`` and in the results.
+that leave before it may use either epoch. A migration that a core reset
+ends completes with SLVERR, and ``MIGRATE`` keeps the value written. A
+migration that is waiting when a control reset comes is still carried out,
+and its response is dropped. Software that loses a ``MIGRATE`` response to
+a control reset writes the same value to ``MIGRATE`` again. A migration to
+the epoch that the context already has changes no result and queues one
+more scrub job.
 
 6.3 Scrub
 ---------
@@ -614,9 +638,11 @@ The scrub engine runs one job at a time, in the order the jobs were
 queued, starting each once its migration's pending register is released.
 A job (C, e) visits every set of every bank once and invalidates each way
 that holds context C with a path epoch other than e, and each way that
-reads uncorrectable. A job completes within 5,000 cycles of its start,
-whatever the header traffic. Scrub and commands wait behind headers but get
-at least one bank slot in 16 while they wait.
+reads uncorrectable. A visit writes no way that it keeps, so a corrected
+single-bit error stays. A job completes within 5,000 cycles of its start,
+whatever the header traffic. Scrub and commands share one bank slot in 16,
+commands first. The bound holds when no command is issued during the job,
+and each command adds up to 16 cycles.
 
 While a job runs, a header whose entry the job removes may hit or miss.
 Once ``STATUS.scrub_busy`` is 0 every entry that the jobs removed misses.
@@ -627,8 +653,9 @@ has passed its set.
 =============
 
 A write to ``BIST_CTRL`` with bit 0 set starts the memory BIST. The write
-completes with OKAY at once, or with SLVERR while the core is not ready or
-BIST is already running. Then:
+completes with OKAY at once, or with SLVERR while the core is not ready.
+While BIST runs, every write to ``BIST_CTRL`` completes with SLVERR and has
+no effect. After the start:
 
 1. Every ``hdrN_ready`` falls within four cycles of the address handshake
    of the write, possibly before its response, and commands complete with
@@ -640,9 +667,17 @@ BIST is already running. Then:
    ``BIST_CTRL.busy`` are 1 from the write until the end.
 4. Every table entry, path record and epoch is cleared, ``BIST_CTRL.done``
    rises, the fail bits are valid and ``hdrN_ready`` rises again. Steps 3
-   and 4 take less than 4,000 cycles.
+   and 4 take less than 4,000 cycles. Let edge *r* be the first edge at
+   which ``hdrN_ready`` is sampled high again. A read, ``CMD_OP`` or
+   ``BIST_CTRL`` write whose handshake comes at *r* or later finds BIST
+   ended (``BIST_CTRL.busy`` = 0, ``done`` = 1), one at *r* - 3 or earlier
+   finds it running, and one at *r* - 2 or *r* - 1 may find either. The core
+   decides a ``MIGRATE`` after its handshake, so one handshaken at *r* - 2
+   or later is accepted, and one at *r* - 3 may be. A command accepted then
+   acts on the cleared tables.
 
-A fail bit is 1 for a macro that failed. With ``BIST_CTRL.inject`` = 1 the
+A fail bit is 1 for a macro that failed. ``done`` and the fail bits read 0
+from a core reset until a BIST ends. With ``BIST_CTRL.inject`` = 1 the
 compare of the macro whose fail bit is ``BIST_CTRL.target`` is inverted, so
 that this macro, and only it, fails.
 
