@@ -14,8 +14,7 @@ set block [ord::get_db_block]
 
 # ------------------------------------------------------------------ routed parasitics
 load_parasitics [list read_corner_spef $results/routed.spef]
-read_test_modes
-read_corner_spef $results/routed.spef
+read_test_modes [list read_spef $results/routed.spef]
 log_reference eco
 timing_summary $results/eco_before_timing.txt "routed, extracted parasitics, before the ECO"
 

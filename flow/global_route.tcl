@@ -25,8 +25,7 @@ timing_summary $results/groute_before_timing.txt "global routes before repair, t
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin($design)
-read_test_modes
-estimate_parasitics -global_routing
+read_test_modes {estimate_parasitics -global_routing}
 repair_hold $hold_margin
 join_fences
 detailed_placement

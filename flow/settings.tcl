@@ -476,17 +476,28 @@ proc load_parasitics {parasitics} {
 # the capture paths between the control domain and clk, which test mode clocks
 # alike. The partition has one clock, so its capture hold is its functional hold and
 # it has no capture constraints.
+#
+# The given command gives the new scenes their parasitics before the constraints are
+# read, since the port budgets count from the register nearest the mean clock
+# arrival on those wires. A mode exists once a file is read for it, so an empty one
+# comes first. Without them the capture scenes read the mean 80 ps early at FF.
 set test_modes(fqr_bank) {shift}
 set test_modes(fqr_top)  {shift capture}
 
-proc read_test_modes {} {
-    global design timing_corners test_modes
+proc read_test_modes {parasitics} {
+    global design timing_corners test_modes results
+    set empty $results/empty.sdc
+    close [open $empty w]
     foreach mode $test_modes($design) {
-        read_sdc -mode $mode constraints/${design}_$mode.sdc
+        read_sdc -mode $mode $empty
         foreach corner $timing_corners {
             define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
         }
+    }
+    {*}$parasitics
+    foreach mode $test_modes($design) {
         set_mode $mode
+        read_sdc -mode $mode constraints/${design}_$mode.sdc
         set_propagated_clock [all_clocks]
     }
     set_mode func
