@@ -128,7 +128,9 @@ Scan test follows the sequence below.
 3. Shift the 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``. Each
    chain is one partition chain followed by a top segment (Design
    Specification, section 7.1).
-4. Capture with ``scan_en`` = 0 while ``test_mode`` stays 1.
+4. Capture with ``scan_en`` = 0 while ``test_mode`` stays 1. This state is
+   the top's mode capture, constrained at the shift clock and signed off at
+   SS and FF.
 5. To leave test, set ``test_mode`` = 0 and ``scan_en`` = 0, apply and release
    both resets, and wait for ``STATUS.core_ready``.
 
@@ -217,7 +219,9 @@ blocks: a flat reading takes the partition's SPEF under each instance. The SDC
 of each mode and grade is the one that sign-off read, from ``constraints/``,
 written out on the final database: ``LEVEL_func_1100.sdc`` and
 ``LEVEL_shift_1100.sdc`` for 1.1 GHz, ``LEVEL_func_1200.sdc`` and
-``LEVEL_shift_1200.sdc`` for 1.2 GHz. The LEF, Liberty, netlist and SPEF
+``LEVEL_shift_1200.sdc`` for 1.2 GHz, and for the top also
+``fqr_top_capture_1100.sdc`` and ``fqr_top_capture_1200.sdc``, which differ
+only in the reset bound. The LEF, Liberty, netlist and SPEF
 views serve both grades. Each port budget then names the register nearest
 the mean arrival of the routed clock tree, so the file reads without the
 sign-off command's SDC procedures. The driving cells stay in it, as sign-off had
@@ -369,9 +373,6 @@ The block has the limitations below.
   returns to its reset value, so software repeats the command. A repeated
   insert or delete leaves the table as a single one would, and a migration
   is repeated as the Interface Specification, section 6.2, gives.
-* No capture mode is constrained. Capture runs with ``test_mode`` = 1 at the
-  shift clock, where ``ctl_clk`` is ``clk``, and hold between the two domains
-  in that state is not signed off.
 * ``WAYS`` is 6 in this build and reads back in ``ID[7:0]``.
 * The top's inputs ``txp_in_`` are held to +10 ps of hold over their
   minimum input delay of 0 ps from the mean clock arrival at the registers,

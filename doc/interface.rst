@@ -151,7 +151,7 @@ the ``cfg_`` port, which belongs to ``ctl_clk``. ``N`` is 0 to 3.
    ``rst_n``                          in     1       core reset, active low, asynchronous
    ``ctl_rst_n``                      in     1       control reset, active low, asynchronous
    ``hdrN_valid``                     in     1       header descriptor valid
-   ``hdrN_ready``                     out    1       header accepted at this edge if valid (registered)
+   ``hdrN_ready``                     out    1       header accepted at this edge if valid (registered, gated by reset)
    ``hdrN_flow``                      in     20      flow label
    ``hdrN_entropy``                   in     14      path entropy
    ``hdrN_path``                      in     8       source path ID
@@ -256,8 +256,8 @@ period.
 
 ``rst_n`` and ``ctl_rst_n`` are asynchronous. The wire from each pin to its
 synchronizer is bounded by one ``clk`` period (909 ps or 833 ps), and has no
-hold requirement. In scan shift mode every input and output has 3,000 ps of
-a 10 ns ``clk``, at both grades.
+hold requirement. In scan shift and scan capture every input and output has
+3,000 ps of a 10 ns ``clk``, at both grades.
 
 The partition's inputs and outputs are registered on both sides and share the
 cycle, except for the responses. The top's response crossbar takes about
@@ -486,7 +486,8 @@ alone. A write to ``REVISION`` completes with SLVERR and has no effect.
 ---------------
 
 A header is accepted at an edge at which ``hdrN_valid`` and ``hdrN_ready``
-are both high. ``hdrN_ready`` is a registered output. It is high while the
+are both high. ``hdrN_ready`` is a register gated by a copy of the core reset
+(section 2.2). It is high while the
 core is ready, no BIST is draining or running, and port N's 4-entry FIFO
 has room. Without contention the FIFO drains at one header a cycle, so a
 port can be accepted at every edge.

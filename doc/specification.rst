@@ -125,7 +125,8 @@ Both clocks are listed below.
 .. table:: Clocks
 
    =========== ============================================ ========== ========== ==================================
-   Clock       Source                                       func       shift      Domain
+   Clock       Source                                       func       shift,     Domain
+                                                                       capture
    =========== ============================================ ========== ========== ==================================
    ``clk``     port ``clk``                                 909 ps     10 ns      everything but the control port
    ``ctl_clk`` ``clk`` divided by two in ``clock_divider``, 1,818 ps   10 ns      AXI4-Lite slave and the control
@@ -140,8 +141,8 @@ layout also serves a 1.2 GHz grade, with ``clk`` at 833 ps and ``ctl_clk`` at
 ``clock_mux``. Transfers between the two domains are therefore synchronous and
 timed, and no synchronizer stands between them. The divider is a register
 that toggles at each ``clk`` edge, and each rising edge of ``ctl_clk``
-follows a rising edge of ``clk``. In shift mode ``test_mode`` selects ``clk``
-in ``clock_mux``.
+follows a rising edge of ``clk``. In shift and capture mode ``test_mode``
+selects ``clk`` in ``clock_mux``.
 
 ``ctl_phase`` gives the phase of the divided clock at the boundary, so that
 the chip can align its control clock. It is a ``ctl_clk`` register with
@@ -256,6 +257,7 @@ clock periods of each mode are given in section 2.1.
    ======== =========== ============= =======================================
    func     0           0             operation and memory BIST
    shift    1           1             scan shift through the 16 chains
+   capture  0           1             scan capture at the shift clock, top only
    ======== =========== ============= =======================================
 
 2.5 Port Budgets
@@ -273,14 +275,15 @@ a ``BUFx4_ASAP7_75t_R`` and loaded with 4 fF. The budgets are listed below.
    Ports                            Clock       Mode     In       Out      Note
    ================================ =========== ======== ======== ======== ==============================
    ``hdrN_`` inputs                 ``clk``     func     364 ps            registered at the west pins
-   ``hdrN_ready``                   ``clk``     func              455 ps   registered output
+   ``hdrN_ready``                   ``clk``     func              455 ps   register gated by reset copy
    ``resN_``                        ``clk``     func              455 ps   result register at the pins
    ``cfg_``                         ``ctl_clk`` func     818 ps   818 ps   AXI4-Lite slave
    ``ctl_phase``                    ``clk``     func              455 ps   ``ctl_clk`` register
    ``txp_in_``, ``txp_out_``        ``clk``     func     500 ps   500 ps   pass-through stages
    other ports                      ``clk``     func     364 ps   455 ps
    other ports                      ``clk``     shift    3 ns     3 ns
-   ``rst_n``, ``ctl_rst_n``         none        both     909 ps            maximum delay, no hold check
+   all but resets                   ``clk``     capture  3 ns     3 ns     top only
+   ``rst_n``, ``ctl_rst_n``         none        all      909 ps            maximum delay, no hold check
    ================================ =========== ======== ======== ======== ==============================
 
 These are the budgets of the 1.1 GHz grade. The constraints write each as a
@@ -624,7 +627,18 @@ channels of section 8.3 leave room for.
 
 Full scan uses mux-D scan flops with synchronous reset. The scan flop of the
 kit has no asynchronous reset, so only the two flops with asynchronous clear
-in each ``reset_sync`` stay out of the chains. Each partition has four chains
+in each ``reset_sync`` stay out of the chains. The scan replacement keeps a
+flop plain by its master, not by its name, so the retiming flops and the
+reset copy behind each synchronizer are scan flops, and the synchronous resets
+of both domains follow the scan data in capture. The project's scan check
+fails on any flop or latch other than these four that is not a scan flop in a
+chain.
+
+Capture (``scan_en`` = 0, ``test_mode`` = 1, 10 ns) is a mode of its own at
+the top. ``ctl_clk`` is then ``clk`` without the divider, so the paths between
+the control domain and ``clk`` see other arrivals than in func mode, and the
+flow repairs hold in the shift and capture modes beside func. The partition
+has one clock, so its capture hold is its func hold. Each partition has four chains
 on ``scan_in[3:0]`` and ``scan_out[3:0]``. Each of the 16 top chains is one
 partition chain followed by a top segment, and the chains are balanced within
 10%. Chain *k* enters partition ``u_bank``\ *k*/4 at its ``scan_in[``\ *k*
