@@ -390,12 +390,15 @@ proc stage_one_clock {stage_gates} {
             lappend candidates [list [expr {abs($arrival - $wanted)}] [$output getNet]]
         }
     }
+    # The stage holds one register of clk in seven, so each tap moves the mean as
+    # well, and the target is counted again for each.
     set best [list [expr {abs([registers_arrival $stage_registers] - $target)}] [$driver_input getNet]]
     foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$stage_one_taps - 1}]] {
         $driver_input disconnect
         $driver_input connect [lindex $candidate 1]
         estimate_parasitics -placement
-        set miss [expr {abs([registers_arrival $stage_registers] - $target)}]
+        set goal [expr {[clock_mean [get_clocks clk]] - $stage_one_advance}]
+        set miss [expr {abs([registers_arrival $stage_registers] - $goal)}]
         if {$miss < [lindex $best 0]} {
             set best [list $miss [lindex $candidate 1]]
         }
