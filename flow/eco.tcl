@@ -22,11 +22,13 @@ timing_summary $results/eco_before_timing.txt "routed, extracted parasitics, bef
 # Setup and then hold are repaired on the extracted wires, hold in the test modes
 # too, whose scan and capture paths the functional mode leaves untimed. Routing
 # took up to 21 ps from output paths that carry hold buffers for the shift mode
-# (run R07), so setup comes first. Cells that the repair adds or moves lose the wires of their
-# nets, and only those nets are routed again.
+# (run R07), so setup comes first. Cells that the repair adds or moves lose the
+# wires of their nets, and only those nets are routed again.
 set places [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
     dict set places [$inst getName] [$inst getLocation]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
 global_route -start_incremental
@@ -85,8 +87,24 @@ puts "eco: $padded hold buffers on the pass-through inputs"
 # The scan enable's slew is repaired again on its extracted wires.
 repair_with_scan_enable [list read_corner_spef $results/routed.spef]
 
+# Only the cells that the repairs added or resized are legalized. Moved by a few
+# sites, an unchanged buffer lost its net's upper-layer route, and the 100 um net
+# read 340 ps of slew at its load against 232 ps before the ECO.
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict get $places $name] eq [$inst getLocation] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 join_fences
 detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $held] unchanged cells held in place"
 
 set touched {}
 foreach inst [$block getInsts] {

@@ -23,7 +23,7 @@ log_reference groute
 timing_summary $results/groute_before_timing.txt "global routes before repair, their parasitics"
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $setup_margin($design)
 read_test_modes {estimate_parasitics -global_routing}
 repair_hold $hold_margin

@@ -300,6 +300,11 @@ set eco_setup_margin(fqr_top)  20
 # to the slew at its pins (run R04).
 set scan_enable_slew_margin 20
 
+# The repair on the global routes keeps a margin under the kit's 320 ps pin limit,
+# as for the scan enable, since extraction read 346 ps at a pin of a 100 um net that
+# the repair on the global routes had passed.
+set route_slew_margin 20
+
 # ------------------------------------------------------------------ routing
 set signal_layers(fqr_bank) M2-M6
 set signal_layers(fqr_top)  M2-M7
