@@ -973,6 +973,68 @@ release numbering and the rounding of the port shares through the plan.
      - the sdc check of all four configurations
      - passed (R17 clean run: the sdc check of all four configurations)
 
+3.10 Release 3.0.3: Reset Edges, Scan and Capture
+-------------------------------------------------
+
+Release 3.0.2 was tested from its documents at the ports of ``fqr_top``, and
+its constraints and flow were read. The four faults below needed changes to
+the RTL, the constraints or the flow, and went into one new layout.
+
+.. list-table:: Findings on release 3.0.2
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - T-1
+     - A ``CMD_OP`` written while BIST drains or runs completed with SLVERR
+       but loaded ``CMD_OP`` and cleared ``CMD_RESULT``, and the core's
+       refusal then set ``CMD_RESULT.done`` with found 0, against the rule
+       that a refused write changes no register.
+     - medium
+     - ``write_command`` in ``control`` also needs BIST idle, so the port
+       refuses the write as for op 0 or 3 and a core that is not ready.
+     - the refused-command cases of the ``bist`` test of the testbench
+     - passed (the cases fail on the RTL before the fix; R18 sign-off bench)
+   * - T-2
+     - ``hdrN_ready`` was loaded at edge *c* + 1 and was still high at
+       *c* + 2, where the ingress logic takes its reset, so a header was
+       taken and lost. The control port's readies, loaded one ``ctl_clk``
+       edge ahead, took transfers at the edge at which the control
+       registers reset, and these were never answered.
+     - serious
+     - A copy of the core reset's second retiming flop gates every
+       ``hdrN_ready`` from *c* + 2. The control port's ready registers take
+       a reset of their own one ``ctl_clk`` edge ahead of the other control
+       registers (Interface Specification, section 2.2).
+     - the held-header cases of the ``core_reset`` test and the held-transfer
+       cases of the ``ctl_reset`` test
+     - passed (both fail on the RTL before the fix; R18 sign-off bench)
+   * - T-3
+     - The scan replacement kept every flop under a synchronizer's name out
+       of the chains, so the four retiming flops stayed plain and held both
+       reset nets at 0 through shift and capture. The scan check failed
+       only on a scan flop outside a chain.
+     - medium
+     - Flops stay plain by master (asynchronous clear only). The scan check
+       fails on any other flop or latch that is not a scan flop in a chain.
+     - the project's scan chain check
+     - passed (fails on the 3.0.2 netlists; R18 own checks)
+   * - T-4
+     - No mode timed scan capture (``scan_en`` = 0, ``test_mode`` = 1),
+       where ``ctl_clk`` is ``clk`` without the divider's advance, so hold
+       between the two domains in that state was unchecked.
+     - medium
+     - Mode capture of the top at both grades, repaired for hold by the
+       flow and signed off at SS and FF (Design Specification, section
+       7.1).
+     - sign-off of ``fqr_top`` and ``fqr_top_1200``, flat timing
+     - passed (R18)
+
 4 Status
 ========
 

@@ -400,26 +400,25 @@ accept either outcome.
 12 Status
 =========
 
-Release 3.0.2 is released in record R17, at commit d4ba435: both levels laid
-out again, every layer, with the function of release 3.0, closed at 833 ps and
-signed off at 1.1 GHz and at 1.2 GHz on the same GDS, netlists and views. It
-replaces the 3.0.1 hand-off, which is withdrawn for silicon as 3.0 was, so
-that one base 3 goes to silicon: 3.0, 3.0.1 and 3.0.2 all read ``REVISION`` =
-0x0300 (base 3, metal revision 0), and the first metal-only change of 3.0.2
-will be release 3.1, reading 0x0301. Release 3.0.1 stays buildable at commit
-c76b908.
+Release 3.0.3 is signed off in record R18 at both grades: the top laid out
+again for the changes of Design Specification, section 17 (a ``CMD_OP``
+refused during BIST, the readies at the reset edges, the retiming flops in
+the chains, the capture mode), the partition as in 3.0.2. It replaces the
+3.0.2 hand-off, which is withdrawn for silicon as 3.0.1 was, so that one base
+3 goes to silicon: 3.0 to 3.0.3 all read ``REVISION`` = 0x0300 (base 3, metal
+revision 0), and the first metal-only change of 3.0.3 will be release 3.1,
+reading 0x0301. Release 3.0.2 stays buildable at commit d4ba435.
 
-The boundary of 3.0.2 is that of releases 3.0.1 to 2.0: ports, pins,
-outline, supply pins and the 1.1 GHz port budgets are unchanged. The
-constraints now hold both grades, as shares of the period (section 8), and the
-hand-off carries the SDC of each grade (section 9). The other views have the
-same names and kinds, and their contents differ because both levels were laid
-out again. The pass-through's first stage is clocked 29.6 to 34.8 ps ahead of
-the mean clock arrival at the registers at SS, inside the 41.65 ps that
-sign-off allows at ports at 833 ps, which the chip need not know beyond the
-budgets of section 8.
+The boundary of 3.0.3 is that of releases 3.0.2 to 2.0: ports, pins,
+outline, supply pins and the port budgets are unchanged. ``hdrN_ready`` falls
+one edge earlier in a core reset, and the control port's reset edges moved
+(Interface Specification, section 2.2). The hand-off adds the top's capture
+constraints of both grades (section 9). The pass-through's first stage is
+clocked within the 41.65 ps that sign-off allows at ports at 833 ps (port skew
+24.2 ps), which the chip need not know beyond the budgets of section 8.
 
-Release 3.0.1 was released in record R16, at commit c76b908, release 3.0 in
+Release 3.0.2 was released in record R17, at commit d4ba435, release
+3.0.1 in record R16, at commit c76b908, release 3.0 in
 record R15, 2.1 in record R14, 2.0 in records R12 and R13, 1.1 in records R10
 and R11, and 1.0 in records R08 and R09. The sizes, budgets and power figures
 that these notes refer to are those of the Design Specification, which gives

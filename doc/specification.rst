@@ -2885,3 +2885,98 @@ allowed 10% more: the repairs at 833 ps cost area that the ECO's fewer hold
 buffers gave back. The workload runs at 2,401.0 M lookups/s at 833 ps with
 15 cycles of latency, and the top's worst path at both grades is
 ``txp_in_valid`` into the enable of the seventh first-stage gate.
+
+17 Release 3.0.3: Reset Edges, Scan and Capture
+===============================================
+
+17.1 Changes
+------------
+
+Release 3.0.3 mends four faults of release 3.0.2 and lays out the top again.
+Both levels were rebuilt from the RTL, and the partition came out as in 3.0.2.
+Each change has a test that fails on the design before it.
+
+.. table:: Changes of release 3.0.3
+
+   ========================== ============================================= ==========================================
+   Fault                      Change                                        Test
+   ========================== ============================================= ==========================================
+   ``CMD_OP`` refused during  ``control`` refuses it at the port, so it      refused-command cases of the ``bist``
+   BIST changed ``CMD_OP``    changes no register (Interface                test
+   and ``CMD_RESULT``         Specification, section 6.1)
+   Header taken at the edge   a copy of the core reset's second retiming    held-header cases of the ``core_reset``
+   at which the ingress       flop gates every ``hdrN_ready`` from edge     test
+   logic resets               *c* + 2 (section 2.3)
+   Control transfer taken at  the readies take a reset one ``ctl_clk``      held-transfer cases of the ``ctl_reset``
+   the edge at which the      edge ahead of the other control registers     test
+   control registers reset    (section 2.3)
+   Retiming flops of both     flops stay plain by master, and the scan      scan chain check, which fails on the
+   synchronizers out of scan  check fails on any other plain flop           3.0.2 netlists
+                              (section 7.1)
+   Scan capture timed in no   mode capture at the top, repaired and signed  sign-off of ``fqr_top`` and
+   mode                       off at SS and FF (section 7.1)                ``fqr_top_1200``, flat timing
+   ========================== ============================================= ==========================================
+
+On the 3.0.2 layout, timed in mode capture by the sign-off command, the worst
+capture hold at FF is +10.0 ps, and +10.1 ps between ``ctl_clk`` registers and
+``clk`` registers, against +16.9 ps for the same group in func mode: that
+layout met capture, with less margin than func.
+
+17.2 Flow
+---------
+
+The layout needed four changes of the flow, each found on a run of this
+release (record R18).
+
+* The test modes' scenes get their parasitics before their constraints are
+  read. Without them the capture and shift scenes of the ECO read the clock
+  tree 80 ps short at FF and counted the port budgets from a register far from
+  the mean, and the ECO padded 1,775 ends that sign-off found met, which cost
+  17 ps of setup.
+* The first stage's clock tap is judged against the mean that each candidate
+  gives, since the stage holds one register of ``clk`` in seven. Judged
+  against the mean from before, the stage came 42.5 ps ahead of the mean on
+  the routed top, over the 41.65 ps that sign-off allows at ports at 833 ps.
+* The ECO holds every cell that its repairs left unchanged in place while it
+  legalizes the new ones. Moved by a few sites, an unchanged buffer lost its
+  net's upper-layer route, and its input read 347 ps of slew against the
+  kit's 320 ps.
+* The repair on the global routes keeps a 20% slew margin, as the scan
+  enable's repair does.
+
+17.3 Results
+------------
+
+The clean-checkout sign-off of record R18 gives the figures below, beside
+those of release 3.0.2 (record R17). The partition's layout is that of
+3.0.2, since neither its RTL nor its flow results changed.
+
+.. table:: Figures of releases 3.0.2 and 3.0.3
+
+   ============================== ================ ================ ================ ================
+   Figure                         3.0.2, 1.1 GHz   3.0.2, 1.2 GHz   3.0.3, 1.1 GHz   3.0.3, 1.2 GHz
+   ============================== ================ ================ ================ ================
+   Setup, worst, SS, partition    +105.6 ps        +45.5 ps         +105.6 ps        +45.5 ps
+   Hold, worst, FF, partition     +10.6 ps         +10.6 ps         +10.6 ps         +10.6 ps
+   Setup, worst, SS, top          +56.7 ps         +22.5 ps         +79.7 ps         +38.4 ps
+   Hold, worst, FF, top, func     +10.0 ps         +10.0 ps         +10.2 ps         +10.2 ps
+   Hold, worst, FF, top, shift    +10.0 ps         +10.0 ps         +10.2 ps         +10.2 ps
+   Hold, worst, FF, top, capture  not timed        not timed        +10.2 ps         +10.2 ps
+   Port skew, top                 34.8 ps          34.8 ps          24.2 ps          24.2 ps
+   Hold buffers, top              2,651            2,651            3,582            3,582
+   Drop, worst rail, top          1.629%           1.778%           1.719%           1.876%
+   Power at peak, top             366.5 mW         400.0 mW         366.8 mW         400.2 mW
+   Synthesized cells, top         16,610           16,610           16,671           16,671
+   Placed cell area, top          3,229.3 um2      3,229.3 um2      3,303.3 um2      3,303.3 um2
+   Wire length, top               376,304 um       376,304 um       380,009 um       380,009 um
+   Lookup rate, workload          2,200.2 M/s      2,401.0 M/s      2,200.2 M/s      2,401.0 M/s
+   ============================== ================ ================ ================ ================
+
+Against the targets, at 833 ps the top has +38.4 ps of setup (at least +10)
+and +10.2 ps of hold in all three modes (at least +8). The top's placed cell
+area, 3,303.3 um2, lies under its 3,615 um2. The 931 hold buffers more than in
+3.0.2 lie on the scan paths (1,405 against 955), the header inputs (854
+against 716), the internal paths (965 against 683) and the pass-through
+inputs (354 against 284). They were not traced to the mode that asked for
+them. The drop at the 1.2 GHz peak rose to 1.876%, within the 1.9% aim,
+at the node of 3.0.2 beside the north epoch macros.

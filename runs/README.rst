@@ -108,6 +108,16 @@ Hold is the worst of the slow and fast corners.
    R17    d4ba435   fqr_bank   release 833  +45.5      n/a        +10.6     0          0        12,765 die
    R17    d4ba435   fqr_top    release 909  +56.7      n/a        +10.0     0          0        69,051 die
    R17    d4ba435   fqr_top    release 833  +22.5      n/a        +10.0     0          0        69,051 die
+   R18    2b51581   fqr_top    sign-off 909 +56.7      n/a        +10.0     0          0        69,051 die
+   R18    30c495e   fqr_top    sign-off 833 +5.8       n/a        +10.6     0          0        69,051 die
+   R18    ba363a4   fqr_top    sign-off 833 +16.9      n/a        +10.1     0          0        69,051 die
+   R18    ba363a4   fqr_top    sign-off 833 +16.9      n/a        +10.1     0          0        69,051 die
+   R18    e77eeda   fqr_top    sign-off 833 +37.5      n/a        +10.1     0          0        69,051 die
+   R18    ae1ccd7   fqr_top    sign-off 833 +38.4      n/a        +10.2     0          0        69,051 die
+   R18    ae1ccd7   fqr_bank   sign-off 909 +105.6     n/a        +10.6     0          0        12,765 die
+   R18    ae1ccd7   fqr_bank   sign-off 833 +45.5      n/a        +10.6     0          0        12,765 die
+   R18    ae1ccd7   fqr_top    sign-off 909 +79.7      n/a        +10.2     0          0        69,051 die
+   R18    ae1ccd7   fqr_top    sign-off 833 +38.4      n/a        +10.2     0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -173,3 +183,12 @@ its run again at ecd2440 on the same layouts, with the partition's power of
 its own grade. The release rows are the runs with ``--release`` at d4ba435
 on the same layouts. In R17 the stage column gives the period of the run in
 ps.
+
+The first R18 row is the 3.0.2 layout rebuilt from its commit on this machine
+and timed with the new capture mode (``--only slack``). The working rows are
+sign-off timing runs of the top (``--only slack``, with ``clocks`` from
+e77eeda on): working layout A at 30c495e, B at ba363a4, C at e77eeda and E at
+ae1ccd7 (record R18). The second row of ba363a4 is the top at 1.2 GHz in the
+first clean run, which failed port skew. The sign-off rows of ae1ccd7 after
+the working one are the whole runs of ``make signoff`` from a clean checkout
+at both grades.
