@@ -400,7 +400,7 @@ accept either outcome.
 12 Status
 =========
 
-Release 3.0.3 is signed off in record R18 at both grades: the top laid out
+Release 3.0.3 is released in record R18, at commit f65497d, at both grades: the top laid out
 again for the changes of Design Specification, section 17 (a ``CMD_OP``
 refused during BIST, the readies at the reset edges, the retiming flops in
 the chains, the capture mode), the partition as in 3.0.2. It replaces the

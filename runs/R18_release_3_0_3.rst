@@ -51,6 +51,9 @@ one working folder, each from the commit or change named.
                                    violation; ``fqr_top_1200`` slack, clocks and electrical
                                    pass (+38.4 ps, +10.2 ps)
    clean run 3           ae1ccd7   ``SIGNOFF PASS`` at all four configurations
+   release runs          f65497d   ``signoff run --release`` on the four configurations from
+                                   a clean checkout, build/ linked to the clean run's build:
+                                   ``SIGNOFF PASS`` at all four
    ===================== ========= ============================================================
 
 Tests Before the Changes
@@ -145,5 +148,11 @@ top's capture constraints of both grades beside those of func and shift, and
 read each back: views, link, flat timing of the partition in two modes and of
 the top in three at SS and FF at 909 and 833 ps (20 sessions), GDS and spare
 tables (R18_handoff_readback.txt).
+
+The recorded figures were committed at f65497d, and ``signoff run --release``
+passed there for ``fqr_bank`` and ``fqr_bank_1200`` (29 checks each) and
+``fqr_top`` and ``fqr_top_1200`` (30 each), from a clean checkout with build/
+linked to the clean run's build (R18_release_excerpts.txt). Release 3.0.3 is
+commit f65497d.
 
 Not run: a trace of the new hold buffers to the modes that asked for them.

@@ -118,6 +118,10 @@ Hold is the worst of the slow and fast corners.
    R18    ae1ccd7   fqr_bank   sign-off 833 +45.5      n/a        +10.6     0          0        12,765 die
    R18    ae1ccd7   fqr_top    sign-off 909 +79.7      n/a        +10.2     0          0        69,051 die
    R18    ae1ccd7   fqr_top    sign-off 833 +38.4      n/a        +10.2     0          0        69,051 die
+   R18    f65497d   fqr_bank   release 909  +105.6     n/a        +10.6     0          0        12,765 die
+   R18    f65497d   fqr_bank   release 833  +45.5      n/a        +10.6     0          0        12,765 die
+   R18    f65497d   fqr_top    release 909  +79.7      n/a        +10.2     0          0        69,051 die
+   R18    f65497d   fqr_top    release 833  +38.4      n/a        +10.2     0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -191,4 +195,5 @@ e77eeda on): working layout A at 30c495e, B at ba363a4, C at e77eeda and E at
 ae1ccd7 (record R18). The second row of ba363a4 is the top at 1.2 GHz in the
 first clean run, which failed port skew. The sign-off rows of ae1ccd7 after
 the working one are the whole runs of ``make signoff`` from a clean checkout
-at both grades.
+at both grades. The release rows are the runs with ``--release`` at f65497d on the same
+layouts.
