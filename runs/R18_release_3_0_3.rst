@@ -137,7 +137,10 @@ The top's hold buffers number 3,582 (3.0.2: 2,651): 1,405 on scan paths, 854
 on the header inputs, 965 internal and 354 on the pass-through inputs
 (``make hold-buffers``). ``make port-reference`` reads the flow's hold on the
 ``txp_in_`` and ``hdr*_`` inputs within 0.1 ps of sign-off's at SS and 0.7 ps
-over it at FF.
+over it at FF. Both ran on the build of working layout E, whose final DEFs are
+byte for byte those of the clean run, and the means of the top and the flat
+design (395.8 and 377.8 ps at SS, 212.5 and 208.3 ps at FF) are from that
+build's ECO log.
 
 The tree stage left two leaf buffers, ``clkbuf_leaf_10_clk`` and
 ``clkbuf_leaf_17_clk``, with no load; the two BUFx24 drivers without load of
