@@ -8,7 +8,7 @@ module clock_divider (
   output reg divided_clock,
   output reg domain_reset,
   output reg ready_reset,
-  output reg domain_reset_early,
+  output reg domain_reset_copy,
   output     quiet_edge
 );
 
@@ -62,13 +62,17 @@ module clock_divider (
     end
   end
 
-  // The same reset from the first clk edge that sees it, for the clk registers
-  // that the control domain's starts and clears reach.
+  // A copy of the domain reset, for the clk registers that the control domain's
+  // starts and clears reach, which must see it without its buffer tree. It
+  // rises no earlier than the domain reset, since a handshake one divided edge
+  // ahead of it still passes its start into the core.
   always @(posedge clk) begin
     if (reset) begin
-      domain_reset_early <= 1'b1;
+      if (quiet_edge) begin
+        domain_reset_copy <= ready_reset;
+      end
     end else if (divided_clock) begin
-      domain_reset_early <= stretch;
+      domain_reset_copy <= stretch;
     end
   end
 

@@ -8,7 +8,7 @@ module control #(
   input         ctl_clk,
   input         ctl_reset,
   input         ctl_ready_reset,
-  input         ctl_reset_early,
+  input         ctl_reset_copy,
 
   input         cfg_awvalid,
   output        cfg_awready,
@@ -479,10 +479,13 @@ module control #(
   // The handshakes and the phase come straight from ctl_clk registers, which the
   // reset clears before the control clock stops. The ready registers take the
   // reset one ctl_clk edge ahead of the others, since they load one edge ahead of
-  // a handshake, so no handshake comes at an edge at which the others reset. The starts, the clears and the
-  // port enable write are also gated with the early copy of the reset, a clk register that asserts at the
-  // first clk edge, so that a power-up value never reaches a core released earlier
-  // and no clear acts after that edge.
+  // a handshake, so no handshake comes at an edge at which the others reset.
+  //
+  // The starts, the clears and the port enable write are also gated with a clk
+  // copy of the domain reset, so that a power-up value of their registers never
+  // reaches a core released earlier, even while the divider is held at power-up.
+  // The copy rises with the domain reset, so a write taken at the last handshake
+  // before the readies fall still reaches the core at the first clk edge after it.
   assign cfg_awready = write_ready;
   assign cfg_wready  = write_ready;
   assign cfg_bvalid  = write_response_valid;
@@ -493,7 +496,7 @@ module control #(
   assign cfg_rresp   = {read_response_error, 1'b0};
   assign ctl_phase   = phase;
 
-  assign cmd_start   = command_start & ~ctl_reset_early;
+  assign cmd_start   = command_start & ~ctl_reset_copy;
   assign cmd_op      = command_operation;
   assign cmd_inject  = command_inject;
   assign cmd_key     = {key_high, key_low};
@@ -501,18 +504,18 @@ module control #(
   assign cmd_epoch   = command_epoch;
   assign cmd_psn     = command_psn;
 
-  assign mig_start   = migrate_start & ~ctl_reset_early;
+  assign mig_start   = migrate_start & ~ctl_reset_copy;
   assign mig_ctx     = migrate_context;
   assign mig_epoch   = migrate_epoch;
 
-  assign bist_start  = bist_start_request & ~ctl_reset_early;
+  assign bist_start  = bist_start_request & ~ctl_reset_copy;
   assign bist_inject = bist_inject_field;
   assign bist_target = bist_target_field;
 
-  assign ecc_clear_corrected     = clear_corrected_request & ~ctl_reset_early;
-  assign ecc_clear_uncorrectable = clear_uncorrectable_request & ~ctl_reset_early;
+  assign ecc_clear_corrected     = clear_corrected_request & ~ctl_reset_copy;
+  assign ecc_clear_uncorrectable = clear_uncorrectable_request & ~ctl_reset_copy;
 
-  assign port_enable_write       = port_enable_request & ~ctl_reset_early;
+  assign port_enable_write       = port_enable_request & ~ctl_reset_copy;
   assign port_enable_value       = port_enable_data;
 
 endmodule

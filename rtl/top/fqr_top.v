@@ -99,7 +99,7 @@ module fqr_top #(
   wire           divided_clock;
   wire           domain_reset;
   wire           ready_reset;
-  wire           domain_reset_early;
+  wire           domain_reset_copy;
   wire           quiet_edge;
   wire           ctl_clk;
   reg            bank_reset_n;
@@ -128,7 +128,7 @@ module fqr_top #(
     .divided_clock      (divided_clock),
     .domain_reset       (domain_reset),
     .ready_reset        (ready_reset),
-    .domain_reset_early (domain_reset_early),
+    .domain_reset_copy  (domain_reset_copy),
     .quiet_edge         (quiet_edge)
   );
 
@@ -190,7 +190,7 @@ module fqr_top #(
     .ctl_clk                 (ctl_clk),
     .ctl_reset               (domain_reset),
     .ctl_ready_reset         (ready_reset),
-    .ctl_reset_early         (domain_reset_early),
+    .ctl_reset_copy          (domain_reset_copy),
     .cfg_awvalid             (cfg_awvalid),
     .cfg_awready             (cfg_awready),
     .cfg_awaddr              (cfg_awaddr),
