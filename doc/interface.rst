@@ -75,8 +75,8 @@ Core reset (``rst_n``):
 
 * Up to edge *c* + 1 every ``hdrN_ready`` is as it would be without the
   reset. From edge *c* + 2, the edge at which the ingress logic takes the
-  reset, until initialization ends, every ``hdrN_ready`` is low and no result
-  is produced. Headers accepted before the reset reached the pipeline may be
+  reset, every ``hdrN_ready`` is low, and from edge *c* + 3 no result is
+  produced, until initialization ends. Headers accepted before the reset reached the pipeline may be
   lost, and no result is owed for them.
 * The control port sees the core in reset from edge *c* + 3. A write whose
   handshake comes at *c* + 3 or later finds ``STATUS.core_ready`` = 0, and a
