@@ -111,7 +111,8 @@ Control reset (``ctl_rst_n``):
   low, and from edge *a* + 7 ``cfg_bvalid``, ``cfg_rvalid`` and
   ``ctl_phase`` are low as well.
 * A transfer whose handshake comes at a ``ctl_clk`` edge up to *a* + 4 meets
-  live registers. A read, or a write that needs no answer from the core,
+  live registers, and such a write is carried out in the core as at any
+  other time. A read, or a write that needs no answer from the core,
   raises its response at the handshake. A response raised up to edge
   *a* + 4 can be taken at a ``ctl_clk`` edge up to *a* + 6, and none is
   raised after that until the control domain has left reset. A ``CMD_OP``,
@@ -126,11 +127,9 @@ Control reset (``ctl_rst_n``):
 * After power-up the control outputs are defined from edge *k* + 8 on.
 * Every control register returns to its reset value, except
   ``PORT_ENABLE`` (2.1), which belongs to the core domain and keeps its
-  value. A ``CMD_OP`` or ``MIGRATE`` whose handshake comes at edge *a* + 1
-  or earlier is carried out, and one at *a* + 2 or later has no effect. A
-  command carried out completes in the core, and its response may be
-  dropped. A clear of ``ECC_COUNT`` acts or has no effect as section 4.3
-  states, and no clear waits through the reset.
+  value. A ``CMD_OP`` or ``MIGRATE`` completes in the core, and its response
+  may be dropped. A clear of ``ECC_COUNT`` acts as section 4.3 states, and
+  no clear waits through the reset.
 * Lookups, migrations, scrub jobs and BIST continue undisturbed.
 
 3 Ports
@@ -388,12 +387,11 @@ The rules below hold when a control reset alone comes while a clear waits.
 Edge *a* is the first edge at which ``ctl_rst_n`` is sampled low (section
 2.2).
 
-* The clear acts at edge *A* + 1 when *A* <= *a* + 1, and has no effect
-  when *A* >= *a* + 2.
+* The clear acts at edge *A* + 1.
 * Its response is raised at edge *A* + 2 only when *A* <= *a* + 2, so a
-  clear whose handshake comes at edge *a* + 2 completes with OKAY and has no
-  effect. A response raised then is subject to the control reset like any
-  other (section 2.2).
+  clear whose handshake comes at edge *a* + 3 or *a* + 4 gets no response.
+  A response raised is subject to the control reset like any other
+  (section 2.2).
 * No clear acts more than once, no clear waits through the reset, and no
   response from before the reset is given after it. The first write after
   the release, at edge *k* + 10 or later, is answered on its own.
@@ -465,11 +463,9 @@ which it is sampled high again (section 2.2).
 The rules below hold when a control reset alone comes near a write. Edge
 *a* is the first edge at which ``ctl_rst_n`` is sampled low (section 2.2).
 
-* The write takes effect at edge *A* + 1 when *A* <= *a* + 1, and has no
-  effect when *A* >= *a* + 2.
+* The write takes effect at edge *A* + 1.
 * Its response is raised at edge *A* and is subject to the control reset as
-  section 2.2 states, so a write whose handshake comes at edge *a* + 2 to
-  *a* + 4 can complete with OKAY and have no effect.
+  section 2.2 states.
 * Whatever the write, the register keeps its value through the reset, and
   every port whose bit is 0 keeps ``hdrN_ready`` low. The first access
   after release, at edge *k* + 10 or later, reads or writes the register as
@@ -572,7 +568,7 @@ Software writes ``CMD_KEY_LO``, ``CMD_KEY_HI``, ``CMD_CTX`` and ``CMD_PSN``,
 then ``CMD_OP``. The write to ``CMD_OP`` clears ``CMD_RESULT.done`` and
 starts the command, and its write response is withheld until the bank has
 done the operation. Under any traffic the response is raised no later than
-edge *A* + 28, where *A* is the edge of the handshake, or *A* + 38 for the
+edge *A* + 28, where *A* is the edge of the handshake, or *A* + 41 for the
 first ``CMD_OP`` after a control reset, which may wait for a command that
 the reset cut off. ``CMD_RESULT`` then holds the outcome with done = 1.
 

@@ -234,8 +234,12 @@ at every divided edge the value that they would see in silicon of a register
 set at once. At release the divider starts at once, and both registers stay
 high until just after edge *k* + 7, so that the control flops are held in
 reset at the ``ctl_clk`` edges *k* + 4 and *k* + 6. A third register,
-``domain_reset_early``, is set at the first edge that sees the reset and
-gates the starts and clears that the control domain sends into the core.
+``domain_reset_copy``, is set and released with ``domain_reset`` and gates
+the starts and clears that the control domain sends into the core, so that
+a power-up value of their registers never reaches a core released earlier.
+It cannot rise sooner, since the ready registers still take a write at the
+divided edge before the other control flops reset, and that write's start
+reaches the core at the next ``clk`` edge.
 Up to release 1.1 one register did both, and in zero-delay simulation the
 control flops saw its assertion one divided edge earlier than the layout
 does (release 2.0, design review S-3.a). The edges of the control reset at
@@ -515,7 +519,7 @@ The top holds the units below, one module per file.
    ``control``        1       AXI4-Lite slave and register file on ``ctl_clk``
    ``bist_top``       1       drain, March C- on the epoch macros, status of all macros
    ``passthrough``    1       two stages of the payload bus
-   ``clock_divider``  1       divide-by-2 register, ``ready_reset``, ``domain_reset``, early copy
+   ``clock_divider``  1       divide-by-2 register, ``ready_reset``, ``domain_reset``, its copy
    ``clock_mux``      1       one kit cell selecting ``ctl_clk``
    ``reset_sync``     2       core and control reset synchronizers
    ================== ======= =====================================================================
@@ -1768,7 +1772,7 @@ uses its release 2.0 views.
 
 The write is decoded in ``control`` on ``ctl_clk``. A request register, which
 the control reset clears, holds the write for one ``ctl_clk`` cycle, and its
-output is gated with the early copy of the control reset, as the clear of
+output is gated with a ``clk`` copy of the control reset, as the clear of
 ``ECC_COUNT`` is. Four data registers take ``cfg_wdata[3:0]`` at every
 ``ctl_clk`` edge, with no enable and no reset, since their value is used only
 in the cycle after a handshake. The enables are four ``clk`` registers in the
