@@ -666,6 +666,31 @@ foreach inst $late_leaves {
 }
 puts "late leaves: [llength $late_leaves] late, [llength $resized] drivers resized, $moved moved"
 
+# ------------------------------------------------------------------ late gated trees
+# The tree builder balances the trees behind clock gates coarsely, and one gate's
+# registers came 44 ps after the mean on placement wires (record R19), among them a
+# chain end, whose path to its scan output is a port path. A gate whose registers
+# come later than late_tree_limit moves up the tree towards the mean, as far as the
+# setup of its enable and its registers keeps the reserve.
+set gates_moved 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match $stage_one_gates [$inst getName]]} continue
+    set registers [gate_registers $inst]
+    if {![llength $registers]} continue
+    set clock [lindex [get_property [lindex [get_pins -of_objects [lindex $registers 0] -filter "is_register_clock"] 0] clocks] 0]
+    if {$clock eq ""} continue
+    set target [dict get $clock_means [get_name $clock]]
+    if {[registers_arrival $registers] - $target <= $late_tree_limit} continue
+    set room [expr {[data_slack [concat $registers [list [get_cells [$inst getName]]]]] - $port_setup_reserve}]
+    lassign [clock_registers_at $registers [$inst findITerm CLK] $target $room] before after gain delays
+    puts [format "gate %s: %d registers %.1f ps after the mean, then %.1f, moved %.1f ps, %d delay buffers" \
+              [$inst getName] [llength $registers] [expr {$before - $target}] [expr {$after - $target}] $gain $delays]
+    if {$gain > 0} {
+        incr gates_moved
+    }
+}
+puts "late gated trees: $gates_moved gates moved"
+
 # The port budgets count from the mean that the moves above changed.
 load_parasitics {estimate_parasitics -placement}
 log_reference cts
