@@ -6,6 +6,124 @@ source flow/settings.tcl
 
 set step $::env(STEP)
 
+# ------------------------------------------------------------------ spare bin relief
+# The timing-driven placement fills the bins round the fixed spare clusters to the
+# target density again, and took a cluster's bin from 49.5% at the spare stage to
+# 60.1%, over the placement density that the spare report holds it to (record
+# R19); repair and detailed placement then moved it by less than a point. Cells of
+# a cluster's bin over spare_relief_density, nearest the edge first, move across
+# it into the emptiest neighbouring bin, until the bin comes to that density or the
+# neighbour does, where it holds a cluster, or comes to the placement density
+# elsewhere. Fenced cells stay. Detailed placement legalizes the moved cells.
+proc relieve_spare_bins {} {
+    global results spare_bin spare_relief_density place_density
+    set block [ord::get_db_block]
+    set bin [ord::microns_to_dbu $spare_bin]
+
+    # area of a box in each bin that it overlaps
+    set shares {{x0 y0 x1 y1} {
+        upvar 1 bin bin
+        set shares {}
+        for {set i [expr {$x0 / $bin}]} {$i * $bin < $x1} {incr i} {
+            for {set j [expr {$y0 / $bin}]} {$j * $bin < $y1} {incr j} {
+                set w [expr {min($x1, ($i + 1) * $bin) - max($x0, $i * $bin)}]
+                set h [expr {min($y1, ($j + 1) * $bin) - max($y0, $j * $bin)}]
+                if {$w > 0 && $h > 0} {
+                    lappend shares "$i,$j" [expr {double($w) * $h}]
+                }
+            }
+        }
+        return $shares
+    }}
+
+    set rows  [dict create]
+    set cells [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        foreach {key area} [apply $shares [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            dict set rows $key [expr {([dict exists $rows $key] ? [dict get $rows $key] : 0) + $area}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach {key area} [apply $shares [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            dict set cells $key [expr {([dict exists $cells $key] ? [dict get $cells $key] : 0) + $area}]
+        }
+    }
+    set density {{key} {
+        upvar 1 rows rows cells cells
+        if {![dict exists $rows $key]} {
+            return inf
+        }
+        expr {([dict exists $cells $key] ? [dict get $cells $key] : 0) / [dict get $rows $key]}
+    }}
+
+    # the bins that clusters touch
+    set cluster_bins {}
+    set input [open $results/spare_clusters.tsv]
+    gets $input
+    while {[gets $input line] >= 0} {
+        lassign [split $line \t] cluster x0 y0 x1 y1
+        foreach {key area} [apply $shares {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]] {
+            lappend cluster_bins $key
+        }
+    }
+    close $input
+    set cluster_bins [lsort -unique $cluster_bins]
+
+    set moved 0
+    foreach key $cluster_bins {
+        set before [apply $density $key]
+        if {$before <= $spare_relief_density} continue
+        lassign [split $key ,] i j
+        set neighbours {}
+        foreach {di dj} {-1 0 1 0 0 -1 0 1} {
+            set other "[expr {$i + $di}],[expr {$j + $dj}]"
+            set limit [expr {$other in $cluster_bins ? $spare_relief_density : $place_density}]
+            if {[apply $density $other] < $limit} {
+                lappend neighbours [list [apply $density $other] $di $dj $other $limit]
+            }
+        }
+        foreach neighbour [lsort -real -index 0 $neighbours] {
+            lassign $neighbour - di dj other limit
+            set candidates {}
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] isBlock] || [$inst isFixed] || [$inst getGroup] ne "NULL"} continue
+                set box [$inst getBBox]
+                if {[$box xCenter] / $bin != $i || [$box yCenter] / $bin != $j} continue
+                set gap [expr {$di > 0 ? ($i + 1) * $bin - [$box xMax] : $di < 0 ? [$box xMin] - $i * $bin :
+                               $dj > 0 ? ($j + 1) * $bin - [$box yMax] : [$box yMin] - $j * $bin}]
+                lappend candidates [list $gap $inst]
+            }
+            foreach entry [lsort -real -index 0 $candidates] {
+                if {[apply $density $key] <= $spare_relief_density || [apply $density $other] >= $limit} break
+                set inst [lindex $entry 1]
+                set box [$inst getBBox]
+                set area [expr {double([$box dx]) * [$box dy]}]
+                lassign [$inst getLocation] x y
+                set margin [ord::microns_to_dbu 0.1]
+                if {$di > 0} {
+                    set x [expr {($i + 1) * $bin + $margin}]
+                } elseif {$di < 0} {
+                    set x [expr {$i * $bin - [$box dx] - $margin}]
+                } elseif {$dj > 0} {
+                    set y [expr {($j + 1) * $bin + $margin}]
+                } else {
+                    set y [expr {$j * $bin - [$box dy] - $margin}]
+                }
+                $inst setLocation $x $y
+                dict set cells $key [expr {[dict get $cells $key] - $area}]
+                dict set cells $other [expr {([dict exists $cells $other] ? [dict get $cells $other] : 0) + $area}]
+                incr moved
+            }
+        }
+        puts [format "place: spare bin %s from %.1f%% to %.1f%%" $key [expr {100.0 * $before}] \
+                  [expr {100.0 * [apply $density $key]}]]
+    }
+    puts "place: $moved cells moved out of spare bins"
+}
+
 # ------------------------------------------------------------------ first placement
 # flop locations for the stitch
 if {$step eq "global"} {
@@ -51,6 +169,8 @@ if {$step eq "timing"} {
     # timing-driven placement
     global_placement -incremental -timing_driven -density $place_density
     save_stage timing
+    relieve_spare_bins
+
 
     # repair
     estimate_parasitics -placement
