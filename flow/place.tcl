@@ -11,10 +11,11 @@ set step $::env(STEP)
 # target density again, and took a cluster's bin from 49.5% at the spare stage to
 # 60.1%, over the placement density that the spare report holds it to (record
 # R19); repair and detailed placement then moved it by less than a point. Cells of
-# a cluster's bin over spare_relief_density, nearest the edge first, move across
-# it into the emptiest neighbouring bin, until the bin comes to that density or the
-# neighbour does, where it holds a cluster, or comes to the placement density
-# elsewhere. Fenced cells stay. Detailed placement legalizes the moved cells.
+# a cluster's bin that this placement left over the placement density, nearest the
+# edge first, move across it into the emptiest neighbouring bin, until the bin comes
+# to spare_relief_density or the neighbour does, where it holds a cluster, or comes
+# to the placement density elsewhere. Fenced cells stay. Detailed placement
+# legalizes the moved cells.
 proc relieve_spare_bins {} {
     global results spare_bin spare_relief_density place_density
     set block [ord::get_db_block]
@@ -75,7 +76,7 @@ proc relieve_spare_bins {} {
     set moved 0
     foreach key $cluster_bins {
         set before [apply $density $key]
-        if {$before <= $spare_relief_density} continue
+        if {$before <= $place_density} continue
         lassign [split $key ,] i j
         set neighbours {}
         foreach {di dj} {-1 0 1 0 0 -1 0 1} {

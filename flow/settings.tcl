@@ -190,9 +190,9 @@ set spare_gain_share   0.90
 # placement density with the cluster in them.
 set spare_density_limit 0.50
 
-# After the timing-driven placement the bins that hold a cluster are relieved to
-# this density, two points of later growth and two of margin under the placement
-# density.
+# A bin that holds a cluster and that the timing-driven placement leaves over the
+# placement density is relieved to this density, two points of later growth and
+# two of margin under it.
 set spare_relief_density 0.56
 set spare_halo          2.0
 set spare_halo_rows     2
