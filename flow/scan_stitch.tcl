@@ -50,6 +50,22 @@ proc ending_near {chain box} {
     return $chain
 }
 
+# The flop nearest the chain's end that no clock gate drives moves to the end.
+proc end_ungated {chain} {
+    for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+        set driver_master ""
+        foreach term [[[[lindex $chain $index] findITerm CLK] getNet] getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver_master [[[$term getInst] getMaster] getName]
+            }
+        }
+        if {![string match ICG* $driver_master]} {
+            return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
+        }
+    }
+    return $chain
+}
+
 proc output_net {flop} {
     set term [$flop findITerm QN]
     if {[$term getNet] eq "NULL"} {
@@ -149,6 +165,14 @@ if {$design eq "fqr_bank"} {
         set chain [lindex [lsort -real -index 0 $nearest] 0 1]
         set free [lsearch -all -inline -not -exact $free $chain]
         set chain [ending_near $chain [[$block findBTerm scan_out\[$index\]] getBBox]]
+
+        # The path from a chain's last flop to its scan output is a port path, and
+        # the tree builder balances the trees behind clock gates coarsely: two
+        # layouts of release 3.0.4 clocked a gated chain end 43 ps after the mean,
+        # over the port skew of 41.65 ps at 833 ps (record R19). A top chain ends
+        # on a flop of the ungated tree where it has one. The partition's port skew
+        # is 14 ps, so its chains keep their ends.
+        set chain [end_ungated $chain]
         lappend chains $chain
 
         if {[$chain_output getNet] eq "NULL"} {
