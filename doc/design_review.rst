@@ -1035,6 +1035,40 @@ the RTL, the constraints or the flow, and went into one new layout.
      - sign-off of ``fqr_top`` and ``fqr_top_1200``, flat timing
      - passed (R18)
 
+3.11 Release 3.0.4: Writes Taken in a Control Reset
+---------------------------------------------------
+
+Release 3.0.3 was tested from its documents at the ports of ``fqr_top``. The
+fault below needed a change to the RTL and went into a new layout of the
+top.
+
+.. list-table:: Findings on release 3.0.3
+   :header-rows: 1
+   :widths: 6 32 7 28 20 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - U-1
+     - A write to ``PORT_ENABLE``, ``ECC_COUNT`` (clear), ``BIST_CTRL``,
+       ``CMD_OP`` or ``MIGRATE`` whose handshake came at edge *a* + 2 to
+       *a* + 4 of a control reset was taken, since the ready registers take
+       their reset only at *a* + 3 or *a* + 4, while the early reset already
+       masked the start or clear that it sends into the core. Fifteen of 25
+       such writes were lost, seven of them answered with OKAY.
+     - serious
+     - The gate of the starts and clears is a copy of the domain reset,
+       which rises one divided edge after the ready reset, so a write taken
+       at the last handshake still reaches the core (Design Specification,
+       section 2.3).
+     - the write sweep of the ``ctl_reset`` test, five writes at each edge
+       *a* to *a* + 4 in both phases of ``ctl_clk``
+     - passed (15 of 25 cases fail on the RTL before the fix; R19 sign-off
+       bench)
+
 4 Status
 ========
 

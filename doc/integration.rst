@@ -400,24 +400,26 @@ accept either outcome.
 12 Status
 =========
 
-Release 3.0.3 is released in record R18, at commit f65497d, at both grades: the top laid out
-again for the changes of Design Specification, section 17 (a ``CMD_OP``
-refused during BIST, the readies at the reset edges, the retiming flops in
-the chains, the capture mode), the partition as in 3.0.2. It replaces the
-3.0.2 hand-off, which is withdrawn for silicon as 3.0.1 was, so that one base
-3 goes to silicon: 3.0 to 3.0.3 all read ``REVISION`` = 0x0300 (base 3, metal
-revision 0), and the first metal-only change of 3.0.3 will be release 3.1,
-reading 0x0301. Release 3.0.2 stays buildable at commit d4ba435.
+Release 3.0.4 is signed off in record R19 at both grades: the top laid out
+again so that every write that the control port takes during a control reset
+is carried out (Design Specification, section 18), the partition as in 3.0.3.
+It replaces the 3.0.3 hand-off, which is withdrawn for silicon as 3.0.2 was,
+so that one base 3 goes to silicon: 3.0 to 3.0.4 all read ``REVISION`` =
+0x0300 (base 3, metal revision 0), and the first metal-only change of 3.0.4
+will be release 3.1, reading 0x0301. Release 3.0.3 stays buildable at commit
+f65497d.
 
-The boundary of 3.0.3 is that of releases 3.0.2 to 2.0: ports, pins,
-outline, supply pins and the port budgets are unchanged. ``hdrN_ready`` falls
-one edge earlier in a core reset, and the control port's reset edges moved
-(Interface Specification, section 2.2). The hand-off adds the top's capture
-constraints of both grades (section 9). The pass-through's first stage is
-clocked within the 41.65 ps that sign-off allows at ports at 833 ps (port skew
-24.2 ps), which the chip need not know beyond the budgets of section 8.
+The boundary of 3.0.4 is that of releases 3.0.3 to 2.0: ports, pins,
+outline, supply pins and the port budgets are unchanged. A write that the
+control port takes up to edge *a* + 4 of a control reset now acts in the
+core, and the first ``CMD_OP`` response after a control reset is bounded at
+*A* + 41 (Interface Specification, sections 2.2, 4.3, 4.4 and 6.1). The
+pass-through's first stage is clocked within the 41.65 ps that sign-off
+allows at ports at 833 ps (port skew 29.8 ps), which the chip need not know
+beyond the budgets of section 8.
 
-Release 3.0.2 was released in record R17, at commit d4ba435, release
+Release 3.0.3 was released in record R18, at commit f65497d, release
+3.0.2 in record R17, at commit d4ba435, release
 3.0.1 in record R16, at commit c76b908, release 3.0 in
 record R15, 2.1 in record R14, 2.0 in records R12 and R13, 1.1 in records R10
 and R11, and 1.0 in records R08 and R09. The sizes, budgets and power figures

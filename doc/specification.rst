@@ -2133,6 +2133,20 @@ spine strip beside the epoch macros is placed at the target itself, and a
 run without the halos took the two clusters that the reach needs there to
 62.9% (record R15).
 
+The timing-driven placement still moves the bins round the clusters by up to
+38 points, and in release 3.0.4 took one of the top's from 49.5% to 60.1%
+(record R19). After it, the cells of every bin that a cluster touches and that
+this placement left over the placement density move, nearest the edge first,
+into the emptiest neighbouring bin, until the bin comes to 56%, or the
+neighbour comes to 56% where it holds a cluster and to the placement density
+elsewhere. Fenced cells stay, and detailed placement legalizes the moved
+cells. The 56% leaves two points for what repair and detailed placement add
+and two of margin. A relief of every cluster bin over 56% moved 13 cells of
+the partition, whose tree then came out anew with two clock buffers at a row
+end that failed the partition's drop share (0.471% against 0.4%), and its
+densest cluster bin still ended at 59.9%, so the relief acts only over the
+placement density.
+
 The spare report reads the layout after detailed placement
 (``placed.def``) beside the final one, gives every cluster's densest bin of
 10.8 um that it touches, counting taps and spares and leaving out fill, and
@@ -2984,3 +2998,98 @@ against 716), the internal paths (965 against 683) and the pass-through
 inputs (354 against 284). They were not traced to the mode that asked for
 them. The drop at the 1.2 GHz peak rose to 1.876%, within the 1.9% aim,
 at the node of 3.0.2 beside the north epoch macros.
+
+18 Release 3.0.4: Writes Taken in a Control Reset
+=================================================
+
+18.1 Changes
+------------
+
+Release 3.0.4 mends one fault of release 3.0.3 and lays out the top again.
+Both levels were rebuilt from the RTL, and the partition came out as in 3.0.3.
+The change has a test that fails on the design before it.
+
+.. table:: Change of release 3.0.4
+
+   ========================== ============================================= ==========================================
+   Fault                      Change                                        Test
+   ========================== ============================================= ==========================================
+   Write taken at edge        the starts and clears sent into the core are  write sweep of the ``ctl_reset`` test,
+   *a* + 2 to *a* + 4 of a    gated by a copy of the domain reset, which    25 cases, of which 15 fail on the 3.0.3
+   control reset lost its     rises one divided edge after the ready        RTL
+   action in the core         reset (section 2.3)
+   ========================== ============================================= ==========================================
+
+The ready registers load one divided edge ahead of a handshake, so the port
+can take a write at every ``ctl_clk`` edge up to *a* + 4, and no registered
+ready can refuse it earlier. The gate of the starts, the clears and the port
+enable write therefore rises only with the domain reset, after the start of
+the last write that the port can take has reached the core at the first
+``clk`` edge after its handshake. The edges at the ports are given in the
+Interface Specification, sections 2.2, 4.3 and 4.4. The same release states
+in section 2.2 of the Interface Specification that the last result of a core
+reset comes at edge *c* + 2, as the design of 3.0.3 already did.
+
+18.2 Flow
+---------
+
+The new synthesis gave the top another clock tree, and three changes of the
+flow were needed to sign it off, each found on a run of this release (record
+R19).
+
+* A clock gate whose registers come more than 20 ps after the mean on
+  placement wires moves up the tree towards it, as far as the setup of its
+  enable and registers keeps the 20 ps reserve of the port rules. The first
+  layout clocked the 32 registers behind the read gate of
+  ``u_epoch_check0`` 44 ps after the mean, and one of them, the end of scan
+  chain 10, failed port skew at 833 ps with 43.3 ps against 41.65 ps. No gate
+  of the released layouts comes that late.
+* A top scan chain ends on the flop nearest its end that no clock gate
+  drives, since the path from the last flop to the scan output is a port
+  path and the trees behind gates are balanced coarsely. A later layout
+  failed port skew with 42.8 ps at the gated end of chain 15, whose gate had
+  no setup room to move. Chain 1 holds only gated flops of ``u_ingress2`` and
+  keeps its end. The partition's chains keep theirs, since its port skew is
+  14.2 ps.
+* A bin that holds a spare cluster and that the timing-driven placement
+  leaves over the placement density is relieved to 56% (section 14.3). The
+  first clean run failed the spare report at the top with 60.4% in the bin of
+  cluster c09.
+
+The partition's layout comes out as in 3.0.3 under all three, since none of
+them acts on it.
+
+18.3 Results
+------------
+
+The clean-checkout sign-off of record R19 gives the figures below, beside
+those of release 3.0.3 (record R18). The partition's figures are those of
+3.0.3, since its DEF is the same.
+
+.. table:: Figures of releases 3.0.3 and 3.0.4
+
+   ============================== ================ ================ ================ ================
+   Figure                         3.0.3, 1.1 GHz   3.0.3, 1.2 GHz   3.0.4, 1.1 GHz   3.0.4, 1.2 GHz
+   ============================== ================ ================ ================ ================
+   Setup, worst, SS, partition    +105.6 ps        +45.5 ps         +105.6 ps        +45.5 ps
+   Hold, worst, FF, partition     +10.6 ps         +10.6 ps         +10.6 ps         +10.6 ps
+   Setup, worst, SS, top          +79.7 ps         +38.4 ps         +60.2 ps         +26.0 ps
+   Hold, worst, FF, top, func     +10.2 ps         +10.2 ps         +10.1 ps         +10.1 ps
+   Hold, worst, FF, top, shift    +10.2 ps         +10.2 ps         +10.1 ps         +10.1 ps
+   Hold, worst, FF, top, capture  +10.2 ps         +10.2 ps         +10.1 ps         +10.1 ps
+   Port skew, top                 24.2 ps          24.2 ps          29.8 ps          29.8 ps
+   Hold buffers, top              3,582            3,582            2,287            2,287
+   Drop, worst rail, top          1.719%           1.876%           1.632%           1.781%
+   Power at peak, top             366.8 mW         400.2 mW         366.2 mW         399.6 mW
+   Synthesized cells, top         16,671           16,671           16,638           16,638
+   Placed cell area, top          3,303.3 um2      3,303.3 um2      3,215.2 um2      3,215.2 um2
+   Wire length, top               380,009 um       380,009 um       374,909 um       374,909 um
+   Lookup rate, workload          2,200.2 M/s      2,401.0 M/s      2,200.2 M/s      2,401.0 M/s
+   ============================== ================ ================ ================ ================
+
+Against the targets, at 833 ps the top has +26.0 ps of setup (at least +10)
+and +10.1 ps of hold in all three modes (at least +8). The top's placed cell
+area, 3,215.2 um2, lies under its 3,615 um2. The worst setup path at 833 ps
+is now the enable of the pass-through's first-stage gates from
+``txp_in_valid``, which the first stage's clock, ahead of the mean, makes
+short. The drop at the 1.2 GHz peak is 1.781%, within the 1.9% aim.

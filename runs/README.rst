@@ -122,6 +122,20 @@ Hold is the worst of the slow and fast corners.
    R18    f65497d   fqr_bank   release 833  +45.5      n/a        +10.6     0          0        12,765 die
    R18    f65497d   fqr_top    release 909  +79.7      n/a        +10.2     0          0        69,051 die
    R18    f65497d   fqr_top    release 833  +38.4      n/a        +10.2     0          0        69,051 die
+   R19    9b066a2   fqr_top    sign-off 833 +27.9      n/a        +10.5     0          0        69,051 die
+   R19    1ce01ed   fqr_top    sign-off 833 +30.9      n/a        +10.0     0          0        69,051 die
+   R19    f1c8a54   fqr_bank   sign-off 909 +105.6     n/a        +10.6     0          0        12,765 die
+   R19    f1c8a54   fqr_bank   sign-off 833 +45.5      n/a        +10.6     0          0        12,765 die
+   R19    f1c8a54   fqr_top    sign-off 909 +65.1      n/a        +10.0     0          0        69,051 die
+   R19    f1c8a54   fqr_top    sign-off 833 +30.9      n/a        +10.0     0          0        69,051 die
+   R19    98de372   fqr_bank   sign-off 833 +64.7      n/a        +9.7      0          0        12,765 die
+   R19    98de372   fqr_top    sign-off 833 +20.3      n/a        +10.3     0          0        69,051 die
+   R19    a6a14f4   fqr_top    sign-off 833 +27.8      n/a        +10.1     0          0        69,051 die
+   R19    ef1f5e5   fqr_top    sign-off 833 +26.0      n/a        +10.1     0          0        69,051 die
+   R19    ef1f5e5   fqr_bank   sign-off 909 +105.6     n/a        +10.6     0          0        12,765 die
+   R19    ef1f5e5   fqr_bank   sign-off 833 +45.5      n/a        +10.6     0          0        12,765 die
+   R19    ef1f5e5   fqr_top    sign-off 909 +60.2      n/a        +10.1     0          0        69,051 die
+   R19    ef1f5e5   fqr_top    sign-off 833 +26.0      n/a        +10.1     0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -197,3 +211,12 @@ first clean run, which failed port skew. The sign-off rows of ae1ccd7 after
 the working one are the whole runs of ``make signoff`` from a clean checkout
 at both grades. The release rows are the runs with ``--release`` at f65497d on the same
 layouts.
+
+The first R19 rows are sign-off timing runs (``--only`` slack, clocks and
+electrical, with power and drop from a6a14f4 on) of working layouts A at
+9b066a2, whose top failed port skew, and B at 1ce01ed. The rows of f1c8a54
+are clean run 1, whose spare report failed at the top. The rows of 98de372
+are working layout D, whose clean run 2 then failed the partition's drop; the
+row of a6a14f4 is working layout E, whose top failed port skew, and the first
+row of ef1f5e5 working layout F. The other rows of ef1f5e5 are clean run 3,
+the whole runs of ``make signoff`` from a clean checkout at both grades.

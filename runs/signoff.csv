@@ -56,19 +56,19 @@ fqr_top,bench_lookup_window_edges,6000
 fqr_top,bench_source_backlog_max,4
 fqr_top,bench_workload_end_ns,9266.3
 fqr_top,bench_workload_start_ns,3812.3
-fqr_top,cell_area_um2,3303.3
+fqr_top,cell_area_um2,3215.24
 fqr_top,core_area_um2,68912.8
 fqr_top,die_area_um2,69050.9
 fqr_top,excepted_endpoints,24
 fqr_top,exceptions,12
-fqr_top,hold_slack_ns,0.010161
+fqr_top,hold_slack_ns,0.010135
 fqr_top,max_delays_ns,0.909
 fqr_top,period_ns,0.909
-fqr_top,power_mw,366.769
-fqr_top,setup_slack_ns,0.079721
-fqr_top,synth_cells,16671
+fqr_top,power_mw,366.219
+fqr_top,setup_slack_ns,0.060151
+fqr_top,synth_cells,16638
 fqr_top,timed_endpoints,32691
-fqr_top,wire_length_um,380009
+fqr_top,wire_length_um,374909
 fqr_top_1200,bench_capacity_end_ns,13989.4
 fqr_top_1200,bench_capacity_start_ns,11490.4
 fqr_top_1200,bench_lookup_capacity_mlps,2834.7
@@ -80,19 +80,19 @@ fqr_top_1200,bench_lookup_window_edges,6000
 fqr_top_1200,bench_source_backlog_max,4
 fqr_top_1200,bench_workload_end_ns,8491.6
 fqr_top_1200,bench_workload_start_ns,3493.6
-fqr_top_1200,cell_area_um2,3303.3
+fqr_top_1200,cell_area_um2,3215.24
 fqr_top_1200,core_area_um2,68912.8
 fqr_top_1200,die_area_um2,69050.9
 fqr_top_1200,excepted_endpoints,24
 fqr_top_1200,exceptions,12
-fqr_top_1200,hold_slack_ns,0.010161
+fqr_top_1200,hold_slack_ns,0.010135
 fqr_top_1200,max_delays_ns,0.833
 fqr_top_1200,period_ns,0.833
-fqr_top_1200,power_mw,400.24
-fqr_top_1200,setup_slack_ns,0.03842
-fqr_top_1200,synth_cells,16671
+fqr_top_1200,power_mw,399.641
+fqr_top_1200,setup_slack_ns,0.025956
+fqr_top_1200,synth_cells,16638
 fqr_top_1200,timed_endpoints,32691
-fqr_top_1200,wire_length_um,380009
+fqr_top_1200,wire_length_um,374909
 fqr_top_eco1,bench_capacity_end_ns,15265.7
 fqr_top_eco1,bench_capacity_start_ns,12538.7
 fqr_top_eco1,bench_lookup_capacity_mlps,2597.5
