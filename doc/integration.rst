@@ -400,7 +400,7 @@ accept either outcome.
 12 Status
 =========
 
-Release 3.0.4 is signed off in record R19 at both grades: the top laid out
+Release 3.0.4 is released in record R19, at commit 57a20d0, at both grades: the top laid out
 again so that every write that the control port takes during a control reset
 is carried out (Design Specification, section 18), the partition as in 3.0.3.
 It replaces the 3.0.3 hand-off, which is withdrawn for silicon as 3.0.2 was,

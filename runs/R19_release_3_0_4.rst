@@ -62,6 +62,9 @@ one working folder, each from the commit named.
                                    +10.1 ps); the spare report passes (59.9%, 58.1%)
    clean run 3           ef1f5e5   ``SIGNOFF PASS`` at all four configurations, every own check
                                    passed
+   release runs          57a20d0   ``signoff run --release`` on the four configurations from
+                                   a clean checkout, build/ linked to the build of clean run 3:
+                                   ``SIGNOFF PASS`` at all four
    ===================== ========= ============================================================
 
 Test Before the Change
@@ -181,6 +184,17 @@ partition and 58.1% (c09) at the top.
 The tree stage left two leaf buffers, ``clkbuf_leaf_14_clk`` (BUFx12f) and
 ``clkbuf_leaf_18_clk`` (BUFx6f), with no load. No gate came late enough for
 the late-gate rule on this layout, and the ECO's legalization moved no cell.
+
+``make handoff`` in the clone of clean run 3 built the 3.0.4 views and read
+each back: views, link, flat timing of the partition in two modes and of the
+top in three at SS and FF at 909 and 833 ps, GDS and spare tables
+(R19_handoff_readback.txt).
+
+The recorded figures were committed at 57a20d0, and ``signoff run
+--release`` passed there for ``fqr_bank`` and ``fqr_bank_1200`` (29 checks
+each) and ``fqr_top`` and ``fqr_top_1200`` (30 each), from a clean checkout
+with build/ linked to the build of clean run 3 (R19_release_excerpts.txt).
+Release 3.0.4 is commit 57a20d0.
 
 Not run: a trace of the hold buffers to the modes that asked for them, and a
 simulation of the bound of the first ``CMD_OP`` response after a control

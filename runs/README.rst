@@ -136,6 +136,10 @@ Hold is the worst of the slow and fast corners.
    R19    ef1f5e5   fqr_bank   sign-off 833 +45.5      n/a        +10.6     0          0        12,765 die
    R19    ef1f5e5   fqr_top    sign-off 909 +60.2      n/a        +10.1     0          0        69,051 die
    R19    ef1f5e5   fqr_top    sign-off 833 +26.0      n/a        +10.1     0          0        69,051 die
+   R19    57a20d0   fqr_bank   release 909  +105.6     n/a        +10.6     0          0        12,765 die
+   R19    57a20d0   fqr_bank   release 833  +45.5      n/a        +10.6     0          0        12,765 die
+   R19    57a20d0   fqr_top    release 909  +60.2      n/a        +10.1     0          0        69,051 die
+   R19    57a20d0   fqr_top    release 833  +26.0      n/a        +10.1     0          0        69,051 die
    ====== ========= ========== ============ ========== ========== ========= ========== ======== ===========
 
 Placement runs use ideal clocks, so their hold is not given. The area of the
@@ -219,4 +223,5 @@ are clean run 1, whose spare report failed at the top. The rows of 98de372
 are working layout D, whose clean run 2 then failed the partition's drop; the
 row of a6a14f4 is working layout E, whose top failed port skew, and the first
 row of ef1f5e5 working layout F. The other rows of ef1f5e5 are clean run 3,
-the whole runs of ``make signoff`` from a clean checkout at both grades.
+the whole runs of ``make signoff`` from a clean checkout at both grades. The
+release rows are the runs with ``--release`` at 57a20d0 on the same layouts.
